@@ -1,0 +1,17 @@
+module rse_reset_sync (
+    input  wire clk,
+    input  wire rst_n,
+    output wire reset
+);
+
+    reg stage1;
+    reg stage2;
+
+    always @(posedge clk) begin
+        stage1 <= rst_n;
+        stage2 <= stage1;
+    end
+
+    assign reset = ~stage2;
+
+endmodule
