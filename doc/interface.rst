@@ -208,7 +208,7 @@ Slice ports
    * - ``cfg_rdata``
      - out
      - 32
-     - read data, 0 for a write
+     - read data; 0 for a write and in every cycle without ``cfg_rvalid``
    * - ``pg_header_valid``
      - out
      - 1
@@ -572,7 +572,10 @@ reads the register as it stands in cycle c+1, or writes it at the end of
 cycle c+1, and raises ``cfg_rvalid`` for one cycle in cycle c+2 with
 ``cfg_rdata`` (0 for a write). Where a landing, issue or rejoin changes the
 written register in cycle c+1 too, the write wins. The top waits for
-``cfg_rvalid`` of every addressed slice before it ends the transfer.
+``cfg_rvalid`` of every addressed slice before it ends the transfer. Because
+``cfg_rdata`` is 0 outside a response, the top ORs the read data of all
+slices into one 32-bit word at the spine, and a read of every slice returns
+that OR.
 
 Profile commit
 --------------
@@ -634,10 +637,10 @@ registers are reset too.
      - the ``reg_clk`` side of the register port
 
 Each minimum covers two synchronizer stages and one gated edge of its own
-domain (3 cycles), plus the time that the other domain's side of the register
-port needs to see the core reset: the ``reg_clk`` side samples ``rst_n``
-through a synchronizer of its own, which takes up to three ``reg_clk`` cycles
-(15 ns) from any phase.
+domain (3 cycles, 15 ns for ``reg_clk``). The minimum of ``rst_n`` must also
+let the register port's ``reg_clk`` side see the core reset: it samples
+``rst_n`` through a synchronizer of its own, which takes up to three
+``reg_clk`` cycles (15 ns) from any phase. Both are rounded up to 20 ns.
 
 While ``rst_n`` is low, and until its synchronized release: ``dp_ready``,
 ``bc_ready``, every ``pg*_slot_grant``, ``pg*_header_valid``,
@@ -646,10 +649,12 @@ no rejoin output, and ``rp_ack`` does not rise. A core reset alone returns
 every handle to free, empties every queue, buffer and pipeline, and clears
 every count, profile table, credit and register, and the staged profile. The
 parser group is reset by the same ``rst_n`` and forgets every handle it holds,
-so no handle issued before a reset returns after it. Once the reset ends, the
-top and each slice leave reset within one cycle of one another. A slice
-raises ``bc_ready`` only after it has left reset, so the top sends it nothing
-before.
+so no handle issued before a reset returns after it. The top and each slice
+synchronize ``rst_n`` apart, so they can leave reset a cycle or two apart, in
+either order. This is harmless: a slice raises ``bc_ready`` only after it has
+left reset, and the top's copy of it is reset, so the top sends it no spill
+before; and the first configuration transfer after a core reset follows a new
+request, which takes several ``reg_clk`` cycles to arrive.
 
 A ``reg_rst_n`` alone resets only the ``reg_clk`` side: ``rp_ack`` falls and
 the internal request is withdrawn. No configuration changes. The core side
@@ -671,8 +676,9 @@ Register transfer cut by a reset:
      - The transfer is complete; ``rp_ack`` falls when ``rp_req`` does.
    * - ``reg_rst_n`` at any point
      - The write may or may not have been performed, at most once. After the
-       reset the port takes no request until the core's acknowledge is low; a
-       request still high then is a new transfer.
+       reset the port takes no request until the core side is idle, with its
+       acknowledge low and no access running (a commit can run for many
+       cycles); a request still high then is a new transfer.
 
 After either reset the core side takes a request only once it has seen the
 request low, so a request held across a core reset is never performed twice.

@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before design work, with only the plan and "Basalt-RSE:
+partition hand-off, yield-approved cell list" to go on, and the revised plan
+was reviewed again in the same way. Each row is a fault that was shown with a
+concrete case, with the change made to the plan and the test or run that
+covers it. Rows 1 to 10 come from the first review and rows 11 to 15 from the
+second. Bench runs are named by their run name, and the models run with
+``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - An issue waited while its record sat in the write buffer. During a
+       48-issue burst the returns hold the context store for 48 cycles, a
+       spill landing then leaves its header at the queue head for about 33
+       cycles, the slice neither lands nor issues, and the buffered spills
+       drop ``bc_ready`` and stop the shared intake.
+     - serious
+     - Rejoin takes the youngest matching write-buffer entry in place of the
+       store output, so a header issues whether or not its record has reached
+       the store. The buffer is sized for one return stream (row 11).
+     - burst; ``slice_rate_pct`` in workload; pipeline model
+   * - 2
+     - The scatter had no profile per handle. The check-bit macro is full at
+       C = 16 and the side-queue entry is gone after the issue, so a record
+       gathered under one profile is scattered under another without error.
+     - serious
+     - A 256 x 3 profile array, written at landing and read in the rejoin
+       read cycle.
+     - random, with all eight profiles interleaved and returns out of order
+   * - 3
+     - ``bc_ready`` counted only the forward half of its loop. A slice with
+       three free entries still receives five spills after it drops ready.
+     - serious
+     - The threshold covers the whole loop, and every slice uses the
+       east-half count. The count itself was corrected in row 11.
+     - fill; pipeline model
+   * - 4
+     - A profile rewritten while handles gathered under it are outstanding
+       restores those records into the new containers without error.
+     - moderate
+     - Per-profile counts of outstanding handles in each slice, and a rewrite
+       only at a count of zero. The commit was completed in row 12.
+     - registers
+   * - 5
+     - The synchronous resets did not reach registers behind clock gates.
+       After a core reset in mid-traffic a slice still shows 40 queued
+       headers and 190 lost handles, and the four-state run leaves them
+       unknown.
+     - serious
+     - Each clock gate's enable includes its domain's synchronized reset, and
+       the minimum reset length counts the synchronizer and one gated edge.
+     - reset_core, reset_reg, reset_both; four-state reset simulation
+       (``make xcheck``)
+   * - 6
+     - Slice scan chains taken along the spine to west-edge ports missed the
+       430 ps port budget by about 170 ps at SS over up to 780 um.
+     - serious
+     - Each slice's chains go to die pins beside its group ports, and each
+       level ANDs its scan outputs with ``scan_en``.
+     - early and full sign-off timing in ``func``; scan shift simulation
+   * - 7
+     - The slice's cell ceiling of 76,000 let synthesis reach 114,000 cells,
+       more than one sign-off level fits (about 110,000).
+     - moderate
+     - Ceiling lowered to 72,000 (108,000 at 1.5 times), the top's kept at
+       56,000. The planned sizes stay, and the first synthesis sets
+       ``CONTAINERS``.
+     - size check; first-synthesis cell count in runs/
+   * - 8
+     - Find-first-set with same-cycle release handed a released handle
+       straight back out, so a duplicate return ten cycles later took another
+       packet's record without error and freed a live handle.
+     - moderate
+     - Allocation from a rotating start. The specification states the window
+       that stays undetected.
+     - stale; message model
+   * - 9
+     - A 46 um spine gave 1,257 usable east-west tracks for about 1,500 nets,
+       and the planned heights added up to 326 um instead of 320 um.
+     - serious
+     - Spine of about 60 um, slices of about 183 x 129 um, die of about
+       822 x 328 um, slice scan off the spine (row 6).
+     - global route of the top with overflow reported; floorplan check
+       script
+   * - 10
+     - IR drop and idle power were to be judged at TT while the targets are
+       at SS. The SRAM drop reads 1.23 times higher at 0.63 V, and SS leakage
+       is about seven times that at TT.
+     - serious
+     - Both levels' limits set the power corner to SS, and the idle-power
+       comparison is made at SS.
+     - sign-off power and IR checks; idle-power script on the idle and
+       workload runs
+   * - 11
+     - The ready loop was counted one stage short. An east-half slice offered
+       a spill every cycle with five free queue entries raises ready, and the
+       spill that this lets through lands five cycles later, after earlier
+       spills have taken the count to zero, and overwrites a header. The
+       write buffer overflows in the same way during a return stream.
+       West-half slices just fit, so a test on slice 0 passes.
+     - serious
+     - The landing register is counted, giving five stages. ``bc_ready``
+       needs more than five free handles, queue entries and write-buffer
+       entries, and the write buffer has 14 entries.
+     - fill and burst on an east-half slice; pipeline model
+   * - 12
+     - A profile rewrite could corrupt spills that no slice had counted yet
+       (in the launch or mid-spine register). A profile also needs three
+       32-bit transfers, so a spill between them would use a mixed table.
+     - serious
+     - The profile is staged in three top registers and written by one
+       commit, which stops the intake, drains the top pipeline and four
+       cycles more, reads ``BUSY`` from all slices and writes all nine copies
+       only if no slice counts the profile. Slices count a handle until its
+       rejoin output.
+     - registers, with commits done and refused under traffic
+   * - 13
+     - After a core reset an old return could take a new packet's record:
+       handles 0 to 9 issued, ``rst_n`` pulsed, handle 0 given out again, and
+       the old packet returns handle 0.
+     - moderate
+     - No change to the design. The specification states that the parser
+       group is reset by the same ``rst_n`` and forgets its handles, so no
+       handle issued before a core reset returns after it.
+     - reset_core
+   * - 14
+     - The minimum reset length did not clear the register port handshake.
+       A ``rst_n`` pulse of about 2.9 ns is shorter than a 5 ns ``reg_clk``
+       period, the ``reg_clk`` side does not see it, and the core repeats the
+       old write after the reset.
+     - serious
+     - Both resets have a minimum of 20 ns. The ``reg_clk`` side samples
+       ``rst_n`` through its own synchronizer, withdraws the request and
+       acknowledges with data 0 once the core is out of reset. After either
+       reset the core takes a request only after it has seen it low, and the
+       ``reg_clk`` side takes a new request only after the core's acknowledge
+       is low.
+     - reset_core, reset_reg and reset_both at 20 ns, in each cycle of a
+       transfer; four-state reset simulation
+   * - 15
+     - Legal reservation settings could stop re-entry for the whole pipe.
+       With each of group 0's eight ports at quantum 1 and period 8 the ports
+       take every slot, slice 0's queue fills, ``bc_ready`` stays low and the
+       shared intake stops for all eight groups.
+     - serious
+     - Queue floor: while a header can issue, the queue is passed over at
+       most three times in a row, so headers get at least one slot in four
+       and the ports can be promised at most three quarters of the slots.
+     - reserve, with that setting

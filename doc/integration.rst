@@ -1,0 +1,230 @@
+Integration notes
+=================
+
+Basalt-RSE is delivered as two hardened levels. ``rse_slice`` is one master,
+placed eight times inside ``rse_top``, and ``rse_top`` is placed once per
+ingress pipe. Both are routed on ASAP7 with the yield-approved cell list and
+fit inside the outline below. The ports and their behaviour are given in
+Interface, and the design in Specification.
+
+Hand-over
+---------
+
+The Makefile builds every item below from a clean checkout, and none of them
+is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``rse_slice``
+     - ``rse_top``
+   * - routed database
+     - yes
+     - yes, with the slices as abstracts
+   * - GDS
+     - yes
+     - merged with the slice's and the standard cells'
+   * - LEF abstract
+     - yes
+     - yes
+   * - Liberty timing model
+     - SS (0.63 V, 100 C) and FF, from the routed database
+     - SS and FF, from the routed database
+   * - Verilog netlist
+     - routed, with scan stitched
+     - routed, with scan stitched, slices as instances
+   * - SPEF
+     - SS and FF
+     - SS and FF
+   * - SDC
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``
+   * - cell census
+     - yes
+     - yes
+
+The kit's SRAMs are abstract models without layout. The GDS holds them as
+empty cells under their macro names (``fakeram_256x64``,
+``fakeram7_256x32``, ``fakeram7_64x256``), which the memory views replace at
+chip assembly. Figures that rest on their timing and power models are
+estimates. The census of each level's routed netlist lists every cell by
+name and threshold, with zero cells removed from the approved list, the SLVT
+share, the hold-buffer area and the share of gated flip-flops. Physical-only
+cells are counted apart. The README states whether both levels are signed
+off.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Planned figure
+   * - die of ``rse_top``
+     - about 822 x 328 um
+   * - ``rse_slice``
+     - about 183 x 129 um, north row R0, south row MX
+   * - routing
+     - slice M1 to M6; top M1 to M7 for signals, M8 and M9 for supply
+   * - blockage for the chip
+     - every layer up to M9 over the whole die
+
+These are planned figures. The outline is fixed at RTL freeze, when it joins
+the locked limits of both levels, and does not change after that. The chip
+routes nothing over the die.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge of ``rse_top``
+     - Ports
+     - Layers
+   * - west
+     - intake ``dp_*``, register port ``rp_*``, ``clk``, ``rst_n``,
+       ``reg_clk``, ``reg_rst_n``, ``scan_en``, ``scan_in[8:0]``,
+       ``scan_out[8:0]``
+     - M4 and M6
+   * - north, within slice G's span (G = 0 to 3)
+     - ``pgG_*``, ``scan_in`` and ``scan_out`` bits 8G+16 to 8G+9
+     - M3 and M5
+   * - south, within slice G's span (G = 4 to 7)
+     - as on the north edge
+     - M5 and M7
+   * - east
+     - none
+     -
+
+Slice G spans the die from 60 + 193G um to 243 + 193G um from the west edge
+for G = 0 to 3, and from 60 + 193(G - 4) um to 243 + 193(G - 4) um for G = 4
+to 7 (planned). The parser group's wiring should meet its pins within that
+span.
+
+``rse_slice`` has its ``pg_*``, ``scan_in`` and ``scan_out`` pins on its
+outer edge and its ``bc_*``, ``cfg_*``, ``clk``, ``rst_n`` and ``scan_en``
+pins on its inner edge, on M3 and M5. Its supply pins are its horizontal M6
+straps, ``VDD`` and ``VSS``, across its full width. The top's vertical M7
+straps land on them.
+
+Supply
+------
+
+The top is fed at points on M9 that stand for the chip grid above it. The
+pitch of the points is set by the top's grid script and is entered here with
+the first routed top. The static IR drop of 3% per rail at SS is shared as
+1.0% for a slice and 2.0% for the top, measured from those points with ideal
+supply there. Any drop in the chip grid before the points is outside this
+budget.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Drive
+   * - ``clk``
+     - 1.05 GHz (952 ps) in ``func``, 100 MHz in ``shift``, from the chip's
+       core clock tree. The top's clock latency to its registers and the
+       slices is given in its Liberty model, and the top balances its own
+       registers to the slices.
+   * - ``reg_clk``
+     - 200 MHz (5 ns) in ``func``, 100 MHz in ``shift``, with no phase
+       relation to ``clk``
+   * - ``rst_n``
+     - asynchronous, active low, at least 20 ns low, asserted and released at
+       any time. The pipe's parser groups must be reset by the same
+       ``rst_n``.
+   * - ``reg_rst_n``
+     - asynchronous, active low, at least 20 ns low, independent of
+       ``rst_n``
+
+Both resets are synchronized inside the block, and both clocks must run while
+a reset is low for the minimum to hold. What each reset alone does is given
+in Interface, section Resets. The timing models treat every input as driven
+by a ``BUFx4_ASAP7_75t_R`` and every output as loaded with 5 fF.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (estimated flip-flops)
+   * - 0 to 7, the top's
+     - ``clk``
+     - about 1,200
+   * - 8, the register port's
+     - ``reg_clk``
+     - about 90
+   * - 8G+9 to 8G+16, slice G's
+     - ``clk``
+     - about 1,700
+
+The chip drives ``scan_en`` high in ``shift`` and holds it low in ``func``.
+The scan outputs are ANDed with ``scan_en`` in each level and are low in
+``func``. No chain mixes clocks. The lengths above are estimates and the
+census gives the measured ones.
+
+Port budgets
+------------
+
+A budget is the time on the far side of the pin, from the launching clock
+edge to the pin for an input and from the pin to the capturing edge for an
+output, in both directions. Setup and hold uncertainty are 30 ps and 8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``rse_top``
+     - ``dp_*``
+     - ``clk``
+     - 380 ps
+     - 3 ns
+   * - ``rse_top``
+     - ``pgG_*``
+     - ``clk``
+     - 430 ps
+     - 3 ns
+   * - ``rse_top``
+     - ``rp_*``
+     - ``reg_clk``
+     - 2.5 ns
+     - 3 ns
+   * - ``rse_top``
+     - ``scan_in``, ``scan_out``
+     - ``clk``, ``reg_clk``
+     - 430 ps
+     - 3 ns
+   * - ``rse_slice``
+     - ``pg_*``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 455 ps
+     - 3 ns
+   * - ``rse_slice``
+     - ``bc_*``, ``cfg_*``
+     - ``clk``
+     - 550 ps
+     - 3 ns
+
+``scan_en`` is held low in ``func`` and has the 3 ns budget in ``shift`` at
+both levels. ``rst_n`` and ``reg_rst_n`` are asynchronous and reach only
+reset synchronizers, so they are bounded by a maximum delay (one core period
+in the top, 400 ps inside a slice) instead of a budget.
+
+The slice's ``pg_*`` budget is the top's 430 ps plus 25 ps for the top's port
+buffer and its wire. Its ``bc_*`` and ``cfg_*`` budgets leave the top about
+400 ps of spine wire per segment. Flat timing across both levels confirms the
+split.

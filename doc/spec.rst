@@ -1,0 +1,982 @@
+Specification
+=============
+
+Basalt-RSE is the resubmit engine of one switch ingress pipe. When the
+deparser spills a packet that must pass the parser again, the engine keeps a
+compact record of the packet's metadata under a handle, queues its header and
+sends the header back into the parser ahead of front-panel traffic. When the
+parser returns the handle, the engine restores the record into the parser's
+metadata vector. The top, ``rse_top``, takes the spills and serves the pipe's
+eight parser groups. Each group has one slice, ``rse_slice``, a hardened
+partition placed eight times (``u_slice0`` to ``u_slice7``). The design is
+closed on ASAP7 at 1.05 GHz with the yield-approved cell list, at about
+330,000 instances and 72 SRAM macros as placed.
+
+The ports, their timing, the register maps and the outcome of each
+collision are given in Interface. This page describes the design behind them,
+its floorplan and clocking, and derives the main sizes. All counts and widths
+are for the planned ``CONTAINERS`` = 16 (C below). The record is 16C bits and
+the context store has ceil(C/4) data macros and one check-bit macro. At C = 4
+a slice has one data macro and is about a third smaller.
+
+Data flow
+---------
+
+A spill passes intake, gather and dispatch in the west strip of the die, runs
+east along the spine on the broadcast bus, and lands in the slice selected by
+``dp_port[5:3]``. In its landing cycle the slice allocates a handle, writes the
+header to the tail of its header queue and puts the SEC-DED coded record into
+its write buffer, which later writes it to the context store. The re-entry
+arbiter issues the header with its handle in one of the group's parser slots.
+The parser later returns the handle with its current vector, and rejoin reads
+the record, corrects it and scatters it into the vector under the profile
+recorded for that handle.
+
+Each handle is free, queued or issued. The slice keeps a free bit and an
+issued bit per handle, and a handle is queued when neither is set. Only an
+issued handle is released by a return.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Register stages
+     - Registers (estimated bits)
+   * - Intake
+     - ``rse_intake``
+     - two-entry skid buffer, registered ``dp_ready``
+     - 3,100
+   * - Gather
+     - ``rse_gather``
+     - 2: spill with its profile's selects, then the container mux output
+     - 2,900, profile table 640
+   * - Dispatch
+     - ``rse_dispatch``
+     - decision on the oldest spill, launch register at the west end of the
+       spine
+     - 1,350
+   * - Spine
+     - ``rse_spine``
+     - mid-spine register for slices 2, 3, 6 and 7, return registers
+     - 1,420
+   * - Register port, ``reg_clk`` side
+     - ``rse_regport_front``
+     - four-phase handshake, acknowledge synchronizer
+     - 90
+   * - Register port, core side
+     - ``rse_regport_core``, ``rse_cfg_master``, ``rse_commit``
+     - request synchronizer, decode, configuration master, commit
+     - 200
+   * - Top registers
+     - ``rse_top_regs``
+     - one
+     - 170
+
+Intake and gather
+~~~~~~~~~~~~~~~~~
+
+The skid buffer holds up to two spills of 1,546 bits (vector, header, port
+and profile). ``dp_ready`` is computed from the occupancy that the buffer will
+have after the current cycle and is high while that is below two, so a
+registered ready cannot let a third spill in. The gather's first stage
+registers the spill with the 80-bit select word of its profile, read from the
+top's gather table. The second stage registers the record, which sixteen
+32-to-1 multiplexers of 16 bits build from the vector, together with the
+header, port and profile. The vector itself is not carried past the gather.
+
+Dispatch and broadcast
+~~~~~~~~~~~~~~~~~~~~~~
+
+Dispatch looks only at the oldest spill. It sends it when the addressed
+slice's ``bc_ready``, as held in that slice's return register, is high, and
+otherwise holds it and stops the intake. The launch register at the west end
+of the spine holds the broadcast (header 1,024, record 256, port 3, profile 3
+and one valid per slice) and the configuration bus (``cfg_write``,
+``cfg_addr``, ``cfg_wdata`` and one ``cfg_valid`` per slice). Slices 0, 1, 4
+and 5 are fed from the launch register. A second register at mid-spine feeds
+slices 2, 3, 6 and 7 with both buses.
+
+Each slice's ``bc_ready`` and ``cfg_rvalid`` come back through one spine
+register each, placed at the west end for slices 0, 1, 4 and 5 and at
+mid-spine for slices 2, 3, 6 and 7. The read words of each half are ANDed with
+their ``cfg_rvalid`` and ORed into one 32-bit word ahead of that half's return
+register. The configuration master ORs each word that arrives while its
+transfer is open, which gives the OR of eight words that a broadcast read
+returns and the addressed slice's word otherwise. This keeps the read data to
+64 nets along the spine instead of 256 (see Sizes and margins). The dispatch
+loop holds no stage beyond the ones counted in the slice's ready rule.
+
+Register port
+~~~~~~~~~~~~~
+
+The ``reg_clk`` side registers ``rp_write``, ``rp_addr`` and ``rp_wdata`` when
+it takes a request and holds them, with its internal request, until the
+transfer ends. Its states are IDLE, REQUEST, DONE, DRAIN (waiting for the
+core's acknowledge to fall) and ABORTED (a core reset was seen during
+REQUEST). It samples ``rst_n`` through a separate synchronizer to see a
+core reset.
+
+The core side's states are WAIT_LOW (after reset, until it has seen the
+request low), READY, BUSY (access running) and ACK (acknowledge held until the
+request falls). It samples the held address and data only after its
+synchronized request has risen, and it holds read data in a core register
+while the acknowledge is high. The ``reg_clk`` side captures the read data
+when its synchronized acknowledge rises. The request and acknowledge
+synchronizers have no reset, because each must keep following the other
+domain's level through a reset of the receiving domain.
+
+The core side decodes ``rp_addr``, runs one configuration transfer at a time
+and performs the profile commit described in Interface, section Profile
+commit. A register-port write to a slice's profile table is acknowledged by
+the top and not forwarded.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Register stages
+     - Size
+   * - Landing
+     - ``rse_landing``
+     - landing register, drained in the next cycle
+     - 1,287 bits
+   * - Allocator
+     - ``rse_allocator``
+     - one cycle, in the landing cycle
+     - 256 free and 256 issued bits, pointer, free count
+   * - SEC-DED encoder and error injection
+     - ``rse_secded_encode``, ``rse_inject``
+     - in the landing cycle
+     - 4 words of 64 data and 8 check bits
+   * - Write buffer
+     - ``rse_write_buffer``
+     - FIFO, forwarding compare in the rejoin read cycle
+     - 14 entries of 296 bits
+   * - Context store
+     - ``rse_context_store``
+     - single port
+     - 4 x ``fakeram_256x64``, 1 x ``fakeram7_256x32``
+   * - Header queue
+     - ``rse_header_queue``
+     - single port, read in the cycle after the issue decision
+     - 4 x ``fakeram7_64x256``, side queue of 64 x 11 bits
+   * - Profile array and counts
+     - ``rse_profile_array``
+     - written in the landing cycle, read in the rejoin read cycle
+     - 256 x 3 bits, 8 counts of 9 bits
+   * - Re-entry arbiter
+     - ``rse_arbiter``
+     - decision, header read, output register
+     - per port 52 bits of setting and state, pass-over count
+   * - Rejoin
+     - ``rse_rejoin``
+     - 5, listed below
+     - about 3,200 bits
+   * - Configuration registers
+     - ``rse_slice_regs``
+     - pin register, access, response
+     - profile copy 8 x 80 bits, ``RESERVE``, ``INJECT``, ``ERRORS``
+
+A slice holds about 13,300 register bits (estimated), of which the write
+buffer takes 4,100 and the rejoin pipeline 3,200.
+
+Landing and allocation
+~~~~~~~~~~~~~~~~~~~~~~
+
+The landing register takes the broadcast when ``bc_valid`` is high and always
+drains in the next cycle, the landing cycle. In that cycle the allocator
+gives a handle, the header is written to the queue macros at the write
+pointer, the handle and port go into the side queue at the same index, the
+record is encoded and pushed into the write buffer with its handle, the
+profile is written into the profile array at the handle, and the profile's
+count rises by one. All of these are registered at the end of the landing
+cycle.
+
+The allocator searches the 256 free bits, ORed with the one-hot release of the
+same cycle, for the first free handle at or after the pointer plus one. It is
+built as two find-first-set trees of 16 groups of 16, one on the bits masked
+by the thermometer code of the pointer plus one and one on all bits, and a
+final select. It uses no fractional-drive cell and meets 952 ps at the slow
+corner as a single stage. Handle reuse is described under Handle reuse.
+
+``bc_ready`` is a register computed from the registered counts of free
+handles, free queue entries and free write-buffer entries and from the
+synchronized reset. The threshold is a parameter of the slice equal to the
+ready loop (five stages, see Sizes and margins).
+
+Write buffer and context store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write buffer is a circular FIFO of 14 entries, each holding the handle,
+the record padded to whole 64-bit words and its check bits. Each entry sits
+behind a clock gate of its own. It is pushed in each landing cycle and drains its
+oldest entry into the context store in any cycle in which the return
+register holds no return. In the rejoin read cycle the return handle is
+compared with each valid entry, and the youngest match is registered with a
+hit flag for the syndrome stage, where it takes the place of the macro
+output.
+
+The context store has one port. Its address is the return handle in a rejoin
+read cycle and the draining entry's handle otherwise. Its write enable is the
+drain and its macro enable is a read or a drain. Data word w occupies data
+macro w, and its check byte occupies bits 8w+7:8w of the check-bit macro.
+
+Header queue and issue
+~~~~~~~~~~~~~~~~~~~~~~
+
+The queue holds 64 headers in four macros side by side, header bits
+256k+255:256k in macro k, with write and read pointers and a count. The side
+queue of handle and port is held in flip-flops. A landing writes the queue in
+its landing cycle. An issue reads it in the cycle after its decision, which
+the issue rule keeps free of landings.
+
+The arbiter decides in cycle d from its registered requests, credits and queue
+state and from the raw ``bc_valid`` pin, which tells whether a landing will
+take the queue in d+1. The decision logic computes the outcome for both values
+of ``bc_valid`` and selects with it at the end, to keep the path from the pin
+short. Grant and header reach the outputs together three cycles after the
+decision (decision register, macro read or grant delay register, output
+register). Each port holds a 4-bit quantum, an 8-bit cap, a 16-bit period,
+a 16-bit period counter and an 8-bit credit. A 2-bit count of pass-overs
+enforces the queue floor, by which queued headers get at least one slot in
+four. The decision list is in Interface, section Slice: header issue and the
+parser slot.
+
+Rejoin
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work in the cycle that the edge ends
+   * - 1
+     - return
+     - the return register takes valid, handle and vector
+   * - 2
+     - read
+     - handle state check and release, context store read, write-buffer
+       compare, profile array read
+   * - 3
+     - syndrome
+     - check bits recomputed from the macro output or the forwarded entry,
+       syndrome per word
+   * - 4
+     - correction
+     - correction per word, scatter selects from the profile table
+   * - 5
+     - output
+     - scatter into the carried vector, output register
+
+The vector and the flags ride along the stages, and each stage sits behind a
+clock gate enabled by its valid. The output therefore appears in cycle r+5
+for a return in cycle r, one cycle inside the limit of six.
+
+Counts and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each profile's 9-bit count rises at a landing and falls at the rejoin output
+of an issued handle, and both can happen in one cycle. ``BUSY`` is the OR of
+each count's bits. The ``ERRORS`` counters stop at their maximum. The
+configuration slave registers ``cfg_*`` at the pins, performs the access at
+the end of the next cycle and registers the response, as Interface, section
+Configuration bus, gives.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Per slice
+     - Die
+     - Size (um)
+     - Area (um\ :sup:`2`)
+     - SS power for IR drop (mW)
+   * - ``fakeram_256x64``
+     - context store, record data
+     - 4
+     - 32
+     - 16.72 x 42.0
+     - 702.2
+     - 2.5
+   * - ``fakeram7_256x32``
+     - context store, check bits
+     - 1
+     - 8
+     - 8.36 x 42.0
+     - 351.1
+     - 1.5
+   * - ``fakeram7_64x256``
+     - header queue
+     - 4
+     - 32
+     - 33.25 x 46.8
+     - 1,556.1
+     - 3.0
+   * - Total
+     -
+     - 9
+     - 72
+     -
+     - 9,384.5 per slice
+     - 23.5 per slice
+
+The macros are instantiated only inside the wrappers ``rse_sram_ctx_data``,
+``rse_sram_ctx_check`` and ``rse_sram_header`` (macro instance ``u_macro``).
+The slice names the wrappers ``u_ctx_data0`` to ``u_ctx_data3``,
+``u_ctx_check`` and ``u_header0`` to ``u_header3``, and the floorplan finds
+them by these names. The clock pins take ``clk`` directly and the macro enable
+gates each access. Read data is used only in the cycle after the read. Signal
+pins are on M4 along one edge of each macro. M1 to M4 are blocked over the
+macros, and M5 and M6 cross them. The macros' timing and power come from the
+kit's abstract models, so figures that rest on them are estimates.
+
+SEC-DED code
+------------
+
+Each 64-bit word of the record is protected by a Hsiao (72,64) code with
+eight check bits. Column j of the check matrix for data bit j is, for j = 0
+to 55, the j-th 8-bit code of weight 3 in ascending numeric order, and for
+j = 56 to 63 one of the first eight codes of weight 5 in ascending order
+(0x1F, 0x2F, 0x37, 0x3B, 0x3D, 0x3E, 0x4F, 0x57). Check bit k covers data
+bit j when bit k of column j is set, and its own column is 1 << k. Check bits
+0 to 7 then cover 28, 28, 28, 27, 27, 26, 23 and 21 data bits, so each
+syndrome bit is an XOR of at most 29 inputs, five levels of two-input XOR.
+
+The syndrome is the recomputed check byte XOR the stored one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Syndrome
+     - Meaning
+     - Action
+   * - zero
+     - no error
+     - none
+   * - equal to the column of data bit j
+     - single data-bit error
+     - bit j is flipped, one corrected word is counted
+   * - equal to 1 << k
+     - check bit k in error
+     - data passes unchanged, one corrected word is counted
+   * - any other value
+     - uncorrectable
+     - the return is an error
+
+An even-weight non-zero syndrome is a double error. An odd-weight syndrome
+that matches no column (a weight-5 code past the first eight, or weight 7)
+is also treated as uncorrectable. Injected flips are applied after encoding,
+so they reach the stored copy only.
+
+Handle reuse
+------------
+
+The allocator's pointer names the last handle given, and a search starts one
+past it. A released handle h is therefore given out again only when a search
+reaches it, after every handle that is free, or becomes free, between the
+pointer and h. A duplicate or stale return of h is caught while h is free or
+queued. It goes undetected from the moment h, given out again, is issued
+until the new packet returns h. In that window it takes the new packet's
+record and releases h, and the new packet's return is then reported as an
+error.
+
+With returns in issue order every handle is reused after 256 allocations.
+With returns out of order reuse can be immediate. When every handle between
+the pointer and h is in use, h is given to a spill that lands in the same
+cycle as its release. That header can be issued in the next cycle, so the
+undetected window can open two cycles after the release. The window cannot be
+closed without a tag on the returning handle, which the parser interface does
+not carry.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func`` period
+     - ``shift`` period
+     - Registers
+   * - core
+     - ``clk``
+     - 952 ps (1.05 GHz)
+     - 10 ns
+     - intake, gather, dispatch, spine, core side of the register port,
+       all slices
+   * - register port
+     - ``reg_clk``
+     - 5.0 ns (200 MHz), asynchronous to ``clk``
+     - 10 ns
+     - ``reg_clk`` side of the register port
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes, with 5%
+OCV. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF. In
+``shift`` the scan enable is high and both clocks run at 100 MHz. The SDC is
+in ps and fF.
+
+The only paths between the two clocks are the held address, data and read
+data of the register port and the first stages of its two synchronizers. They
+are constrained with a datapath-only maximum delay of one core period
+(952 ps), not cut. The reason is that the receiving side samples a held bus
+only after the request or acknowledge launched with it has passed two
+synchronizer stages, so the bus has at least one full receiving period to
+settle. ``rst_n`` and ``reg_rst_n`` feed only reset synchronizers, so their
+paths have a maximum delay in place of a clocked budget (one core period in
+the top, 400 ps inside a slice) and no hold check, because both inputs are
+asynchronous. ``scan_en`` is held low by case analysis in
+``func``.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Method
+   * - internal request
+     - ``reg_clk``
+     - ``clk``
+     - two-flop level synchronizer, not reset
+   * - write flag, address, write data
+     - ``reg_clk``
+     - ``clk``
+     - held while the request is high, sampled after the synchronized request
+   * - acknowledge
+     - ``clk``
+     - ``reg_clk``
+     - two-flop level synchronizer, not reset
+   * - read data
+     - ``clk``
+     - ``reg_clk``
+     - held while the acknowledge is high, sampled after the synchronized
+       acknowledge
+   * - ``rst_n``
+     - asynchronous
+     - ``reg_clk``
+     - two-flop synchronizer giving the core-down level
+   * - ``rst_n``, ``reg_rst_n``
+     - asynchronous
+     - the same domain
+     - two-flop reset synchronizer in each level
+
+Resets
+------
+
+Both resets are asynchronous, active-low inputs. Each is synchronized by two
+flip-flops of its domain, in the top for ``clk`` and ``reg_clk`` and in each
+slice for ``clk``, and all registers use the synchronized reset
+synchronously, since no ASAP7 scan flop has an asynchronous reset. Control,
+valid, state, pointer, counter and configuration registers are reset, and
+data registers are not. Every clock gate's enable includes the synchronized
+reset of its domain, so that gated registers see the reset. What each reset
+does, and the outcome of a register transfer cut by either, are given in
+Interface, section Resets.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+
+   * - Reset
+     - What it must clear
+     - Time
+     - Minimum
+   * - ``rst_n``
+     - two synchronizer stages and one gated edge of ``clk``
+     - 3 x 952 ps = 2.9 ns
+     - 20 ns
+   * -
+     - the ``reg_clk`` side's sampling of ``rst_n`` (two stages and the
+       state that acts on it, from any phase)
+     - 3 x 5 ns = 15 ns
+     -
+   * - ``reg_rst_n``
+     - two synchronizer stages and one gated edge of ``reg_clk``, from any
+       phase
+     - 3 x 5 ns = 15 ns
+     - 20 ns
+
+A 2.9 ns core reset would clear the core but could pass between two
+``reg_clk`` edges unseen, and the register port would then repeat the old
+write after the reset. The core reset's minimum is therefore set by the
+``reg_clk`` side. Both minimums are rounded up to 20 ns, which leaves one ``reg_clk``
+period for the synchronizers' resolution time.
+
+The top and each slice release their reset through separate synchronizers and
+may leave reset a cycle apart. The order is harmless. A slice raises
+``bc_ready`` only once it is out of reset, so the top sends it nothing
+before, and the core side of the register port takes its first request only
+after it has seen the request low through its synchronizer, which takes
+longer than any slice needs.
+
+Clock gating
+------------
+
+Every register bank sits behind an integrated clock gate (``rse_clock_gate``,
+an ``ICGx2_ASAP7_75t_R``) whose enable is the bank's valid or write enable
+ORed with the synchronized reset. A valid bit's gate is enabled by the next
+valid, the current valid and the reset. Banks are grouped so that a gate
+drives at least eight flip-flops where the function allows. Only a few bits
+of control state, the pointers and the synchronizers stay ungated. The
+target is at least 95% of flip-flops behind a gate at each level, and the
+RTL is written for 97% or more.
+
+The gates' test enable is ``scan_en``. The clock tree puts the gates at its
+first levels, so that with no packets and a quiet register port only the
+root of each tree, the SRAM clock pins and the ungated bits toggle. Idle
+standard-cell power, measured at SS, must be at most 15% of the sustained
+load's.
+
+Scan
+----
+
+Full scan uses SDFH flip-flops. Each slice has eight chains, the top eight
+chains on ``clk`` and one on ``reg_clk``, and no chain mixes clocks. The
+chains are stitched by the flow after synthesis, and until then the RTL ties
+the scan outputs low. Each level ANDs its scan outputs with ``scan_en``, so
+that they stay low in ``func`` and functional traffic does not toggle them.
+The slice's chains are brought out on its outer edge and pass through the top
+to die pins beside that slice's group ports, so they do not cross the spine.
+Their numbering on ``rse_top`` is given in Interface, section Top ports.
+
+With about 13,300 flip-flops per slice the slice chains are about 1,700 long
+(estimated), which takes 17 us per load at 100 MHz. The SRAMs are outside
+the chains. The scan shift simulation shifts a pattern through each chain of
+both levels and checks it at the outputs.
+
+Approved cell list
+------------------
+
+A script of the project derives the list from the installed Liberty files
+when the design is built. It removes:
+
+* every fractional-drive cell, that is every cell whose drive field begins
+  with ``xp`` (``xp2`` to ``xp75``, the hold buffers ``HB1xp67`` to
+  ``HB4xp67`` among them);
+* every AND-OR or OR-AND compound with a three-input group, that is every
+  ``AO``, ``AOI``, ``OA`` and ``OAI`` name with a 3 among its group digits
+  (``AO31``, ``AO333``, ``OA33`` and so on).
+
+With the installed kit the rules remove 61 fractional-drive and 19 compound
+cells of the 211 in each threshold flavor, and 131 remain. Cells such as
+``AO21``, ``AO22``, ``AO222`` and the full-drive clock gates and scan flops
+stay. The list replaces the platform's default exclusions, which would also
+remove the scan flops and clock gates that the design needs. Synthesis,
+placement, the clock tree and each repair step use it. Physical-only cells
+(tap cells, decaps and fillers, among them the one-site ``FILLERxp5``, which
+has no device) have no Liberty view, stand outside the list and are counted
+apart in the census.
+
+SLVT is used only where a path needs it, because leakage at SS is several
+times that at TT, and is held to at most 35% of instances per level. Hold
+repair has no hold buffer, so it uses full-drive RVT buffers, the slowest
+flavor, and margin from the clock tree. Hold buffering is at most 7% of cell
+area. The census of each level's routed netlist reports removed cells (zero),
+the SLVT share, hold-buffer area and the share of gated flip-flops.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+   * - Die
+     - about 822 x 328 um, 2.5:1
+   * - Slice
+     - about 183 x 129 um at 62% utilization, snapped to the row height
+       (0.27 um) and site width (0.054 um)
+   * - Rows of slices
+     - north row, slices 0 to 3 west to east, orientation R0, outer edge
+       north; south row, slices 4 to 7, orientation MX, outer edge south
+   * - Channels
+     - 10 um between slices and between the west strip and the first slice of
+       each row
+   * - Spine
+     - about 60 um high, full width between the rows
+   * - West strip
+     - 50 um wide, full height: intake, gather, register port, dispatch
+   * - Outer strips
+     - 5 um between each row and the die edge, for the top's port buffers of
+       the group ports
+   * - East edge
+     - the east slices meet the die boundary
+
+The spine holds the launch register at its west end, the mid-spine register
+and the east half's return registers at mid-spine, the west half's return
+registers, the configuration bus, the repeaters of the long nets and the
+clock trunk. Its long nets run on M2, M4 and M6 only, because M7 runs north
+and south.
+
+Inside a slice (north-row view), the inner band next to the ``bc_`` pins
+holds landing, allocator, encoder, write buffer and configuration registers.
+The header queue sits above it as two facing pairs of ``fakeram7_64x256``,
+each pair with its pins toward a shared channel, so that write data comes up
+from the inner band and read data goes on toward the outer band. The context
+store row sits above the header queue, its five macros spread across the row
+in the order data 0, data 1, check bits, data 2, data 3, each with its pins
+toward a strip of rejoin logic beside it. The outer band holds the return, rejoin and
+header output registers and the arbiter under the ``pg_`` pins. The floorplan
+script places the macros from this data flow and finds them by query.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins
+     - Layers
+   * - slice
+     - outer (north in the north-row view)
+     - ``pg_*`` (2,087), ``scan_in``, ``scan_out`` (16)
+     - M3 and M5
+   * - slice
+     - inner
+     - ``bc_*`` (1,288), ``cfg_*`` (75), ``clk``, ``rst_n``, ``scan_en``
+     - M3 and M5
+   * - top
+     - north and south, within slice G's span
+     - ``pgG_*`` and that slice's 16 scan pins (2,103 per span), each on the
+       layer of its slice pin
+     - M3 and M5
+   * - top
+     - west
+     - intake (1,547), register port (79), clocks and resets (4),
+       ``scan_en`` and the top's nine chains (19)
+     - M4 and M6
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal routing
+     - Supply
+   * - slice
+     - M1 to M6
+     - rails on M1 and M2 in each row, vertical straps on M5 and horizontal
+       straps on M6 over the whole slice, the macros' M4 supply pins tied to
+       M5; the M6 straps are the slice's supply pins
+   * - top
+     - M1 to M7
+     - rails on M1 and M2 in its own cell areas, tied to M7 by via stacks;
+       M7 straps that land on the slices' M6 pins; M8 and M9 grid over the
+       die; feed points on M9
+
+The strap pitches are set in each level's grid script against its share of
+the static IR drop, starting from the kit's 5.4 um pitch on M5 and M6 in the
+slice. The top's feed points stand for the chip grid above and are placed at
+a pitch that the top's grid script sets, as Integration notes, section
+Supply, states. Apart from the rails, no strap below M7 runs along the spine, so that
+M4 and M6 carry its buses.
+
+Static IR drop is judged at SS with the memory powers in Memories. Of the 3%
+per rail, 1.0% belongs to a slice and 2.0% to the top, because their drops
+add at a slice's cells.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the west edge at the height of the spine. The top's tree
+runs a trunk east along the spine with a tap at each column of slices, which
+drives the ``clk`` pins of the north and south slice on their inner edges.
+The top's own registers in the west strip and the spine are balanced to the
+slices' flip-flops, whose insertion delay reaches the top through the slices'
+timing models. Each slice builds a tree from its ``clk`` pin to its
+flip-flops, clock gates and SRAM clock pins. ``reg_clk`` has a small separate tree in the west
+strip and is not balanced to ``clk``. Both trees are built at the slow corner, with clock gates at their first levels. Where the
+SDC limits the slew on clock paths, the slew is read at every pin of the
+tree on the final layout, at each corner and mode, and ``make signoff``
+fails where one is over the limit.
+
+Sizes and margins
+-----------------
+
+Figures marked as estimates rest on planned register counts or on the kit's
+abstract SRAM models, and are replaced by measured ones as the runs come in.
+
+Slice area
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um\ :sup:`2`)
+   * - standard cells: 13,300 SDFH flip-flops at 0.36, 800 clock gates at
+       0.28, 24,000 other cells at about 0.12 (estimate)
+     - 8,000
+   * - placeable area at 62% utilization
+     - 12,900
+   * - macros (see Memories)
+     - 9,380
+   * - halos of 1 um around the macros
+     - 1,250
+   * - slice
+     - 23,530
+
+The 2.5:1 outline then fixes the slice's shape. With slice width W and height
+H, the die is 50 + 4(W + 10) wide and 2H + 60 + 2 x 5 high, and a ratio of
+2.5 gives W = 1.25H + 21.25. With W x H = 23,530 um\ :sup:`2` this gives
+H = 129 um and W = 182.5 um, or about 183 um on the site grid. The macro
+stack (46.8 um of header queue, 42.0 um of context store and their halos,
+about 93 um) leaves about 36 um for the inner and outer bands. The header
+queue row leaves three gaps of about 16 um (two pin channels and the centre),
+and the context store row leaves strips between its macros, all of which hold
+cells.
+
+Die
+~~~
+
+The width is the west strip (50 um), four slices (4 x 183 um) and four
+channels (4 x 10 um), 822 um. The height is two slices (2 x 129 um), the
+spine (60 um) and two outer strips (2 x 5 um), 328 um. The ratio is 2.51.
+
+Spine height
+~~~~~~~~~~~~
+
+.. list-table:: Nets along the spine
+   :header-rows: 1
+
+   * - Group
+     - West end
+     - East of mid-spine
+   * - header, record, port, profile
+     - 1,286
+     - 1,286
+   * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - 41
+     - 41
+   * - ``bc_valid`` and ``cfg_valid``, one each per slice served
+     - 16
+     - 8
+   * - ``bc_ready`` and ``cfg_rvalid``, one each per slice served
+     - 16
+     - 8
+   * - read word, one per half
+     - 64
+     - 32
+   * - ``rst_n``, ``scan_en``
+     - 2
+     - 2
+   * - Total
+     - 1,425
+     - 1,377
+
+About 1,380 nets run the spine's full length and 1,425 cross its busiest
+section. The technology LEF of the kit gives the drawn pitches directly (M2
+36 nm, M4 48 nm, M6 64 nm, site 54 x 270 nm), so no scale factor applies. A
+60 um spine has 1,660 tracks on M2, 1,250 on M4 and 937 on M6. Counting 75%
+of M4 and M6 as usable for long nets, which leaves room for the via stacks of
+the supply and the branches to the slices, gives 1,640 tracks, and M2, which
+the spine's cells and rails mostly take, adds about 25% of its tracks,
+or 415. The busiest section then uses 87% of the usable M4 and M6 tracks and
+69% of all usable tracks. A 46 um spine would give only 1,257 usable tracks on
+M4 and M6. With eight separate read words the west end would carry 1,615
+nets, 98% of the usable M4 and M6 tracks, which is why the read words are
+ORed per half.
+
+Pins against edge tracks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Length (um)
+     - Pins
+     - Tracks
+     - Slots at one pin per two tracks
+     - Used
+   * - slice, outer
+     - 183
+     - 2,103
+     - M3 5,083, M5 3,812
+     - 4,447
+     - 47%
+   * - slice, inner
+     - 183
+     - 1,366
+     - M3 5,083, M5 3,812
+     - 4,447
+     - 31%
+   * - die, north or south, per slice span
+     - 183
+     - 2,103
+     - M3 5,083, M5 3,812
+     - 4,447
+     - 47%
+   * - die, west
+     - 328
+     - 1,649
+     - M4 6,833, M6 5,125
+     - 5,978
+     - 28%
+
+The slice's outer edge does not fit on M5 alone (1,906 slots), so its pins
+use M3 and M5. The top's port buffers, one per group pin, sit in the 5 um
+outer strip over their slice pins: 2,103 ``BUFx4`` cells of 0.378 um take
+about 800 um of row length, or five of the strip's 18 rows over a slice's
+span.
+
+Ready loop and write-buffer depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Ready loop of an east-half slice
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - n
+     - the slice's counts are read and ``bc_ready`` is computed
+   * - n+1
+     - ``bc_ready`` register (1)
+   * - n+2
+     - spine return register (2), dispatch decides
+   * - n+3
+     - launch register (3)
+   * - n+4
+     - mid-spine register (4), ``bc_valid`` at the slice
+   * - n+5
+     - landing register (5), landing cycle
+
+A spill permitted by the counts of cycle n lands in cycle n+5. The spills
+that land in cycles n to n+4 were permitted earlier and each takes an entry
+that the count of cycle n still shows as free. The landing in n+5 finds an
+entry only if that count was at least six, so the threshold is more than
+five. A west-half slice lands in n+4 and has one cycle in hand. One master
+serves both halves, so all slices use the east-half rule, and a test of the
+rule must use an east-half slice.
+
+A queue of 64 headers issued back to back returns as a stream of up to 64
+consecutive returns, and during it the write buffer cannot drain. With the
+intake taking one spill per cycle for rotating slices, each slice receives
+one spill in eight cycles, so eight spills land during the stream. To keep
+``bc_ready`` high, at least six entries must still be free after those eight,
+so the buffer has 5 + 8 + 1 = 14 entries. It drains one entry per cycle once
+the stream ends.
+
+Rejoin latency
+~~~~~~~~~~~~~~
+
+Rejoin takes five edges from the return register to the output register
+(see Rejoin), against the parser group's limit of six, so the output is in
+cycle r+5 and one cycle is left in hand. The syndrome stage is the tightest.
+It starts from the macro's clock-to-output of about 0.22 ns in the kit's
+model, then adds the forwarding select and six levels of XOR (five for the
+recomputed check bit, one with the stored bit), which is expected to leave
+more than 300 ps of the 922 ps available (estimate). The compare with the 72
+columns and the flip fall in the correction stage.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Top
+     - Slice
+     - Split
+   * - ``pg*``
+     - 430 ps in and out
+     - 455 ps in and out
+     - 25 ps for the top's port buffer and its wire of at most 5 um
+   * - ``bc_*``, ``cfg_*``
+     - internal
+     - 550 ps in and out
+     - the top's 550 ps per segment: about 60 ps clock-to-output of the
+       launch or mid-spine register, about 90 ps of fan-out and clock skew,
+       about 400 ps of buffered spine wire (estimates)
+   * - ``dp_*``
+     - 380 ps in and out
+     -
+     - inputs go straight into the skid buffer, ``dp_ready`` is a register
+   * - ``rp_*``
+     - 2.5 ns on ``reg_clk``
+     -
+     -
+   * - every port in ``shift``
+     - 3 ns
+     - 3 ns
+     -
+
+A segment is about 390 um long: from the launch register at the east edge of
+the west strip to the far corner of column 1 (386 um), and from mid-spine to
+the far corner of column 3 (about 380 um). At about 1 ps/um for buffered M4
+and M6 wire at SS (estimate) this fits the 400 ps. The slice's side of a
+``bc_`` or ``cfg_`` pin then has 952 - 550 - 30 = 372 ps, enough for a pin
+that goes straight into a register and for ``bc_valid``'s few gates into the
+arbiter decision. The slice's side of a ``pg_`` pin has 467 ps. The early
+sign-off timing checks each level against these budgets, and flat timing
+across the levels confirms the split.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+At 0.63 V the slice's 1.0% is 6.3 mV per rail and the top's 2.0% is 12.6 mV,
+18.9 mV together. The SRAMs of one slice draw 23.5 mW, or 37 mA, and those of
+the die 188 mW, or 300 mA. A slice's macros take 40% of its area and draw
+their current through their M4 supply pins, so the slice grid must bring it
+to them within 6.3 mV. The top's grid carries the current of all eight
+slices and its own from the feed points to the slices' M6 pins, over longer
+paths on thicker layers, and so takes the larger share. The standard-cell
+current comes from the sign-off power check with the sustained workload's
+activity and is not yet measured.
+
+Top size
+~~~~~~~~
+
+The document "Basalt-RSE: partition hand-off, yield-approved cell list"
+estimates the top at about 28,000 instances. The flow adds one port buffer per group pin (about
+16,800) and the spine's repeaters (several thousand), which that estimate does
+not appear to include. With about 9,900 flip-flops and the gather's
+multiplexers, the placed top is estimated at 40,000 to 48,000 instances,
+within the specification's ceiling of 56,000 cells. The first synthesis and
+placement give the measured count.
+
+Protocol models
+---------------
+
+The handle lifecycle and the store scheduling are the block's ordering rules,
+and both are checked in Murphi before their RTL. The models are in
+``model/`` and ``make model`` runs them outside CI.
+
+The message model covers spill, issue, return and release, with returns in
+any order, duplicates and stale returns, at the smallest number of handles at
+which requests collide. A message that a state does not expect is an error.
+It checks ownership (a handle belongs to at most one packet, and only an
+issued handle is released), data (a rejoin gives the record of the packet
+that carried the handle, or an error), order (headers issue in landing order,
+rejoin outputs follow return order) and freedom from deadlock.
+
+The pipeline model runs one slice cycle by cycle with the allocator and its
+same-cycle release, both single-port stores, the write buffer with its
+forwarding, the profile counts and the five-stage ``bc_ready`` loop, and with
+no stall or bypass beyond those stated here. It checks that no landing finds
+a full table, that rejoin always reads the youngest record of its handle,
+that the buffer drains and that no state blocks spills, issues or returns for
+good.
+
+Findings are pending and will be recorded in the models' own README, with
+the sizes at which each model runs and what it leaves out. Each
+counterexample becomes a bench case.
