@@ -425,8 +425,11 @@ The profile count falls by one when an issued handle's rejoin output appears
 A handle goes free, then queued at its landing, then issued when its header
 issues, then free at its return. A duplicate or stale return is caught as long
 as the handle is free or queued. It is not caught once the handle has been
-given out again and issued: it then takes the new packet's record, and the
-new packet's own return is reported as an error. With returns in issue order
+given out again and issued: it then takes the new packet's record and
+releases the handle. The new packet's own return is reported as an error if
+the handle is still free or queued when it arrives. If the handle has been
+given out and issued once more by then, that return in turn takes the next
+packet's record without an error. With returns in issue order
 the rotating pointer gives a handle out again 256 allocations later; with
 returns out of order it can be sooner, as the allocation rule above gives.
 
@@ -438,7 +441,12 @@ written. An issue reads it in the cycle after its decision, which the rule
 above keeps free of writes. A rejoin read has the context store in its read
 cycle. A write-buffer entry is written to the context store in a cycle without
 a rejoin read, oldest first, and leaves the buffer at the end of that cycle.
-A rejoin read in the next cycle finds it in the store.
+A rejoin read in the next cycle finds it in the store. A record pushed in a
+read cycle is not seen by that read. The record of a handle that has been
+released meanwhile is still written when its turn comes. Note that returns in
+every cycle, valid or not, hold off every drain, so the buffer fills and
+``bc_ready`` falls until the returns pause; a parser group returns no more
+handles than it was issued, which leaves the drains their cycles.
 
 Error injection
 ---------------
