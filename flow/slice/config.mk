@@ -1,0 +1,40 @@
+SLICE_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+PROJECT_DIR := $(abspath $(SLICE_DIR)/../..)
+
+export DESIGN_NAME = rse_slice
+export DESIGN_NICKNAME = rse_slice
+export PLATFORM = asap7
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/rse_slice/synth.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/rse_slice.sdc
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# memories
+SRAMS = fakeram_256x64 fakeram7_256x32 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+
+# floorplan: utilization counts cells over the core outside macros and their halos
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 0.705
+export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(SLICE_DIR)floorplan.tcl
+export FOOTPRINT_TCL = $(SLICE_DIR)pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_PLACEMENT_TCL = $(SLICE_DIR)macros.tcl
+export TAPCELL_TCL = $(SLICE_DIR)taps.tcl
+export PDN_TCL = $(SLICE_DIR)grid.tcl
+
+# placement
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/scripts/scan_stitch.tcl
+
+# routing layers: signals up to M6, so that the top's M7 straps can join the M6 supply pins
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
