@@ -971,12 +971,34 @@ rejoin outputs follow return order) and freedom from deadlock.
 
 The pipeline model runs one slice cycle by cycle with the allocator and its
 same-cycle release, both single-port stores, the write buffer with its
-forwarding, the profile counts and the five-stage ``bc_ready`` loop, and with
-no stall or bypass beyond those stated here. It checks that no landing finds
-a full table, that rejoin always reads the youngest record of its handle,
-that the buffer drains and that no state blocks spills, issues or returns for
-good.
+forwarding and the ``bc_ready`` loop, and with no stall or bypass beyond
+those stated here. It checks that no landing finds a full table, that rejoin
+always reads the newest record of its handle, that no header is overwritten
+before it issues, that headers issue in order and that no state blocks
+spills, issues or returns for good. The full five-stage loop only fits the
+run time at six handles and six queue and buffer entries, where a return
+cannot meet a landing, so the store collisions are checked at a three-stage
+loop with the same rule (ready only while every count exceeds the number of
+registers in the loop).
 
-Findings are pending and will be recorded in the models' own README, with
-the sizes at which each model runs and what it leaves out. Each
-counterexample becomes a bench case.
+Both models pass. Three findings changed this specification and Interface:
+
+* A threshold counted one stage short (four) loses a spill for an east-half
+  slice. With a queue of six, no issue and no return, a seventh spill is sent
+  in cycle 8 on a count of five and finds the queue full when it lands in
+  cycle 11. The bench's fill run replays this at full size.
+* A stale return accepted after a reissue can pass records on along a chain
+  of reissues. The first robbed packet's return is caught only if the handle
+  is not issued again by then. Interface states the window, and the bench's
+  stale run replays the chain.
+* Returns in every cycle, valid or not, hold off every drain of the write
+  buffer. A parser group that returns no more handles than it was issued
+  leaves the drains their cycles, so this is stated as a rule of the port and
+  not changed in the design.
+
+The model writer also fixed points that the plan left open: ``bc_ready``
+uses the counts of cycle n before that cycle's updates, a handle is issued
+from its decision cycle, a record pushed in a read cycle is not seen by that
+read, and the record of a released handle still drains to the store. The
+sizes, run times and what each model leaves out (SEC-DED, profiles, credits,
+resets, a full write buffer) are in the models' own README.
