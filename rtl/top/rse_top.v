@@ -434,10 +434,8 @@ module rse_top #(
         .read_data   (cfg_read_data)
     );
 
-    // slices
-    rse_slice #(
-        .CONTAINERS (CONTAINERS)
-    ) u_slice0 (
+    // slices, hardened with their own CONTAINERS, which must equal the top's
+    rse_slice u_slice0 (
         .clk               (clk),
         .rst_n             (rst_n),
         .scan_en           (scan_en),
@@ -469,9 +467,7 @@ module rse_top #(
         .pg_rejoin_error   (pg0_rejoin_error)
     );
 
-    rse_slice #(
-        .CONTAINERS (CONTAINERS)
-    ) u_slice1 (
+    rse_slice u_slice1 (
         .clk               (clk),
         .rst_n             (rst_n),
         .scan_en           (scan_en),
@@ -503,9 +499,7 @@ module rse_top #(
         .pg_rejoin_error   (pg1_rejoin_error)
     );
 
-    rse_slice #(
-        .CONTAINERS (CONTAINERS)
-    ) u_slice2 (
+    rse_slice u_slice2 (
         .clk               (clk),
         .rst_n             (rst_n),
         .scan_en           (scan_en),
@@ -537,9 +531,7 @@ module rse_top #(
         .pg_rejoin_error   (pg2_rejoin_error)
     );
 
-    rse_slice #(
-        .CONTAINERS (CONTAINERS)
-    ) u_slice3 (
+    rse_slice u_slice3 (
         .clk               (clk),
         .rst_n             (rst_n),
         .scan_en           (scan_en),
@@ -571,9 +563,7 @@ module rse_top #(
         .pg_rejoin_error   (pg3_rejoin_error)
     );
 
-    rse_slice #(
-        .CONTAINERS (CONTAINERS)
-    ) u_slice4 (
+    rse_slice u_slice4 (
         .clk               (clk),
         .rst_n             (rst_n),
         .scan_en           (scan_en),
@@ -605,9 +595,7 @@ module rse_top #(
         .pg_rejoin_error   (pg4_rejoin_error)
     );
 
-    rse_slice #(
-        .CONTAINERS (CONTAINERS)
-    ) u_slice5 (
+    rse_slice u_slice5 (
         .clk               (clk),
         .rst_n             (rst_n),
         .scan_en           (scan_en),
@@ -639,9 +627,7 @@ module rse_top #(
         .pg_rejoin_error   (pg5_rejoin_error)
     );
 
-    rse_slice #(
-        .CONTAINERS (CONTAINERS)
-    ) u_slice6 (
+    rse_slice u_slice6 (
         .clk               (clk),
         .rst_n             (rst_n),
         .scan_en           (scan_en),
@@ -673,9 +659,7 @@ module rse_top #(
         .pg_rejoin_error   (pg6_rejoin_error)
     );
 
-    rse_slice #(
-        .CONTAINERS (CONTAINERS)
-    ) u_slice7 (
+    rse_slice u_slice7 (
         .clk               (clk),
         .rst_n             (rst_n),
         .scan_en           (scan_en),

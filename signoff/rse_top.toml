@@ -1,0 +1,64 @@
+include = "signoff/rse_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/rse_top/synth.v"
+def = "build/top/final/rse_top.def"
+gds = "build/top/final/rse_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rse_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rse_top.shift.sdc"]
+
+[[macro]]
+name = "rse_slice"
+lef = "build/slice/views/rse_slice.lef"
+gds = "build/slice/final/rse_slice.gds"
+lib = { slow = "build/slice/views/rse_slice_SS.lib", typical = "build/slice/views/rse_slice_TT.lib", fast = "build/slice/views/rse_slice_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each synchronized by two flip-flops of its domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_regport_front.u_sync_core_reset.*"]
+modes = ["func"]
+reason = "the register port's reg_clk side watches the core reset to abort a transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport_front.front_req", "u_regport_core.*"]
+modes = ["func"]
+reason = "four-phase request, acknowledge and busy levels between reg_clk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport_front.held_*", "u_regport_core.*rdata*"]
+modes = ["func"]
+reason = "address, data and read data are held while the synchronized request or acknowledge is up"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout; functional mode holds scan_en low"
