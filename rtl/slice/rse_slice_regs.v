@@ -186,18 +186,19 @@ module rse_slice_regs (
         end
     end
 
-    // response, two cycles after the request
+    // response, two cycles after the request; the data is zero outside it,
+    // because the top ORs the read data of all slices
     wire clk_response;
 
     rse_clock_gate u_gate_response (
         .clk         (clk),
-        .enable      (request_valid | reset),
+        .enable      (request_valid | cfg_rvalid | reset),
         .test_enable (scan_en),
         .gated_clk   (clk_response)
     );
 
     always @(posedge clk_response) begin
-        cfg_rdata <= request_write ? 32'd0 : read_value;
+        cfg_rdata <= (request_valid & ~request_write & ~reset) ? read_value : 32'd0;
     end
 
     always @(posedge clk) begin

@@ -12,7 +12,7 @@ module rse_cfg_master (
     output reg  [7:0]   cfg_addr,
     output reg  [31:0]  cfg_wdata,
     input  wire [7:0]   rvalid_seen,
-    input  wire [255:0] rdata_seen,
+    input  wire [31:0]  rdata_seen,
     output wire         busy,
     output wire         done,
     output wire [31:0]  read_data
@@ -26,18 +26,13 @@ module rse_cfg_master (
     wire        request_clk;
     wire        collect_clk;
 
-    integer g;
-
     // transfer ends when every addressed slice has answered
     assign pending_next = pending & ~rvalid_seen;
     assign busy = |pending;
     assign done = busy & ~(|pending_next);
 
     always @(*) begin
-        returned = 32'd0;
-        for (g = 0; g < 8; g = g + 1) begin
-            returned = returned | (rdata_seen[32*g +: 32] & {32{rvalid_seen[g]}});
-        end
+        returned = rdata_seen & {32{|rvalid_seen}};
     end
 
     assign read_data = collected | returned;

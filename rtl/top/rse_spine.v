@@ -29,7 +29,7 @@ module rse_spine #(
     input  wire                       cfg_busy,
     output reg  [7:0]                 ready_seen,
     output reg  [7:0]                 rvalid_seen,
-    output wire [255:0]               rdata_seen
+    output reg  [31:0]                rdata_seen
 );
 
     wire [3:0] launch_east;
@@ -94,26 +94,29 @@ module rse_spine #(
         rvalid_seen <= reset ? 8'd0 : cfg_rvalid;
     end
 
-    // read data returns, open while a transfer is in flight
-    genvar g;
-    generate
-        for (g = 0; g < 8; g = g + 1) begin : g_rdata
-            wire       rdata_clk;
-            reg [31:0] rdata;
+    // read data return; a slice drives zeros outside its response, so
+    // one register takes the OR of all eight
+    wire       rdata_clk;
+    reg [31:0] rdata_any;
 
-            rse_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (cfg_busy | reset),
-                .test_enable (scan_en),
-                .gated_clk   (rdata_clk)
-            );
+    integer g;
 
-            always @(posedge rdata_clk) begin
-                rdata <= cfg_rdata[32*g +: 32];
-            end
-
-            assign rdata_seen[32*g +: 32] = rdata;
+    always @(*) begin
+        rdata_any = 32'd0;
+        for (g = 0; g < 8; g = g + 1) begin
+            rdata_any = rdata_any | cfg_rdata[32*g +: 32];
         end
-    endgenerate
+    end
+
+    rse_clock_gate u_gate_rdata (
+        .clk         (clk),
+        .enable      (cfg_busy | reset),
+        .test_enable (scan_en),
+        .gated_clk   (rdata_clk)
+    );
+
+    always @(posedge rdata_clk) begin
+        rdata_seen <= rdata_any;
+    end
 
 endmodule

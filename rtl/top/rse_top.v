@@ -160,7 +160,7 @@ module rse_top #(
     wire [7:0]                 cfg_rvalid;
     wire [255:0]               cfg_rdata;
     wire [7:0]                 rvalid_seen;
-    wire [255:0]               rdata_seen;
+    wire [31:0]                rdata_seen;
     wire                       cfg_start;
     wire [7:0]                 cfg_mask;
     wire                       cfg_write;
