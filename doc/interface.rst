@@ -356,8 +356,12 @@ every four, whatever the credits, and the ports can be promised at most three
 quarters of the slots in total.
 
 Headers issue in the order in which they landed. An issued header appears with
-its handle and port. The handle is then "issued", and the queue entry is free
-from the cycle after the decision.
+its handle and port in cycle d+3. The handle counts as issued from cycle d+1,
+so a return of it that the slice reads in cycle d+1 or later releases it, and
+the queue entry is free from cycle d+1. Both round-robin pointers start at
+port 7 after reset, so port 0 is served first in each tier. The period count
+of a port restarts at the write of its ``RESERVE``, and its first growth is
+seen T cycles after the write takes effect.
 
 Each port p has a quantum Q (0 to 15), a period T (cycles, 1 to 65535, 0 for
 none) and a cap K (0 to 255) in its ``RESERVE`` register, and a credit
@@ -455,8 +459,10 @@ The ``INJECT`` register of a slice names up to two bits to flip in the next
 record that lands after the write. A position is {word[1:0], bit[6:0]}: bit
 0 to 63 is a data bit of that 64-bit word, 64 to 71 its check bit 0 to 7.
 A position with bit above 71, or a word above the last one that C uses, flips
-nothing. The enables clear when the record lands, and the flips are in the
-buffered and stored copy of that record only.
+nothing. If A and B name one bit, it is flipped once. The enables clear when
+the record lands, and the flips are in the buffered and stored copy of that
+record only. A record with an uncorrectable word counts once in ``errors``,
+and its corrected words are not counted.
 
 Registers
 ---------
