@@ -220,9 +220,13 @@ the record padded to whole 64-bit words and its check bits. Each entry sits
 behind a clock gate of its own. It is pushed in each landing cycle and drains its
 oldest entry into the context store in any cycle in which the return
 register holds no return. In the rejoin read cycle the return handle is
-compared with each valid entry, and the youngest match is registered with a
-hit flag for the syndrome stage, where it takes the place of the macro
-output.
+compared with each valid entry, and the youngest match is registered one-hot
+with a hit flag (five copies of the select, one per 64-bit group, to keep its
+fan-out small). In the syndrome stage the select picks the entry's word, which
+takes the place of the macro output. The entry cannot change in between: a
+push writes only the free tail entry, and a drain needs a cycle without a
+rejoin read, so the earliest drain falls on the edge that captures the
+selected word.
 
 The context store has one port. Its address is the return handle in a rejoin
 read cycle and the draining entry's handle otherwise. Its write enable is the
@@ -882,9 +886,10 @@ Rejoin takes five edges from the return register to the output register
 (see Rejoin), against the parser group's limit of six, so the output is in
 cycle r+5 and one cycle is left in hand. The syndrome stage is the tightest.
 It starts from the macro's clock-to-output of about 0.22 ns in the kit's
-model, then adds the forwarding select and six levels of XOR (five for the
-recomputed check bit, one with the stored bit), which is expected to leave
-more than 300 ps of the 922 ps available (estimate). The compare with the 72
+model, then adds the registered forwarding select, the 14-to-1 word select,
+the mux against the macro output and six levels of XOR (five for the
+recomputed check bit, one with the stored bit). On the first placement it had
++17 ps before timing repair and +78 ps after. The compare with the 72
 columns and the flip fall in the correction stage.
 
 Port budgets

@@ -58,12 +58,9 @@ module rse_rejoin #(
         vector1 <= pg_return_vector;
     end
 
-    // edge 2: state, forwarded word and profile of the read cycle
+    // edge 2: state and profile of the read cycle
     reg                   released2;
     reg [2:0]             profile2;
-    reg                   hit2;
-    reg [DATA_WIDTH-1:0]  buffer_data2;
-    reg [CHECK_WIDTH-1:0] buffer_check2;
     reg [511:0]           vector2;
 
     wire clk_read;
@@ -78,15 +75,12 @@ module rse_rejoin #(
     always @(posedge clk_read) begin
         released2 <= released;
         profile2 <= profile;
-        hit2 <= buffer_hit;
-        buffer_data2 <= buffer_data;
-        buffer_check2 <= buffer_check;
         vector2 <= vector1;
     end
 
-    // edge 3: syndrome
-    wire [DATA_WIDTH-1:0]  word_data = hit2 ? buffer_data2 : store_data;
-    wire [CHECK_WIDTH-1:0] word_check = hit2 ? buffer_check2 : store_check;
+    // edge 3: syndrome, on the forwarded entry that the write buffer selects in this cycle
+    wire [DATA_WIDTH-1:0]  word_data = buffer_hit ? buffer_data : store_data;
+    wire [CHECK_WIDTH-1:0] word_check = buffer_hit ? buffer_check : store_check;
     wire [CHECK_WIDTH-1:0] recomputed;
 
     genvar word;

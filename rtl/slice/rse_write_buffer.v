@@ -128,15 +128,44 @@ module rse_write_buffer #(
     wire [DEPTH-1:0] younger = match & below_tail;
     wire [DEPTH-1:0] pick = (|younger) ? last_one(younger) : last_one(match);
 
+    // the youngest match is registered in the read cycle and selects the entry in the next one.
+    // the selected entry cannot change in between: no drain runs in a read cycle, and a push
+    // writes only the free tail entry, never a valid one.
+    localparam GROUPS = (WIDTH + 63) / 64;
+
+    reg [GROUPS*DEPTH-1:0] pick_groups;
+    reg                    hit_flag;
+    wire                   clk_pick;
+
+    rse_clock_gate u_gate_pick (
+        .clk         (clk),
+        .enable      (hold | reset),
+        .test_enable (scan_en),
+        .gated_clk   (clk_pick)
+    );
+
+    // one copy of the select per 64-bit group, to keep its fan-out low
+    always @(posedge clk_pick) begin
+        if (reset) begin
+            hit_flag <= 1'b0;
+            pick_groups <= {(GROUPS*DEPTH){1'b0}};
+        end else begin
+            hit_flag <= |match;
+            pick_groups <= {GROUPS{pick}};
+        end
+    end
+
     reg [WIDTH-1:0] picked_word;
+    integer         position;
 
     always @(*) begin
         picked_word = {WIDTH{1'b0}};
         for (index = 0; index < DEPTH; index = index + 1)
-            picked_word = picked_word | ({WIDTH{pick[index]}} & entries[ENTRY_WIDTH*index +: WIDTH]);
+            for (position = 0; position < WIDTH; position = position + 1)
+                picked_word[position] = picked_word[position] | (pick_groups[DEPTH*(position/64)+index] & entries[ENTRY_WIDTH*index+position]);
     end
 
-    assign hit = |match;
+    assign hit = hit_flag;
     assign hit_word = picked_word;
 
 endmodule
