@@ -1,0 +1,89 @@
+# times in ps, capacitances in fF
+
+# core clock
+create_clock -name clk -period 952 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# register port clock
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register_port [at_mean_arrival reg_clk]
+
+# deparser intake, west edge
+set intake_inputs [get_ports -filter "direction == input" dp_*]
+set intake_outputs [get_ports -filter "direction == output" dp_*]
+set_input_delay {*}$core -max 380 $intake_inputs
+set_input_delay {*}$core -min 0 $intake_inputs
+set_output_delay {*}$core -max 380 $intake_outputs
+set_output_delay {*}$core -min 0 $intake_outputs
+
+# parser group buses of the eight slices
+set group_inputs [get_ports -filter "direction == input" pg*]
+set group_outputs [get_ports -filter "direction == output" pg*]
+set_input_delay {*}$core -max 430 $group_inputs
+set_input_delay {*}$core -min 0 $group_inputs
+set_output_delay {*}$core -max 430 $group_outputs
+set_output_delay {*}$core -min 0 $group_outputs
+
+# scan chains, bit 8 is the register port's chain
+set core_scan_inputs {}
+set core_scan_outputs {}
+foreach port [get_ports {scan_in* scan_out*}] {
+    set name [get_full_name $port]
+    if {[string match {scan_in\[8\]} $name] || [string match {scan_out\[8\]} $name]} continue
+    if {[string match scan_in* $name]} {
+        lappend core_scan_inputs $port
+    } else {
+        lappend core_scan_outputs $port
+    }
+}
+set_input_delay {*}$core -max 430 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 430 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$register_port -max 430 [get_ports {scan_in[8]}]
+set_input_delay {*}$register_port -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$register_port -max 430 [get_ports {scan_out[8]}]
+set_output_delay {*}$register_port -min 0 [get_ports {scan_out[8]}]
+
+# scan enable reaches the clock gates and scan flops of both domains
+set_input_delay {*}$core -max 430 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$register_port -max 430 -add_delay [get_ports scan_en]
+set_input_delay {*}$register_port -min 0 -add_delay [get_ports scan_en]
+
+# register port, west edge
+set register_inputs [get_ports -filter "direction == input" rp_*]
+set register_outputs [get_ports -filter "direction == output" rp_*]
+set_input_delay {*}$register_port -max 2500 $register_inputs
+set_input_delay {*}$register_port -min 0 $register_inputs
+set_output_delay {*}$register_port -max 2500 $register_outputs
+set_output_delay {*}$register_port -min 0 $register_outputs
+
+# reg_clk and clk are asynchronous. The request, acknowledge and core-reset levels cross through
+# two-flop synchronizers and the address, data and read data are held while they do, so every
+# crossing is bounded to one core period in place of a timed check and has no hold check
+set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 952 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# rst_n and reg_rst_n are asynchronous and feed only reset synchronizers, here and in each
+# slice, so they get a delay bound in place of a clocked budget and no hold check
+set_max_delay 952 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -1,0 +1,5 @@
+library (cells_empty) {
+  delay_model : table_lookup;
+  time_unit : "1ps";
+  capacitive_load_unit (1,ff);
+}
