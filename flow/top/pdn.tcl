@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] outline.tcl]
+derive_outline
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# top cells: rails on M1 and M2, joined to the M7 straps
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# M7 straps cross the slices' M6 supply pins and the top's rails
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+
+# mesh over the whole die, fed at the points that feed.tcl adds
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0
+
+# the stacks from the rails to M7 end in V6 cuts, which need the same wider
+# pitch as the slice connections below
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# slices: their M6 pins meet the top's M7 straps; the vias get a wider cut
+# pitch because the default arrays break the V6 spacing rule
+set slice_master [[slice_master] getName]
+define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE \
+    -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
