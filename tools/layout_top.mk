@@ -1,0 +1,184 @@
+BUILD ?= build
+RTL_COMMON ?= $(sort $(wildcard rtl/common/*.v))
+RTL_SLICE ?= $(sort $(wildcard rtl/slice/*.v))
+RTL_TOP ?= $(sort $(wildcard rtl/top/*.v))
+
+TOP_BUILD := $(BUILD)/top
+TOP_FLOW := flow/top
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_WORK := $(abspath $(TOP_BUILD)/work)
+TOP_RESULTS := $(TOP_WORK)/results/asap7/rse_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/rse_top/base
+TOP_LOGS := $(TOP_WORK)/logs/asap7/rse_top/base
+TOP_VIEWS := $(abspath $(TOP_BUILD)/views)
+TOP_THREADS := 3
+
+# netlist: the synthesis result once it exists, else a trial netlist of our own
+TOP_SYNTH_NETLIST := $(BUILD)/synth/rse_top/synth.v
+TOP_TRIAL_NETLIST := $(TOP_BUILD)/trial/synth.v
+TOP_NETLIST ?= $(if $(wildcard $(TOP_SYNTH_NETLIST)),$(TOP_SYNTH_NETLIST),$(TOP_TRIAL_NETLIST))
+TOP_SDC ?= constraints/rse_top.func.sdc
+TOP_SDC_SOURCES := $(TOP_SDC) constraints/rse_top.sdc
+
+# slice views: the slice's own abstract once its flow writes one, else one
+# drawn from the slice floorplan, else one from the planned outline
+TOP_SLICE_LEF := $(firstword $(shell find $(BUILD)/slice -name rse_slice.lef -path '*results*' 2>/dev/null))
+TOP_SLICE_FLOORPLAN := $(firstword $(shell find $(BUILD)/slice -name 2_floorplan.odb 2>/dev/null))
+
+TOP_CELLS := $(BUILD)/cells/approved.txt
+TOP_DONT_USE_LIST := $(BUILD)/cells/dont_use.txt
+TOP_PLACED_DEF := $(abspath $(TOP_BUILD)/rse_top_placed.def)
+
+# the approved list, and no SLVT in any repair: the top's paths meet without
+# it, and the placement repair otherwise spends it on the parser group paths,
+# whose budget leaves no margin by design
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
+	WORK_HOME=$(TOP_WORK) \
+	TOP_VIEWS=$(TOP_VIEWS) \
+	OPENROAD_EXE=/usr/local/bin/laypnr \
+	NUM_CORES=$(TOP_THREADS) \
+	DONT_USE_CELLS="$$(cat $(TOP_DONT_USE_LIST)) *x1p*_ASAP7* *xp*_ASAP7* ICG* *_ASAP7_75t_SL"
+
+TOP_LAYPNR = laypnr -exit -no_init -threads $(TOP_THREADS)
+
+# stage hash: inputs by content and the variables of config.mk that the
+# stage reads; the stamp is rewritten only when the hash changes
+define top_stamp
+	@mkdir -p $(TOP_STAMPS)
+	@{ sha256sum /dev/null $(2) | cut -c1-64; grep -E '^export ($(3)) ' $(TOP_FLOW)/config.mk || true; echo '$(4)'; } \
+		| sha256sum > $(TOP_STAMPS)/$(1).new
+	@cmp -s $(TOP_STAMPS)/$(1).new $(TOP_STAMPS)/$(1).hash || mv $(TOP_STAMPS)/$(1).new $(TOP_STAMPS)/$(1).hash
+	@rm -f $(TOP_STAMPS)/$(1).new
+endef
+
+.PHONY: top-views top-netlist top-floorplan top-place top-report top-def top-picture \
+	top-check top-clean top-stamps-force
+
+top-stamps-force:
+
+$(TOP_STAMPS)/views.hash: top-stamps-force
+	$(call top_stamp,views,$(TOP_FLOW)/slice_views.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_FLOORPLAN),,$(TOP_SLICE_LEF) $(TOP_SLICE_FLOORPLAN))
+
+$(TOP_STAMPS)/synth.hash: top-stamps-force
+	$(call top_stamp,synth,$(TOP_NETLIST) $(TOP_SDC_SOURCES) $(TOP_CELLS) $(TOP_DONT_USE_LIST),DESIGN_NAME|CORNER|ASAP7_USE_VT|ADDITIONAL_LEFS|ADDITIONAL_LIBS,$(TOP_NETLIST))
+
+$(TOP_STAMPS)/floorplan.hash: top-stamps-force
+	$(call top_stamp,floorplan,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/outline.tcl scripts/scan_swap.tcl,PRE_FLOORPLAN_TCL|POST_FLOORPLAN_TCL|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER,)
+
+$(TOP_STAMPS)/macros.hash: top-stamps-force
+	$(call top_stamp,macros,$(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/outline.tcl,MACRO_PLACEMENT_TCL|MACRO_PLACE_HALO,)
+
+$(TOP_STAMPS)/tapcell.hash: top-stamps-force
+	$(call top_stamp,tapcell,$(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/outline.tcl,TAPCELL_TCL|MACRO_ROWS_HALO_X|MACRO_ROWS_HALO_Y,)
+
+$(TOP_STAMPS)/pdn.hash: top-stamps-force
+	$(call top_stamp,pdn,$(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/feed.tcl $(TOP_FLOW)/outline.tcl,PDN_TCL|POST_PDN_TCL,)
+
+$(TOP_STAMPS)/global_place.hash: top-stamps-force
+	$(call top_stamp,global_place,$(TOP_FLOW)/spine.tcl $(TOP_FLOW)/ports.tcl $(TOP_FLOW)/release.tcl $(TOP_FLOW)/outline.tcl,PLACE_DENSITY|GPL_[A-Z_]+|PRE_GLOBAL_PLACE_SKIP_IO_TCL|PRE_GLOBAL_PLACE_TCL|POST_GLOBAL_PLACE_TCL|CELL_PAD_IN_SITES_GLOBAL_PLACEMENT|DONT_BUFFER_PORTS,)
+
+$(TOP_STAMPS)/resize.hash: top-stamps-force
+	$(call top_stamp,resize,$(TOP_FLOW)/resize.tcl,PRE_RESIZE_TCL|TNS_END_PERCENT|MAX_FANOUT|SETUP_SLACK_MARGIN,)
+
+$(TOP_STAMPS)/detail_place.hash: top-stamps-force
+	$(call top_stamp,detail_place,,CELL_PAD_IN_SITES_DETAIL_PLACEMENT|ENABLE_DPO|DPO_MAX_DISPLACEMENT,)
+
+$(TOP_STAMPS)/repair.hash: top-stamps-force
+	$(call top_stamp,repair,$(TOP_FLOW)/repair.tcl,TNS_END_PERCENT|SETUP_SLACK_MARGIN|CELL_PAD_IN_SITES_DETAIL_PLACEMENT|PRE_REPAIR_TIMING_POST_PLACE_TCL,)
+
+$(TOP_STAMPS)/report.hash: top-stamps-force
+	$(call top_stamp,report,$(TOP_FLOW)/report.tcl $(TOP_FLOW)/picture.tcl,,)
+
+# slice views
+$(TOP_VIEWS)/rse_slice.lef: $(TOP_STAMPS)/views.hash
+	@mkdir -p $(TOP_VIEWS)
+	tclsh $(TOP_FLOW)/slice_views.tcl $(TOP_VIEWS)/planned
+	cp $(TOP_VIEWS)/planned/rse_slice.lib $(TOP_VIEWS)/rse_slice.lib
+	@if [ -n "$(TOP_SLICE_LEF)" ]; then \
+		echo "slice views: abstract $(TOP_SLICE_LEF)"; cp $(TOP_SLICE_LEF) $@; \
+	elif [ -n "$(TOP_SLICE_FLOORPLAN)" ]; then \
+		echo "slice views: abstract of the floorplan $(TOP_SLICE_FLOORPLAN)"; \
+		echo "read_db $(abspath $(TOP_SLICE_FLOORPLAN)); write_abstract_lef -bloat_occupied_layers $@" > $(TOP_VIEWS)/abstract.tcl; \
+		$(TOP_LAYPNR) $(TOP_VIEWS)/abstract.tcl > $(TOP_VIEWS)/abstract.log 2>&1 || { tail -20 $(TOP_VIEWS)/abstract.log; exit 1; }; \
+	else \
+		echo "slice views: planned outline"; cp $(TOP_VIEWS)/planned/rse_slice.lef $@; \
+	fi
+
+$(TOP_VIEWS)/rse_slice.lib: $(TOP_VIEWS)/rse_slice.lef
+
+top-views: $(TOP_VIEWS)/rse_slice.lef
+
+# trial netlist, with the slice as a black box
+$(TOP_TRIAL_NETLIST): tools/synth.tcl $(TOP_SDC_SOURCES) $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) $(TOP_CELLS)
+	@mkdir -p $(@D)
+	gatesyn --run-record $(@D)/run.json tools/synth.tcl rse_top $(@D) $(BUILD)/cells "RVT LVT SLVT" \
+		"CONTAINERS=16" "rse_slice" constraints/rse_top.sdc $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) \
+		> $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area) ' $(@D)/results.txt
+
+top-netlist: $(TOP_NETLIST)
+
+# stages, each keeping its database; the netlist reader takes no parameters on
+# a hardened block, so the slice's CONTAINERS, checked equal to the one it is
+# hardened with, is dropped from its instances
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_CELLS) $(TOP_VIEWS)/rse_slice.lef $(TOP_STAMPS)/synth.hash
+	@mkdir -p $(TOP_RESULTS)
+	@if grep -E '^\s*rse_slice #' $(TOP_NETLIST) | grep -vq "CONTAINERS(32'sh00000010)"; then \
+		echo "$(TOP_NETLIST): a slice is built with another CONTAINERS than its hardened 16"; exit 1; fi
+	sed -E "s/^(\s*rse_slice) #\(\.CONTAINERS\(32'sh00000010\)\)/\1/" $(TOP_NETLIST) > $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth
+
+$(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_STAMPS)/floorplan.hash $(TOP_RESULTS)/1_synth.odb
+	$(TOP_ORFS) do-2_1_floorplan
+
+$(TOP_RESULTS)/2_2_floorplan_macro.odb: $(TOP_STAMPS)/macros.hash $(TOP_RESULTS)/2_1_floorplan.odb
+	$(TOP_ORFS) do-2_2_floorplan_macro
+
+$(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TOP_STAMPS)/tapcell.hash $(TOP_RESULTS)/2_2_floorplan_macro.odb
+	$(TOP_ORFS) do-2_3_floorplan_tapcell
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/pdn.hash $(TOP_RESULTS)/2_3_floorplan_tapcell.odb
+	$(TOP_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_STAMPS)/global_place.hash $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP_RESULTS)/3_4_place_resized.odb: $(TOP_STAMPS)/resize.hash $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_ORFS) do-3_4_place_resized
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/detail_place.hash $(TOP_RESULTS)/3_4_place_resized.odb
+	$(TOP_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_STAMPS)/repair.hash $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-3_6_place_repair_timing
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_6_place_repair_timing.odb
+
+# timing, congestion and the placed DEF for the early sign-off run
+$(TOP_PLACED_DEF): $(TOP_STAMPS)/report.hash $(TOP_RESULTS)/3_6_place_repair_timing.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/report.tcl) RUN_LOG_NAME_STEM=3_top_report \
+		PLACED_DEF=$(TOP_PLACED_DEF)
+	@cat $(TOP_REPORTS)/3_top_paths.rpt $(TOP_REPORTS)/3_top_tns.rpt
+
+top-report top-def: $(TOP_PLACED_DEF)
+
+TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) \
+	$(TOP_VIEWS)/rse_slice.lef
+
+top-check: $(TOP_PLACED_DEF)
+	CHECK_DESIGN=$(TOP_PLACED_DEF) CHECK_LEFS='$(TOP_LEFS)' CHECK_TARGETS=$(TOP_FLOW)/targets.tcl \
+		CHECK_CONFIG=$(TOP_FLOW)/config.mk $(TOP_LAYPNR) scripts/check_floorplan.tcl
+
+top-picture: $(TOP_PLACED_DEF)
+	env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) \
+		PICTURE_LEFS='$(TOP_LEFS)' PICTURE_DEF=$(TOP_PLACED_DEF) PICTURE_PNG=$(abspath doc/images/rse_top_placed.png) \
+		openroad -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/3_top_picture.log 2>&1 \
+		|| { tail -20 $(TOP_LOGS)/3_top_picture.log; exit 1; }
+	@test -s doc/images/rse_top_placed.png
+
+top-clean:
+	rm -rf $(TOP_WORK) $(TOP_STAMPS) $(TOP_VIEWS) $(TOP_PLACED_DEF)
