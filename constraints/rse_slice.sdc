@@ -25,9 +25,9 @@ set core [at_mean_arrival clk]
 # parser group bus and scan chains, outer edge
 set outer_inputs [get_ports -filter "direction == input" {pg_* scan_in*}]
 set outer_outputs [get_ports -filter "direction == output" {pg_* scan_out*}]
-set_input_delay {*}$core -max 455 $outer_inputs
+set_input_delay {*}$core -max 465 $outer_inputs
 set_input_delay {*}$core -min 0 $outer_inputs
-set_output_delay {*}$core -max 455 $outer_outputs
+set_output_delay {*}$core -max 465 $outer_outputs
 set_output_delay {*}$core -min 0 $outer_outputs
 
 # broadcast, configuration bus and scan enable, inner edge

@@ -211,7 +211,7 @@ output, in both directions. Setup and hold uncertainty are 30 ps and 8 ps.
    * - ``rse_slice``
      - ``pg_*``, ``scan_in``, ``scan_out``
      - ``clk``
-     - 455 ps
+     - 465 ps
      - 3 ns
    * - ``rse_slice``
      - ``bc_*``, ``cfg_*``

@@ -904,8 +904,11 @@ Port budgets
      - Split
    * - ``pg*``
      - 430 ps in and out
-     - 455 ps in and out
-     - 25 ps for the top's port buffer and its wire of at most 5 um
+     - 465 ps in and out
+     - 35 ps for the top's port buffer and its wire of at most 5 um. The
+       first split gave 25 ps, but the fastest approved buffer took 25.7 ps
+       and its wire 0.8 ps on the first placed top, so the slice gives 10 ps
+       more; its pg paths run straight to or from registers.
    * - ``bc_*``, ``cfg_*``
      - internal
      - 550 ps in and out

@@ -14,13 +14,14 @@ sdc = ["constraints/rse_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/rse_slice.shift.sdc"]
 
-# the slice's own budgets: the top's 430 ps on the pg ports plus 25 ps for its buffer and wire,
+# the slice's own budgets: the top's 430 ps on the pg ports plus 35 ps for its port buffer and
+# wire (the best approved buffer took 26.5 ps on the placed top),
 # and 550 ps on the broadcast and configuration buses, whose spine segment the top times
 [[timing.port]]
 name = ["pg_*", "scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.455]
-output_ns = [0.0, 0.455]
+input_ns = [0.0, 0.465]
+output_ns = [0.0, 0.465]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -43,8 +44,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.455]
-output_ns = [0.0, 0.455]
+input_ns = [0.0, 0.465]
+output_ns = [0.0, 0.465]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

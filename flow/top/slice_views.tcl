@@ -11,18 +11,18 @@ set period 952.0
 
 # ports: name width direction edge budget_ps
 set ports {
-    {pg_header_valid   1    output outer 455}
-    {pg_header_data    1024 output outer 455}
-    {pg_header_handle  8    output outer 455}
-    {pg_header_port    3    output outer 455}
-    {pg_slot_grant     8    output outer 455}
-    {pg_slot_request   8    input  outer 455}
-    {pg_return_valid   1    input  outer 455}
-    {pg_return_handle  8    input  outer 455}
-    {pg_return_vector  512  input  outer 455}
-    {pg_rejoin_valid   1    output outer 455}
-    {pg_rejoin_vector  512  output outer 455}
-    {pg_rejoin_error   1    output outer 455}
+    {pg_header_valid   1    output outer 465}
+    {pg_header_data    1024 output outer 465}
+    {pg_header_handle  8    output outer 465}
+    {pg_header_port    3    output outer 465}
+    {pg_slot_grant     8    output outer 465}
+    {pg_slot_request   8    input  outer 465}
+    {pg_return_valid   1    input  outer 465}
+    {pg_return_handle  8    input  outer 465}
+    {pg_return_vector  512  input  outer 465}
+    {pg_rejoin_valid   1    output outer 465}
+    {pg_rejoin_vector  512  output outer 465}
+    {pg_rejoin_error   1    output outer 465}
     {scan_in           8    input  outer 0}
     {scan_out          8    output outer 0}
     {bc_valid          1    input  inner 550}
