@@ -111,7 +111,16 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     utl::error FLW 934 "chain $chain holds only synchronizer first stages"
   }
 
-  set previous [port_net "scan_in\[$chain\]"]
+  # the scan ports get port buffers of their own, as every other port has
+  set first_flop [lindex $order 0 0]
+  set port_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$chain"]
+  [$port_buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+  set previous [odb::dbNet_create $block "scan_in_chain_$chain"]
+  [$port_buffer findITerm Y] connect $previous
+  set location [$first_flop getLocation]
+  $port_buffer setLocation [lindex $location 0] [lindex $location 1]
+  $port_buffer setPlacementStatus PLACED
+
   foreach flop $order {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $previous
@@ -129,14 +138,20 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
   set output_net [odb::dbNet_create $block "scan_out_chain_$chain"]
   $output_port connect $output_net
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
   set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable_net
-  [$gate findITerm Y] connect $output_net
+  [$gate findITerm Y] connect $gated_net
+  set port_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  [$port_buffer findITerm A] connect $gated_net
+  [$port_buffer findITerm Y] connect $output_net
   set last_flop [lindex $order end 0]
   set location [$last_flop getLocation]
-  $gate setLocation [lindex $location 0] [lindex $location 1]
-  $gate setPlacementStatus PLACED
+  foreach inst [list $gate $port_buffer] {
+    $inst setLocation [lindex $location 0] [lindex $location 1]
+    $inst setPlacementStatus PLACED
+  }
 
   puts $report "chain $chain: [llength $order] flops, scan_in\[$chain\] -> [[lindex $order 0 0] getName] ...\
     [$last_flop getName] -> [$gate getName] -> scan_out\[$chain\]"

@@ -63,8 +63,10 @@ if { $store_y + $store_height + $halo_y > $core_uy } {
   utl::error FLW 902 "macro rows do not fit in a core [format %.2f $core_height] um high"
 }
 
-# header queue: channel, centre gap and channel of equal width
-set header_gap [expr { ($core_width - 4 * $header_width - 2 * $halo_x) / 3.0 }]
+# header queue: the two channels carry both macros' pins and their data,
+# the centre gap none, so each channel is 1.5 times as wide as the centre gap
+set header_free [expr { $core_width - 4 * $header_width - 2 * $halo_x }]
+set header_gap [expr { 1.5 * $header_free / 4.0 }]
 set header_x [list \
   [expr { $core_lx + $halo_x }] \
   [expr { $core_lx + $halo_x + $header_width + $header_gap }] \
@@ -88,27 +90,61 @@ if { $header_gap - 2 * $halo_x < $hold_width } {
   utl::error FLW 903 "header channels leave rows of [format %.2f [expr { $header_gap - 2 * $halo_x }]] um"
 }
 
-# context store: equal strips west of each macro, the last macro on the east halo
-set store_total 0.0
-foreach inst $stores {
-  set store_total [expr { $store_total + [lindex [size_of $inst] 0] }]
+# the pin edge of each macro is moved by a few sites so that the global
+# router's cell (0.57 um here) that holds its pins lies mostly outside the
+# macro: with the cell mostly over the macro, its few tracks overflowed
+set gcell 0.57
+proc pin_edge_x { x width orientation step gcell } {
+  set x [snap $x $step]
+  for { set shift 0 } { $shift <= 10 } { incr shift } {
+    foreach sign {1 -1} {
+      set moved [expr { $x + $sign * $shift * $step }]
+      if { $orientation == "MY" } {
+        set offset [expr { fmod($moved + $width, $gcell) }]
+        set fits [expr { $offset >= 0.05 && $offset <= 0.17 }]
+      } else {
+        set offset [expr { fmod($moved, $gcell) }]
+        set fits [expr { $offset >= 0.40 && $offset <= 0.52 }]
+      }
+      if { $fits } {
+        return $moved
+      }
+    }
+  }
+  return $x
 }
-set strip [expr { ($core_width - $store_total - $halo_x) / [llength $stores] }]
+
+foreach inst $headers x $header_x orientation $header_orientation {
+  set x [pin_edge_x $x $header_width $orientation $x_step $gcell]
+  place_macro -macro_name [$inst getName] -location [list $x $header_y] -orientation $orientation -exact
+}
+
+# context store: the last macro on the east halo, and the one before it just
+# west of the east header channel, so that the header data that pass upright
+# through that channel find a strip above it and not a macro; the other strips
+# west of each macro are equal, which puts one over the west channel as well
+set last [lindex $stores end]
+set last_x [expr { $core_ux - $halo_x - [lindex [size_of $last] 0] }]
+set east_channel_x [expr { double([[[lindex $headers 2] getBBox] xMax]) / $dbu }]
+set before [lindex $stores end-1]
+set before_x [expr { min($east_channel_x, $last_x - 2 * $halo_x) - [lindex [size_of $before] 0] }]
+set west_total 0.0
+foreach inst [lrange $stores 0 end-2] {
+  set west_total [expr { $west_total + [lindex [size_of $inst] 0] }]
+}
+set strip [expr { ($before_x - $core_lx - $west_total) / ([llength $stores] - 1) }]
 set store_x {}
 set x $core_lx
-foreach inst $stores {
+foreach inst [lrange $stores 0 end-2] {
   set x [expr { $x + $strip }]
   lappend store_x $x
   set x [expr { $x + [lindex [size_of $inst] 0] }]
 }
+lappend store_x $before_x $last_x
 
-foreach inst $headers x $header_x orientation $header_orientation {
-  place_macro -macro_name [$inst getName] -location [list [snap $x $x_step] $header_y] \
-    -orientation $orientation -exact
-}
 foreach inst $stores x $store_x {
-  place_macro -macro_name [$inst getName] -location [list [snap $x $x_step] $store_y] \
-    -orientation R0 -exact
+  set x [pin_edge_x $x [lindex [size_of $inst] 0] R0 $x_step $gcell]
+  place_macro -macro_name [$inst getName] -location [list $x $store_y] -orientation R0 -exact
 }
 
 foreach inst [concat $headers $stores] {
@@ -118,6 +154,21 @@ foreach inst [concat $headers $stores] {
     [expr { double([$box xMax]) / $dbu }] [expr { double([$box yMax]) / $dbu }]]
   $inst setPlacementStatus FIRM
 }
-puts [format "macro rows: inner band %.2f um, header channels %.2f um, store strips %.2f um, outer band %.2f um" \
+puts [format "macro rows: inner band %.2f um, header channels %.2f um, store strips %.2f and %.2f um, outer band %.2f um" \
   [expr { $header_y - $halo_y - $core_ly }] [expr { $header_gap - 2 * $halo_x }] [expr { $strip - 2 * $halo_x }] \
+  [expr { $last_x - $before_x - [lindex [size_of $before] 0] - 2 * $halo_x }] \
   [expr { $core_uy - $store_y - $store_height - $halo_y }]]
+
+# the two header channels that macro pins face carry over a thousand pins
+# each, most of them on their way to another band; cells are held to 40% there
+# so that the pins can escape. The blockage stops 1 um short of the halos,
+# where the rows' end caps stand
+set channel_density 40
+foreach pair {{0 1} {2 3}} {
+  set west [[lindex $headers [lindex $pair 0]] getBBox]
+  set east [[lindex $headers [lindex $pair 1]] getBBox]
+  set inset [expr { round(($halo_x + 1.0) * $dbu) }]
+  set blockage [odb::dbBlockage_create $block [expr { [$west xMax] + $inset }] [$west yMin] \
+    [expr { [$east xMin] - $inset }] [$east yMax]]
+  $blockage setMaxDensity $channel_density
+}
