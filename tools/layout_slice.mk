@@ -1,4 +1,5 @@
-# slice layout, netlist to placed database, on laypnr through the stock flow
+# slice layout, netlist to routed database, GDS and timing views, on laypnr
+# through the stock flow
 # stages rerun when the hash of their inputs changes, not their dates
 
 BUILD ?= build
@@ -9,7 +10,7 @@ SLICE_BUILD := $(BUILD)/slice
 SLICE_CONFIG := flow/slice/config.mk
 SLICE_RESULTS := $(SLICE_BUILD)/results/asap7/rse_slice/base
 SLICE_STAMPS := $(SLICE_BUILD)/stamps
-SLICE_THREADS := 4
+SLICE_THREADS ?= 4
 LAYPNR ?= /usr/local/bin/laypnr
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -28,25 +29,37 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SLICE_SYNTH_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_CONFIG) tools/layout_slice.mk $(wildcard $(SLICE_DONT_USE_FILE))
 SLICE_FLOORPLAN_INPUTS = flow/slice/floorplan.tcl flow/slice/pins.tcl flow/slice/macros.tcl \
-  flow/slice/taps.tcl flow/slice/grid.tcl scripts/scan_swap.tcl
+  flow/slice/taps.tcl flow/slice/grid.tcl flow/slice/route_layers.tcl scripts/scan_swap.tcl
 SLICE_PLACE_INPUTS = scripts/scan_stitch.tcl
 SLICE_REPORT_INPUTS = flow/slice/report_place.tcl constraints/rse_slice.func.sdc
+SLICE_CTS_INPUTS = flow/slice/clock.tcl flow/slice/clock_repair.tcl
+SLICE_GRT_INPUTS = flow/slice/route_repair.tcl
+SLICE_ROUTE_INPUTS =
+SLICE_FINAL_INPUTS = flow/slice/report_final.tcl
+SLICE_VIEWS_INPUTS = flow/slice/views.tcl
+SLICE_FINAL := $(SLICE_BUILD)/final
+SLICE_VIEWS := $(SLICE_BUILD)/views
 
 # a stamp holds the hash of its stage's inputs and of the stage before it,
 # and is rewritten only when that hash changes
 define slice_stamp
 	@mkdir -p $(SLICE_STAMPS)
-	@{ sha256sum $(2) | cut -d' ' -f1; $(if $(3),cat $(3);) } | sha256sum | cut -d' ' -f1 > $(1).new
+	@{ $(if $(2),sha256sum $(2) | cut -d' ' -f1;) $(if $(3),cat $(3);) } | sha256sum | cut -d' ' -f1 > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
 .PHONY: slice-synth slice-floorplan slice-place slice-report slice-image slice-check slice-check-fault \
-  slice-clean FORCE
+  slice-cts slice-grt slice-route slice-final slice-views slice-clean FORCE
 
 slice-synth: $(SLICE_RESULTS)/1_synth.odb
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 slice-place: $(SLICE_RESULTS)/3_place.odb
 slice-report: $(SLICE_BUILD)/rse_slice_placed.def
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+slice-route: $(SLICE_RESULTS)/5_route.odb
+slice-final: $(SLICE_FINAL)/rse_slice.gds
+slice-views: $(SLICE_VIEWS)/rse_slice.lef
 
 $(SLICE_STAMPS)/synth: $(SLICE_NETLIST) $(SLICE_SDC) FORCE
 	$(call slice_stamp,$@,$(SLICE_SYNTH_INPUTS))
@@ -60,6 +73,21 @@ $(SLICE_STAMPS)/place: $(SLICE_STAMPS)/floorplan FORCE
 $(SLICE_STAMPS)/report: $(SLICE_STAMPS)/place FORCE
 	$(call slice_stamp,$@,$(SLICE_REPORT_INPUTS),$<)
 
+$(SLICE_STAMPS)/cts: $(SLICE_STAMPS)/place FORCE
+	$(call slice_stamp,$@,$(SLICE_CTS_INPUTS),$<)
+
+$(SLICE_STAMPS)/grt: $(SLICE_STAMPS)/cts FORCE
+	$(call slice_stamp,$@,$(SLICE_GRT_INPUTS),$<)
+
+$(SLICE_STAMPS)/route: $(SLICE_STAMPS)/grt FORCE
+	$(call slice_stamp,$@,$(SLICE_ROUTE_INPUTS),$<)
+
+$(SLICE_STAMPS)/final: $(SLICE_STAMPS)/route FORCE
+	$(call slice_stamp,$@,$(SLICE_FINAL_INPUTS),$<)
+
+$(SLICE_STAMPS)/views: $(SLICE_STAMPS)/final FORCE
+	$(call slice_stamp,$@,$(SLICE_VIEWS_INPUTS),$<)
+
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_STAMPS)/synth
 	@mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
@@ -71,6 +99,34 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_STAMPS)/floorplan | $(SLICE_RESULTS)/1
 
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_STAMPS)/place | $(SLICE_RESULTS)/2_floorplan.odb
 	$(SLICE_FLOW) do-place
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAMPS)/cts | $(SLICE_RESULTS)/3_place.odb
+	$(SLICE_FLOW) do-cts
+
+# judge overflow and timing here before the detailed route is started
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_STAMPS)/grt | $(SLICE_RESULTS)/4_cts.odb
+	$(SLICE_FLOW) do-grt
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_STAMPS)/route | $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# extraction, final timing at both corners, then the merged GDS
+$(SLICE_FINAL)/rse_slice.gds: $(SLICE_STAMPS)/final | $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_FLOW) do-final
+	$(SLICE_FLOW) do-gds
+	@mkdir -p $(SLICE_FINAL)
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_FINAL)/rse_slice.def
+	cp $(SLICE_RESULTS)/6_final.gds $@
+
+# abstract, netlist, and a timing model and parasitics for each corner, each
+# corner in a session of its own
+$(SLICE_VIEWS)/rse_slice.lef: $(SLICE_STAMPS)/views | $(SLICE_FINAL)/rse_slice.gds
+	@mkdir -p $(SLICE_VIEWS)
+	for corner in SS TT FF; do \
+	  $(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/slice/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(SLICE_VIEWS)) || exit 1; \
+	done
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/rse_slice.v
 
 # slow-corner timing of the placed slice, and its DEF for the early sign-off run
 $(SLICE_BUILD)/rse_slice_placed.def: $(SLICE_STAMPS)/report | $(SLICE_RESULTS)/3_place.odb
@@ -103,4 +159,5 @@ slice-check-fault: $(SLICE_BUILD)/rse_slice_placed.def
 	@echo "slice-check-fault: refused as expected"
 
 slice-clean:
-	rm -rf $(SLICE_BUILD)/results $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports $(SLICE_BUILD)/objects $(SLICE_STAMPS)
+	rm -rf $(SLICE_BUILD)/results $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports $(SLICE_BUILD)/objects $(SLICE_STAMPS) \
+	  $(SLICE_FINAL) $(SLICE_VIEWS)
