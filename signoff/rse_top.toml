@@ -18,7 +18,7 @@ sdc = ["constraints/rse_top.shift.sdc"]
 name = "rse_slice"
 lef = "build/slice/views/rse_slice.lef"
 gds = "build/slice/final/rse_slice.gds"
-lib = { slow = "build/slice/views/rse_slice_SS.lib", typical = "build/slice/views/rse_slice_TT.lib", fast = "build/slice/views/rse_slice_FF.lib" }
+lib = { slow = "build/slice/views/rse_slice_ss.lib", typical = "build/slice/views/rse_slice_tt.lib", fast = "build/slice/views/rse_slice_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
