@@ -1,0 +1,34 @@
+POPPY ?= poppy
+POPPY_DIR ?= build/tb/poppy
+POPPY_PERIOD_NS ?= 0.952
+POPPY_RUNS := workload idle random fill burst errors stale registers reserve reset_core reset_reg reset_both
+POPPY_RTL := $(wildcard rtl/common/*.v) $(wildcard rtl/slice/*.v) $(wildcard rtl/top/*.v) $(wildcard sim/*.v)
+POPPY_FLAGS := --timescale 1ns/1ps --threads 3 --build-threads 3 --cache $(POPPY_DIR)/cache
+
+.PHONY: bench-poppy xcheck
+
+$(POPPY_DIR)/rtl.f: $(POPPY_RTL)
+	mkdir -p $(POPPY_DIR)
+	printf '%s\n' $(POPPY_RTL) > $@
+
+bench-poppy: $(POPPY_DIR)/rtl.f
+	@failed=""; \
+	for run in $(POPPY_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  $(POPPY) sim -f $(POPPY_DIR)/rtl.f tb/rse_model_pkg.sv tb/rse_tb.sv --top rse_tb $(POPPY_FLAGS) \
+	    +test=$$run +period_ns=$(POPPY_PERIOD_NS) > $(POPPY_DIR)/$$run.log 2>&1; \
+	  status=$$?; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v '^poppy: warning' $(POPPY_DIR)/$$run.log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    printf '%-12s pass %6.2f s\n' $$run $$(echo "$$end - $$start" | bc); \
+	  else \
+	    printf '%-12s FAIL %6.2f s\n' $$run $$(echo "$$end - $$start" | bc); failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failing runs:$$failed"; exit 1; fi
+
+xcheck: $(POPPY_DIR)/rtl.f
+	$(POPPY) sim -f $(POPPY_DIR)/rtl.f tb/rse_xcheck_tb.sv --top rse_xcheck_tb $(POPPY_FLAGS) > $(POPPY_DIR)/xcheck.log 2>&1; \
+	status=$$?; tail -n 3 $(POPPY_DIR)/xcheck.log; \
+	[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(POPPY_DIR)/xcheck.log
