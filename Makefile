@@ -1,0 +1,59 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+BUILD := build
+export BUILD
+
+RTL_COMMON := $(sort $(wildcard rtl/common/*.v))
+RTL_SLICE := $(sort $(wildcard rtl/slice/*.v))
+RTL_TOP := $(sort $(wildcard rtl/top/*.v))
+RTL := $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP)
+SIM_MODELS := $(sort $(wildcard sim/*.v))
+
+# tools and flows
+include tools/synthesis.mk
+include tools/layout_slice.mk
+include tools/layout_top.mk
+include tools/simulation.mk
+include tools/equivalence.mk
+
+# the project's own checks
+include tb/bench.mk
+include scripts/cells.mk
+include scripts/flow_check.mk
+include scripts/checks.mk
+include model/model.mk
+
+.PHONY: help ci signoff signoff-slice signoff-top handoff
+
+help:
+	@echo "make bench        testbench, every run, in the open-source simulator"
+	@echo "make ci           what CI runs on every landing"
+	@echo "make signoff      every level from a clean checkout to GDS, then sign-off and the own checks"
+	@echo "make handoff      GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "make model        protocol models (outside CI)"
+
+ci:
+	scripts/ci.sh
+
+# whole sign-off, one level at a time, the slice first because the top reads its run
+signoff-slice: slice-views
+	signoff run signoff/rse_slice.toml -j 8
+
+signoff-top: signoff-slice top-final
+	signoff run signoff/rse_top.toml -j 8
+
+signoff: signoff-top census-final scan-sim idle-power flat-timing clock-report
+
+# hand-off views
+HANDOFF := $(BUILD)/handoff
+
+handoff: slice-views top-final
+	mkdir -p $(HANDOFF)/rse_slice $(HANDOFF)/rse_top
+	cp $(BUILD)/slice/final/rse_slice.gds $(BUILD)/slice/final/rse_slice.def $(HANDOFF)/rse_slice/
+	cp $(BUILD)/slice/views/rse_slice.lef $(BUILD)/slice/views/rse_slice_*.lib $(HANDOFF)/rse_slice/
+	cp $(BUILD)/slice/views/rse_slice.v $(BUILD)/slice/views/rse_slice_*.spef $(BUILD)/slice/views/rse_slice.sdc $(HANDOFF)/rse_slice/
+	cp $(BUILD)/top/final/rse_top.gds $(BUILD)/top/final/rse_top.def $(HANDOFF)/rse_top/
+	cp constraints/rse_top.func.sdc constraints/rse_top.shift.sdc constraints/rse_top.sdc $(HANDOFF)/rse_top/
+	@ls -l $(HANDOFF)/rse_slice $(HANDOFF)/rse_top
