@@ -63,5 +63,6 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # rst_n and reg_rst_n are asynchronous and feed only reset synchronizers, here and in each
 # slice, so they get a delay bound in place of a clocked budget and no hold check
-set_max_delay 952 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay 1900 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 952 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
