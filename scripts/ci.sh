@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Runs every CI step, goes on after a failure, and ends with one summary line.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/   | /'
+    fi
+}
+
+# specification's limits and the cell list
+step lock signoff lock
+step cells make check-cells
+
+# function: testbench and mutants, each level
+step function-slice signoff run signoff/rse_slice.toml --only ${CI_FUNCTION:-lock,design,bench,mutants} --out build/signoff/ci-slice-function -j 4
+step function-top signoff run signoff/rse_top.toml --only ${CI_FUNCTION:-lock,design,bench,mutants} --out build/signoff/ci-top-function -j 4
+
+# flow at full size, as far as each level goes
+step synth make synth
+step flow-slice make ${CI_SLICE_FLOW:-slice-final slice-report}
+step floorplan-slice make slice-check
+step early-slice signoff run signoff/rse_slice.toml --early ${CI_SLICE_EARLY:-build/slice/rse_slice_placed.def} --out build/signoff/ci-slice-early -j 4
+step flow-top make ${CI_TOP_FLOW:-top-place}
+step floorplan-top make top-check
+step early-top signoff run signoff/rse_top.toml --early ${CI_TOP_EARLY:-build/top/rse_top_placed.def} --out build/signoff/ci-top-early -j 4
+step flow-results make flow-check
+
+# the last netlist of the flow against the RTL
+step equiv-slice make equiv-slice
+step equiv-top make equiv-top
+
+echo
+if ((failed > 0)); then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+((failed == 0))
