@@ -210,7 +210,11 @@ corner as a single stage. Handle reuse is described under Handle reuse.
 ``bc_ready`` is a register computed from the registered counts of free
 handles, free queue entries and free write-buffer entries and from the
 synchronized reset. The threshold is a parameter of the slice equal to the
-ready loop (five stages, see Sizes and margins).
+ready loop (five stages, see Sizes and margins). Note that the rule keeps
+some handles free: ready falls at six free handles and at most five spills
+follow, so at least one handle stays free and no more than 255 are ever in use
+(the bench's fill run reaches 254). The header queue and the write buffer, by
+contrast, fill exactly, because their spills can all be in flight together.
 
 Write buffer and context store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
