@@ -22,7 +22,7 @@ include tools/equivalence.mk
 include tb/bench.mk
 include scripts/cells.mk
 include scripts/flow_check.mk
--include scripts/checks.mk
+include scripts/checks.mk
 include model/model.mk
 
 .PHONY: help ci signoff signoff-slice signoff-top handoff

@@ -1,0 +1,139 @@
+Project checks
+==============
+
+Sign-off of ``rse_slice`` and ``rse_top`` is the installed sign-off command
+together with the checks below, which cover what that command does not
+measure. Each check reads the newest layout stage of a level that is not older
+than the stage before it, so that a database left from an earlier run is never
+taken, and prints the stage it used. Each exits non-zero on any miss and on any
+input that it cannot read, and each has a fault target that feeds it a bad input
+from ``tests/cases`` and must see it refused. The checks need the Makefile to
+include ``scripts/checks.mk`` after the layout and testbench includes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Bar
+     - Fault target and bad input
+   * - scan shift simulation
+     - ``make scan-sim``
+     - every chain of both levels shifts with its stitched length and
+       polarity, and every ``scan_out`` is low while ``scan_en`` is low
+     - ``make scan-sim-fault``, ``tests/cases/scan_faults.tcl``
+   * - idle power
+     - ``make idle-power``
+     - idle standard-cell power at most 15% of the workload's, at SS
+     - ``make idle-power-fault``, ``tests/cases/power_gates_open.tcl``
+   * - flat timing
+     - ``make flat-timing``
+     - no negative setup or hold slack in any corner and mode
+     - ``make flat-timing-fault``, ``tests/cases/flat_fast_clock.sdc``
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_sim.tcl`` runs in the layout tool on the level's database. It
+writes the netlist without physical-only cells and traces every chain from its
+``scan_in`` port through buffers and inverters to the next SDFH ``SI`` pin, to
+the pin of a hardened block, or to the ``scan_out`` port behind its AND gate.
+The traced length must equal the length in the stitch report, every scan flop
+must lie on exactly one chain, and the inverters between flops must come in
+pairs. A chain of the top that passes through a slice takes the slice's traced
+length. The testbench ``tests/scan/scan_tb.sv`` then runs the netlist in
+Verilator with cell models built from the SS Liberty functions, the project's
+SRAM models and a clock gate model of ``tests/scan/clock_gate.v``. Flops start
+from random values. With ``scan_en`` high it shifts a pseudo-random stream into
+each chain at 100 MHz for twice the longest chain plus 64 cycles, and finds the
+latency and polarity at which ``scan_out`` repeats ``scan_in``. Each SDFH
+inverts once, so a chain of N flops must show the stream after N shifts,
+inverted when N is odd. It then fills every chain with the level that shows as
+1, drops ``scan_en`` and checks that every ``scan_out`` falls at once and stays
+low for 32 clocks. The top is run with the slice's netlist in all eight places,
+so the 64 chains that it passes through are flushed too. A chain that is not
+stitched fails. The stuck-at coverage of the chains and the capture cycle are
+not checked, and the models carry no timing, so hold on the chains is left to
+the shift mode of sign-off. The top's bench takes about 20 minutes to build,
+the slice's about 3.
+
+Idle power
+----------
+
+``scripts/idle_power_trace.sv`` instantiates the unchanged testbench one level
+down and, only when ``+power_saif`` is given, writes a SAIF of ``dut`` over the
+window that the testbench reports for its run and then ends the run. Each of
+the ``workload`` and ``idle`` runs is first run as the testbench's own run,
+which must pass and gives the window, and then again for the SAIF.
+``scripts/idle_power.tcl`` reads the level's database at SS with the SS
+libraries and the SDC of the ``func`` mode, with extracted parasitics once the
+level is routed and parasitics estimated from the placement before. It gives
+each flop's ``QN`` the inverted activity of the RTL register that the flop is
+named after, each clock gate's ``GCLK`` and each macro output the activity of
+the same pin in the RTL, and the level's input ports their own. The rest of the
+logic gets the activity that the timer propagates from those pins. The
+standard-cell figure is the total less macros and pads. The slice is judged
+on ``u_slice5``, the one copy that the workload loads for its whole window,
+because its second phase sends to slice 5 alone. ``u_slice0``, which sign-off's
+power check names, is printed beside it and not judged, since it is idle for
+half of the window. The share of flops behind a clock gate is taken from the
+cell census of the same netlist and printed with the ratio. The figures are
+estimates in these ways: the timer's propagation stands in for the real
+activity of combinational cells, clock tree buffers take the activity of the
+clock or of the gate above them and glitches are not counted, and the SAIF
+counts high and low time from time zero, so a duty is taken as the level at
+the start of the window for the time before it. The SRAMs' power comes from
+their typical-only Liberty and is left out of the figure.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` first writes the top's netlist from its database,
+and parasitics estimated from its placement until the top is routed. It then
+times the top with the slice's routed netlist linked into all eight places, the
+top's parasitics and the slice's read under each copy with ``read_spef -path``,
+in one session for each corner and mode: SS with the slow extraction and FF
+with the fast one, each in ``func`` and ``shift`` from the top's sign-off
+constraints. The slice's macro derates from its own constraints are applied as
+well. Clocks are propagated once the top has a clock tree and ideal before.
+Each session reports setup and hold WNS and TNS, the five worst paths of each
+group through a slice's pins, and the three worst paths overall. The check
+fails on negative slack, and it also fails, after printing its figures, while
+the top's parasitics are estimated, while either level lacks a separate
+extraction for each corner, or while the slice's views are older than its final
+database. Crosstalk, signal integrity and the register port's crossings are
+left to sign-off, which times each level alone.
+
+Results
+-------
+
+Figures from the databases of the layouts in progress, with the stage that
+each check took.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``rse_slice``
+     - ``rse_top``
+   * - scan shift simulation
+     - 8 chains of 1,652 (chains 0 and 4) and 1,653 flops pass, routed
+       database
+     - 73 chains pass: chains 0 to 7 of 842 and 843 flops, chain 8
+       (``reg_clk``) of 90, and the 64 chains through the slices,
+       globally routed database
+   * - idle power at SS
+     - ``u_slice5``: 2.044 mW idle against 15.277 mW, 13.38%. ``u_slice0``:
+       against 5.721 mW, 35.73%. 99.58% of flops gated. Routed database
+     - 1.524 mW idle against 37.774 mW, 4.03%, 99.43% of flops gated, routed
+       database
+   * - flat timing (slice final netlist, top routed)
+     - SS ``func``: setup WNS -97.5 ps, TNS -12,046.6 ps, hold WNS 15.4 ps.
+       SS ``shift``: setup 109.1 ps, hold 15.4 ps. FF ``func``: setup
+       180.8 ps, hold 3.7 ps. FF ``shift``: setup 474.7 ps, hold 3.7 ps
+     -
+
+The worst flat paths run from the header queue's output registers of slices 1
+and 5 to their ``pg*_header_data`` ports. That run used one extraction of each
+level for both corners, since the per-corner views were older than the final
+databases, so it fails on those grounds as well.

@@ -1,0 +1,190 @@
+# the project's own sign-off scripts; included after tools/layout_*.mk, whose
+# results folders and layout tool they read
+
+CHECKS_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+checks_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(CHECKS_LIBERTY)/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+CHECKS_SRAMS := fakeram_256x64 fakeram7_256x32 fakeram7_64x256
+
+# layout stages, oldest first; each check takes the newest one that is
+# not older than the stage before it
+SLICE_STAGES = $(addprefix $(abspath $(SLICE_RESULTS))/,3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb)
+TOP_STAGES = $(addprefix $(TOP_RESULTS)/,3_place.odb 3_6_place_repair_timing.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb)
+SLICE_STITCH_REPORT = $(abspath $(SLICE_BUILD))/reports/asap7/rse_slice/base/scan_chains.rpt
+TOP_STITCH_REPORT = $(TOP_REPORTS)/3_scan_chains.rpt
+
+.PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-fault idle-power idle-power-fault flat-timing flat-timing-fault
+
+# scan shift simulation
+
+SCAN_BUILD := $(BUILD)/scan
+SCAN_MODELS := $(SCAN_BUILD)/models
+
+# cell models from the Liberty functions; read_liberty leaves the clock gates
+# out, so they get a model of our own
+$(SCAN_MODELS)/cells.v: $(call checks_libs,SS) tests/scan/clock_gate.v
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(call checks_libs,SS); write_verilog -noattr $@.new" > $(@D)/yosys.log 2>&1 \
+	  || { cat $(@D)/yosys.log; exit 1; }
+	for cell in $$(zcat -f $(call checks_libs,SS) | sed -n 's/^ *cell *(\(ICG[A-Za-z0-9_]*\)).*/\1/p'); do \
+	  sed "s/CLOCK_GATE_CELL/$$cell/" tests/scan/clock_gate.v; \
+	done > $(@D)/clock_gates.v
+	mv $@.new $@
+
+SCAN_SIM = LAYOUT_TOOL='$(LAYPNR)' scripts/scan_sim.sh
+
+SCAN_SIM_SLICE = $(SCAN_SIM) rse_slice $(SCAN_BUILD)/slice $(SCAN_MODELS) "$(SLICE_STAGES)" $(SLICE_STITCH_REPORT)
+
+# the top runs with the slice's own netlist in each of its eight places, so
+# that the chains passed through are flushed as well
+SCAN_SIM_TOP = $(SCAN_SIM) rse_top $(SCAN_BUILD)/top $(SCAN_MODELS) "$(TOP_STAGES)" $(TOP_STITCH_REPORT) $(SCAN_BUILD)/slice
+
+scan-sim-slice: $(SCAN_MODELS)/cells.v
+	$(SCAN_SIM_SLICE)
+
+scan-sim-top: $(SCAN_MODELS)/cells.v
+	$(SCAN_SIM_TOP)
+
+scan-sim: $(SCAN_MODELS)/cells.v
+	@status=0; \
+	$(SCAN_SIM_SLICE) || status=1; \
+	$(SCAN_SIM_TOP) || status=1; \
+	if [ $$status != 0 ]; then echo "scan-sim: FAIL"; exit 1; fi; \
+	echo "scan-sim: every chain of both levels passed"
+
+# five faults on the slice, one a chain; each must fail with its own message
+# and the three intact chains must pass
+scan-sim-fault: $(SCAN_MODELS)/cells.v
+	@if $(SCAN_SIM) rse_slice $(SCAN_BUILD)/slice_fault $(SCAN_MODELS) "$(SLICE_STAGES)" $(SLICE_STITCH_REPORT) "" \
+	  $(abspath tests/cases/scan_faults.tcl) > $(SCAN_BUILD)/fault.log 2>&1; then \
+	  cat $(SCAN_BUILD)/fault.log; echo "scan-sim-fault: the faulty slice passed"; exit 1; fi
+	@cat $(SCAN_BUILD)/fault.log
+	@for line in 'chain 1: scan_in does not reach scan_out (broken chain)' \
+	  'chain 2: scan_out is not inverted, expected inverted after 1653 SDFH flops (wrongly inverted)' \
+	  'chain 3: 1652 shifts from scan_in to scan_out, expected 1653 (short chain)' \
+	  'chain 5: scan_out is 1 with scan_en low, 0 cycles after it fell' \
+	  'chain 6: 1654 shifts from scan_in to scan_out, expected 1653 (long chain)' \
+	  '^3 passed, 5 failed$$'; do \
+	  grep -q -- "$$line" $(SCAN_BUILD)/fault.log || { echo "scan-sim-fault: missing: $$line"; exit 1; }; \
+	done
+	@echo "scan-sim-fault: every fault refused, the intact chains passed"
+
+# idle power
+
+POWER_BUILD := $(BUILD)/power
+POWER_BENCH := $(POWER_BUILD)/activity/verilator/Vidle_power_trace
+BENCH_RTL ?= $(wildcard rtl/common/*.v) $(wildcard rtl/slice/*.v) $(wildcard rtl/top/*.v) $(wildcard sim/*.v)
+BENCH_SOURCES ?= tb/rse_model_pkg.sv tb/rse_tb.sv
+POWER_SRAM_LIBS := $(foreach sram,$(CHECKS_SRAMS),$(CHECKS_LIBERTY)/$(sram).lib)
+
+# the testbench, built again with SAIF tracing under a wrapper of its own
+$(POWER_BENCH): $(BENCH_RTL) $(BENCH_SOURCES) scripts/idle_power_trace.sv
+	@mkdir -p $(@D)
+	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --trace-saif --trace-underscore --top-module idle_power_trace -Mdir $(@D) -o $(@F) \
+	  $(BENCH_RTL) $(BENCH_SOURCES) scripts/idle_power_trace.sv > $(POWER_BUILD)/activity/build.log 2>&1 \
+	  || { tail -30 $(POWER_BUILD)/activity/build.log; exit 1; }
+
+IDLE_POWER = LAYOUT_TOOL='$(LAYPNR)' SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl CELLS_DIR=$(BUILD)/cells \
+  scripts/idle_power.sh
+
+# the slice is judged on u_slice5, the one copy that the workload loads for
+# its whole window (its second phase sends to slice 5 alone); u_slice0, the
+# copy that sign-off's power check names, is printed beside it
+IDLE_POWER_SLICE = $(IDLE_POWER) rse_slice $(POWER_BUILD)/slice $(POWER_BENCH) idle_power_trace.bench.dut.u_slice5 \
+  "$(SLICE_STAGES)" constraints/rse_slice.func.sdc "$(call checks_libs,SS) $(POWER_SRAM_LIBS)"
+IDLE_POWER_SLICE0 = $(IDLE_POWER) rse_slice $(POWER_BUILD)/slice0 $(POWER_BENCH) idle_power_trace.bench.dut.u_slice0 \
+  "$(SLICE_STAGES)" constraints/rse_slice.func.sdc "$(call checks_libs,SS) $(POWER_SRAM_LIBS)" none
+IDLE_POWER_TOP = $(IDLE_POWER) rse_top $(POWER_BUILD)/top $(POWER_BENCH) idle_power_trace.bench.dut \
+  "$(TOP_STAGES)" constraints/rse_top.func.sdc "$(call checks_libs,SS) $(TOP_VIEWS)/rse_slice.lib"
+
+idle-power: $(POWER_BENCH)
+	@status=0; \
+	$(IDLE_POWER_SLICE) || status=1; \
+	$(IDLE_POWER_SLICE0) | grep '^idle_power: rse_slice standard' | sed 's/^idle_power: rse_slice/idle_power: rse_slice (u_slice0, not judged)/'; \
+	$(IDLE_POWER_TOP) || status=1; \
+	if [ $$status != 0 ]; then echo "idle-power: FAIL"; exit 1; fi; \
+	echo "idle-power: both levels within the limit"
+
+# clock gates held open in the idle run must break the limit
+idle-power-fault: $(POWER_BENCH)
+	@if POWER_FAULT=$(abspath tests/cases/power_gates_open.tcl) $(subst $(POWER_BUILD)/slice,$(POWER_BUILD)/slice_fault,$(IDLE_POWER_SLICE)) \
+	  > $(POWER_BUILD)/fault.log 2>&1; then \
+	  cat $(POWER_BUILD)/fault.log; echo "idle-power-fault: the open clock gates passed"; exit 1; fi
+	@cat $(POWER_BUILD)/fault.log
+	@grep -q '^idle_power: rse_slice FAIL$$' $(POWER_BUILD)/fault.log || { echo "idle-power-fault: failed for another reason"; exit 1; }
+	@echo "idle-power-fault: refused as expected"
+
+# flat timing across the hierarchy
+
+FLAT_BUILD := $(BUILD)/flat
+FLAT_SLICE_FINAL := $(abspath $(SLICE_RESULTS))/6_final
+FLAT_VIEWS := $(abspath $(SLICE_VIEWS))
+FLAT_SDC_DIR ?= constraints
+FLAT_TIMING = $(LAYPNR) -no_init -exit scripts/flat_timing.tcl
+
+# newest layout stage of the top that is not older than the stage before it
+define flat_top_stage
+database=""; for stage in $(TOP_STAGES); do [ -f $$stage ] || continue; \
+  if [ -z "$$database" ] || [ ! $$stage -ot $$database ]; then database=$$stage; fi; done
+endef
+
+# each corner and mode in a session of its own; with estimated or stale
+# parasitics the figures are printed but the check fails
+define flat_run
+	@mkdir -p $(1)
+	@status=0; $(flat_top_stage); \
+	[ -n "$$database" ] || { echo "flat_timing: FAIL no layout database of the top"; exit 1; }; \
+	echo "flat_timing: top from $$database"; \
+	top_spef=""; top_views=yes; \
+	if [ "$$(basename $$database)" = 6_final.odb ]; then top_spef=$${database%.odb}.spef; fi; \
+	slice_netlist=$(FLAT_VIEWS)/rse_slice.v; slice_views=yes; \
+	if [ ! -f $$slice_netlist ] || [ $$slice_netlist -ot $(FLAT_SLICE_FINAL).odb ]; then \
+	  slice_views=no; slice_netlist=$(FLAT_SLICE_FINAL).v; \
+	  echo "flat_timing: the slice's views are missing or older than its final database; its final netlist and one extraction serve both corners"; status=1; fi; \
+	[ -f $$slice_netlist ] || { echo "flat_timing: FAIL no routed slice netlist"; exit 1; }; \
+	if [ -z "$$top_spef" ]; then echo "flat_timing: the top is not routed; its parasitics are estimated from the placement"; status=1; fi; \
+	FLAT_STEP=prepare FLAT_OUTPUT=$(1) FLAT_TOP_DATABASE=$$database FLAT_TOP_SPEF=$$top_spef \
+	  FLAT_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLAT_LIBS="$(call checks_libs,SS) $(TOP_VIEWS)/rse_slice.lib" \
+	  $(FLAT_TIMING) > $(1)/prepare.log 2>&1 || { tail -20 $(1)/prepare.log; echo "flat_timing: FAIL the top netlist was not written"; exit 1; }; \
+	clock_tree=0; case $$(basename $$database) in 4_*|5_*|6_*) clock_tree=1;; esac; \
+	for corner in ss ff; do \
+	  case $$corner in ss) libs="$(call checks_libs,SS)";; ff) libs="$(call checks_libs,FF)";; esac; \
+	  top_corner_spef=$(TOP_VIEWS)/rse_top_$$corner.spef; \
+	  if [ -n "$$top_spef" ] && [ -f $$top_corner_spef ] && [ ! $$top_corner_spef -ot $$database ]; then use_top_spef=$$top_corner_spef; \
+	  else use_top_spef=$$top_spef; [ -n "$$top_spef" ] && { echo "flat_timing: no $$corner extraction of the top; $$top_spef stands in"; status=1; }; fi; \
+	  slice_spef=$(FLAT_VIEWS)/rse_slice_$$corner.spef; [ $$slice_views = yes ] || slice_spef=$(FLAT_SLICE_FINAL).spef; \
+	  for mode in func shift; do \
+	    FLAT_STEP=time FLAT_OUTPUT=$(1) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs $(POWER_SRAM_LIBS)" \
+	      FLAT_SLICE_NETLIST=$$slice_netlist FLAT_SLICE_SPEF=$$slice_spef FLAT_TOP_SPEF=$$use_top_spef \
+	      FLAT_CLOCK_TREE=$$clock_tree FLAT_SDC=$(FLAT_SDC_DIR)/rse_top.$$mode.sdc FLAT_SLICE_SDC=constraints/rse_slice.sdc \
+	      $(FLAT_TIMING) > $(1)/$${corner}_$$mode.log 2>&1 \
+	      || { tail -20 $(1)/$${corner}_$$mode.log; echo "flat_timing: FAIL $$corner $$mode did not run"; exit 1; }; \
+	    line=$$(tr '\n' ' ' < $(1)/$${corner}_$$mode.txt); \
+	    echo "flat_timing: $$corner $$mode $$line"; \
+	    if echo "$$line" | awk '{ for (i = 2; i <= NF; i += 2) if ($$i + 0 < 0) bad = 1 } END { exit !bad }'; then \
+	      echo "flat_timing: FAIL negative slack at $$corner $$mode (paths in $(1)/$${corner}_$$mode.rpt)"; status=1; fi; \
+	  done; \
+	done; \
+	clock_note=$$([ $$clock_tree = 1 ] && echo propagated || echo "ideal, the top having no tree yet"); \
+	echo "flat_timing: clocks $$clock_note"; \
+	if [ $$status != 0 ]; then echo "flat_timing: FAIL"; exit 1; fi; \
+	echo "flat_timing: PASS"
+endef
+
+flat-timing:
+	$(call flat_run,$(FLAT_BUILD))
+
+# constraints with the core clock 300 ps faster must give negative slack
+flat-timing-fault:
+	@rm -rf $(FLAT_BUILD)/fault_sdc && mkdir -p $(FLAT_BUILD)/fault_sdc
+	@for mode in func shift; do sed "s#source constraints/rse_top.sdc#source $(abspath tests/cases/flat_fast_clock.sdc)#" \
+	  constraints/rse_top.$$mode.sdc > $(FLAT_BUILD)/fault_sdc/rse_top.$$mode.sdc; done
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing FLAT_BUILD=$(FLAT_BUILD)/fault \
+	  FLAT_SDC_DIR=$(FLAT_BUILD)/fault_sdc > $(FLAT_BUILD)/fault.log 2>&1; then \
+	  cat $(FLAT_BUILD)/fault.log; echo "flat-timing-fault: the fast clock passed"; exit 1; fi
+	@cat $(FLAT_BUILD)/fault.log
+	@grep -q '^flat_timing: FAIL negative slack at ss func' $(FLAT_BUILD)/fault.log || \
+	  { echo "flat-timing-fault: no negative slack reported"; exit 1; }
+	@echo "flat-timing-fault: refused as expected"

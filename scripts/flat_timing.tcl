@@ -1,0 +1,77 @@
+set output $::env(FLAT_OUTPUT)
+file mkdir $output
+
+# top netlist and, until the top is routed, parasitics estimated from its
+# placement; the slices are black boxes in this session
+if { $::env(FLAT_STEP) eq "prepare" } {
+  foreach library $::env(FLAT_LIBS) {
+    read_liberty $library
+  }
+  read_db $::env(FLAT_TOP_DATABASE)
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if { [llength [lsearch -all -inline -not [lmap mterm [$master getMTerms] { $mterm getSigType }] {[PG]*}]] == 0 } {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $output/rse_top.v
+  if { $::env(FLAT_TOP_SPEF) eq "" } {
+    source $::env(FLAT_SET_RC)
+    estimate_parasitics -placement -spef_file $output/rse_top_estimated.spef
+  }
+  exit
+}
+
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+foreach library $::env(FLAT_LIBS) {
+  read_liberty $library
+}
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $output/rse_top.v
+link_design rse_top
+
+# parasitics: the top's own, then each slice copy's under its instance
+set slices [lsort [lmap cell [get_cells u_slice*] { get_full_name $cell }]]
+if { $::env(FLAT_TOP_SPEF) ne "" } {
+  read_spef $::env(FLAT_TOP_SPEF)
+} else {
+  read_spef $output/rse_top_estimated.spef
+}
+foreach slice $slices {
+  read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+}
+
+# the clock helpers of the constraints propagate the clocks once the tree
+# is built; before that every clock, the slices' included, stays ideal
+set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
+read_sdc $::env(FLAT_SDC)
+
+# the slice's own derates on its macros hold in the flat view too
+set channel [open $::env(FLAT_SLICE_SDC) r]
+while { [gets $channel line] >= 0 } {
+  if { [regexp {^set_timing_derate .*get_lib_cells} $line] } {
+    eval $line
+  }
+}
+close $channel
+
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+set hold_tns [sta::total_negative_slack -min]
+
+set boundary [get_pins -of_objects [get_cells u_slice*]]
+set report $output/${corner}_${mode}.rpt
+report_checks -path_delay max -through $boundary -group_path_count 5 -fields {slew cap} -digits 1 > $report
+report_checks -path_delay min -through $boundary -group_path_count 5 -fields {slew cap} -digits 1 >> $report
+report_checks -path_delay max -group_path_count 3 -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+
+set summary [open $output/${corner}_${mode}.txt w]
+foreach {name value} [list setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns] {
+  puts $summary "$name [format %.1f $value]"
+}
+close $summary
