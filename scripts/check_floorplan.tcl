@@ -37,7 +37,8 @@ proc overlap { a b } {
   return [expr { $ax0 < $bx1 - 1e-6 && $bx0 < $ax1 - 1e-6 && $ay0 < $by1 - 1e-6 && $by0 < $ay1 - 1e-6 }]
 }
 
-# macros: each found by its wrapper, in its orientation
+# macros: each found by its wrapper (NAME.u_macro) or, for a hardened block,
+# by its own instance name, in its orientation
 set macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] == "BLOCK" } {
@@ -47,7 +48,7 @@ foreach inst [$block getInsts] {
 foreach {wrapper orientation} $target(macros) {
   set found {}
   foreach inst $macros {
-    if { [regexp "(^|\[./\])${wrapper}\[./\]u_macro\$" [$inst getName]] } {
+    if { [regexp "(^|\[./\])${wrapper}(\[./\]u_macro)?\$" [$inst getName]] } {
       lappend found $inst
     }
   }
@@ -215,7 +216,11 @@ foreach net [$block getNets] {
     }
   }
 }
+# the supply pins stand for the chip grid above and lie on its layer
 foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} || [[$bterm getNet] getSigType] in {POWER GROUND} } {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if { [[$box getTechLayer] getRoutingLevel] > $top_level } {
@@ -231,7 +236,8 @@ if { $above > 0 } {
 }
 
 # scan chains: scan_in[k] through the flops, by way of buffers only, to an AND
-# with the scan enable that drives scan_out[k]
+# with the scan enable that drives scan_out[k], each on one clock; ports that
+# pass straight to a block's chain hold no flop and are no chain here
 proc sinks { net } {
   set found {}
   foreach iterm [$net getITerms] {
@@ -251,17 +257,45 @@ proc sinks { net } {
   }
   return $found
 }
-proc source_port { net } {
+proc source_port { net { inverted 0 } } {
   foreach bterm [$net getBTerms] {
-    return [$bterm getName]
+    return [expr { $inverted ? "" : [$bterm getName] }]
   }
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       set inst [$iterm getInst]
-      if { [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
-        return [source_port [[$inst findITerm A] getNet]]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(BUF|HB)} $master] } {
+        return [source_port [[$inst findITerm A] getNet] $inverted]
+      } elseif { [regexp {^INV} $master] } {
+        return [source_port [[$inst findITerm A] getNet] [expr { !$inverted }]]
       }
     }
+  }
+  return ""
+}
+
+# clock port of a flop, through the tree's buffers and inverters and the gates
+proc clock_of { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  for { set depth 0 } { $net != "NULL" && $depth < 64 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if { [regexp {^ICG} $master] } {
+        set next [[$driver findITerm CLK] getNet]
+      } elseif { [regexp {^(BUF|HB|INV|CKINV)} $master] } {
+        set next [[$driver findITerm A] getNet]
+      }
+    }
+    set net $next
   }
   return ""
 }
@@ -295,6 +329,7 @@ set chain_faults 0
 for { set chain 0 } { [$block findBTerm "scan_in\[$chain\]"] != "NULL" } { incr chain } {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
+  set flops {}
   set last ""
   set end ""
   while { $net != "NULL" } {
@@ -316,6 +351,7 @@ for { set chain 0 } { [$block findBTerm "scan_in\[$chain\]"] != "NULL" } { incr 
     if { [llength $next] == 1 } {
       incr length
       set last [lindex $next 0]
+      lappend flops $last
       set net [[$last findITerm QN] getNet]
       continue
     }
@@ -329,6 +365,15 @@ for { set chain 0 } { [$block findBTerm "scan_in\[$chain\]"] != "NULL" } { incr 
     continue
   }
   incr chains
+  set clocks [lsort -unique [lmap flop $flops { clock_of $flop }]]
+  if { [llength $clocks] != 1 } {
+    fail "chain $chain: its flops are clocked by {$clocks}"
+    incr chain_faults
+  } elseif { [info exists target(scan_chain_clocks)] && [dict exists $target(scan_chain_clocks) $chain] &&
+             [dict get $target(scan_chain_clocks) $chain] ne [lindex $clocks 0] } {
+    fail "chain $chain: on [lindex $clocks 0], expected [dict get $target(scan_chain_clocks) $chain]"
+    incr chain_faults
+  }
   if { $end == "" } {
     fail "chain $chain: ends at [$last getName] without an AND gate"
     incr chain_faults
@@ -356,7 +401,7 @@ if { $chains != $target(scan_chains) } {
 } elseif { $chained != $scan_flops } {
   fail "$chained of $scan_flops scan flops are in a chain"
 } elseif { $chain_faults == 0 } {
-  pass "$chains scan chains hold all $scan_flops scan flops, each gated by $target(scan_enable) into its scan_out"
+  pass "$chains scan chains hold all $scan_flops scan flops, each on one clock and gated by $target(scan_enable) into its scan_out"
 }
 
 if { $failures > 0 } {

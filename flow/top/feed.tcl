@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] spine_vias.tcl]
+
 # feed points standing in for the chip grid above: a contact of 1.6 x 4 um on
 # every M9 strap of each net, every 40 um along it, so that each net is fed on
 # a 40 um grid and the drop over the top's own mesh is what sign-off sees

@@ -39,8 +39,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-set pin_width 0.024
-set pin_depth 0.192
+# outer pins take the stock size of their layer: a 24 nm M3 pin broke the
+# layer's width table, and 192 nm ones ran too close to the rail via stacks at
+# the die edge once the router's wire to them was judged without the pin
 set unmatched {}
 foreach entry $outer_ports {
     lassign $entry bterm group
@@ -55,7 +56,7 @@ foreach entry $outer_ports {
     set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
     set y [expr {$group < 4 ? $die_top : 0.0}]
     place_pin -pin_name [$bterm getName] -layer [$layer getName] -location [list $x $y] \
-        -pin_size [list $pin_width $pin_depth] -force_to_die_boundary
+        -force_to_die_boundary
 }
 
 # ports that reach no slice pin directly (scan outputs behind a gate) go
@@ -67,7 +68,7 @@ foreach entry $unmatched {
     set x [expr {[microns [$box xMax]] - 1.5 - 0.096 * $offset}]
     set y [expr {$group < 4 ? $die_top : 0.0}]
     place_pin -pin_name [$bterm getName] -layer M5 -location [list $x $y] \
-        -pin_size [list $pin_width $pin_depth] -force_to_die_boundary
+        -force_to_die_boundary
 }
 
 # west edge: intake centred on the spine with the core clock, reset and scan
@@ -91,6 +92,7 @@ set register_port [concat {reg_clk reg_rst_n scan_in[8] scan_out[8]} \
 set core_chains [lmap bit {0 1 2 3 4 5 6 7} {list scan_in\[$bit\] scan_out\[$bit\]}]
 set core_chains [concat {*}$core_chains]
 
+set pin_depth 0.192
 set spine_centre [expr {($::spine_bottom + $::spine_top) / 2.0}]
 set west_pitch 0.096
 set west_groups [list \

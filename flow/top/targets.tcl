@@ -31,8 +31,10 @@ set target(pin_sides) [list \
 set target(pin_layers) {M3 M4 M5 M6}
 set target(supply_pin_layer) M9
 
+# the top's own chains: bits 7:0 on clk, bit 8 on reg_clk
 set target(scan_chains) 9
+set target(scan_chain_clocks) {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 reg_clk}
 set target(scan_enable) scan_en
-set target(scan_first_stage) {(^|[./])(u_\w*sync\w*)[./]stage1\y}
+set target(scan_first_stage) {(^|[./])(u_\w*(sync|reset)\w*)[./]stage1\y}
 
 set target(top_routing_layer) M7
