@@ -11,7 +11,7 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/rse_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/rse_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/rse_top/base
 TOP_VIEWS := $(abspath $(TOP_BUILD)/views)
-TOP_THREADS := 3
+TOP_THREADS := 4
 
 # netlist: the synthesis result once it exists, else a trial netlist of our own
 TOP_SYNTH_NETLIST := $(BUILD)/synth/rse_top/synth.v
@@ -20,14 +20,20 @@ TOP_NETLIST ?= $(if $(wildcard $(TOP_SYNTH_NETLIST)),$(TOP_SYNTH_NETLIST),$(TOP_
 TOP_SDC ?= constraints/rse_top.func.sdc
 TOP_SDC_SOURCES := $(TOP_SDC) constraints/rse_top.sdc
 
-# slice views: the slice's own abstract once its flow writes one, else one
-# drawn from the slice floorplan, else one from the planned outline
+# slice views: the slice's own hand-off views once its flow writes them (the
+# abstract and a timing model for each corner), else an abstract drawn from
+# its floorplan or the planned outline, timed by the budget model
+TOP_SLICE_VIEWS := $(BUILD)/slice/views
+TOP_SLICE_HANDOFF := $(wildcard $(addprefix $(TOP_SLICE_VIEWS)/,rse_slice.lef rse_slice_ss.lib rse_slice_ff.lib))
 TOP_SLICE_LEF := $(firstword $(shell find $(BUILD)/slice -name rse_slice.lef -path '*results*' 2>/dev/null))
 TOP_SLICE_FLOORPLAN := $(firstword $(shell find $(BUILD)/slice -name 2_floorplan.odb 2>/dev/null))
+TOP_SLICE_GDS := $(BUILD)/slice/final/rse_slice.gds
+TOP_SLICE_SOURCES := $(if $(word 3,$(TOP_SLICE_HANDOFF)),$(TOP_SLICE_HANDOFF),$(TOP_SLICE_LEF) $(TOP_SLICE_FLOORPLAN))
 
 TOP_CELLS := $(BUILD)/cells/approved.txt
 TOP_DONT_USE_LIST := $(BUILD)/cells/dont_use.txt
 TOP_PLACED_DEF := $(abspath $(TOP_BUILD)/rse_top_placed.def)
+TOP_FINAL := $(TOP_BUILD)/final
 
 # the approved list, and no SLVT in any repair: the top's paths meet without
 # it, and the placement repair otherwise spends it on the parser group paths,
@@ -53,18 +59,18 @@ define top_stamp
 endef
 
 .PHONY: top-views top-netlist top-floorplan top-place top-report top-def top-picture \
-	top-check top-clean top-stamps-force
+	top-check top-clean top-stamps-force top-cts top-grt top-route top-final
 
 top-stamps-force:
 
 $(TOP_STAMPS)/views.hash: top-stamps-force
-	$(call top_stamp,views,$(TOP_FLOW)/slice_views.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_FLOORPLAN),,$(TOP_SLICE_LEF) $(TOP_SLICE_FLOORPLAN))
+	$(call top_stamp,views,$(TOP_FLOW)/slice_views.tcl $(TOP_SLICE_SOURCES),,$(TOP_SLICE_SOURCES))
 
 $(TOP_STAMPS)/synth.hash: top-stamps-force
-	$(call top_stamp,synth,$(TOP_NETLIST) $(TOP_SDC_SOURCES) $(TOP_CELLS) $(TOP_DONT_USE_LIST),DESIGN_NAME|CORNER|ASAP7_USE_VT|ADDITIONAL_LEFS|ADDITIONAL_LIBS,$(TOP_NETLIST))
+	$(call top_stamp,synth,$(TOP_NETLIST) $(TOP_SDC_SOURCES) $(TOP_CELLS) $(TOP_DONT_USE_LIST),DESIGN_NAME|CORNER|CORNERS|SLOW_LIB_FILES|FAST_LIB_FILES|ASAP7_USE_VT|ADDITIONAL_LEFS|ADDITIONAL_LIBS,$(TOP_NETLIST))
 
 $(TOP_STAMPS)/floorplan.hash: top-stamps-force
-	$(call top_stamp,floorplan,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/outline.tcl scripts/scan_swap.tcl,PRE_FLOORPLAN_TCL|POST_FLOORPLAN_TCL|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER,)
+	$(call top_stamp,floorplan,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/route_layers.tcl scripts/scan_swap.tcl,PRE_FLOORPLAN_TCL|POST_FLOORPLAN_TCL|FASTROUTE_TCL|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|MIN_CLK_ROUTING_LAYER,)
 
 $(TOP_STAMPS)/macros.hash: top-stamps-force
 	$(call top_stamp,macros,$(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/outline.tcl,MACRO_PLACEMENT_TCL|MACRO_PLACE_HALO,)
@@ -73,13 +79,13 @@ $(TOP_STAMPS)/tapcell.hash: top-stamps-force
 	$(call top_stamp,tapcell,$(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/outline.tcl,TAPCELL_TCL|MACRO_ROWS_HALO_X|MACRO_ROWS_HALO_Y,)
 
 $(TOP_STAMPS)/pdn.hash: top-stamps-force
-	$(call top_stamp,pdn,$(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/feed.tcl $(TOP_FLOW)/outline.tcl,PDN_TCL|POST_PDN_TCL,)
+	$(call top_stamp,pdn,$(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/feed.tcl $(TOP_FLOW)/spine_vias.tcl $(TOP_FLOW)/outline.tcl,PDN_TCL|POST_PDN_TCL,)
 
 $(TOP_STAMPS)/global_place.hash: top-stamps-force
-	$(call top_stamp,global_place,$(TOP_FLOW)/spine.tcl $(TOP_FLOW)/ports.tcl $(TOP_FLOW)/release.tcl $(TOP_FLOW)/outline.tcl,PLACE_DENSITY|GPL_[A-Z_]+|PRE_GLOBAL_PLACE_SKIP_IO_TCL|PRE_GLOBAL_PLACE_TCL|POST_GLOBAL_PLACE_TCL|CELL_PAD_IN_SITES_GLOBAL_PLACEMENT|DONT_BUFFER_PORTS,)
+	$(call top_stamp,global_place,$(TOP_FLOW)/spine.tcl $(TOP_FLOW)/ports.tcl $(TOP_FLOW)/release.tcl $(TOP_FLOW)/outline.tcl scripts/scan_stitch_top.tcl,PLACE_DENSITY|GPL_[A-Z_]+|PRE_GLOBAL_PLACE_SKIP_IO_TCL|PRE_GLOBAL_PLACE_TCL|POST_GLOBAL_PLACE_TCL|TOP_SCAN_STITCH_TCL|CELL_PAD_IN_SITES_GLOBAL_PLACEMENT|DONT_BUFFER_PORTS,)
 
 $(TOP_STAMPS)/resize.hash: top-stamps-force
-	$(call top_stamp,resize,$(TOP_FLOW)/resize.tcl,PRE_RESIZE_TCL|TNS_END_PERCENT|MAX_FANOUT|SETUP_SLACK_MARGIN,)
+	$(call top_stamp,resize,$(TOP_FLOW)/resize.tcl,PRE_RESIZE_TCL|TNS_END_PERCENT|MAX_FANOUT|SETUP_SLACK_MARGIN|SLEW_MARGIN|CAP_MARGIN,)
 
 $(TOP_STAMPS)/detail_place.hash: top-stamps-force
 	$(call top_stamp,detail_place,,CELL_PAD_IN_SITES_DETAIL_PLACEMENT|ENABLE_DPO|DPO_MAX_DISPLACEMENT,)
@@ -90,12 +96,33 @@ $(TOP_STAMPS)/repair.hash: top-stamps-force
 $(TOP_STAMPS)/report.hash: top-stamps-force
 	$(call top_stamp,report,$(TOP_FLOW)/report.tcl $(TOP_FLOW)/picture.tcl,,)
 
+$(TOP_STAMPS)/cts.hash: top-stamps-force
+	$(call top_stamp,cts,$(TOP_FLOW)/clock.tcl $(TOP_FLOW)/clock_repair.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_SDC_SOURCES),PRE_CTS_TCL|CTS_[A-Z_]+|SKIP_CTS_REPAIR_TIMING|POST_CTS_TCL|TOP_SDC_FILE|SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN,)
+
+$(TOP_STAMPS)/grt.hash: top-stamps-force
+	$(call top_stamp,grt,$(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_FLOW)/clock_report.tcl,PRE_GLOBAL_ROUTE_TCL|GLOBAL_ROUTE_ARGS|SKIP_INCREMENTAL_REPAIR|POST_GLOBAL_ROUTE_TCL,)
+
+$(TOP_STAMPS)/route.hash: top-stamps-force
+	$(call top_stamp,route,,PRE_DETAIL_ROUTE_TCL|POST_DETAIL_ROUTE_TCL|DETAILED_ROUTE_[A-Z_]+|FILL_CELLS,)
+
+$(TOP_STAMPS)/final.hash: top-stamps-force
+	$(call top_stamp,final,$(TOP_FLOW)/final_rc.tcl $(TOP_FLOW)/report_final.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_SLICE_GDS),PRE_FINAL_REPORT_TCL|POST_FINAL_REPORT_TCL|ADDITIONAL_GDS|USE_FILL,)
+
 # slice views
 $(TOP_VIEWS)/rse_slice.lef: $(TOP_STAMPS)/views.hash
 	@mkdir -p $(TOP_VIEWS)
-	tclsh $(TOP_FLOW)/slice_views.tcl $(TOP_VIEWS)/planned
-	cp $(TOP_VIEWS)/planned/rse_slice.lib $(TOP_VIEWS)/rse_slice.lib
-	@if [ -n "$(TOP_SLICE_LEF)" ]; then \
+	@if [ -n "$(word 3,$(TOP_SLICE_HANDOFF))" ]; then \
+		echo "slice views: hand-off views of $(TOP_SLICE_VIEWS)"; \
+		cp $(TOP_SLICE_VIEWS)/rse_slice.lef $@; \
+		cp $(TOP_SLICE_VIEWS)/rse_slice_ss.lib $(TOP_VIEWS)/rse_slice_slow.lib; \
+		cp $(TOP_SLICE_VIEWS)/rse_slice_ff.lib $(TOP_VIEWS)/rse_slice_fast.lib; \
+		exit 0; \
+	fi; \
+	tclsh $(TOP_FLOW)/slice_views.tcl $(TOP_VIEWS)/planned || exit 1; \
+	echo "slice views: budget model"; \
+	cp $(TOP_VIEWS)/planned/rse_slice.lib $(TOP_VIEWS)/rse_slice_slow.lib; \
+	cp $(TOP_VIEWS)/planned/rse_slice.lib $(TOP_VIEWS)/rse_slice_fast.lib; \
+	if [ -n "$(TOP_SLICE_LEF)" ]; then \
 		echo "slice views: abstract $(TOP_SLICE_LEF)"; cp $(TOP_SLICE_LEF) $@; \
 	elif [ -n "$(TOP_SLICE_FLOORPLAN)" ]; then \
 		echo "slice views: abstract of the floorplan $(TOP_SLICE_FLOORPLAN)"; \
@@ -105,7 +132,7 @@ $(TOP_VIEWS)/rse_slice.lef: $(TOP_STAMPS)/views.hash
 		echo "slice views: planned outline"; cp $(TOP_VIEWS)/planned/rse_slice.lef $@; \
 	fi
 
-$(TOP_VIEWS)/rse_slice.lib: $(TOP_VIEWS)/rse_slice.lef
+$(TOP_VIEWS)/rse_slice_slow.lib $(TOP_VIEWS)/rse_slice_fast.lib: $(TOP_VIEWS)/rse_slice.lef
 
 top-views: $(TOP_VIEWS)/rse_slice.lef
 
@@ -157,6 +184,34 @@ $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_STAMPS)/repair.hash $(TOP_RESU
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 
+# the stock tree step reads the detailed placement, not the repaired one: the
+# tree step repairs setup and hold itself once the clocks are propagated
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.hash $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+
+# judge overflow and timing here before the detailed route is started
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.hash $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# extraction and timing at both corners, then the GDS merged with the slices'.
+# The slice's GDS is taken as its flow left it, never rebuilt from here: it
+# enters only the stage hash
+$(TOP_FINAL)/rse_top.gds: $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/5_route.odb
+	@test -s $(TOP_SLICE_GDS) || { echo "$(TOP_SLICE_GDS): no slice GDS to merge"; exit 1; }
+	$(TOP_ORFS) do-final
+	$(TOP_ORFS) do-gds
+	@mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/rse_top.def
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_FINAL)/rse_top.gds
+
 # timing, congestion and the placed DEF for the early sign-off run
 $(TOP_PLACED_DEF): $(TOP_STAMPS)/report.hash $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/report.tcl) RUN_LOG_NAME_STEM=3_top_report \
@@ -181,4 +236,4 @@ top-picture: $(TOP_PLACED_DEF)
 	@test -s doc/images/rse_top_placed.png
 
 top-clean:
-	rm -rf $(TOP_WORK) $(TOP_STAMPS) $(TOP_VIEWS) $(TOP_PLACED_DEF)
+	rm -rf $(TOP_WORK) $(TOP_STAMPS) $(TOP_VIEWS) $(TOP_PLACED_DEF) $(TOP_FINAL)
