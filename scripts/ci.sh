@@ -38,7 +38,7 @@ step synth make synth
 step flow-slice make ${CI_SLICE_FLOW:-slice-final slice-report}
 step floorplan-slice make slice-check
 step early-slice signoff run signoff/rse_slice.toml --early ${CI_SLICE_EARLY:-build/slice/rse_slice_placed.def} --out build/signoff/ci-slice-early -j 4
-step flow-top make ${CI_TOP_FLOW:-top-place}
+step flow-top make ${CI_TOP_FLOW:-top-place top-final}
 step floorplan-top make top-check
 step early-top signoff run signoff/rse_top.toml --early ${CI_TOP_EARLY:-build/top/rse_top_placed.def} --out build/signoff/ci-top-early -j 4
 step flow-results make flow-check
