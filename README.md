@@ -11,8 +11,8 @@ nine SRAMs, placed eight times (`u_slice0` to `u_slice7`), one per parser
 group. Both levels are built on ASAP7 at 1.05 GHz against a yield-approved
 cell list derived from the installed libraries.
 
-**The design is not signed off.** The slice is routed; the top is placed and
-its routing is under way. No whole sign-off run has been made yet, and the
+**The design is not signed off.** Both levels are routed with no router violation; flat timing
+across the levels misses by 97.5 ps at SS. No whole sign-off run has been made yet, and the
 open items are listed in `signoff/pending`.
 
 ![The placed slice, north-row view: header queue pairs, context store row, pins on the outer (north) and inner (south) edges](doc/images/rse_slice_placed.png)
@@ -24,7 +24,7 @@ records are in `runs/`.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Clock | 0.952 ns at SS, 5% OCV, 30 ps setup uncertainty | slice: setup +26.2 ps, hold +1.4 ps (sign-off slack check); top: placed, own paths +38.7 ps (estimate, slice budget model) | slice-route-2, top-place-1 |
+| Clock | 0.952 ns at SS, 5% OCV, 30 ps setup uncertainty | slice: setup +26.2 ps, hold +1.4 ps (sign-off slack check); top routed: setup +36.6 ps, hold +3.8 ps (flow); flat: -97.5 ps | slice-route-2, top run 10 (build/top/runs.txt), flat timing |
 | Intake rate | 100% | 100% | bench `workload` |
 | Slice rate | 100% | 100% | bench `workload` |
 | Rejoin latency | at most 6 cycles | 5 | bench `workload` |
@@ -33,10 +33,10 @@ records are in `runs/`.
 | Hold buffering | at most 7% of cell area | slice 5.72% (routed) | census, slice-route-2 |
 | Gated flops | at least 95% | slice 99.58% (routed); top 99.43% (synthesis) | census |
 | Port budgets | dp 380 ps, pg 430 ps, rp 2.5 ns | slice side passes at 465 ps on pg; top not timed against slice views yet | slice-route-2 |
-| Idle power | at most 15% of sustained | not measured yet | |
+| Idle power | at most 15% of sustained | slice 13.4% (loaded copy u_slice5; 35.7% on u_slice0), top 4.0% | idle-power script |
 | Static IR drop | 1.0% slice, 2.0% top, at SS | not measured yet | |
 | Coverage | 90% lines and branches | passes at both levels | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | slice 25 of 30; top 23 of 30 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 in control | slice 25 of 30, top 23 of 30 before the bench's last changes, which catch 13 of the 16 survivors (not rerun) | sign-off mutants |
 
 ## Layout of the repository
 
