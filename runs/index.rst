@@ -93,3 +93,10 @@ Records
    slice-place
    top-place
    slice-route
+
+The top's routed runs (tree to final, runs 1 to 11) reached zero overflow and
+zero router violations with setup +35.1 ps at SS and hold +5.0 ps at FF in the
+flow. Hold buffers are 17.7% of the top's cell area against the 7% bar,
+because every intake and pg input with a 0 ps minimum delay needs 30 to 40 ps
+at FF, and 35 pins remain over the slew limit. Their record is still to be
+written.

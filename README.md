@@ -24,13 +24,13 @@ records are in `runs/`.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Clock | 0.952 ns at SS, 5% OCV, 30 ps setup uncertainty | slice: setup +26.2 ps, hold +1.4 ps (sign-off slack check); top routed: setup +36.6 ps, hold +3.8 ps (flow); flat: -97.5 ps | slice-route-2, top run 10 (build/top/runs.txt), flat timing |
+| Clock | 0.952 ns at SS, 5% OCV, 30 ps setup uncertainty | slice: setup +26.2 ps, hold +1.4 ps (sign-off slack check); top routed: setup +35.1 ps, hold +5.0 ps at FF (flow); flat: -97.5 ps | slice-route-2, top run 11, flat timing |
 | Intake rate | 100% | 100% | bench `workload` |
 | Slice rate | 100% | 100% | bench `workload` |
 | Rejoin latency | at most 6 cycles | 5 | bench `workload` |
 | Removed cells | 0 per level | slice 0 (routed); top 0 (placed) | census, slice-route-2, top-place-1 |
 | SLVT share | at most 35% | slice 8.96% (routed); top 0% (placed) | census |
-| Hold buffering | at most 7% of cell area | slice 5.72% (routed) | census, slice-route-2 |
+| Hold buffering | at most 7% of cell area | slice 5.72% (routed); top 17.7% (routed, missed: inputs with 0 ps minimum delay need 30 to 40 ps at FF) | census, slice-route-2, top run 11 |
 | Gated flops | at least 95% | slice 99.58% (routed); top 99.43% (synthesis) | census |
 | Port budgets | dp 380 ps, pg 430 ps, rp 2.5 ns | slice side passes at 465 ps on pg; top not timed against slice views yet | slice-route-2 |
 | Idle power | at most 15% of sustained | slice 13.4% (loaded copy u_slice5; 35.7% on u_slice0), top 4.0% | idle-power script |
