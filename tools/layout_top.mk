@@ -20,15 +20,11 @@ TOP_NETLIST ?= $(if $(wildcard $(TOP_SYNTH_NETLIST)),$(TOP_SYNTH_NETLIST),$(TOP_
 TOP_SDC ?= constraints/rse_top.func.sdc
 TOP_SDC_SOURCES := $(TOP_SDC) constraints/rse_top.sdc
 
-# slice views: the slice's own hand-off views once its flow writes them (the
-# abstract and a timing model for each corner), else an abstract drawn from
-# its floorplan or the planned outline, timed by the budget model
+# slice views: the routed slice's own hand-off views (abstract, and a timing
+# model for each corner), built by the slice's flow ahead of the top
 TOP_SLICE_VIEWS := $(BUILD)/slice/views
-TOP_SLICE_HANDOFF := $(wildcard $(addprefix $(TOP_SLICE_VIEWS)/,rse_slice.lef rse_slice_ss.lib rse_slice_ff.lib))
-TOP_SLICE_LEF := $(firstword $(shell find $(BUILD)/slice -name rse_slice.lef -path '*results*' 2>/dev/null))
-TOP_SLICE_FLOORPLAN := $(firstword $(shell find $(BUILD)/slice -name 2_floorplan.odb 2>/dev/null))
+TOP_SLICE_SOURCES := $(addprefix $(TOP_SLICE_VIEWS)/,rse_slice.lef rse_slice_ss.lib rse_slice_ff.lib)
 TOP_SLICE_GDS := $(BUILD)/slice/final/rse_slice.gds
-TOP_SLICE_SOURCES := $(if $(word 3,$(TOP_SLICE_HANDOFF)),$(TOP_SLICE_HANDOFF),$(TOP_SLICE_LEF) $(TOP_SLICE_FLOORPLAN))
 
 TOP_CELLS := $(BUILD)/cells/approved.txt
 TOP_DONT_USE_LIST := $(BUILD)/cells/dont_use.txt
@@ -63,8 +59,8 @@ endef
 
 top-stamps-force:
 
-$(TOP_STAMPS)/views.hash: top-stamps-force
-	$(call top_stamp,views,$(TOP_FLOW)/slice_views.tcl $(TOP_SLICE_SOURCES),,$(TOP_SLICE_SOURCES))
+$(TOP_STAMPS)/views.hash: top-stamps-force $(TOP_SLICE_VIEWS)/rse_slice.lef
+	$(call top_stamp,views,$(TOP_SLICE_SOURCES),,$(TOP_SLICE_SOURCES))
 
 $(TOP_STAMPS)/synth.hash: top-stamps-force
 	$(call top_stamp,synth,$(TOP_NETLIST) $(TOP_SDC_SOURCES) $(TOP_CELLS) $(TOP_DONT_USE_LIST),DESIGN_NAME|CORNER|CORNERS|SLOW_LIB_FILES|FAST_LIB_FILES|ASAP7_USE_VT|ADDITIONAL_LEFS|ADDITIONAL_LIBS,$(TOP_NETLIST))
@@ -111,26 +107,9 @@ $(TOP_STAMPS)/final.hash: top-stamps-force
 # slice views
 $(TOP_VIEWS)/rse_slice.lef: $(TOP_STAMPS)/views.hash
 	@mkdir -p $(TOP_VIEWS)
-	@if [ -n "$(word 3,$(TOP_SLICE_HANDOFF))" ]; then \
-		echo "slice views: hand-off views of $(TOP_SLICE_VIEWS)"; \
-		cp $(TOP_SLICE_VIEWS)/rse_slice.lef $@; \
-		cp $(TOP_SLICE_VIEWS)/rse_slice_ss.lib $(TOP_VIEWS)/rse_slice_slow.lib; \
-		cp $(TOP_SLICE_VIEWS)/rse_slice_ff.lib $(TOP_VIEWS)/rse_slice_fast.lib; \
-		exit 0; \
-	fi; \
-	tclsh $(TOP_FLOW)/slice_views.tcl $(TOP_VIEWS)/planned || exit 1; \
-	echo "slice views: budget model"; \
-	cp $(TOP_VIEWS)/planned/rse_slice.lib $(TOP_VIEWS)/rse_slice_slow.lib; \
-	cp $(TOP_VIEWS)/planned/rse_slice.lib $(TOP_VIEWS)/rse_slice_fast.lib; \
-	if [ -n "$(TOP_SLICE_LEF)" ]; then \
-		echo "slice views: abstract $(TOP_SLICE_LEF)"; cp $(TOP_SLICE_LEF) $@; \
-	elif [ -n "$(TOP_SLICE_FLOORPLAN)" ]; then \
-		echo "slice views: abstract of the floorplan $(TOP_SLICE_FLOORPLAN)"; \
-		echo "read_db $(abspath $(TOP_SLICE_FLOORPLAN)); write_abstract_lef -bloat_occupied_layers $@" > $(TOP_VIEWS)/abstract.tcl; \
-		$(TOP_LAYPNR) $(TOP_VIEWS)/abstract.tcl > $(TOP_VIEWS)/abstract.log 2>&1 || { tail -20 $(TOP_VIEWS)/abstract.log; exit 1; }; \
-	else \
-		echo "slice views: planned outline"; cp $(TOP_VIEWS)/planned/rse_slice.lef $@; \
-	fi
+	cp $(TOP_SLICE_VIEWS)/rse_slice.lef $@
+	cp $(TOP_SLICE_VIEWS)/rse_slice_ss.lib $(TOP_VIEWS)/rse_slice_slow.lib
+	cp $(TOP_SLICE_VIEWS)/rse_slice_ff.lib $(TOP_VIEWS)/rse_slice_fast.lib
 
 $(TOP_VIEWS)/rse_slice_slow.lib $(TOP_VIEWS)/rse_slice_fast.lib: $(TOP_VIEWS)/rse_slice.lef
 
