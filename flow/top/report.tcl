@@ -14,7 +14,7 @@ report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 \
     -fields {slew cap fanout input_pins} -digits 1 > $reports/3_top_setup.rpt
 
 # worst setup slack by kind of path; paths into and out of the slices are
-# timed against the slice budget model
+# timed against the slice's own timing views
 proc outside_slices {pins} {
     set result {}
     foreach pin $pins {
