@@ -35,7 +35,7 @@ step function-top signoff run signoff/rse_top.toml --only ${CI_FUNCTION:-lock,de
 
 # flow at full size, as far as each level goes
 step synth make synth
-step flow-slice make ${CI_SLICE_FLOW:-slice-final slice-report}
+step flow-slice make ${CI_SLICE_FLOW:-slice-final slice-views slice-report}
 step floorplan-slice make slice-check
 step early-slice signoff run signoff/rse_slice.toml --early ${CI_SLICE_EARLY:-build/slice/rse_slice_placed.def} --out build/signoff/ci-slice-early -j 4
 step flow-top make ${CI_TOP_FLOW:-top-place top-final}
