@@ -131,7 +131,8 @@ database=""; for stage in $(TOP_STAGES); do [ -f $$stage ] || continue; \
 endef
 
 # each corner and mode in a session of its own; with estimated or stale
-# parasitics the figures are printed but the check fails
+# parasitics the figures are printed but the check fails. The kit has one
+# extraction rule set, so the top's one extraction serves both corners
 define flat_run
 	@mkdir -p $(1)
 	@status=0; $(flat_top_stage); \
@@ -151,9 +152,7 @@ define flat_run
 	clock_tree=0; case $$(basename $$database) in 4_*|5_*|6_*) clock_tree=1;; esac; \
 	for corner in ss ff; do \
 	  case $$corner in ss) libs="$(call checks_libs,SS)";; ff) libs="$(call checks_libs,FF)";; esac; \
-	  top_corner_spef=$(TOP_VIEWS)/rse_top_$$corner.spef; \
-	  if [ -n "$$top_spef" ] && [ -f $$top_corner_spef ] && [ ! $$top_corner_spef -ot $$database ]; then use_top_spef=$$top_corner_spef; \
-	  else use_top_spef=$$top_spef; [ -n "$$top_spef" ] && { echo "flat_timing: no $$corner extraction of the top; $$top_spef stands in"; status=1; }; fi; \
+	  use_top_spef=$$top_spef; \
 	  slice_spef=$(FLAT_VIEWS)/rse_slice_$$corner.spef; [ $$slice_views = yes ] || slice_spef=$(FLAT_SLICE_FINAL).spef; \
 	  for mode in func shift; do \
 	    FLAT_STEP=time FLAT_OUTPUT=$(1) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs $(POWER_SRAM_LIBS)" \
