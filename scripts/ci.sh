@@ -30,8 +30,8 @@ step lock signoff lock
 step cells make check-cells
 
 # function: testbench and mutants, each level
-step function-slice signoff run signoff/rse_slice.toml --only ${CI_FUNCTION:-lock,design,bench,mutants} --out build/signoff/ci-slice-function -j 4
-step function-top signoff run signoff/rse_top.toml --only ${CI_FUNCTION:-lock,design,bench,mutants} --out build/signoff/ci-top-function -j 4
+step function-slice signoff run signoff/rse_slice.toml --only ${CI_FUNCTION:-lock,design,bench,coverage,mutants} --out build/signoff/ci-slice-function -j 4
+step function-top signoff run signoff/rse_top.toml --only ${CI_FUNCTION:-lock,design,bench,coverage,mutants} --out build/signoff/ci-top-function -j 4
 
 # flow at full size, as far as each level goes
 step synth make synth
