@@ -44,7 +44,7 @@ signoff-slice: slice-views
 signoff-top: signoff-slice top-final
 	signoff run signoff/rse_top.toml -j 8
 
-signoff: signoff-top flow-check scan-sim idle-power flat-timing clock-report
+signoff: signoff-top flow-check scan-sim idle-power flat-timing clock-report xcheck
 
 # hand-off views
 HANDOFF := $(BUILD)/handoff

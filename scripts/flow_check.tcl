@@ -281,6 +281,17 @@ if { ![file readable $report] } {
   } else {
     result census "" "no removed cell"
   }
+
+  # the census's own bars on threshold share, hold repair and gating
+  foreach { kind bar } { slvt "SLVT share of instances" hold_area "hold buffer area share" gated "gated flip-flops" } {
+    if { ![regexp -line "^$bar +(\\S+) +(.+?) +(pass|FAIL)\$" $text -> value limit verdict] } {
+      error_out "$report has no line '$bar'"
+    } elseif { $verdict eq "pass" } {
+      result $kind "" "$value ($limit)"
+    } else {
+      result $kind "$value against $limit" "see $report"
+    }
+  }
 }
 
 # constraints by mode; the port budgets follow the mean clock arrival once the tree exists
