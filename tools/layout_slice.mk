@@ -30,7 +30,7 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_SYNTH_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_CONFIG) tools/layout_slice.mk $(wildcard $(SLICE_DONT_USE_FILE))
 SLICE_FLOORPLAN_INPUTS = flow/slice/floorplan.tcl flow/slice/pins.tcl flow/slice/macros.tcl \
   flow/slice/taps.tcl flow/slice/grid.tcl flow/slice/route_layers.tcl scripts/scan_swap.tcl
-SLICE_PLACE_INPUTS = scripts/scan_stitch.tcl
+SLICE_PLACE_INPUTS = flow/slice/place.tcl scripts/scan_stitch.tcl
 SLICE_REPORT_INPUTS = flow/slice/report_place.tcl constraints/rse_slice.func.sdc
 SLICE_CTS_INPUTS = flow/slice/clock.tcl flow/slice/clock_repair.tcl
 SLICE_GRT_INPUTS = flow/slice/route_repair.tcl
