@@ -38,7 +38,8 @@ export PDN_TCL = $(SLICE_DIR)grid.tcl
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)place.tcl
+export SLICE_SCAN_STITCH_TCL = $(PROJECT_DIR)/scripts/scan_stitch.tcl
 
 # clock tree: LVT buffers only, so that the tree keeps its polarity and the
 # ungated part can be traced through buffers alone

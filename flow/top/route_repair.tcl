@@ -9,8 +9,11 @@ estimate_parasitics -global_routing
 
 # no design repair here: slew and load were repaired after placement, and on
 # global routes the repair buffered 23,762 nets as long wires, against no
-# limit, adding 28,260 buffers and overflow in the spine
-repair_timing_helper -max_buffer_percent 40
+# limit, adding 28,260 buffers and overflow in the spine.
+# Setup only: the global routes put the tree about 25% later than extraction
+# does, and a hold repair against that added 7,688 buffers to the 14,184 of the
+# tree step. Hold is repaired after the tree, on the tree as it is built
+repair_timing_helper -setup -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
