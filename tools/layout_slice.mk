@@ -36,7 +36,7 @@ SLICE_CTS_INPUTS = flow/slice/clock.tcl flow/slice/clock_repair.tcl
 SLICE_GRT_INPUTS = flow/slice/route_repair.tcl
 SLICE_ROUTE_INPUTS =
 SLICE_FINAL_INPUTS = flow/slice/report_final.tcl
-SLICE_VIEWS_INPUTS = flow/slice/views.tcl
+SLICE_VIEWS_INPUTS = flow/views.tcl
 SLICE_FINAL := $(SLICE_BUILD)/final
 SLICE_VIEWS := $(SLICE_BUILD)/views
 
@@ -123,8 +123,9 @@ $(SLICE_FINAL)/rse_slice.gds: $(SLICE_STAMPS)/final | $(SLICE_RESULTS)/5_route.o
 $(SLICE_VIEWS)/rse_slice.lef: $(SLICE_STAMPS)/views | $(SLICE_FINAL)/rse_slice.gds
 	@mkdir -p $(SLICE_VIEWS)
 	for corner in SS TT FF; do \
-	  $(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/slice/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner \
-	    VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(SLICE_VIEWS)) || exit 1; \
+	  $(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DESIGN=rse_slice VIEW_SDC=$(abspath $(SLICE_SDC)) \
+	    VIEWS_DIR=$(abspath $(SLICE_VIEWS)) || exit 1; \
 	done
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/rse_slice.v
 

@@ -54,7 +54,7 @@ define top_stamp
 	@rm -f $(TOP_STAMPS)/$(1).new
 endef
 
-.PHONY: top-views top-netlist top-floorplan top-place top-report top-def top-picture \
+.PHONY: top-views top-level-views top-netlist top-floorplan top-place top-report top-def top-picture \
 	top-check top-clean top-stamps-force top-cts top-grt top-route top-final
 
 top-stamps-force:
@@ -185,6 +185,27 @@ $(TOP_FINAL)/rse_top.gds: $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/5_route.odb
 	@mkdir -p $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/rse_top.def
 	cp $(TOP_RESULTS)/6_final.gds $@
+
+# the top's own hand-off views: abstract, and a timing model and parasitics
+# for each corner, each corner in a session of its own with the slice's view
+# of that corner
+TOP_LEVEL_VIEWS := $(abspath $(TOP_BUILD)/level_views)
+TOP_SLICE_CORNER_LIBS := SS $(abspath $(TOP_SLICE_VIEWS))/rse_slice_ss.lib \
+	TT $(abspath $(TOP_SLICE_VIEWS))/rse_slice_tt.lib FF $(abspath $(TOP_SLICE_VIEWS))/rse_slice_ff.lib
+
+$(TOP_STAMPS)/level_views.hash: top-stamps-force
+	$(call top_stamp,level_views,flow/views.tcl $(TOP_SLICE_VIEWS)/rse_slice_tt.lib,,)
+
+$(TOP_LEVEL_VIEWS)/rse_top.lef: $(TOP_STAMPS)/level_views.hash $(TOP_FINAL)/rse_top.gds
+	@mkdir -p $(TOP_LEVEL_VIEWS)
+	for corner in SS TT FF; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DESIGN=rse_top VIEW_SDC=$(TOP_SDC) \
+	    VIEW_BLOCK_LIBS='$(TOP_SLICE_CORNER_LIBS)' VIEWS_DIR=$(TOP_LEVEL_VIEWS) || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.v $(TOP_LEVEL_VIEWS)/rse_top.v
+
+top-level-views: $(TOP_LEVEL_VIEWS)/rse_top.lef
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
