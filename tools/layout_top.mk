@@ -40,6 +40,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TOP_VIEWS=$(TOP_VIEWS) \
 	OPENROAD_EXE=/usr/local/bin/laypnr \
 	NUM_CORES=$(TOP_THREADS) \
+	POST_DETAIL_ROUTE_TCL=$(abspath tools/route_eco_top.tcl) \
 	DONT_USE_CELLS="$$(cat $(TOP_DONT_USE_LIST)) *x1p*_ASAP7* *xp*_ASAP7* ICG* *_ASAP7_75t_SL"
 
 TOP_LAYPNR = laypnr -exit -no_init -threads $(TOP_THREADS)
@@ -99,7 +100,7 @@ $(TOP_STAMPS)/grt.hash: top-stamps-force
 	$(call top_stamp,grt,$(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_FLOW)/clock_report.tcl,PRE_GLOBAL_ROUTE_TCL|GLOBAL_ROUTE_ARGS|SKIP_INCREMENTAL_REPAIR|POST_GLOBAL_ROUTE_TCL,)
 
 $(TOP_STAMPS)/route.hash: top-stamps-force
-	$(call top_stamp,route,,PRE_DETAIL_ROUTE_TCL|POST_DETAIL_ROUTE_TCL|DETAILED_ROUTE_[A-Z_]+|FILL_CELLS,)
+	$(call top_stamp,route,tools/route_eco_top.tcl,PRE_DETAIL_ROUTE_TCL|POST_DETAIL_ROUTE_TCL|DETAILED_ROUTE_[A-Z_]+|FILL_CELLS,)
 
 $(TOP_STAMPS)/final.hash: top-stamps-force
 	$(call top_stamp,final,$(TOP_FLOW)/final_rc.tcl $(TOP_FLOW)/report_final.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_SLICE_GDS),PRE_FINAL_REPORT_TCL|POST_FINAL_REPORT_TCL|ADDITIONAL_GDS|USE_FILL,)

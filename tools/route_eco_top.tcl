@@ -1,0 +1,85 @@
+# post-route repair of the top on laypnr, run as the detailed route's last
+# step, on extracted parasitics
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
+
+# the port budgets count from the mean arrival on the routed tree
+set extraction [list -ext_model_file $::env(RCX_RULES)]
+extract_parasitics -for_timing {*}$extraction
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# a repeater halfway along each single-load net near or over the slew limit.
+# These are spine hops of 110 to 125 um that the router took round the
+# crowded spine (335 to 370 ps against 320 in run 13), which the repair below
+# leaves, since any other cell near them costs more than it gains
+# pins within 5% of the limit count too, since the repair's own rounds
+# move them (u_spine.east_header[940] rose to 322 ps in run 15)
+set slew_report $::env(REPORTS_DIR)/5_route_slew.rpt
+set_max_transition 304 [current_design]
+report_check_types -max_slew -violators > $slew_report
+set_max_transition 320 [current_design]
+set channel [open $slew_report]
+set report [read $channel]
+close $channel
+set over {}
+foreach line [split $report \n] {
+  if { [regexp {^(\S+)/(\w+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> instance pin] } {
+    lappend over $instance $pin
+  }
+}
+set block [ord::get_db_block]
+set repeater [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set changed {}
+global_route -start_incremental
+foreach { instance pin } $over {
+  set inst [$block findInst $instance]
+  if { $inst eq "NULL" || [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set load [$inst findITerm $pin]
+  set net [$load getNet]
+  set drivers [lmap iterm [$net getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }]
+  if { [llength [$net getITerms]] != 2 || [llength $drivers] != 1 } {
+    continue
+  }
+  set from [[[lindex $drivers 0] getInst] getLocation]
+  set to [$inst getLocation]
+  set name slew_repeater_[llength $changed]
+  set buffer [odb::dbInst_create $block $repeater $name]
+  set wire [odb::dbNet_create $block ${name}_net]
+  $load disconnect
+  $load connect $wire
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $wire
+  $buffer setLocation [expr { ([lindex $from 0] + [lindex $to 0]) / 2 }] [expr { ([lindex $from 1] + [lindex $to 1]) / 2 }]
+  $buffer setPlacementStatus PLACED
+  odb::dbWire_destroy [$net getWire]
+  lappend changed $net $wire
+  puts "slew: $name halfway on [$net getName] to $instance/$pin"
+}
+# only the new repeaters may move: the routed cells are held in place
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![string match slew_repeater_* [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+global_route -end_incremental
+if { [llength $changed] } {
+  detailed_route {*}$::all_args
+}
+
+# slew, capacitance and hold repair, routed and extracted again after each
+# round; setup is left as the route gives it
+extract_parasitics -for_timing {*}$extraction
+repair_routed_timing -rounds 3 -hold_margin 5 \
+  -extract_args $extraction \
+  -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
