@@ -82,6 +82,60 @@ figure. Each run has a record beside this page.
      - 0
      - 0
      - 9,417
+   * - slice-route-3
+     - slice
+     - views (port buffers at their pins)
+     - +25.2 (flow); sign-off setup +31.9
+     - 0
+     - +1.3; sign-off +1.2
+     - 0
+     - 0
+     - 9,365
+   * - slice-signoff-1, -2
+     - slice
+     - whole sign-off run
+     - +39.1, +31.9
+     - 0
+     - +2.7, +1.2
+     - \-
+     - 0
+     - 9,338, 9,365
+   * - top-route-11
+     - top
+     - final
+     - +35.1
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 9,219 (hold buffers 17.7%)
+   * - top-route-12
+     - top
+     - final, current slice views
+     - +42.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 9,428 (20.05%)
+   * - top-route-13
+     - top
+     - final, setup-only repair at global route
+     - +34.8
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 8,622 (13.59%)
+   * - top-route-16
+     - top
+     - final, post-route repair
+     - +34.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 13.58%
 
 Records
 -------
@@ -93,10 +147,5 @@ Records
    slice-place
    top-place
    slice-route
-
-The top's routed runs (tree to final, runs 1 to 11) reached zero overflow and
-zero router violations with setup +35.1 ps at SS and hold +5.0 ps at FF in the
-flow. Hold buffers are 17.7% of the top's cell area against the 7% bar,
-because every intake and pg input with a 0 ps minimum delay needs 30 to 40 ps
-at FF, and 35 pins remain over the slew limit. Their record is still to be
-written.
+   slice-signoff
+   top-route

@@ -83,3 +83,17 @@ no removed cell, SLVT 8.96% of instances, hold buffers 5.72% of cell area,
 
 Not run on this database: the whole sign-off, DRC, LVS, IR drop and flat
 timing against the top.
+
+Port buffers (slice-route-3)
+----------------------------
+
+In the top's routed runs 9 to 12, up to 24 slice output pins such as
+``pg_header_data[283]`` reached 350 ps of slew at the top (limit 320), with
+the top's port buffer less than 1 um away. The slice's own output buffer of
+that pin stood at y = 19 um, beside its register, and drove 111 um of wire to
+the outer edge, which the slice's own run passed at its 5 fF load but its
+timing model did not. After global placement every port buffer is now moved
+to its pin (3,452 of them), and the repair after placement buffers the wire
+behind it. The rebuilt slice: setup +25.2 ps and hold +1.3 ps in the flow,
++31.9 ps and +1.2 ps at sign-off; no slice pin is over the limit in the top's
+runs 13 to 16. The flow takes about four minutes on four threads.

@@ -1,0 +1,33 @@
+name,figure,value
+rse_slice,bench_burst_issue_cycles,53
+rse_slice,bench_commit_inflight_spills,6
+rse_slice,bench_cycles,5768
+rse_slice,bench_fill_buffer_peak,13
+rse_slice,bench_fill_handles_in_use,255
+rse_slice,bench_fill_queue_peak,63
+rse_slice,bench_idle_from_ns,179.9
+rse_slice,bench_idle_to_ns,3035.9
+rse_slice,bench_intake_rate_pct,100
+rse_slice,bench_period_plain_grants,250
+rse_slice,bench_plain_grants,84
+rse_slice,bench_rejoin_latency_cycles,5
+rse_slice,bench_rejoins,3380
+rse_slice,bench_reserve_floor_slots,163
+rse_slice,bench_reserve_grants,1428
+rse_slice,bench_slice_rate_pct,100
+rse_slice,bench_spills,3380
+rse_slice,bench_workload_from_ns,309.4
+rse_slice,bench_workload_to_ns,4403
+rse_slice,cell_area_um2,9365.3
+rse_slice,core_area_um2,23408.9
+rse_slice,die_area_um2,24084.6
+rse_slice,excepted_endpoints,4
+rse_slice,exceptions,6
+rse_slice,hold_slack_ns,0.00124
+rse_slice,max_delays_ns,0.4
+rse_slice,period_ns,0.952
+rse_slice,power_mw,55.1402
+rse_slice,setup_slack_ns,0.031944
+rse_slice,synth_cells,41946
+rse_slice,timed_endpoints,59208
+rse_slice,wire_length_um,637189

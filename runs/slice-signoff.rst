@@ -1,0 +1,68 @@
+Slice sign-off
+==============
+
+Two whole runs of the sign-off command were made on ``rse_slice``, each with
+eight jobs and ``--record``. The first (32 minutes) judged the slice of the
+route record's final5 layout, the second (38 minutes) the slice rebuilt with
+its port buffers moved to their pins, which is the slice that the top reads.
+Both ended in SIGNOFF PASS. The second run's figures stand in
+``runs/signoff.csv``, which the command writes under ``--record`` and which
+its record check compares later runs with.
+
+.. code-block:: text
+
+   signoff 1.6d: rse_slice (block, asap7)
+   PASS  lvs          7 of 7 items passed, 193 s
+   PASS  slack        36 of 36 items passed, 365 s
+   PASS  electrical   13 of 13 items passed, 363 s
+   PASS  routing      6 of 6 items passed, 651 s
+   PASS  mutants      2 of 2 items passed, 1278 s
+   PASS  ir           2 of 2 items passed, 1169 s
+   PASS  drc          3 of 3 items passed, 1116 s
+           note: the deck ran on 54 of the die's 266 windows; --seed draws others
+           note: 32757 markers lie in 10 rules that stock blocks break too, and are not judged
+   PASS  clocks       10 of 10 items passed, 2251 s
+   SIGNOFF PASS rse_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - setup slack (func, SS)
+     - +39.1 ps
+     - +31.9 ps
+   * - hold slack (FF)
+     - +2.7 ps
+     - +1.2 ps
+   * - clock latency, skew (SS)
+     - \-
+     - 240.0 ps, 32.5 ps
+   * - standard-cell area
+     - 9,338 um2
+     - 9,365 um2
+   * - power at the workload (SS)
+     - 54.9 mW
+     - 55.1 mW, of which SRAMs 50.2 mW
+   * - static IR drop
+     - \-
+     - 0.62% (3.9 mV), limit 1.0%
+   * - coverage, lines and branches
+     - 100%, 98.98%
+     - 100%, 98.98%
+   * - mutants caught, all and control
+     - \-
+     - 93.3%, 100%
+
+Notes from the command: timing through the SRAMs rests on their typical-only
+views (estimates, derated by the constraints); the equivalence of the routed
+and synthesized netlists is proved except for 324 compare points in the
+rejoin syndrome, which rest on 20,000 random cycles; ASAP7 has no LVS deck,
+so the GDS's metal and vias were traced to the cell pins; the DRC deck ran on
+a sample of windows. The IR drop is fed over the 24 M6 supply pin shapes, as
+the top joins them.
+
+The hold slack at FF of 1.2 ps leaves less than the 4 to 6 ps by which a
+block's hold reads worse in flat timing than alone; the flat timing script
+judges that.

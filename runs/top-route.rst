@@ -1,0 +1,207 @@
+Top clock tree and routing
+==========================
+
+Runs 1 to 15 took the top from placement to a routed, filled and merged
+database. Each stage was judged at the tree and at global route before the
+detailed route was started. Setup is at SS and hold at FF on the flow's own
+parasitics (placement or global-route estimates, extracted after routing).
+Area is the standard-cell area of the top's own cells, the slices left out,
+with the hold buffers in brackets. Runs 1 to 11 used the slice views that the
+slice run wrote before its port buffers were moved (see the slice record);
+runs 12 to 15 the views of the current slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 1
+     - tree
+     - -2,944
+     - -25,586,252
+     - -2,583
+     - \-
+     - \-
+     - \-
+   * - 3
+     - tree
+     - -50.8
+     - -332
+     - -13.1
+     - \-
+     - \-
+     - 12,150 hold buffers, at the limit
+   * - 4
+     - tree
+     - +3.6
+     - 0
+     - -35.4
+     - \-
+     - \-
+     - 12,069 hold buffers, at the limit
+   * - 5
+     - global route
+     - -10.5
+     - -14.5
+     - +6.9
+     - 5
+     - \-
+     - 11,336 (2,450)
+   * - 7
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - 1
+     - 19,614
+     - \-
+   * - 8
+     - final
+     - +22.2
+     - 0
+     - +4.3
+     - 3
+     - 0
+     - 9,640 (2,257)
+   * - 9
+     - final
+     - +29.3
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 9,635 (2,124)
+   * - 10
+     - final
+     - +36.6
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 9,689 (2,281)
+   * - 11
+     - final
+     - +35.1
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 9,219 (1,630)
+   * - 12
+     - final
+     - +42.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 9,428 (1,891), 20.05%
+   * - 13
+     - final
+     - +34.8
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 8,622 (1,171), 13.59%
+   * - 14
+     - final, routed repair
+     - +34.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 8,622 (1,171), 13.58%
+   * - 16
+     - final, routed repair
+     - +34.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - (1,172), 13.58%
+
+Run 1: the tree left the ``clk`` root net unbuffered (latency 875 to 3,763 ps,
+slew 9.5 ns at the slice clock pins), because the port hook had marked every
+non-clock port net dont_touch and the netlist marks no net as a clock. The
+clock ports are now taken from the constraints and left free.
+
+Run 2 lifted the case analysis on ``scan_en`` in the tree repair so that shift
+paths would get hold repair. That timed ``scan_en`` to ``scan_out`` (-939 ps)
+and 7,273 endpoints that exist in no mode, so the repair keeps the functional
+constraints.
+
+Run 3: with the clock gates moved next to the clock pin, ``scan_in[7]`` missed
+by 50.8 ps to its first flop at mid-spine, 440 um from its port, and hold
+repair stopped at its buffer limit (RSZ-0508). The chains are now cut into
+bands by y, each running east and back, and the gates stay beside their banks,
+since a bank whose clock parts from the others at the root leaves no common
+path for the reconvergence credit.
+
+Run 4: setup met, hold -35.4 ps at FF on ``dp_meta`` and ``dp_header`` into the
+gather head registers, again at the buffer limit. Port budgets count from the
+mean clock arrival, and the 5% early and late derates on the part of a 400 ps
+tree that the reference register and the capturing one do not share are not
+credited back, so every intake input needs 30 to 40 ps of delay at FF. The
+buffer limit was raised to 40%.
+
+Run 5: on global routes the insertion delay rose from 627 to 789 ps (SS), the
+design repair added 28,260 buffers for long wires and the hold repair 18,041.
+The design repair at global route was dropped, since slew and load are
+repaired after placement.
+
+Runs 6 and 7: the detailed route reached 0 violations in pass 15, then the
+check without the ports found 9,624 Min Area and Width Table markers on M3 and
+366 spacing markers on M5 at the north and south die edges. The outer pins had
+been drawn 24 x 192 nm on every layer. They now take their layer's stock size.
+
+Run 8: extracted, the tree came out as the tree step had it (591 ps mean at SS
+against 745 ps on global routes), so the global-route estimate of the clock is
+about 25% pessimistic. About 110 max-slew misses were left at intake port
+buffers that the placer had pulled up to 170 um from their pins. The port
+buffers now move back to their pins after global placement.
+
+Runs 9 to 11: no overflow (0 / 0 / 0) and no router violation; setup +29.3 to
++36.6 ps, hold +2.0 to +5.0 ps. Left: 11 to 63 max-slew pins, of two kinds:
+spine repeater hops of 105 to 140 um that the timing repair sized down after
+the design repair (up to 560 ps against 320), and slice output pins such as
+``pg_header_data[622]`` and ``[857]``, whose own driver stood 110 um inside the
+slice (up to 342 ps at the slice pin). Hold buffers stood at 17.7% to 22% of
+the top's cell area.
+
+Run 12, with the slice's views built ahead of the top by make (a clean build
+had timed the top against the budget model, -54 ps and 67 unconstrained
+endpoints in CI): setup +42.7 ps, hold +5.0 ps, hold buffers 20.05%. Of the
+19,070 hold buffers of run 11, 6,389 sat on intake inputs, 2,726 on gather
+head inputs and about 8,000 on the slices' ``pg_return_vector`` inputs; the
+tree step inserted 14,184 and the repair on global routes another 7,688 for
+622 endpoints, against a tree that the global routes put 25% late.
+
+Run 13: the repair on global routes aims at setup, and the slice's port
+buffers sit at its pins. Hold buffers fell to 13.59% (11,805 from the tree
+step, 2,121 from the setup repair's own hold rounds), setup +34.8 ps, hold
++0.6 ps. No slice pin is over the slew limit; six spine hops are (335 to
+370 ps, ``u_spine.east_header[944]``), of 110 to 125 um behind BUFx6f.
+
+Run 14 added a post-route repair on extracted parasitics as the last step of
+the detailed route (``tools/route_eco_top.tcl``). It raised hold to +5.2 ps and
+kept setup, but left the six spine pins: the router took round the crowded
+spine the repeaters that it added near them, and the repair took those rounds
+back.
+
+Run 15 put a repeater halfway along each net over the slew limit before that
+repair, with every routed cell held in place, and routed the changed nets
+again. Five of the six hops were mended; the repair's own rounds then pushed
+``u_spine.east_header[940]`` from just under the limit to 322 ps. Run 16 takes
+every pin within 5% of the limit (304 ps) as well: eight repeaters, no pin
+over the limit at either corner, setup +34.8 ps and hold +5.2 ps. Its third
+repair round was taken back because it cost 190 ps of setup.
+
+Not checked in the flow: shift-mode hold on the pass-through chains beyond the
+flow's own report, IR drop (the sign-off run), DRC and LVS of the merged GDS
+(the sign-off run).
