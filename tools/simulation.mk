@@ -5,7 +5,7 @@ POPPY_RUNS := workload idle random fill burst errors stale registers reserve res
 POPPY_RTL := $(wildcard rtl/common/*.v) $(wildcard rtl/slice/*.v) $(wildcard rtl/top/*.v) $(wildcard sim/*.v)
 POPPY_FLAGS := --timescale 1ns/1ps --threads 3 --build-threads 3 --cache $(POPPY_DIR)/cache
 
-.PHONY: bench-poppy xcheck
+.PHONY: bench-poppy xcheck xcheck-fault
 
 $(POPPY_DIR)/rtl.f: $(POPPY_RTL)
 	mkdir -p $(POPPY_DIR)
@@ -32,3 +32,11 @@ xcheck: $(POPPY_DIR)/rtl.f
 	$(POPPY) sim -f $(POPPY_DIR)/rtl.f tb/rse_xcheck_tb.sv --top rse_xcheck_tb $(POPPY_FLAGS) > $(POPPY_DIR)/xcheck.log 2>&1; \
 	status=$$?; tail -n 3 $(POPPY_DIR)/xcheck.log; \
 	[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(POPPY_DIR)/xcheck.log
+
+# with both resets left high the control outputs stay unknown, and the check must fail
+xcheck-fault: $(POPPY_DIR)/rtl.f
+	@if $(POPPY) sim -f $(POPPY_DIR)/rtl.f tb/rse_xcheck_tb.sv --top rse_xcheck_tb $(POPPY_FLAGS) +skip_reset \
+	  > $(POPPY_DIR)/xcheck_fault.log 2>&1 && grep -qx 'BENCH PASS' $(POPPY_DIR)/xcheck_fault.log; then \
+	  echo "xcheck-fault: a design never reset passed"; exit 1; fi
+	@grep -m1 'unknown' $(POPPY_DIR)/xcheck_fault.log
+	@echo "xcheck-fault: refused as expected"
