@@ -30,6 +30,20 @@ include ``scripts/checks.mk`` after the layout and testbench includes.
      - ``make flat-timing``
      - no negative setup or hold slack in any corner and mode
      - ``make flat-timing-fault``, ``tests/cases/flat_fast_clock.sdc``
+   * - flow results and cell census
+     - ``make flow-check``
+     - legal macros and placement, supplies connected, every net routed, no
+       router violation, every constraint matched, no unconstrained endpoint,
+       no negative slack; census: no removed cell, SLVT at most 35% of
+       instances, hold buffers at most 7% of cell area, at least 95% of flops
+       behind a clock gate
+     - ``make flow-check-fault``, ``tests/cases/flow_check_macro_overlap.def``;
+       ``make check-census``, ``tests/cases/census_removed_cell.v``
+   * - four-state reset
+     - ``make xcheck``
+     - no control output of the top or of any slice is unknown in reset or in
+       the 200 cycles after it
+     - ``make xcheck-fault``, the same run with both resets left high
 
 Scan shift simulation
 ---------------------
@@ -85,6 +99,30 @@ counts high and low time from time zero, so a duty is taken as the level at
 the start of the window for the time before it. The SRAMs' power comes from
 their typical-only Liberty and is left out of the figure.
 
+Flow results and cell census
+----------------------------
+
+``scripts/flow_check.tcl`` runs in the layout tool on the newest stage of a
+level and judges what CI needs from the flow. A miss fails unless
+``signoff/pending`` lists its key (``flow_LEVEL_KIND``), and a row whose check
+passes fails as well. The cell census (``scripts/census.tcl``) reads the same
+netlist and the installed Liberty files. It counts cells by master and
+threshold, names any removed cell, counts one-site fillers apart, counts as
+hold buffers the cells that the hold repair names ``hold*``, and counts a flop
+as gated when its clock pin is reached from a clock gate's output through
+buffers and inverters only.
+
+Four-state reset
+----------------
+
+``tb/rse_xcheck_tb.sv`` runs the top's RTL with all eight slices in the
+four-state simulator, holds both resets low for 21 core cycles and then
+releases them, and checks at every core cycle from the sixth on that no
+``pg*_header_valid``, ``pg*_slot_grant``, ``pg*_rejoin_valid``,
+``pg*_rejoin_error``, ``dp_ready`` or ``scan_out`` bit is unknown, in reset
+and for 200 core cycles after it, and at every ``reg_clk`` cycle from the 24th
+core cycle on that ``rp_ack`` is not.
+
 Flat timing
 -----------
 
@@ -92,16 +130,16 @@ Flat timing
 and parasitics estimated from its placement until the top is routed. It then
 times the top with the slice's routed netlist linked into all eight places, the
 top's parasitics and the slice's read under each copy with ``read_spef -path``,
-in one session for each corner and mode: SS with the slow extraction and FF
-with the fast one, each in ``func`` and ``shift`` from the top's sign-off
-constraints. The slice's macro derates from its own constraints are applied as
+in one session for each corner and mode: SS and FF, each in ``func`` and
+``shift`` from the top's sign-off constraints. The kit has one extraction rule
+set, so the top's one extraction serves both corners, and the slice's views of
+each corner carry the same parasitics. The slice's macro derates from its own constraints are applied as
 well. Clocks are propagated once the top has a clock tree and ideal before.
 Each session reports setup and hold WNS and TNS, the five worst paths of each
 group through a slice's pins, and the three worst paths overall. The check
 fails on negative slack, and it also fails, after printing its figures, while
-the top's parasitics are estimated, while either level lacks a separate
-extraction for each corner, or while the slice's views are older than its final
-database. Crosstalk, signal integrity and the register port's crossings are
+the top's parasitics are estimated or while the slice's views are older than
+its final database. Crosstalk, signal integrity and the register port's crossings are
 left to sign-off, which times each level alone.
 
 Results

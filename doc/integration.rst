@@ -29,14 +29,15 @@ is kept in the repository.
      - yes
      - yes
    * - Liberty timing model
-     - SS (0.63 V, 100 C) and FF, from the routed database
-     - SS and FF, from the routed database
+     - SS (0.63 V, 100 C), TT and FF, from the routed database
+     - SS, TT and FF, from the routed database, with the slice's model of
+       each corner
    * - Verilog netlist
      - routed, with scan stitched
      - routed, with scan stitched, slices as instances
    * - SPEF
-     - SS and FF
-     - SS and FF
+     - SS, TT and FF (the kit has one extraction rule set, so the three agree)
+     - SS, TT and FF
    * - SDC
      - ``func`` and ``shift``
      - ``func`` and ``shift``
@@ -61,19 +62,20 @@ Outline
    :header-rows: 1
 
    * - Item
-     - Planned figure
+     - Figure
    * - die of ``rse_top``
-     - about 822 x 328 um
+     - 821.664 x 331.830 um (272,653 um2, 2.48 to 1)
    * - ``rse_slice``
-     - about 183 x 129 um, north row R0, south row MX
+     - 184.302 x 130.680 um (24,085 um2), north row R0, south row MX
    * - routing
      - slice M1 to M6; top M1 to M7 for signals, M8 and M9 for supply
    * - blockage for the chip
      - every layer up to M9 over the whole die
 
-These are planned figures. The outline is fixed at RTL freeze, when it joins
-the locked limits of both levels, and does not change after that. The chip
-routes nothing over the die.
+The outline follows from 62% standard-cell utilization of the slice core
+outside its macros and halos, and from the floorplan in Specification. It is
+fixed at RTL freeze and does not change after that. The chip routes nothing
+over the die.
 
 Pins
 ----
@@ -113,9 +115,10 @@ straps land on them.
 Supply
 ------
 
-The top is fed at points on M9 that stand for the chip grid above it. The
-pitch of the points is set by the top's grid script and is entered here with
-the first routed top. The static IR drop of 3% per rail at SS is shared as
+The top is fed at points on M9 that stand for the chip grid above it: a
+contact of 1.6 x 4 um on every M9 strap of each net, every 40 um along it,
+which the top's grid script places and lists in its report
+``2_feed_points.txt``. The static IR drop of 3% per rail at SS is shared as
 1.0% for a slice and 2.0% for the top, measured from those points with ideal
 supply there. Any drop in the chip grid before the points is outside this
 budget.
@@ -157,21 +160,21 @@ Scan
 
    * - Chains
      - Clock
-     - Length (estimated flip-flops)
+     - Length (flip-flops)
    * - 0 to 7, the top's
      - ``clk``
-     - about 1,200
+     - 842 or 843
    * - 8, the register port's
      - ``reg_clk``
-     - about 90
+     - 90
    * - 8G+9 to 8G+16, slice G's
      - ``clk``
-     - about 1,700
+     - 1,652 or 1,653
 
 The chip drives ``scan_en`` high in ``shift`` and holds it low in ``func``.
 The scan outputs are ANDed with ``scan_en`` in each level and are low in
-``func``. No chain mixes clocks. The lengths above are estimates and the
-census gives the measured ones.
+``func``. No chain mixes clocks. The lengths above are those that the scan
+shift simulation traced on the routed netlists.
 
 Port budgets
 ------------
@@ -221,10 +224,11 @@ output, in both directions. Setup and hold uncertainty are 30 ps and 8 ps.
 
 ``scan_en`` is held low in ``func`` and has the 3 ns budget in ``shift`` at
 both levels. ``rst_n`` and ``reg_rst_n`` are asynchronous and reach only
-reset synchronizers, so they are bounded by a maximum delay (one core period
-in the top, 400 ps inside a slice) instead of a budget.
+reset synchronizers, so they are bounded by a maximum delay instead of a
+budget: 1.9 ns for ``rst_n`` across the top to the slices' pins and 400 ps
+from a slice's pin to its synchronizer, one core period for ``reg_rst_n``.
 
-The slice's ``pg_*`` budget is the top's 430 ps plus 25 ps for the top's port
+The slice's ``pg_*`` budget is the top's 430 ps plus 35 ps for the top's port
 buffer and its wire. Its ``bc_*`` and ``cfg_*`` budgets leave the top about
 400 ps of spine wire per segment. Flat timing across both levels confirms the
 split.
