@@ -1,6 +1,9 @@
 include = "signoff/rse_top.limits.toml"
 design = "design.json"
 
+# the top reads eight slices flat in its layout checks
+patience = 3
+
 [files]
 synth = "build/synth/rse_top/synth.v"
 def = "build/top/final/rse_top.def"
