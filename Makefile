@@ -25,7 +25,7 @@ include scripts/flow_check.mk
 include scripts/checks.mk
 include model/model.mk
 
-.PHONY: help ci signoff signoff-slice signoff-top handoff
+.PHONY: help ci signoff signoff-slice signoff-top handoff pictures
 
 help:
 	@echo "make bench        testbench, every run, in the open-source simulator"
@@ -60,3 +60,16 @@ handoff: slice-views top-level-views
 	cp $(BUILD)/top/level_views/rse_top.v $(BUILD)/top/level_views/rse_top_*.spef $(BUILD)/top/level_views/rse_top.sdc $(HANDOFF)/rse_top/
 	cp constraints/rse_top.func.sdc constraints/rse_top.shift.sdc constraints/rse_top.sdc $(HANDOFF)/rse_top/
 	@ls -l $(HANDOFF)/rse_slice $(HANDOFF)/rse_top
+
+# pictures of the routed levels for the documents
+PICTURE_ROUTED = env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) \
+	openroad -no_init -no_splash -exit flow/picture_routed.tcl
+
+pictures: slice-final top-final
+	@mkdir -p doc/images
+	PICTURE_LEFS='$(SLICE_LEFS)' PICTURE_DEF=$(BUILD)/slice/final/rse_slice.def PICTURE_LAYERS='M6' \
+		PICTURE_WIDTH=900 PICTURE_FILE=$(BUILD)/slice/rse_slice_routed.ppm $(PICTURE_ROUTED) > $(BUILD)/slice/picture.log 2>&1
+	python3 flow/slice/image_palette.py $(BUILD)/slice/rse_slice_routed.ppm doc/images/rse_slice_routed.png
+	PICTURE_LEFS='$(TOP_LEFS)' PICTURE_DEF=$(BUILD)/top/final/rse_top.def PICTURE_LAYERS='M6 M7' \
+		PICTURE_WIDTH=1200 PICTURE_FILE=$(BUILD)/top/rse_top_routed.ppm $(PICTURE_ROUTED) > $(BUILD)/top/picture.log 2>&1
+	python3 flow/slice/image_palette.py $(BUILD)/top/rse_top_routed.ppm doc/images/rse_top_routed.png
