@@ -31,3 +31,35 @@ rse_slice,setup_slack_ns,0.031944
 rse_slice,synth_cells,41946
 rse_slice,timed_endpoints,59208
 rse_slice,wire_length_um,637189
+rse_top,bench_burst_issue_cycles,53
+rse_top,bench_commit_inflight_spills,6
+rse_top,bench_cycles,5768
+rse_top,bench_fill_buffer_peak,13
+rse_top,bench_fill_handles_in_use,255
+rse_top,bench_fill_queue_peak,63
+rse_top,bench_idle_from_ns,179.9
+rse_top,bench_idle_to_ns,3035.9
+rse_top,bench_intake_rate_pct,100
+rse_top,bench_period_plain_grants,250
+rse_top,bench_plain_grants,84
+rse_top,bench_rejoin_latency_cycles,5
+rse_top,bench_rejoins,3380
+rse_top,bench_reserve_floor_slots,163
+rse_top,bench_reserve_grants,1428
+rse_top,bench_slice_rate_pct,100
+rse_top,bench_spills,3380
+rse_top,bench_workload_from_ns,309.4
+rse_top,bench_workload_to_ns,4403
+rse_top,cell_area_um2,8632.23
+rse_top,core_area_um2,272653
+rse_top,die_area_um2,272653
+rse_top,excepted_endpoints,1048
+rse_top,exceptions,16
+rse_top,hold_slack_ns,0.005395
+rse_top,max_delays_ns,2.852
+rse_top,period_ns,0.952
+rse_top,power_mw,470.325
+rse_top,setup_slack_ns,0.030113
+rse_top,synth_cells,20369
+rse_top,timed_endpoints,82393
+rse_top,wire_length_um,1.85627e+06

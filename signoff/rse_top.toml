@@ -36,27 +36,27 @@ name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice*.rst_n"]
+modes = ["func"]
+reason = "each slice synchronizes rst_n by two flip-flops of its own, which the slice's own sign-off run checks as a reset crossing"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, each synchronized by two flip-flops of its domain"
+reason = "asynchronous resets, each synchronized by two flip-flops of the domain that it resets; the register port's reg_clk side synchronizes rst_n as well, to abort a transfer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_n"]
-to = ["u_regport_front.u_sync_core_reset.*"]
-modes = ["func"]
-reason = "the register port's reg_clk side watches the core reset to abort a transfer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regport_front.front_req", "u_regport_core.*"]
+from = ["u_regport_front.front_req", "u_regport_core.core_ack", "u_regport_core.core_busy"]
 modes = ["func"]
 reason = "four-phase request, acknowledge and busy levels between reg_clk and clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regport_front.held_*", "u_regport_core.*rdata*"]
+from = ["u_regport_front.held_*", "u_regport_core.core_rdata*"]
 modes = ["func"]
 reason = "address, data and read data are held while the synchronized request or acknowledge is up"
 
