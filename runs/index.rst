@@ -136,6 +136,15 @@ figure. Each run has a record beside this page.
      - 0
      - 0
      - 13.58%
+   * - top-signoff-1
+     - top
+     - whole sign-off run (FAIL: crossings, IR drop)
+     - +30.1
+     - 0
+     - +5.4
+     - \-
+     - 0
+     - 8,632
 
 Records
 -------
@@ -149,3 +158,4 @@ Records
    slice-route
    slice-signoff
    top-route
+   top-signoff

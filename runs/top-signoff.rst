@@ -1,0 +1,74 @@
+Top sign-off
+============
+
+The first whole run of the sign-off command on ``rse_top`` (eight jobs,
+``--record``, patience 3) judged the routed top of run 16 with the slices of
+the second slice run. It took 85 minutes, 84 of them in DRC, and ended in
+SIGNOFF FAIL on two checks.
+
+.. code-block:: text
+
+   signoff 1.6d: rse_top (block, asap7)
+   FAIL  crossings    2 of 6 items passed, 100 s
+   PASS  slack        36 of 36 items passed, 545 s
+   PASS  electrical   13 of 13 items passed, 544 s
+   PASS  routing      6 of 6 items passed, 1090 s
+   FAIL  ir           0 of 2 items passed, 1181 s
+           fail drop/VDD: 8.9113 % (at most 2), 56.1 mV at u_slice5 (336.231, 71.733)
+           fail drop/VSS: 14.48 % (at most 2), 91.2 mV at input4401 (341.361, 0)
+           note: static, with ideal supplies: VDD over its 160 pin shapes on M9; VSS over its 168 pin shapes on M9
+   PASS  lvs          7 of 7 items passed, 1201 s
+   PASS  mutants      2 of 2 items passed, 2911 s
+   PASS  clocks       16 of 16 items passed, 3786 s
+   PASS  drc          3 of 3 items passed, 5046 s
+           note: the deck ran on 565 of the die's 2822 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL rse_top (not signed off): 27 passed; failed: crossings, ir
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack (func, SS), hold slack (FF)
+     - +30.1 ps, +5.4 ps
+   * - clock latency, skew, port skew (SS)
+     - 622.0 ps, 32.8 ps, 20.6 ps
+   * - standard cells of the top, area
+     - 67,728 placed, 8,632 um2; 355,855 cells over all levels
+   * - utilization (cells, taps and macros over the core)
+     - 73.9%
+   * - power at the workload (SS)
+     - 470.3 mW, of which the slices 441.1 mW
+   * - static IR drop
+     - VDD 8.91%, VSS 14.48%, limit 2.0%
+   * - coverage, lines and branches
+     - 99.21%, 98.70%
+   * - mutants caught, all and control
+     - 93.3%, 100%
+   * - DRC, router violations
+     - 0, 0
+
+Crossings failed on the configuration, not on the netlist. ``rst_n`` reaches
+the eight slices' ``rst_n`` pins, which the reset scheme does not take as
+synchronizer chains; the entry for the register port's own synchronizer of
+``rst_n`` was taken by the reset entry before it; and the read data from
+``u_regport_core`` was listed under the synchronizer scheme, whose first stage
+must feed one flip-flop only. The slices' ``rst_n`` is now a crossing listed
+with its reason (each slice's own run checks its synchronizer), the rst_n
+synchronizer entry is gone, and the read data stands with the held address
+and data as qualified. ``signoff run --only crossings`` on the same netlist
+then passed 6 of 6, with the slices' ``rst_n`` printed as not verified.
+
+IR drop is a real miss. The drop map (``ir/VDD.voltage.csv``, binned by
+60 x 30 um) shows 20 to 40 mV on VDD across the spine and both outer strips
+and 52 to 56 mV at the slices, whose 441 mW enter through their M6 pins. The
+feed is a 1.6 x 4 um contact every 40 um on each 1.6 um M9 strap, with M8 at a
+20 um pitch and 0.544 um M7 straps every 10.8 um. The ground drop is 20 to
+30 mV along most of the south edge but 78 to 91 mV under the ``pg5`` port
+buffers and 47 to 63 mV under ``pg7``, which points at the rails of those
+rows rather than the mesh. Neither was changed in this run; both stand in
+``signoff/pending``.
+
+A second whole run on the corrected configuration was started afterwards;
+see the run table.

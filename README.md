@@ -11,32 +11,52 @@ nine SRAMs, placed eight times (`u_slice0` to `u_slice7`), one per parser
 group. Both levels are built on ASAP7 at 1.05 GHz against a yield-approved
 cell list derived from the installed libraries.
 
-**The design is not signed off.** Both levels are routed with no router violation; flat timing
-across the levels misses by 97.5 ps at SS. No whole sign-off run has been made yet, and the
-open items are listed in `signoff/pending`.
+**The design is not signed off.** The slice `rse_slice` passed its whole
+sign-off run (SIGNOFF PASS, run slice-signoff-2). The top `rse_top` missed
+static IR drop in its first whole run (8.91% on VDD and 14.48% on VSS against
+2%) and failed crossings on its configuration, which has been corrected since;
+every other check of that run passed. The cell census of the routed top
+misses the hold-buffer bar (13.58% of cell area against 7%). The open items
+stand in `signoff/pending`.
 
-![The placed slice, north-row view: header queue pairs, context store row, pins on the outer (north) and inner (south) edges](doc/images/rse_slice_placed.png)
+![The routed top: eight slices in two rows, the spine's M6 and M7 signal wiring between them, the west strip](doc/images/rse_top_routed.png)
+
+## RTL freeze
+
+The RTL is frozen at commit `f6f4861` ("Select the forwarded record in the
+syndrome stage"), the last change to `rtl/` and `sim/`. From here on an RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit. The outline that the 62% slice utilization and the floorplan give:
+
+| Item | Width | Height | Area |
+|---|---|---|---|
+| Die of `rse_top` | 821.664 um | 331.830 um | 272,653 um2 (2.48 to 1) |
+| `rse_slice`, eight times, south row mirrored | 184.302 um | 130.680 um | 24,085 um2 |
 
 ## Targets
 
 Figures are from the runs named, on the commit that adds this table; the
-records are in `runs/`.
+records are in `runs/`. Sign-off means the whole run of the sign-off command,
+flow means the layout flow's own extracted timing.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Clock | 0.952 ns at SS, 5% OCV, 30 ps setup uncertainty | slice: setup +26.2 ps, hold +1.4 ps (sign-off slack check); top routed: setup +35.1 ps, hold +5.0 ps at FF (flow); flat: -97.5 ps | slice-route-2, top run 11, flat timing |
+| Clock | 0.952 ns at SS, 5% OCV, 30 ps setup uncertainty, hold at FF | slice: setup +31.9 ps, hold +1.2 ps; top: setup +30.1 ps, hold +5.4 ps; flat across both levels: setup +17.2 ps, hold +0.8 ps | slice-signoff-2, top-signoff-1, flat timing on top-route-16 |
+| Port budgets | dp 380 ps, pg 430 ps, rp 2.5 ns (slice pg 465 ps, bc and cfg 550 ps) | met in every mode at both corners | slice-signoff-2, top-signoff-1 |
 | Intake rate | 100% | 100% | bench `workload` |
 | Slice rate | 100% | 100% | bench `workload` |
 | Rejoin latency | at most 6 cycles | 5 | bench `workload` |
-| Removed cells | 0 per level | slice 0 (routed); top 0 (placed) | census, slice-route-2, top-place-1 |
-| SLVT share | at most 35% | slice 8.96% (routed); top 0% (placed) | census |
-| Hold buffering | at most 7% of cell area | slice 5.72% (routed); top 17.7% (routed, missed: inputs with 0 ps minimum delay need 30 to 40 ps at FF) | census, slice-route-2, top run 11 |
-| Gated flops | at least 95% | slice 99.58% (routed); top 99.43% (synthesis) | census |
-| Port budgets | dp 380 ps, pg 430 ps, rp 2.5 ns | slice side passes at 465 ps on pg; top not timed against slice views yet | slice-route-2 |
-| Idle power | at most 15% of sustained | slice 13.4% (loaded copy u_slice5; 35.7% on u_slice0), top 4.0% | idle-power script |
-| Static IR drop | 1.0% slice, 2.0% top, at SS | not measured yet | |
-| Coverage | 90% lines and branches | passes at both levels | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | slice 25 of 30, top 23 of 30 before the bench's last changes, which catch 13 of the 16 survivors (not rerun) | sign-off mutants |
+| Removed cells | 0 per level | 0 at both levels, routed, clock tree and hold repair included | census, slice-route-3, top-route-16 |
+| SLVT share | at most 35% | slice 6.41%, top 0% | census |
+| Hold buffering | at most 7% of cell area | slice 5.99%; top 13.58%, **missed** (inputs with a 0 ps minimum delay need 40 to 60 ps at FF) | census, top-route-16 |
+| Gated flops | at least 95% | slice 99.58%, top 99.43% | census |
+| Idle power | at most 15% of sustained, SS | slice 13.89% (`u_slice5`; 36.01% on `u_slice0`, idle half the window), top 4.02% | idle-power script |
+| Static IR drop | 1.0% slice, 2.0% top, at SS | slice 0.62%; top VDD 8.91%, VSS 14.48%, **missed** | slice-signoff-2, top-signoff-1 |
+| Coverage | 90% of lines and branches | slice 100% and 98.98%, top 99.21% and 98.70% | slice-signoff-2, top-signoff-1 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% at both levels | slice-signoff-2, top-signoff-1 |
+| DRC, LVS | no error beyond a stock block's | both pass (DRC on sampled windows; ASAP7 LVS by tracing to cell pins) | slice-signoff-2, top-signoff-1 |
+| Scan | 8 chains a slice, 8 top chains on `clk`, 1 on `reg_clk` | every chain flushed: slice 1,652 or 1,653 flops, top 842 or 843, `reg_clk` 90 | scan-sim script |
+| Clock tree | | slice 241 ps mean insertion at SS, 32.5 ps skew at sign-off; top 612 ps mean (SS) to its registers, balanced to the slices' flops | clock-report script, sign-off |
 
 ## Layout of the repository
 
@@ -64,13 +84,20 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks at both
-levels, synthesis, each level's layout flow as far as it goes, the floorplan
-and scan check, the early sign-off run on each placed design, the flow-result
-check and the equivalence proofs, and ends with a line `ci: N passed, N
-failed`.
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks at both levels, synthesis, each level's layout flow through detailed
+routing and the post-route repair, the floorplan and scan check, the early
+sign-off run on each placed design, the flow-result check with the cell
+census, and the equivalence proofs of the routed netlists, and ends with a
+line `ci: N passed, N failed`. It takes about 50 minutes.
 
 Other targets: `make bench` (all twelve bench runs), `make model` (protocol
 models, outside CI), `make signoff` (every level from a clean checkout to GDS,
-then the whole sign-off and the project's own checks), `make handoff`
-(GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff`).
+then the whole sign-off of the slice and of the top and the project's own
+checks, which `doc/checks.rst` describes), `make handoff` (GDS, LEF, Liberty
+at SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff`),
+`make pictures` (the routed pictures in `doc/images`).
+
+The sign-off command is the project's sign-off, and only its SIGNOFF PASS
+signs a level off. Its verdict and the failing items of each whole run are
+recorded in `runs/`.
