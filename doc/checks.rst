@@ -145,8 +145,8 @@ left to sign-off, which times each level alone.
 Results
 -------
 
-Figures from the databases of the layouts in progress, with the stage that
-each check took.
+Figures from the routed databases of slice-route-3 and top-route-16, each
+check on the final stage of its level.
 
 .. list-table::
    :header-rows: 1
@@ -155,23 +155,32 @@ each check took.
      - ``rse_slice``
      - ``rse_top``
    * - scan shift simulation
-     - 8 chains of 1,652 (chains 0 and 4) and 1,653 flops pass, routed
-       database
+     - 8 chains of 1,652 (chains 0 and 4) and 1,653 flops pass
      - 73 chains pass: chains 0 to 7 of 842 and 843 flops, chain 8
-       (``reg_clk``) of 90, and the 64 chains through the slices,
-       globally routed database
+       (``reg_clk``) of 90, and the 64 chains through the slices
    * - idle power at SS
-     - ``u_slice5``: 2.044 mW idle against 15.277 mW, 13.38%. ``u_slice0``:
-       against 5.721 mW, 35.73%. 99.58% of flops gated. Routed database
-     - 1.524 mW idle against 37.774 mW, 4.03%, 99.43% of flops gated, routed
-       database
-   * - flat timing (slice final netlist, top routed)
-     - SS ``func``: setup WNS -97.5 ps, TNS -12,046.6 ps, hold WNS 15.4 ps.
-       SS ``shift``: setup 109.1 ps, hold 15.4 ps. FF ``func``: setup
-       180.8 ps, hold 3.7 ps. FF ``shift``: setup 474.7 ps, hold 3.7 ps
-     -
+     - ``u_slice5``: 2.150 mW idle against 15.480 mW, 13.89%. ``u_slice0``:
+       against 5.970 mW, 36.01%, not judged. 99.58% of flops gated
+     - 1.513 mW idle against 37.644 mW, 4.02%, 99.43% of flops gated
+   * - flat timing, top with eight routed slices
+     - \-
+     - SS ``func``: setup WNS +17.2 ps, hold +8.8 ps. SS ``shift``: setup
+       +134.7 ps. FF ``func`` and ``shift``: hold +0.8 ps, setup +225.4 and
+       +476.3 ps. No negative slack
+   * - flow results and census
+     - pass: SLVT 6.41%, hold buffers 5.99%, gated 99.58%, no removed cell
+     - hold buffers 13.58% of cell area (listed in ``signoff/pending``);
+       SLVT 0%, gated 99.43%, no removed cell
+   * - four-state reset
+     - with the top
+     - pass; with both resets left high, 1,800 unknown samples and a fail
+   * - clock tree (extracted)
+     - SS 189.0 / 241.1 / 263.3 ps min / mean / max over 13,231 sinks, the
+       SRAM clock pins included; FF 111.2 / 144.6 / 156.9 ps
+     - ``clk`` SS 604.1 / 612.4 / 637.4 ps over 6,743 registers, FF 382.5 /
+       389.8 / 410.8 ps; ``reg_clk`` SS 155.4 / 156.4 / 158.0 ps
 
-The worst flat paths run from the header queue's output registers of slices 1
-and 5 to their ``pg*_header_data`` ports. That run used one extraction of each
-level for both corners, since the per-corner views were older than the final
-databases, so it fails on those grounds as well.
+The worst flat hold path at FF, +0.8 ps, runs from ``dp_header[83]`` to the
+gather head register in the top, against +5.4 ps in the top's sign-off run,
+where the slices are timed by their models; the worst paths into a slice's
+pins have +7.2 ps.
