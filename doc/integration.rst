@@ -45,6 +45,13 @@ is kept in the repository.
      - yes
      - yes
 
+The SDC of each mode sources the level's common file by its path in the
+repository (``constraints/``) and the sign-off command's ``sdc.tcl``, whose
+``at_mean_arrival`` counts the port budgets from the mean clock arrival at
+the level's registers; ``make handoff`` copies the three files of each level
+side by side. The timing models were written from the common file without
+its driving cell, one corner to a session.
+
 The kit's SRAMs are abstract models without layout. The GDS holds them as
 empty cells under their macro names (``fakeram_256x64``,
 ``fakeram7_256x32``, ``fakeram7_64x256``), which the memory views replace at
