@@ -145,6 +145,15 @@ figure. Each run has a record beside this page.
      - \-
      - 0
      - 8,632
+   * - top-signoff-2
+     - top
+     - whole sign-off run (OPEN: IR drop listed)
+     - +30.1
+     - 0
+     - +5.4
+     - \-
+     - 0
+     - 8,632
 
 Records
 -------

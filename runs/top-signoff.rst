@@ -70,5 +70,41 @@ buffers and 47 to 63 mV under ``pg7``, which points at the rails of those
 rows rather than the mesh. Neither was changed in this run; both stand in
 ``signoff/pending``.
 
-A second whole run on the corrected configuration was started afterwards;
-see the run table.
+The second whole run, on the same layout with the corrected crossings and
+the IR rows in ``signoff/pending``, took 85 minutes and ended in SIGNOFF OPEN:
+29 checks passed, crossings 6 of 6, the record check 34 of 34 against the
+first run's figures, and IR drop open with the same figures.
+
+.. code-block:: text
+
+   PASS  crossings    6 of 6 items passed, 92 s
+   PASS  drc          3 of 3 items passed, 4790 s
+   PASS  record       34 of 34 items passed, 0 s
+   SIGNOFF OPEN rse_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Mesh trial (outside the flow, in a scratch checkout): 2.0 um M8 straps every
+10 um (the layer's widest), 2.0 um M9 straps every 20 um and feed contacts of
+2 x 8 um, the rest of the flow unchanged. ``signoff run --only power,ir`` with
+each slice at its own run's 55.14 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mesh
+     - VDD drop
+     - VSS drop
+     - Setup, hold (flow)
+   * - run 16: M8 1.6 um / 20 um, M9 1.6 um / 40 um
+     - 8.91% at ``u_slice5``
+     - 14.48% at ``input4401`` (341.4, 0)
+     - +34.8 ps, +5.2 ps
+   * - trial
+     - 3.05% at ``u_slice0``
+     - 14.31% at ``output14894`` (339.3, 0)
+     - +38.7 ps, +5.8 ps
+
+The denser mesh takes most of the supply drop, which confirms the mesh as its
+cause; 3.05% is still over the 2% share. The ground drop did not move, so it
+lies in the rows of the south outer strip under ``pg5``. The trial also left
+one pin over the slew limit (``rebuffer30683/A``, 451 ps), so it was not taken
+into the flow in this run series.

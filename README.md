@@ -12,10 +12,9 @@ group. Both levels are built on ASAP7 at 1.05 GHz against a yield-approved
 cell list derived from the installed libraries.
 
 **The design is not signed off.** The slice `rse_slice` passed its whole
-sign-off run (SIGNOFF PASS, run slice-signoff-2). The top `rse_top` missed
-static IR drop in its first whole run (8.91% on VDD and 14.48% on VSS against
-2%) and failed crossings on its configuration, which has been corrected since;
-every other check of that run passed. The cell census of the routed top
+sign-off run (SIGNOFF PASS, run slice-signoff-2). The top `rse_top` ended
+its second whole run in SIGNOFF OPEN (run top-signoff-2): 29 checks passed,
+and static IR drop is open at 8.91% on VDD and 14.48% on VSS against 2%. The cell census of the routed top
 misses the hold-buffer bar (13.58% of cell area against 7%). The open items
 stand in `signoff/pending`.
 
@@ -51,7 +50,7 @@ flow means the layout flow's own extracted timing.
 | Hold buffering | at most 7% of cell area | slice 5.99%; top 13.58%, **missed** (inputs with a 0 ps minimum delay need 40 to 60 ps at FF) | census, top-route-16 |
 | Gated flops | at least 95% | slice 99.58%, top 99.43% | census |
 | Idle power | at most 15% of sustained, SS | slice 13.89% (`u_slice5`; 36.01% on `u_slice0`, idle half the window), top 4.02% | idle-power script |
-| Static IR drop | 1.0% slice, 2.0% top, at SS | slice 0.62%; top VDD 8.91%, VSS 14.48%, **missed** | slice-signoff-2, top-signoff-1 |
+| Static IR drop | 1.0% slice, 2.0% top, at SS | slice 0.62%; top VDD 8.91%, VSS 14.48%, **missed** (a denser M8 and M9 mesh read 3.05% on VDD in a trial) | slice-signoff-2, top-signoff-1 and -2 |
 | Coverage | 90% of lines and branches | slice 100% and 98.98%, top 99.21% and 98.70% | slice-signoff-2, top-signoff-1 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% at both levels | slice-signoff-2, top-signoff-1 |
 | DRC, LVS | no error beyond a stock block's | both pass (DRC on sampled windows; ASAP7 LVS by tracing to cell pins) | slice-signoff-2, top-signoff-1 |
