@@ -89,23 +89,23 @@ $(POWER_BENCH): $(BENCH_RTL) $(BENCH_SOURCES) scripts/idle_power_trace.sv
 IDLE_POWER = LAYOUT_TOOL='$(LAYPNR)' SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl CELLS_DIR=$(BUILD)/cells \
   scripts/idle_power.sh
 
-# the slice is judged on u_slice5, the one copy that the workload loads for
-# its whole window (its second phase sends to slice 5 alone); u_slice0, the
-# copy that sign-off's power check names, is printed beside it
-IDLE_POWER_SLICE = $(IDLE_POWER) rse_slice $(POWER_BUILD)/slice $(POWER_BENCH) idle_power_trace.bench.dut.u_slice5 \
+# every slice is judged over a window of its own in which it takes a spill, or
+# issues and rejoins, in every cycle; the top over the window in which the
+# intake takes a spill in every cycle for rotating slices
+POWER_DUT := idle_power_trace.bench.dut
+POWER_SLICES := $(foreach slice,0 1 2 3 4 5 6 7,u_slice$(slice):sustained_slice$(slice))
+
+IDLE_POWER_SLICE = $(IDLE_POWER) rse_slice $(POWER_BUILD)/slice $(POWER_BENCH) $(POWER_DUT) "$(POWER_SLICES)" \
   "$(SLICE_STAGES)" constraints/rse_slice.func.sdc "$(call checks_libs,SS) $(POWER_SRAM_LIBS)"
-IDLE_POWER_SLICE0 = $(IDLE_POWER) rse_slice $(POWER_BUILD)/slice0 $(POWER_BENCH) idle_power_trace.bench.dut.u_slice0 \
-  "$(SLICE_STAGES)" constraints/rse_slice.func.sdc "$(call checks_libs,SS) $(POWER_SRAM_LIBS)" none
-IDLE_POWER_TOP = $(IDLE_POWER) rse_top $(POWER_BUILD)/top $(POWER_BENCH) idle_power_trace.bench.dut \
+IDLE_POWER_TOP = $(IDLE_POWER) rse_top $(POWER_BUILD)/top $(POWER_BENCH) $(POWER_DUT) rse_top:sustained_top \
   "$(TOP_STAGES)" constraints/rse_top.func.sdc "$(call checks_libs,SS) $(TOP_VIEWS)/rse_slice.lib"
 
 idle-power: $(POWER_BENCH)
 	@status=0; \
 	$(IDLE_POWER_SLICE) || status=1; \
-	$(IDLE_POWER_SLICE0) | grep '^idle_power: rse_slice standard' | sed 's/^idle_power: rse_slice/idle_power: rse_slice (u_slice0, not judged)/'; \
 	$(IDLE_POWER_TOP) || status=1; \
 	if [ $$status != 0 ]; then echo "idle-power: FAIL"; exit 1; fi; \
-	echo "idle-power: both levels within the limit"
+	echo "idle-power: every slice and the top within the limit"
 
 # clock gates held open in the idle run must break the limit
 idle-power-fault: $(POWER_BENCH)

@@ -1,17 +1,22 @@
 #!/usr/bin/env bash
-# usage: idle_power.sh LEVEL OUTPUT_DIR BENCH_BINARY SCOPE "DATABASE..." SDC "LIBERTY..." [LIMIT_PCT|none]
+# usage: idle_power.sh LEVEL OUTPUT_DIR BENCH_BINARY DUT_SCOPE "INSTANCE:WINDOW..." "DATABASE..." SDC "LIBERTY..." [LIMIT_PCT]
+# Each INSTANCE (a path below DUT_SCOPE, or LEVEL for the scope itself) is
+# judged over the bench's sustained WINDOW against the idle run's window.
 # LAYOUT_TOOL names the layout tool's command, SET_RC the platform's wire
-# settings, CELLS_DIR the approved-cell tables for the census.
+# settings, CELLS_DIR the approved-cell tables for the census, POWER_JOBS the
+# number of runs at once (4).
 set -euo pipefail
 
 level=$1
 output=$2
 bench=$3
-scope=$4
-stages=$5
-sdc=$6
-libraries=$7
-limit_pct=${8:-15}
+dut=$4
+instances=$5
+stages=$6
+sdc=$7
+libraries=$8
+limit_pct=${9:-15}
+jobs=${POWER_JOBS:-4}
 project=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$output"
 
@@ -32,33 +37,105 @@ if [ "$(basename "$database")" = 6_final.odb ] && [ -f "${database%.odb}.spef" ]
 fi
 echo "idle_power: $level from $database ($(date -r "$database" '+%F %T'))"
 
-# activity of each run over the window that the bench reports; the first
-# run is the bench's own and must pass, the second writes the SAIF
-activity_dir=$(dirname "$bench")/..
-for run in workload idle; do
-    log=$activity_dir/$run.log
-    saif=$activity_dir/$run.saif
-    if [ ! -f "$saif" ] || [ "$bench" -nt "$saif" ]; then
-        "$bench" +test=$run > "$log" 2>&1 || true
-        if [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
-            echo "idle_power: FAIL the $run run does not pass"; tail -5 "$log"; exit 1
-        fi
-        from=$(sed -n "s/^FIGURE ${run}_from_ns //p" "$log")
-        to=$(sed -n "s/^FIGURE ${run}_to_ns //p" "$log")
-        [ -n "$from" ] && [ -n "$to" ] || { echo "idle_power: FAIL the $run run gives no window"; exit 1; }
-        "$bench" +test=$run +power_saif="$saif" +power_from_ns="$from" +power_to_ns="$to" > "$log.trace" 2>&1 \
-            || { tail -5 "$log.trace"; echo "idle_power: FAIL the traced $run run"; exit 1; }
-        echo "$from $to" > "$saif.window"
-    fi
-    read -r from to < "$saif.window"
+# at most $jobs runs at once
+throttle() {
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+        wait -n || true
+    done
+}
 
-    fault=""
-    [ $run = idle ] && fault=${POWER_FAULT:-}
+# the bench's own runs must pass, and their FIGURE lines give the windows
+activity_dir=$(dirname "$bench")/..
+passed() {
+    [ "$(grep -v '^- ' "$1" | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$1"
+}
+for run in sustained idle; do
+    log=$activity_dir/$run.log
+    if [ ! -f "$log" ] || [ "$bench" -nt "$log" ] || ! passed "$log"; then
+        "$bench" +test=$run > "$log" 2>&1 || true
+    fi
+    if ! passed "$log"; then
+        echo "idle_power: FAIL the $run run does not pass"; tail -5 "$log"; exit 1
+    fi
+done
+
+# one traced run for each window, ended at the window's close
+trace() {
+    local window=$1 run=${1%%_*}
+    local saif=$activity_dir/$window.saif
+    local from to
+    from=$(sed -n "s/^FIGURE ${window}_from_ns //p" "$activity_dir/$run.log")
+    to=$(sed -n "s/^FIGURE ${window}_to_ns //p" "$activity_dir/$run.log")
+    if [ -z "$from" ] || [ -z "$to" ]; then
+        echo "the $run run gives no window $window" > "$saif.failed"
+        return
+    fi
+    if "$bench" +test=$run +power_saif="$saif" +power_from_ns="$from" +power_to_ns="$to" > "$saif.log" 2>&1 \
+        && grep -qx "FIGURE ${window}_from_ns $from" "$saif.log"; then
+        echo "$from $to" > "$saif.window"
+    else
+        echo "the traced run of $window failed or moved its window" > "$saif.failed"
+    fi
+}
+
+windows="idle"
+for entry in $instances; do
+    windows="$windows ${entry#*:}"
+done
+for window in $windows; do
+    saif=$activity_dir/$window.saif
+    rm -f "$saif.failed"
+    if [ ! -f "$saif.window" ] || [ "$bench" -nt "$saif.window" ]; then
+        rm -f "$saif.window"
+        throttle
+        trace "$window" &
+    fi
+done
+wait
+for window in $windows; do
+    if [ -f "$activity_dir/$window.saif.failed" ]; then
+        echo "idle_power: FAIL $(cat "$activity_dir/$window.saif.failed")"
+        tail -5 "$activity_dir/$window.saif.log" 2>/dev/null || true
+        exit 1
+    fi
+done
+
+# power of each instance over its window and over the idle window
+power() {
+    local name=$1 window=$2 scope=$3 report=$4 netlist=$5 fault=$6
+    local from to
+    read -r from to < "$activity_dir/$window.saif.window"
     POWER_FAULT=$fault POWER_DATABASE=$(realpath "$database") POWER_SDC=$sdc POWER_SPEF=$spef POWER_LIBS="$libraries" \
-        POWER_SAIF=$(realpath "$saif") POWER_SCOPE=$scope POWER_FROM_NS=$from POWER_TO_NS=$to \
-        POWER_REPORT=$output/$run.txt POWER_NETLIST=$output/$level.v POWER_SET_RC=$SET_RC \
-        $LAYOUT_TOOL -no_init -exit "$project/scripts/idle_power.tcl" > "$output/$run.log" 2>&1 \
-        || { tail -20 "$output/$run.log"; echo "idle_power: FAIL $level: the $run power run did not finish"; exit 1; }
+        POWER_SAIF=$(realpath "$activity_dir/$window.saif") POWER_SCOPE=$scope POWER_FROM_NS=$from POWER_TO_NS=$to \
+        POWER_REPORT=$report POWER_NETLIST=$netlist POWER_SET_RC=$SET_RC \
+        $LAYOUT_TOOL -no_init -exit "$project/scripts/idle_power.tcl" > "${report%.txt}.log" 2>&1 \
+        || echo "the $name power run over $window did not finish" > "$report.failed"
+}
+
+netlist=$output/$level.v
+for entry in $instances; do
+    instance=${entry%%:*}
+    window=${entry#*:}
+    scope=$dut
+    [ "$instance" = "$level" ] || scope=$dut.$instance
+    mkdir -p "$output/$instance"
+    rm -f "$output/$instance"/*.txt "$output/$instance"/*.failed
+    throttle
+    power "$instance" "$window" "$scope" "$output/$instance/sustained.txt" "$netlist" "" &
+    netlist=""
+    throttle
+    power "$instance" idle "$scope" "$output/$instance/idle.txt" "" "${POWER_FAULT:-}" &
+done
+wait
+for entry in $instances; do
+    instance=${entry%%:*}
+    for run in sustained idle; do
+        if [ -f "$output/$instance/$run.txt.failed" ] || [ ! -f "$output/$instance/$run.txt" ]; then
+            tail -20 "$output/$instance/$run.log"
+            echo "idle_power: FAIL $level: the $run power run of $instance did not finish"
+            exit 1
+        fi
+    done
 done
 
 # share of flops behind a clock gate, as the census counts it
@@ -68,17 +145,37 @@ tclsh "$project/scripts/census.tcl" -cells "$CELLS_DIR" -top "$level" "${blocks[
     "$output/$level.v" > "$output/census.log" 2>&1 || true
 gated=$(sed -n 's/^gated flip-flops *\([0-9.]*%\).*/\1/p' "$output/census.txt" 2>/dev/null | head -1)
 
-workload=$(sed -n 's/^standard_cell_mw //p' "$output/workload.txt")
-idle=$(sed -n 's/^standard_cell_mw //p' "$output/idle.txt")
-ratio=$(awk -v idle="$idle" -v workload="$workload" 'BEGIN { printf "%.2f", 100 * idle / workload }')
-sed -n 's/^\(window_ns\|parasitics\|ports_matched\|flops_matched\|clock_gates_matched\|gated_tree_buffers\|macro_outputs_matched\) /  workload \1 /p' "$output/workload.txt"
-sed -n 's/^\(window_ns\|flops_matched\) /  idle \1 /p' "$output/idle.txt"
-printf 'idle_power: %s standard cells at SS: workload %s mW, idle %s mW, idle/workload %s%% (limit %s%%), gated flops %s\n' \
-    "$level" "$workload" "$idle" "$ratio" "$limit_pct" "${gated:-not counted}"
-if [ "$limit_pct" = none ]; then
-    exit 0
-fi
-if awk -v ratio="$ratio" -v limit="$limit_pct" 'BEGIN { exit !(ratio <= limit) }' && [ -n "$gated" ]; then
+first=${instances%%:*}
+sed -n 's/^\(parasitics\|ports_matched\|flops_matched\|clock_gates_matched\|gated_tree_buffers\|macro_outputs_matched\) /  \1 /p' \
+    "$output/$first/sustained.txt"
+worst=""
+worst_ratio=-1
+for entry in $instances; do
+    instance=${entry%%:*}
+    window=${entry#*:}
+    sustained=$(sed -n 's/^standard_cell_mw //p' "$output/$instance/sustained.txt")
+    idle=$(sed -n 's/^standard_cell_mw //p' "$output/$instance/idle.txt")
+    sustained_cycles=$(sed -n 's/^cycles //p' "$output/$instance/sustained.txt")
+    idle_cycles=$(sed -n 's/^cycles //p' "$output/$instance/idle.txt")
+    if ! awk -v sustained="$sustained" -v idle="$idle" 'BEGIN { exit !(sustained > 0 && idle != "") }'; then
+        echo "idle_power: FAIL $level: no standard-cell power for $instance"
+        exit 1
+    fi
+    ratio=$(awk -v idle="$idle" -v sustained="$sustained" 'BEGIN { printf "%.2f", 100 * idle / sustained }')
+    label=$level
+    [ "$instance" = "$level" ] || label="$level $instance"
+    printf 'idle_power: %s standard cells at SS: sustained %s mW (%s, %s cycles), idle %s mW (%s cycles), idle/sustained %s%%\n' \
+        "$label" "$sustained" "$window" "$sustained_cycles" "$idle" "$idle_cycles" "$ratio"
+    if awk -v ratio="$ratio" -v worst="$worst_ratio" 'BEGIN { exit !(ratio > worst) }'; then
+        worst=$instance
+        worst_ratio=$ratio
+    fi
+done
+label=$level
+[ "$worst" = "$level" ] || label="$level worst $worst,"
+printf 'idle_power: %s idle/sustained %s%% (limit %s%%), gated flops %s\n' \
+    "$label" "$worst_ratio" "$limit_pct" "${gated:-not counted}"
+if awk -v ratio="$worst_ratio" -v limit="$limit_pct" 'BEGIN { exit !(ratio <= limit) }' && [ -n "$gated" ]; then
     echo "idle_power: $level PASS"
 else
     echo "idle_power: $level FAIL"

@@ -177,6 +177,6 @@ puts $report "gated_tree_buffers $tree_buffers"
 puts $report "macro_outputs_matched $macro_pins_matched of $macro_pins_total"
 close $report
 
-if { [info exists ::env(POWER_NETLIST)] } {
+if { [info exists ::env(POWER_NETLIST)] && $::env(POWER_NETLIST) ne "" } {
   write_verilog $::env(POWER_NETLIST)
 }
