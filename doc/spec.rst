@@ -545,8 +545,28 @@ RTL is written for 97% or more.
 The gates' test enable is ``scan_en``. The clock tree puts the gates at its
 first levels, so that with no packets and a quiet register port only the
 root of each tree, the SRAM clock pins and the ungated bits toggle. Idle
-standard-cell power, measured at SS, must be at most 15% of the sustained
-load's.
+standard-cell power, measured at SS, must be at most 15% of the power under
+sustained load, for the top and for every slice.
+
+.. list-table:: Sustained load
+   :header-rows: 1
+
+   * - Level
+     - Sustained load
+   * - ``rse_slice``
+     - in every cycle, a spill lands, or a header issues and a vector rejoins
+   * - ``rse_top``
+     - the intake takes a spill in every cycle, for the slices in rotation
+
+The header queue has one port, so a slice under sustained load lands a
+spill in about half of the cycles and issues a header in the others. A
+vector rejoins for every header issued, and the write buffer drains to the
+context store in the cycles between rejoins. The intake's one spill per
+cycle is shared by all eight slices, so they cannot all be under sustained
+load at once. Under the top's sustained load each slice lands, issues and
+rejoins about once in eight cycles. Each slice is therefore measured over a
+window in which the intake offers every spill to that slice alone, and the
+top over a window in which the spills rotate over all eight slices.
 
 Scan
 ----
