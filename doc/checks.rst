@@ -24,7 +24,7 @@ include ``scripts/checks.mk`` after the layout and testbench includes.
      - ``make scan-sim-fault``, ``tests/cases/scan_faults.tcl``
    * - idle power
      - ``make idle-power``
-     - idle standard-cell power at most 15% of the workload's, at SS
+     - idle standard-cell power at most 15% of sustained load's, at SS, for every slice and the top
      - ``make idle-power-fault``, ``tests/cases/power_gates_open.tcl``
    * - flat timing
      - ``make flat-timing``
@@ -76,9 +76,13 @@ Idle power
 
 ``scripts/idle_power_trace.sv`` instantiates the unchanged testbench one level
 down and, only when ``+power_saif`` is given, writes a SAIF of ``dut`` over the
-window that the testbench reports for its run and then ends the run. Each of
-the ``workload`` and ``idle`` runs is first run as the testbench's own run,
-which must pass and gives the window, and then again for the SAIF.
+window that the testbench reports for its run and then ends the run. The
+``sustained`` and ``idle`` runs are first run as the testbench's own runs,
+which must pass and give their windows, and then again for the SAIF. The
+``sustained`` run holds the load of Specification, section Sustained load:
+one window in which the intake takes a spill every cycle for rotating slices,
+for the top, and then one window for each slice in which that slice alone
+takes a spill, or an issue and a rejoin, every cycle.
 ``scripts/idle_power.tcl`` reads the level's database at SS with the SS
 libraries and the SDC of the ``func`` mode, with extracted parasitics once the
 level is routed and parasitics estimated from the placement before. It gives
@@ -86,11 +90,9 @@ each flop's ``QN`` the inverted activity of the RTL register that the flop is
 named after, each clock gate's ``GCLK`` and each macro output the activity of
 the same pin in the RTL, and the level's input ports their own. The rest of the
 logic gets the activity that the timer propagates from those pins. The
-standard-cell figure is the total less macros and pads. The slice is judged
-on ``u_slice5``, the one copy that the workload loads for its whole window,
-because its second phase sends to slice 5 alone. ``u_slice0``, which sign-off's
-power check names, is printed beside it and not judged, since it is idle for
-half of the window. The share of flops behind a clock gate is taken from the
+standard-cell figure is the total less macros and pads. Each of ``u_slice0``
+to ``u_slice7`` is measured in its own window and the worst is judged, and
+the top in the rotating window. The share of flops behind a clock gate is taken from the
 cell census of the same netlist and printed with the ratio. The figures are
 estimates in these ways: the timer's propagation stands in for the real
 activity of combinational cells, clock tree buffers take the activity of the
@@ -159,9 +161,9 @@ check on the final stage of its level.
      - 73 chains pass: chains 0 to 7 of 842 and 843 flops, chain 8
        (``reg_clk``) of 90, and the 64 chains through the slices
    * - idle power at SS
-     - ``u_slice5``: 2.150 mW idle against 15.480 mW, 13.89%. ``u_slice0``:
-       against 5.970 mW, 36.01%, not judged. 99.58% of flops gated
-     - 1.513 mW idle against 37.644 mW, 4.02%, 99.43% of flops gated
+     - 2.150 mW idle against 20.905 to 21.059 mW, 10.21% to 10.28%, worst
+       ``u_slice0``. 99.58% of flops gated
+     - 1.513 mW idle against 53.729 mW, 2.82%, 99.43% of flops gated
    * - flat timing, top with eight routed slices
      - \-
      - SS ``func``: setup WNS +17.2 ps, hold +8.8 ps. SS ``shift``: setup

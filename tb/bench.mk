@@ -1,6 +1,6 @@
 BENCH_DIR ?= build/tb
 BENCH_PERIOD_NS ?= 0.952
-BENCH_RUNS := workload idle random fill burst errors stale registers reserve reset_core reset_reg reset_both
+BENCH_RUNS := workload sustained idle random fill burst errors stale registers reserve reset_core reset_reg reset_both
 
 BENCH_RTL := $(wildcard rtl/common/*.v) $(wildcard rtl/slice/*.v) $(wildcard rtl/top/*.v) $(wildcard sim/*.v)
 BENCH_SOURCES := tb/rse_model_pkg.sv tb/rse_tb.sv

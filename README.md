@@ -49,7 +49,7 @@ flow means the layout flow's own extracted timing.
 | SLVT share | at most 35% | slice 6.41%, top 0% | census |
 | Hold buffering | at most 7% of cell area | slice 5.99%; top 13.58%, **missed** (inputs with a 0 ps minimum delay need 40 to 60 ps at FF) | census, top-route-16 |
 | Gated flops | at least 95% | slice 99.58%, top 99.43% | census |
-| Idle power | at most 15% of sustained, SS | slice 13.89% (`u_slice5`; 36.01% on `u_slice0`, idle half the window), top 4.02% | idle-power script |
+| Idle power | at most 15% of sustained, SS | slice 10.28% (worst of `u_slice0` to `u_slice7`), top 2.82% | idle-power script |
 | Static IR drop | 1.0% slice, 2.0% top, at SS | slice 0.62%; top VDD 8.91%, VSS 14.48%, **missed** (a denser M8 and M9 mesh read 3.05% on VDD in a trial) | slice-signoff-2, top-signoff-1 and -2 |
 | Coverage | 90% of lines and branches | slice 100% and 98.98%, top 99.21% and 98.70% | slice-signoff-2, top-signoff-1 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% at both levels | slice-signoff-2, top-signoff-1 |
