@@ -187,3 +187,30 @@ flat-timing-fault:
 	@grep -q '^flat_timing: FAIL negative slack at ss func' $(FLAT_BUILD)/fault.log || \
 	  { echo "flat-timing-fault: no negative slack reported"; exit 1; }
 	@echo "flat-timing-fault: refused as expected"
+
+# hold buffering of the routed top by interface, on sign-off's own
+# extraction and one corner a session (FF unless HOLD_CORNER says SS or TT).
+# A buffer counts as unneeded where its endpoints keep HOLD_MARGIN without
+# any hold buffer, the same 5 ps that the top's flow repairs to
+
+HOLD_CORNER ?= FF
+HOLD_MARGIN ?= 5
+HOLD_BUILD ?= $(BUILD)/hold
+HOLD_DEF ?= $(TOP_FINAL)/rse_top.def
+HOLD_SPEF ?= $(BUILD)/signoff/rse_top/parasitics/$(HOLD_CORNER).spef
+HOLD_SLICE_LIB = $(TOP_SLICE_VIEWS)/rse_slice_$(subst F,f,$(subst S,s,$(subst T,t,$(HOLD_CORNER)))).lib
+HOLD_TABLE = HOLD_OUTPUT=$(HOLD_BUILD) HOLD_CORNER=$(HOLD_CORNER) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_CELLS=$(BUILD)/cells/cells.tsv \
+  HOLD_LIBS="$(call checks_libs,$(HOLD_CORNER)) $(HOLD_SLICE_LIB)" HOLD_LEFS="$(TOP_LEFS)" \
+  HOLD_DEF=$(HOLD_DEF) HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=constraints/rse_top.func.sdc \
+  openroad -no_init -no_splash -exit scripts/hold_table.tcl
+
+.PHONY: hold-table
+
+hold-table:
+	@mkdir -p $(HOLD_BUILD)
+	@for file in $(HOLD_DEF) $(HOLD_SPEF) $(HOLD_SLICE_LIB) $(BUILD)/cells/cells.tsv; do \
+	  [ -f $$file ] || { echo "hold-table: FAIL no $$file"; exit 1; }; done
+	@[ ! $(HOLD_SPEF) -ot $(HOLD_DEF) ] || { echo "hold-table: FAIL $(HOLD_SPEF) is older than $(HOLD_DEF)"; exit 1; }
+	@$(HOLD_TABLE) > $(HOLD_BUILD)/table.log 2>&1 \
+	  || { tail -20 $(HOLD_BUILD)/table.log; echo "hold-table: FAIL the table step did not run"; exit 1; }
+	@cat $(HOLD_BUILD)/hold_table.txt

@@ -1,0 +1,456 @@
+set output $::env(HOLD_OUTPUT)
+file mkdir $output
+
+proc fail { message } {
+  puts "hold_table: FAIL $message"
+  exit 1
+}
+
+# approved cell list: area and role of every kit cell
+set channel [open $::env(HOLD_CELLS) r]
+gets $channel
+while { [gets $channel line] >= 0 } {
+  lassign [split $line \t] cell vt area role clock_pin inputs outputs status
+  set cells($cell) [list $vt $area $role $inputs $outputs $status]
+}
+close $channel
+
+proc mean { values } {
+  if { ![llength $values] } {
+    return ""
+  }
+  expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }
+}
+
+proc ps { value { digits 1 } } {
+  if { $value in {"" -} } {
+    return -
+  }
+  format %.${digits}f $value
+}
+
+proc row { widths values } {
+  join [lmap width $widths value $values { format "%${width}s" $value }] "  "
+}
+
+proc dict_value { name key { default 0 } } {
+  upvar $name values
+  expr { [dict exists $values $key] ? [dict get $values $key] : $default }
+}
+
+proc dict_add { name key value } {
+  upvar $name values
+  dict set values $key [expr { [dict_value values $key 0.0] + $value }]
+}
+
+# the routed top as sign-off reads it: one corner, its extracted
+# parasitics, clocks propagated, on-chip variation
+foreach library $::env(HOLD_LIBS) {
+  read_liberty $library
+}
+foreach lef $::env(HOLD_LEFS) {
+  read_lef $lef
+}
+read_def $::env(HOLD_DEF)
+read_spef $::env(HOLD_SPEF)
+set ::clock_tree_built 1
+source $::env(HOLD_SDC)
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+
+# reference registers that the constraints' port budgets count from
+foreach clock [all_clocks] {
+  set words [at_mean_arrival [get_name $clock]]
+  set reference([get_name $clock]) [dict get $words -reference_pin]
+}
+
+# interface of an endpoint: a slice pin, a top port or a register pin
+proc interface { endpoint } {
+  if { [regexp {^(u_slice([0-9]))/([a-z_]+)} $endpoint -> slice index pin] } {
+    if { [string match pg_* $pin] } {
+      return "pg$index into $slice"
+    } elseif { $pin eq "scan_in" } {
+      return "scan ports into slices"
+    }
+    return "spine into slices"
+  }
+  if { [string first / $endpoint] < 0 } {
+    if { [regexp {^pg[0-9]_} $endpoint] } {
+      return "slices to pg outputs"
+    }
+    return "other outputs"
+  }
+  regexp {^(.*)/([^/]+)$} $endpoint -> instance pin
+  if { $pin eq "SI" } {
+    return "scan chains"
+  } elseif { [string match u_intake.* $instance] } {
+    return "intake"
+  } elseif { [string match u_gather.head_* $instance] } {
+    return "gather head"
+  }
+  return "top registers"
+}
+set order {intake "gather head"}
+for { set index 0 } { $index < 8 } { incr index } {
+  lappend order "pg$index into u_slice$index"
+}
+lappend order "slices to pg outputs" "scan chains" "scan ports into slices" "top registers" "spine into slices" "other outputs"
+
+# what each instance is: a slice, a register or logic to pass through
+set block [ord::get_db_block]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [[$inst getMaster] isBlock] } {
+    set kind([$inst getName]) slice
+  } elseif { [info exists cells($master)] } {
+    set role [lindex $cells($master) 2]
+    set kind([$inst getName]) [expr { $role in {flop latch clock_gate} ? "register" : "logic" }]
+    set cell_area [expr { $cell_area + [lindex $cells($master) 1] }]
+  }
+}
+
+proc plain { name } {
+  regsub -all {\\(.)} $name {\1}
+}
+
+# endpoints in the fanout cone of a net, through any logic, up to register
+# and slice pins and top outputs
+proc endpoints_of { net } {
+  global kind cone
+  set key [$net getName]
+  if { [info exists cone($key)] } {
+    return $cone($key)
+  }
+  set cone($key) {}
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] eq "OUTPUT" } {
+      dict set found [plain [$bterm getName]] 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if { ![info exists kind($name)] } {
+      continue
+    }
+    if { $kind($name) in {slice register} } {
+      dict set found [plain $name]/[[$iterm getMTerm] getName] 1
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+        foreach endpoint [endpoints_of [$out getNet]] {
+          dict set found $endpoint 1
+        }
+      }
+    }
+  }
+  set cone($key) [dict keys $found]
+}
+
+# hold buffers, each with the endpoints that it serves
+set holds {}
+foreach inst [$block getInsts] {
+  if { ![string match hold* [$inst getName]] } {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set served {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      set served [endpoints_of [$iterm getNet]]
+    }
+  }
+  lappend holds [list [plain [$inst getName]] $master [lindex $cells($master) 1] $served]
+}
+if { ![llength $holds] } {
+  fail "no hold buffer (hold*) in the layout"
+}
+
+# hold slack of every endpoint, then again with the hold buffers' own delay
+# set to zero; their wires and loads stay
+proc hold_ends {} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000000] {
+    set start [get_property $path_end startpoint]
+    set clock [get_property $path_end startpoint_clock]
+    set clock [expr { $clock in {"" NULL} ? "" : [get_name $clock] }]
+    dict set ends [get_full_name [$path_end pin]] [list [sta::time_sta_ui [$path_end slack]] \
+      [sta::time_sta_ui [$path_end margin]] [sta::time_sta_ui [$path_end data_required_time]] $start $clock]
+  }
+  return $ends
+}
+set with [hold_ends]
+foreach hold $holds {
+  set name [lindex $hold 0]
+  set_assigned_delay -cell -from [get_pins $name/A] -to [get_pins $name/Y] 0
+}
+set without [hold_ends]
+
+# clock pins, their arrivals and their path from the clock port
+foreach pin [all_registers -clock_pins] {
+  set register_clock([get_full_name [$pin instance]]) $pin
+}
+proc arrivals { pin } {
+  global arrival
+  set name [get_full_name $pin]
+  if { ![info exists arrival($name)] } {
+    set arrival($name) [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  }
+  return $arrival($name)
+}
+proc tree { pin } {
+  global tree_path
+  set name [get_full_name $pin]
+  if { ![info exists tree_path($name)] } {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise min]
+    set tree_path($name) [lreverse [$path pins]]
+  }
+  return $tree_path($name)
+}
+
+# per endpoint: capturing clock pin, the launching one (the reference
+# register for a port), and the parts of the hold requirement
+set slacks {}
+set parts {}
+set uncertainty_range {}
+set endpoint_file [open $output/endpoints.tsv w]
+puts $endpoint_file [join {endpoint interface slack_ps slack_without_ps capture source common capture_early capture_late \
+  source_early source_late common_early common_late skew derate_unshared derate_shared crpr uncertainty hold requirement} \t]
+dict for {endpoint values} $with {
+  lassign $values slack margin required start start_clock
+  set slack_without [lindex [dict get $without $endpoint] 0]
+  set name [interface $endpoint]
+  dict lappend slacks $name [list $slack $slack_without]
+  set capture ""
+  if { [regexp {^(u_slice[0-9])/} $endpoint -> slice] } {
+    set capture [get_pins $slice/clk]
+  } elseif { [regexp {^(.*)/[^/]+$} $endpoint -> instance] && [info exists register_clock($instance)] } {
+    set capture $register_clock($instance)
+  }
+  if { $capture eq "" } {
+    continue
+  }
+  if { [$start is_top_level_port] } {
+    set source $reference($start_clock)
+    set launched_by port
+  } elseif { [regexp {^(u_slice[0-9])/} [get_full_name $start] -> slice] } {
+    set source [get_pins $slice/clk]
+    set launched_by slice
+  } elseif { [info exists register_clock([get_full_name [$start instance]])] } {
+    set source $register_clock([get_full_name [$start instance]])
+    set launched_by register
+  } else {
+    continue
+  }
+  lassign [arrivals $capture] capture_early capture_late
+  lassign [arrivals $source] source_early source_late
+  set common ""
+  foreach one [tree $source] other [tree $capture] {
+    if { $one ne $other } {
+      break
+    }
+    set common $one
+  }
+  lassign [arrivals $common] common_early common_late
+
+  # the timer credits the shared part back only where a register or a
+  # slice launches; a port counts from its reference pin without credit
+  set skew [expr { ($capture_early + $capture_late - $source_early - $source_late) / 2.0 }]
+  set derate [expr { ($capture_late - $capture_early + $source_late - $source_early) / 2.0 }]
+  set shared [expr { $common_late - $common_early }]
+  set crpr [expr { $launched_by eq "port" ? 0.0 : $shared }]
+  set uncertainty [expr { $required - $capture_late - $margin + $crpr }]
+  set requirement [expr { $required - $source_early }]
+  lappend uncertainty_range $uncertainty
+  set common [get_full_name $common]
+  dict lappend parts $name [list [get_full_name $capture] [get_full_name $source] $common $capture_early $capture_late \
+    $source_early $source_late $common_early $common_late $skew [expr { $derate - $shared }] $shared $crpr $uncertainty \
+    $margin $requirement [expr { $requirement + $slack_without }] $launched_by]
+  puts $endpoint_file [join [list $endpoint $name [ps $slack 2] [ps $slack_without 2] [get_full_name $capture] \
+    [get_full_name $source] $common {*}[lmap value [list $capture_early $capture_late $source_early $source_late \
+    $common_early $common_late $skew [expr { $derate - $shared }] $shared $crpr $uncertainty $margin $requirement] { ps $value 2 }]] \t]
+}
+close $endpoint_file
+
+# hold buffers by the interfaces of the endpoints they serve
+proc by_order { one other } {
+  global order
+  expr { [lsearch $order $one] - [lsearch $order $other] }
+}
+set buffer_count {}
+set buffer_area {}
+set unneeded {}
+set unneeded_area {}
+set buffer_file [open $output/buffers.tsv w]
+puts $buffer_file [join {buffer cell area_um2 interface endpoints} \t]
+foreach hold $holds {
+  lassign $hold name master area served
+  set names [lsort -unique [lmap endpoint $served { interface $endpoint }]]
+  set names [lsort -command by_order $names]
+  set name_of_row [join $names " + "]
+  if { $name_of_row eq "" } {
+    set name_of_row "no endpoint"
+  }
+  if { $name_of_row ni $order } {
+    lappend order $name_of_row
+  }
+  dict incr buffer_count $name_of_row
+  dict_add buffer_area $name_of_row $area
+  set needed 0
+  foreach endpoint $served {
+    if { [dict exists $without $endpoint] && [lindex [dict get $without $endpoint] 0] < $::env(HOLD_MARGIN) } {
+      set needed 1
+    }
+  }
+  if { !$needed } {
+    dict incr unneeded $name_of_row
+    dict_add unneeded_area $name_of_row $area
+  }
+  puts $buffer_file [join [list $name $master $area $name_of_row [join $served " "]] \t]
+}
+close $buffer_file
+
+# tables
+set corner $::env(HOLD_CORNER)
+set lines {}
+set total_area 0.0
+foreach hold $holds {
+  set total_area [expr { $total_area + [lindex $hold 2] }]
+}
+lappend lines "Hold buffering of rse_top by interface at $corner ([file tail $::env(HOLD_DEF)], [file tail $::env(HOLD_SPEF)])"
+foreach clock [lsort [array names reference]] {
+  lassign [arrivals $reference($clock)] early late
+  lappend lines "reference pin of $clock: [get_full_name $reference($clock)] (early [ps $early], late [ps $late] ps)"
+}
+lappend lines [format "hold buffers: %d, %.2f um2, %.2f%% of %.2f um2 of standard cells" [llength $holds] $total_area \
+  [expr { 100.0 * $total_area / $cell_area }] $cell_area]
+lappend lines [format "uncertainty read back from the required times: %.2f to %.2f ps" \
+  [tcl::mathfunc::min {*}$uncertainty_range] [tcl::mathfunc::max {*}$uncertainty_range]]
+lappend lines ""
+
+set widths {-40 9 8 9 7 8 9 8 8 10 12 9 11}
+lappend lines [row $widths {interface endpoints buffers area_um2 share_% unneeded unneeded_um2 worst_ps mean_ps without_ps fail_without needed_ns supplied_ns}]
+lassign {0 0 0.0 0 0.0 {} 0 0.0 0.0} all_endpoints all_count all_area all_spare all_spare_area all_worst all_failing all_needed all_supplied
+foreach name $order {
+  set count [dict_value buffer_count $name]
+  set area [dict_value buffer_area $name 0.0]
+  set spare [dict_value unneeded $name]
+  set spare_area [dict_value unneeded_area $name 0.0]
+  lassign {- - - - - - -} endpoints worst average worst_without failing needed supplied
+  if { [dict exists $slacks $name] } {
+    set pairs [dict get $slacks $name]
+    set endpoints [llength $pairs]
+    set worst [tcl::mathfunc::min {*}[lmap pair $pairs { lindex $pair 0 }]]
+    set average [mean [lmap pair $pairs { lindex $pair 0 }]]
+    set worst_without [tcl::mathfunc::min {*}[lmap pair $pairs { lindex $pair 1 }]]
+    set failing [llength [lsearch -all [lmap pair $pairs { expr { [lindex $pair 1] < 0 } }] 1]]
+    set needed [tcl::mathop::+ 0.0 {*}[lmap pair $pairs { expr { max(0.0, -[lindex $pair 1]) } }]]
+    set supplied [tcl::mathop::+ 0.0 {*}[lmap pair $pairs { expr { [lindex $pair 0] - [lindex $pair 1] } }]]
+  }
+  if { !$count && $endpoints eq "-" } {
+    continue
+  }
+  lappend lines [row $widths [list $name $endpoints $count [format %.2f $area] [format %.2f [expr { 100.0 * $area / $cell_area }]] \
+    $spare [format %.2f $spare_area] [ps $worst] [ps $average] [ps $worst_without] $failing \
+    [ps [expr { $needed eq "-" ? "-" : $needed / 1000.0 }] 2] [ps [expr { $supplied eq "-" ? "-" : $supplied / 1000.0 }] 2]]]
+  incr all_count $count
+  incr all_spare $spare
+  set all_area [expr { $all_area + $area }]
+  set all_spare_area [expr { $all_spare_area + $spare_area }]
+  if { $endpoints ne "-" } {
+    incr all_endpoints $endpoints
+    incr all_failing $failing
+    lappend all_worst $worst
+    set all_needed [expr { $all_needed + $needed }]
+    set all_supplied [expr { $all_supplied + $supplied }]
+  }
+}
+lappend lines [row $widths [list total $all_endpoints $all_count [format %.2f $all_area] [format %.2f [expr { 100.0 * $all_area / $cell_area }]] \
+  $all_spare [format %.2f $all_spare_area] [ps [tcl::mathfunc::min {*}$all_worst]] - - $all_failing \
+  [ps [expr { $all_needed / 1000.0 }] 2] [ps [expr { $all_supplied / 1000.0 }] 2]]]
+lappend lines ""
+lappend lines "unneeded: hold buffers whose every endpoint keeps $::env(HOLD_MARGIN) ps of hold slack without any hold buffer"
+lappend lines "worst_ps, mean_ps: hold slack with the buffers; without_ps: worst slack with their delay set to zero"
+lappend lines "fail_without: endpoints below zero without them; needed_ns: the sum of those shortfalls;"
+lappend lines "supplied_ns: the delay that the buffers add, summed over the endpoints"
+lappend lines ""
+
+set widths {-28 13 13 -26 -28 13 7 9 7 7 7 7 12 8 10 10}
+lappend lines "Hold requirement by interface at $corner, means over the endpoints (ps)"
+set all_nominal 0.0
+set all_credited 0.0
+lappend lines [row $widths {interface capture_e/l source_e/l source_pin common_node common_e/l skew unshared shared crpr uncert hold requirement path_without nominal_ns credited_ns}]
+foreach name $order {
+  if { ![dict exists $parts $name] } {
+    continue
+  }
+  set rows [dict get $parts $name]
+  foreach column {capture source common capture_early capture_late source_early source_late common_early common_late skew unshared shared crpr \
+    uncertainty hold requirement path} index {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16} {
+    set values [lmap item $rows { lindex $item $index }]
+    if { $index <= 2 } {
+      set counted {}
+      foreach value $values {
+        dict incr counted $value
+      }
+      set value [lindex [lsort -integer -decreasing -stride 2 -index 1 $counted] 0]
+      set share [expr { 100 * [dict get $counted $value] / [llength $values] }]
+      set $column [expr { [dict size $counted] == 1 ? $value : "$value ($share%)" }]
+      set ${column}_count [dict size $counted]
+    } else {
+      set $column [mean $values]
+    }
+  }
+  set requirement_max [tcl::mathfunc::max {*}[lmap item $rows { lindex $item 15 }]]
+
+  # shortfalls if port inputs counted from the reference pin's nominal
+  # arrival, or if the timer credited the shared part on port paths too
+  set nominal 0.0
+  set credited 0.0
+  foreach item $rows {
+    lassign $item - - - - - source_early_part source_late_part - - - - shared_part crpr_part - - requirement_part path_part launched_by
+    set short [expr { $requirement_part - $path_part }]
+    if { $launched_by eq "port" } {
+      set nominal [expr { $nominal + max(0.0, $short - ($source_late_part - $source_early_part) / 2.0) }]
+    } else {
+      set nominal [expr { $nominal + max(0.0, $short) }]
+    }
+    set credited [expr { $credited + max(0.0, $short - $shared_part + $crpr_part) }]
+  }
+  set all_nominal [expr { $all_nominal + $nominal }]
+  set all_credited [expr { $all_credited + $credited }]
+  if { $source_count > 1 } {
+    set source_text "$source_count launch pins"
+  } elseif { $source eq [get_full_name $reference(clk)] } {
+    set source_text "reference pin"
+  } else {
+    set source_text $source
+  }
+  lappend lines [row $widths [list $name "[ps $capture_early]/[ps $capture_late]" "[ps $source_early]/[ps $source_late]" \
+    $source_text $common "[ps $common_early]/[ps $common_late]" [ps $skew] [ps $unshared] \
+    [ps $shared] [ps $crpr] [ps $uncertainty] [ps $hold] "[ps $requirement]/[ps $requirement_max]" [ps $path] \
+    [ps [expr { $nominal / 1000.0 }] 2] [ps [expr { $credited / 1000.0 }] 2]]]
+}
+lappend lines [format "summed shortfall without buffers: %.2f ns as timed, %.2f ns from the nominal reference, %.2f ns credited" \
+  [expr { $all_needed / 1000.0 }] [expr { $all_nominal / 1000.0 }] [expr { $all_credited / 1000.0 }]]
+lappend lines ""
+lappend lines "capture, source: early/late clock arrival of the capturing pin and of the reference or launching register"
+lappend lines "common_node: last tree pin that both clock paths share (the most frequent), with its arrivals"
+lappend lines "skew: nominal capture minus nominal source; unshared, shared: the 5% derates on the parts of the two clock"
+lappend lines "paths that they do not share and that they share; crpr: what the timer credits back of the shared part"
+lappend lines "hold: the library hold time, for a slice its timing model's (its own clock latency included)"
+lappend lines "requirement = skew + unshared + shared - crpr + uncert + hold (mean/max), the data path delay needed"
+lappend lines "path_without: the data path's own minimum delay without the hold buffers"
+lappend lines "nominal_ns, credited_ns: the summed shortfall without buffers if port inputs counted from the reference"
+lappend lines "pin's nominal arrival, or if the shared part were credited on port paths too"
+
+set channel [open $output/hold_table.txt w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
