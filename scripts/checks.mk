@@ -189,9 +189,10 @@ flat-timing-fault:
 	@echo "flat-timing-fault: refused as expected"
 
 # hold buffering of the routed top by interface, on sign-off's own
-# extraction and one corner a session (FF unless HOLD_CORNER says SS or TT).
-# A buffer counts as unneeded where its endpoints keep HOLD_MARGIN without
-# any hold buffer, the same 5 ps that the top's flow repairs to
+# extraction and one corner a session (FF unless HOLD_CORNER says SS or TT),
+# and the approved buffers and inverters ranked by hold delay per area. A
+# buffer counts as unneeded where its endpoints keep HOLD_MARGIN without any
+# hold buffer, the same 5 ps that the top's flow repairs to
 
 HOLD_CORNER ?= FF
 HOLD_MARGIN ?= 5
@@ -211,6 +212,10 @@ hold-table:
 	@for file in $(HOLD_DEF) $(HOLD_SPEF) $(HOLD_SLICE_LIB) $(BUILD)/cells/cells.tsv; do \
 	  [ -f $$file ] || { echo "hold-table: FAIL no $$file"; exit 1; }; done
 	@[ ! $(HOLD_SPEF) -ot $(HOLD_DEF) ] || { echo "hold-table: FAIL $(HOLD_SPEF) is older than $(HOLD_DEF)"; exit 1; }
-	@$(HOLD_TABLE) > $(HOLD_BUILD)/table.log 2>&1 \
+	@HOLD_STEP=table $(HOLD_TABLE) > $(HOLD_BUILD)/table.log 2>&1 \
 	  || { tail -20 $(HOLD_BUILD)/table.log; echo "hold-table: FAIL the table step did not run"; exit 1; }
+	@HOLD_STEP=cells $(HOLD_TABLE) > $(HOLD_BUILD)/cells.log 2>&1 \
+	  || { tail -20 $(HOLD_BUILD)/cells.log; echo "hold-table: FAIL the cell step did not run"; exit 1; }
 	@cat $(HOLD_BUILD)/hold_table.txt
+	@echo
+	@cat $(HOLD_BUILD)/cells.txt

@@ -43,6 +43,149 @@ proc dict_add { name key value } {
   dict set values $key [expr { [dict_value values $key 0.0] + $value }]
 }
 
+# approved buffers and inverters, alone and in a chain of their own
+if { $::env(HOLD_STEP) eq "cells" } {
+  set candidates {}
+  foreach cell [lsort [array names cells]] {
+    lassign $cells($cell) vt area role inputs outputs status
+    if { $status eq "approved" && $role in {buffer inverter} } {
+      lappend candidates $cell
+    }
+  }
+
+  # per cell: one stage from 20 ps into 2 fF, and a chain of six in which
+  # the fourth stage (the third and fourth for inverters) is measured with
+  # the slew and load that its neighbours give
+  set stages 6
+  set netlist $output/cells.v
+  set channel [open $netlist w]
+  set ports {}
+  set body {}
+  foreach cell $candidates {
+    lassign $cells($cell) vt area role inputs outputs
+    set pairs [expr { $role eq "inverter" ? 2 : 1 }]
+    lappend ports single_in_$cell single_out_$cell chain_in_$cell chain_out_$cell
+    append body "  wire \[$pairs:0\] single_$cell;\n"
+    append body "  assign single_${cell}\[0\] = single_in_$cell;\n"
+    for { set stage 1 } { $stage <= $pairs } { incr stage } {
+      append body "  $cell single_${cell}_$stage (.$inputs\(single_${cell}\[[expr { $stage - 1 }]\]), .$outputs\(single_${cell}\[$stage\]));\n"
+    }
+    append body "  assign single_out_$cell = single_${cell}\[$pairs\];\n"
+    append body "  wire \[$stages:0\] chain_$cell;\n"
+    append body "  assign chain_${cell}\[0\] = chain_in_$cell;\n"
+    for { set stage 1 } { $stage <= $stages } { incr stage } {
+      append body "  $cell chain_${cell}_$stage (.$inputs\(chain_${cell}\[[expr { $stage - 1 }]\]), .$outputs\(chain_${cell}\[$stage\]));\n"
+    }
+    append body "  assign chain_out_$cell = chain_${cell}\[$stages\];\n"
+  }
+  puts $channel "module hold_cells ([join $ports {, }]);"
+  foreach cell $candidates {
+    puts $channel "  input single_in_$cell, chain_in_$cell;"
+    puts $channel "  output single_out_$cell, chain_out_$cell;"
+  }
+  puts -nonewline $channel $body
+  puts $channel "endmodule"
+  close $channel
+
+  foreach library $::env(HOLD_LIBS) {
+    read_liberty $library
+  }
+  foreach lef $::env(HOLD_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $netlist
+  link_design hold_cells
+  create_clock -name reference -period 1000
+  set_input_delay 0 -clock reference [all_inputs]
+  set_input_transition 20 [all_inputs]
+  set_load 2 [all_outputs]
+
+  # arrivals are read only from a timed graph
+  report_worst_slack -min
+
+  # the faster edge sets the hold delay of a stage
+  set results {}
+  foreach cell $candidates {
+    lassign $cells($cell) vt area role inputs outputs
+    set pairs [expr { $role eq "inverter" ? 2 : 1 }]
+    set single {}
+    foreach edge {rise fall} {
+      set in [get_property [get_pins single_${cell}_1/$inputs] arrival_min_$edge]
+      lappend single [expr { [get_property [get_pins single_${cell}_$pairs/$outputs] arrival_min_$edge] - $in }]
+    }
+    set chain {}
+    foreach edge {rise fall} {
+      lappend chain [expr { [get_property [get_pins chain_${cell}_4/$outputs] arrival_min_$edge] \
+        - [get_property [get_pins chain_${cell}_[expr { 4 - $pairs }]/$outputs] arrival_min_$edge] }]
+    }
+    set load [get_property [get_lib_pins */$cell/$inputs] capacitance]
+    set name [expr { $pairs == 2 ? "$cell pair" : $cell }]
+    set footprint [expr { $area * $pairs }]
+    lappend results [list $name $vt $footprint [tcl::mathfunc::min {*}$single] [tcl::mathfunc::min {*}$chain] $load]
+  }
+
+  # ranked by delay per area in the chain
+  set ranked [lsort -real -decreasing -index 7 [lmap result $results {
+    lassign $result name vt footprint single chain load
+    list {*}$result [expr { $single / $footprint }] [expr { $chain / $footprint }]
+  }]]
+
+  set widths {-30 6 9 12 12 10 14 14}
+  set lines {}
+  lappend lines "Approved buffers and inverters at $::env(HOLD_CORNER), Liberty delays without derate"
+  lappend lines "single: 20 ps input slew, 2 fF load; chain: slew and load of its own chain (load = one input)"
+  lappend lines ""
+  lappend lines [row $widths {cell vt area_um2 single_ps chain_ps load_fF single_ps/um2 chain_ps/um2}]
+  foreach result $ranked {
+    lassign $result name vt footprint single chain load single_rate chain_rate
+    lappend lines [row $widths [list $name $vt [format %.5f $footprint] [ps $single 2] [ps $chain 2] \
+      [format %.3f $load] [ps $single_rate] [ps $chain_rate]]]
+    set rate($name) $chain_rate
+    set delay($name) $chain
+  }
+
+  # the repair's own cells against the best, for the same hold delay
+  set repair $output/hold_cells.tsv
+  if { ![file exists $repair] } {
+    fail "no $repair: run the table step first"
+  }
+  set channel [open $repair r]
+  gets $channel
+  set supplied 0.0
+  set used_area 0.0
+  lappend lines ""
+  lappend lines "Hold buffers of the routed top (in_place_ps: their mean delay in the layout, early derate included)"
+  lappend lines [row {-30 8 10 14 14} {cell count area_um2 chain_ps/um2 in_place_ps}]
+  while { [gets $channel line] >= 0 } {
+    lassign [split $line \t] cell count area in_place
+    if { $cell eq "standard_cells" } {
+      set cell_area $area
+      continue
+    }
+    if { ![info exists delay($cell)] } {
+      fail "hold buffer $cell is not an approved buffer"
+    }
+    set supplied [expr { $supplied + $count * $delay($cell) }]
+    set used_area [expr { $used_area + $area }]
+    lappend lines [row {-30 8 10 14 14} [list $cell $count [format %.2f $area] [ps $rate($cell)] [ps $in_place]]]
+  }
+  close $channel
+  set best [lindex $ranked 0 0]
+  set best_area [expr { $supplied / $rate($best) }]
+  set other_area [expr { $cell_area - $used_area }]
+  lappend lines ""
+  lappend lines [format "hold delay in the chain figures: %.0f ps in %.2f um2 (%.2f%% of %.2f um2 of standard cells)" \
+    $supplied $used_area [expr { 100.0 * $used_area / $cell_area }] $cell_area]
+  lappend lines [format "the same delay from %s: %.2f um2, %.2f um2 less; hold share %.2f%%" \
+    $best $best_area [expr { $used_area - $best_area }] [expr { 100.0 * $best_area / ($other_area + $best_area) }]]
+
+  set channel [open $output/cells.txt w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+  exit
+}
+
 # the routed top as sign-off reads it: one corner, its extracted
 # parasitics, clocks propagated, on-chip variation
 foreach library $::env(HOLD_LIBS) {
@@ -170,6 +313,17 @@ foreach inst [$block getInsts] {
 }
 if { ![llength $holds] } {
   fail "no hold buffer (hold*) in the layout"
+}
+
+# in-place delay of each hold buffer on its fastest edge, derated
+set in_place {}
+foreach hold $holds {
+  lassign $hold name master area
+  set delays {}
+  foreach edge {rise fall} {
+    lappend delays [expr { [get_property [get_pins $name/Y] arrival_min_$edge] - [get_property [get_pins $name/A] arrival_min_$edge] }]
+  }
+  dict lappend in_place $master [tcl::mathfunc::min {*}$delays]
 }
 
 # hold slack of every endpoint, then again with the hold buffers' own delay
@@ -315,6 +469,15 @@ foreach hold $holds {
   puts $buffer_file [join [list $name $master $area $name_of_row [join $served " "]] \t]
 }
 close $buffer_file
+
+# the repair's cells, for the ranking step
+set channel [open $output/hold_cells.tsv w]
+puts $channel [join {cell count area_um2 in_place_ps} \t]
+puts $channel [join [list standard_cells 0 $cell_area 0] \t]
+dict for {master delays} $in_place {
+  puts $channel [join [list $master [llength $delays] [expr { [llength $delays] * [lindex $cells($master) 1] }] [ps [mean $delays] 2]] \t]
+}
+close $channel
 
 # tables
 set corner $::env(HOLD_CORNER)
