@@ -122,13 +122,19 @@ straps land on them.
 Supply
 ------
 
-The top is fed at points on M9 that stand for the chip grid above it: a
-contact of 1.6 x 4 um on every M9 strap of each net, every 40 um along it,
-which the top's grid script places and lists in its report
-``2_feed_points.txt``. The static IR drop of 3% per rail at SS is shared as
-1.0% for a slice and 2.0% for the top, measured from those points with ideal
-supply there. Any drop in the chip grid before the points is outside this
-budget.
+The top is fed through pads on its M9 straps, which stand for the vias of
+the chip's grid above it. Each rail needs a pad of 2.0 x 8.0 um every 40 um
+along every M9 strap of its net. The M9 straps are 2.0 um wide and alternate
+VDD and VSS every 10 um, so each rail has a pad on a 20 x 40 um grid, 328
+pads in all, each carrying about 2.3 mA on average and 2.9 mA over a slice.
+The top's grid script places them as the pins of ``VDD`` and ``VSS`` and
+lists them in its report ``2_feed_points.txt``.
+
+The static IR drop of 3% per rail at SS is shared as 1.0% for a slice and
+2.0% for the top, measured from the pads with an ideal supply there. Any drop
+in the chip's grid before the pads is outside this budget. M8 and M9 carry
+only the top's power grid, and the chip may route over the top only above
+M9.
 
 Clocks and resets
 -----------------

@@ -706,16 +706,22 @@ Layers and power grid
        M5; the M6 straps are the slice's supply pins
    * - top
      - M1 to M7
-     - rails on M1 and M2 in its own cell areas, tied to M7 by via stacks;
-       M7 straps that land on the slices' M6 pins; M8 and M9 grid over the
-       die; feed points on M9
+     - rails on M1 and M2 in its own rows, tied by via stacks to vertical
+       M7 straps of 0.544 um every 10.8 um for each net; over each slice
+       M7 straps of its own in VDD and VSS pairs every 10.8 um, one pair
+       astride the slice's centre line, landing on the slice's M6 pins;
+       horizontal M8 straps of 2.0 um every 10 um and vertical M9 straps of
+       2.0 um every 20 um for each net over the whole die; pads on M9
 
-The strap pitches are set in each level's grid script against its share of
-the static IR drop, starting from the kit's 5.4 um pitch on M5 and M6 in the
-slice. The top's feed points stand for the chip grid above and are placed at
-a pitch that the top's grid script sets, as Integration notes, section
-Supply, states. Apart from the rails, no strap below M7 runs along the spine, so that
-M4 and M6 carry its buses.
+The top's grid is sized in Sizes and margins, Static IR drop. The rows
+along the north and south die edges and the two rows next to each slice's
+inner and outer edges hold no cells: the die-edge rails lie half outside the
+die, and the top's M7 straps stop short of the slices' own straps, so those
+rails would get no via stack. In the spine each strap keeps the stack on
+every other rail of its net, alternating from strap to strap, so that M4 and
+M6 keep the tracks that the spine's buses need. The first strap of each net
+at the west die edge keeps all its stacks, because the clock root buffer sits
+beside it. Apart from the rails, no strap below M7 runs along the spine.
 
 Static IR drop is judged at SS with the memory powers in Memories. Of the 3%
 per rail, 1.0% belongs to a slice and 2.0% to the top, because their drops
@@ -965,15 +971,76 @@ across the levels confirms the split.
 Static IR drop
 ~~~~~~~~~~~~~~
 
-At 0.63 V the slice's 1.0% is 6.3 mV per rail and the top's 2.0% is 12.6 mV,
-18.9 mV together. The SRAMs of one slice draw 23.5 mW, or 37 mA, and those of
-the die 188 mW, or 300 mA. A slice's macros take 40% of its area and draw
-their current through their M4 supply pins, so the slice grid must bring it
-to them within 6.3 mV. The top's grid carries the current of all eight
-slices and its own from the feed points to the slices' M6 pins, over longer
-paths on thicker layers, and so takes the larger share. The standard-cell
-current comes from the sign-off power check with the sustained workload's
-activity and is not yet measured.
+At 0.63 V the slice's 1.0% is 6.3 mV per rail and the top's 2.0% is 12.6 mV.
+The sign-off power check gives 55.1 mW for a slice and 470 mW for the die,
+of which 29 mW is the top's own cells (slice-signoff-2 and top-signoff-2 in
+the run records). Each rail so carries 87.5 mA into each slice and 746 mA in
+all, 3.6 uA/um2 over a slice and 0.6 uA/um2 on average over the top's own
+rows.
+
+Chip integration feeds each rail through pads on the top's M9 straps, which
+stand for the chip's grid above (Integration notes, section Supply): a pad
+of 2.0 x 8.0 um every 40 um along every M9 strap of the rail, so that each
+rail has a pad on a 20 x 40 um grid, 328 in all. A pad over a slice serves
+800 um2 and carries about 2.9 mA.
+
+In the drop analysis a slice draws its current at the centre of each of its
+M6 supply pins, 24 per rail at a 5.4 um pitch, about 3.6 mA each. The top's
+grid must bring that current to each slice's centre line, and the pair of M7
+straps astride it takes the current within 0.32 um of where it enters.
+Resistances are the sign-off's: 0.40 ohm per square on M7, M8 and M9 and
+0.38 on M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Sizing
+     - Current
+     - Typical drop
+     - Worst alignment
+   * - M9 strap between two pads
+     - 2.0 um wide, 32 um between pads (6.4 ohm)
+     - 2.9 mA a pad, drawn along the strap
+     - 2.3 mV (I R / 8)
+     - 2.3 mV
+   * - M8 strap to a slice's centre line
+     - 2.0 um wide, one every 10 um for each net, 0 to 10 um from an M9
+       strap of its net on each side (1.0 ohm at 5 um)
+     - 7.2 mA, two M6 pins' worth, half from each side
+     - 3.6 mV
+     - 7.2 mV, centre line midway between two M9 straps of its net
+   * - M7 strap of the centre pair to an M8 strap
+     - 0.544 um wide, M8 of its net every 10 um, pins every 5.4 um
+       (0.74 ohm per um)
+     - 3.6 mA a pin, half each way
+     - 1.7 mV at 2.5 um
+     - 3.3 mV at 5 um
+   * - M6 pin from the centre line to the pair, and the V6 array
+     - 0.288 um wide, 0.32 um (0.42 ohm); 16 cuts on 0.288 x 0.544 um
+     - 3.6 mA a pin
+     - 1.5 mV
+     - 1.5 mV
+   * - sum at a slice
+     -
+     -
+     - 9.1 mV
+     - 14.3 mV
+
+The worst alignments do not fall on one slice together, and the current then
+spreads over the neighbouring M8 and M9 straps, so the last column bounds
+the drop from above. The sign-off run reads 10.1 mV at ``u_slice6``, whose
+centre line lies midway between two M9 straps of VDD, and 8.0 mV at
+``u_slice0``, whose centre line lies 2.3 um from one, on VDD, and 9.5 mV on
+VSS (routed run 19, see the run records). The top's own cells draw their
+current over 0.018 um rails on M1 and M2 to a stack every 10.8 um, or 21.6 um
+in the spine, where the repeaters and registers draw several times the
+average. The worst of them read 8.7 mV on VDD (a clock buffer in the west
+strip) and 9.0 mV on VSS (the spine's first row) in the same run.
+
+The slice's own grid takes 6.3 mV from its M6 pins to its cells
+and macros, and the slice's sign-off run reads 0.62%. The drop ahead of the
+pads, in the chip's own grid, is outside both shares.
 
 Top size
 ~~~~~~~~

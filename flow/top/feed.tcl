@@ -1,10 +1,11 @@
 source [file join [file dirname [info script]] spine_vias.tcl]
 
-# feed points standing in for the chip grid above: a contact of 1.6 x 4 um on
-# every M9 strap of each net, every 40 um along it, so that each net is fed on
-# a 40 um grid and the drop over the top's own mesh is what sign-off sees
+# pads of the chip's grid above, as the integration notes state them: one of
+# 8 um along every M9 strap of each net, every 40 um, so that each net is fed
+# on a 20 x 40 um grid and the drop over the top's own mesh is what sign-off
+# sees
 set feed_pitch 40.0
-set feed_length 4.0
+set feed_length 8.0
 
 set block [ord::get_db_block]
 set layer [[ord::get_db_tech] findLayer M9]

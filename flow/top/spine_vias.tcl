@@ -15,6 +15,11 @@ set bottom [ord::microns_to_dbu $::spine_bottom]
 set top [ord::microns_to_dbu $::spine_top]
 set rail_pitch [ord::microns_to_dbu 0.54]
 
+# the first strap of each net keeps all its stacks: the clock root buffer
+# sits at the west die edge, fed from one side only, and was the grid's worst
+# point with every other stack gone (13.5 mV in routed run 17)
+set west_edge [ord::microns_to_dbu 10.8]
+
 proc via_levels { box } {
   set via [$box getTechVia]
   if { $via == "NULL" } {
@@ -60,7 +65,7 @@ foreach net_name {VDD VSS} {
       set strap [lsearch -exact -integer [lmap span $straps {
         expr { $x >= [lindex $span 0] && $x <= [lindex $span 1] }
       }] 1]
-      if { $strap < 0 } {
+      if { $strap < 0 || [lindex $straps $strap 1] < $west_edge } {
         continue
       }
       set rail [expr { int(round(double([$box yMin] + [$box yMax]) / 2 / $rail_pitch)) }]
