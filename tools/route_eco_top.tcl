@@ -10,10 +10,12 @@ source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# a repeater halfway along each single-load net near or over the slew limit.
-# These are spine hops of 110 to 125 um that the router took round the
-# crowded spine (335 to 370 ps against 320 in run 13), which the repair below
-# leaves, since any other cell near them costs more than it gains
+# a repeater halfway between the driver and each load pin near or over the
+# slew limit, which then drives that pin alone. These are spine hops of 110
+# to 125 um that the router took round the crowded spine (335 to 370 ps
+# against 320 in run 13), and a scan enable branch of 190 um (462 ps in
+# routed run 17), which the repair below leaves, since any other cell near
+# them costs more than it gains
 # pins within 5% of the limit count too, since the repair's own rounds
 # move them (u_spine.east_header[940] rose to 322 ps in run 15)
 set slew_report $::env(REPORTS_DIR)/5_route_slew.rpt
@@ -41,11 +43,11 @@ foreach { instance pin } $over {
   set load [$inst findITerm $pin]
   set net [$load getNet]
   set drivers [lmap iterm [$net getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }]
-  if { [llength [$net getITerms]] != 2 || [llength $drivers] != 1 } {
+  if { [llength $drivers] != 1 } {
     continue
   }
-  set from [[[lindex $drivers 0] getInst] getLocation]
-  set to [$inst getLocation]
+  set from [lrange [[lindex $drivers 0] getAvgXY] 1 2]
+  set to [lrange [$load getAvgXY] 1 2]
   set name slew_repeater_[llength $changed]
   set buffer [odb::dbInst_create $block $repeater $name]
   set wire [odb::dbNet_create $block ${name}_net]
