@@ -154,6 +154,42 @@ figure. Each run has a record beside this page.
      - \-
      - 0
      - 8,632
+   * - top-route-17
+     - top
+     - final, new power grid
+     - +26.0
+     - 0
+     - \-
+     - 0
+     - 0
+     - \-
+   * - top-route-18
+     - top
+     - final, every spine stack kept
+     - -5.7
+     - -37.9
+     - \-
+     - 0
+     - 0
+     - \-
+   * - top-route-19
+     - top
+     - final, post-route repair
+     - +34.4
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 8,450 (hold buffers 11.52%)
+   * - top-hold-1
+     - top
+     - hold table on top-route-16 (measurement)
+     - \-
+     - \-
+     - +5.4 sign-off, -53.5 without hold buffers
+     - \-
+     - \-
+     - 1,172 in hold buffers
 
 Records
 -------
@@ -168,3 +204,4 @@ Records
    slice-signoff
    top-route
    top-signoff
+   top-hold

@@ -202,6 +202,22 @@ every pin within 5% of the limit (304 ps) as well: eight repeaters, no pin
 over the limit at either corner, setup +34.8 ps and hold +5.2 ps. Its third
 repair round was taken back because it cost 190 ps of setup.
 
+Runs 17 to 19 change the power grid (cause and drop figures in the top's
+sign-off record): no cells in the rows along the north and south die edges
+and in the two rows next to each slice, M7 straps of the slices' own over
+each slice, M8 and M9 of 2.0 um every 10 and 20 um, and pads of 2 x 8 um.
+Run 17 met setup (+26.0 ps) with no overflow and no router violation, but
+left ``u_spine.u_gate_east_cfg.u_icg/SE`` at 462 ps, the far load of a scan
+enable net behind one BUFx3, which the post-route repair did not touch
+because it only split single-load nets. Run 18 kept every stack in the spine
+and missed setup by 5.7 ps on a half-segment of the broadcast
+(``u_dispatch.launch_header[407]`` to ``u_spine.east_header[407]``, nine
+repeaters). Run 19 keeps the spine's every-other-stack rule except on the
+first strap of each net at the west edge, and the post-route repair splits
+off any load pin near the slew limit: setup +34.4 ps, hold +5.7 ps at FF, no
+pin over the slew limit at either corner, no router violation, hold buffers
+11.52% of the cell area.
+
 Not checked in the flow: shift-mode hold on the pass-through chains beyond the
 flow's own report, IR drop (the sign-off run), DRC and LVS of the merged GDS
 (the sign-off run).

@@ -108,3 +108,80 @@ cause; 3.05% is still over the 2% share. The ground drop did not move, so it
 lies in the rows of the south outer strip under ``pg5``. The trial also left
 one pin over the slew limit (``rebuffer30683/A``, 451 ps), so it was not taken
 into the flow in this run series.
+
+IR drop closed at its causes
+----------------------------
+
+Both causes were read from the drop analysis of top-signoff-2
+(``ir/VDD.current.csv``, ``VSS.current.csv`` and ``*.voltage.csv``) and
+tried in a scratch session that rebuilt only the grid on that routed top and
+ran the same analysis, before any layout run.
+
+Ground: the south die edge's VSS rail lies half outside the die, so the grid
+placed no stack on it (``[WARNING PDN-0195] Removing 29 via(s) between M2 and
+M7 at (434.7000 um, 0.0010 um) for VSS``, on every strap) and its M7 straps
+start at y = 0.513 um. The rail reached a strap only in the channels, about
+every 194 um, so the port buffers in row 0 under ``pg5`` and ``pg7`` fed
+their current along 0.018 um rails. The rows along the north and south die
+edges now hold no cells.
+
+Supply: a slice's current enters its M6 pins at the slice's centre line in
+the analysis (the largest M6 segment currents, 4.2 mA, run from
+x = 724.167 um on ``u_slice7``). The top's nearest VDD strap stood 4.5 to
+6.2 um from it, so 4 to 6 mA ran along 0.288 um of M6 (up to 22 mV) and
+through one V6 array. Over each slice the top now has M7 straps of its own,
+in VDD and VSS pairs every 10.8 um with one pair astride the centre line
+(the slice pitch of 193.968 um is no multiple of 10.8, so the die-wide straps
+can't do it), with the mesh of the trial above (M8 2.0 um every 10 um, M9
+2.0 um every 20 um) and pads of 2 x 8 um. The die-wide straps stop short of
+the slices' own straps, which left the first rail beside each slice without a
+stack (a floating VDD rail at y = 136.35 um in the scratch session), so the
+two rows next to each slice's inner and outer edges hold no cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed run
+     - Grid
+     - VDD drop
+     - VSS drop
+     - Setup, hold (flow)
+   * - 16
+     - as landed before
+     - 8.91%, ``u_slice5``
+     - 14.48%, row 0 under ``pg5``
+     - +34.8 ps, +5.2 ps
+   * - 17
+     - edge rows empty, centre pairs over the slices, dense mesh
+     - 2.14%, 13.5 mV at ``clkbuf_0_clk`` (0.702, 168.75)
+     - under 2% (the pending row failed as stale)
+     - +26.0 ps; one slew pin, ``u_gate_east_cfg.u_icg/SE`` at 462 ps
+   * - 18
+     - as 17, every spine stack kept
+     - not run
+     - not run
+     - -5.7 ps (``launch_header[407]`` to ``east_header[407]``)
+   * - 19
+     - as 17, the first strap of each net at the west edge keeps every stack
+     - 1.60%, 10.1 mV at ``u_slice6``
+     - 1.51%, 9.5 mV at ``u_slice0``
+     - +34.4 ps, +5.7 ps, no slew pin over the limit
+
+Each drop is ``signoff run --only power,ir`` on that run's layout with each
+slice at its own run's 55.14 mW. In run 17 the worst point was the clock root
+buffer at the west die edge, fed from straps on its east side only, where the
+spine's every-other-stack rule had left each rail a stack every 21.6 um.
+Keeping every stack in the spine (run 18) read 1.60% in the scratch session
+but cost 32 ps of setup against run 17 on the spine's half-segments, so run 19 keeps all
+stacks on the first strap of each net only. The slice's scan enable branch to
+``u_gate_east_cfg`` (190 um behind one BUFx3) in run 17 is mended by the
+post-route repair, which now puts a repeater halfway to any load pin near the
+slew limit, not only on single-load nets.
+
+Not checked in these runs: the whole sign-off (see the run after them),
+current density (ASAP7 states no limit), and the slice's power under the
+sustained load of each slice, which is higher in standard cells (about 21 mW
+against 5 mW in the sign-off workload) but lower in macros (the specification's
+23.5 mW against the 50.2 mW that sign-off reads from the memories' Liberty),
+so the 55.14 mW that the top's analysis uses stands above the 44.5 mW that
+the specification's memory powers and sustained load give.

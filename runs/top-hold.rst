@@ -1,0 +1,158 @@
+Top hold buffering by interface
+===============================
+
+Measured with ``make hold-table`` (``scripts/hold_table.tcl``) on the routed
+database of top-route-16, timed at one corner on the extraction of the sign-off
+run top-signoff-2 with the slice's FF and SS views, the way sign-off loads
+it. At FF the script gives all 41,178 of sign-off's hold slacks to within
+0.01 ps, worst +5.4 ps. Each ``hold*`` buffer is traced through its fanout
+cone to register, slice and output pins. "Without" is the worst slack with
+the hold buffers' own cell delay set to zero, their wires and loads kept.
+"Unneeded" counts buffers all of whose endpoints keep 5 ps (the flow's hold
+margin) without any hold buffer. "Short" sums, over the endpoints that fail
+without buffers, how far each one misses.
+
+Buffers by interface, FF
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Endpoints
+     - Buffers
+     - Area (um2)
+     - Share
+     - Unneeded
+     - Worst (ps)
+     - Without (ps)
+     - Failing without
+     - Short (ns)
+   * - intake
+     - 1,548
+     - 4,377
+     - 373.23
+     - 4.32%
+     - 33
+     - +8.5
+     - -53.5
+     - 1,319
+     - 49.35
+   * - gather head
+     - 1,626
+     - 2,093
+     - 179.84
+     - 2.08%
+     - 30
+     - +6.2
+     - -34.5
+     - 886
+     - 19.32
+   * - pg inputs into the eight slices
+     - 4,232
+     - 3,892
+     - 322.99
+     - 3.74%
+     - 715
+     - +9.3
+     - -10.5
+     - 1,126
+     - 1.82
+   * - slices to pg outputs
+     - 12,464
+     - 1,319
+     - 116.77
+     - 1.35%
+     - 1,319
+     - +58.0
+     - +58.0
+     - 0
+     - 0.00
+   * - scan chains and scan ports into slices
+     - 6,897
+     - 827
+     - 62.65
+     - 0.73%
+     - 300
+     - +5.4
+     - -37.0
+     - 218
+     - 0.77
+   * - top registers and other outputs
+     - 3,779
+     - 167
+     - 12.79
+     - 0.15%
+     - 160
+     - +8.5
+     - -1.8
+     - 3
+     - 0.00
+   * - shared by two interfaces
+     - \-
+     - 1,264
+     - 104.11
+     - 1.21%
+     - 14
+     - \-
+     - \-
+     - \-
+     - \-
+   * - total
+     - 41,178
+     - 13,939
+     - 1,172.38
+     - 13.58%
+     - 2,571
+     - +5.4
+     - \-
+     - 3,552
+     - 71.27
+
+The spine's paths into the slices (10,632 endpoints) need no buffer
+(+65.1 ps without).
+
+Cause
+-----
+
+The reference pin that the constraints pick at FF is
+``u_intake.skid_header[906]$_DFF_P_/CLK`` (early 371.5 ps, late 424.7 ps). An
+input that counts from it launches at the reference pin's early arrival and is
+captured at the register's late arrival, and the timer gives no common-path
+credit between the two: the uncertainty read back from every required time on
+the port paths is exactly 8.00 ps. At the intake registers the mean need is
+66.4 ps, of which 43.5 ps is the 5% derate on the 315 to 359 ps of tree that
+the capturing register shares with the reference register (down to
+``clkbuf_0__07119_``), 9.6 ps the derate on the part it does not share, 8.0 ps
+uncertainty and 6.5 ps library hold. The record of routed run 12 put the cause
+on the unshared part. It is the shared part.
+
+The parser-group inputs into the slices need little (1.82 ns in all), but
+they sit just under the 5 ps margin without buffers, so nearly every slice
+pin got one buffer of 8 to 17 ps at the tree step. The 1,319 buffers on the
+slices' outputs were added by the hold rounds of the setup repair at global
+route, where the estimated tree was 520.8 ps against 389.8 ps routed, and
+none of them is needed on the routed tree.
+
+What would change it
+--------------------
+
+The buffers supply 217.7 ns of delay at FF against 71.3 ns of shortfall.
+Removing only the 2,571 unneeded buffers would leave 11.43%; the bar of 7%
+allows about 561 um2. With the shared part credited, the shortfall would fall
+to 9.0 ns at FF, and counted from the reference pin's nominal arrival without
+its early derate (the number that the constraints' ``mean_clock_arrival``
+gives at one corner), to 23.4 ns at FF and 17.2 ns at SS. The flow times
+both corners in one session, where only the reference pin serves, so the
+nominal form needs a flow that repairs hold one corner at a time. These are
+estimates from the measured parts, not timed runs.
+
+Attempt c, the repair's choice of cell, measured from the installed libraries
+at FF (Liberty delay without derate, in a chain of the cell's own kind):
+BUFx4_ASAP7_75t_R 157.4 ps per um2, BUFx2_ASAP7_75t_R 153.4, BUFx4_ASAP7_75t_L
+135.9, INVx1_ASAP7_75t_R in pairs 101.3. The repair used 8,584 BUFx2_R and
+5,345 BUFx4_R, the two best, and the same delay from BUFx4_R alone would
+save 16.45 um2 (13.58% to 13.42%). The cell choice is not the lever.
+
+Not run: shift mode and TT, the removal of the unneeded buffers with
+extraction again, and a sign-off run on constraints in the nominal form.
