@@ -6,7 +6,9 @@ partition hand-off, yield-approved cell list" to go on, and the revised plan
 was reviewed again in the same way. Each row is a fault that was shown with a
 concrete case, with the change made to the plan and the test or run that
 covers it. Rows 1 to 10 come from the first review and rows 11 to 15 from the
-second. Bench runs are named by their run name, and the models run with
+second. Rows 16 to 21 come from a review of the top's power grid after it was
+sized again from the current, with the same inputs and the routed run's drop
+analysis. Bench runs are named by their run name, and the models run with
 ``make model``.
 
 .. list-table::
@@ -157,3 +159,58 @@ second. Bench runs are named by their run name, and the models run with
        most three times in a row, so headers get at least one slot in four
        and the ports can be promised at most three quarters of the slots.
      - reserve, with that setting
+   * - 16
+     - The drop table's M7 and V6 rows were under their own inputs (6.7 mV,
+       not 3.3 mV, for a pin 5 um from an M8 strap; 28 V6 cuts, not 16), and
+       its bound of 14.3 mV was over the top's 12.6 mV, so the section never
+       showed the grid meeting its share.
+     - moderate
+     - The table now sizes the grid for a slice's real draw, evenly over its
+       area (about 3 mV), and the text says that under the sign-off's
+       analysis the share is met by the analysis, with 2.5 mV in hand, and
+       not by a hand bound.
+     - sign-off ir on each routed top; Specification, Static IR drop
+   * - 17
+     - "The worst alignments do not fall on one slice together" was false:
+       at ``u_slice6`` the centre line lies midway between two VDD M9 straps,
+       the pin at y = 85.2 um midway between two VDD M8 straps, and that M8
+       strap midway between two pads.
+     - moderate
+     - Claim removed; the worst case is named in the text.
+     - Specification, Static IR drop
+   * - 18
+     - The analysis joins a slice's pins of one net inside the slice, so the
+       current into the centre pair runs from 0.9 to 6.6 mA a pin, not 3.6,
+       and the centre pair is tuned to that analysis rather than to a real
+       slice.
+     - moderate
+     - Stated as such: the pair serves the analysis and costs nothing for a
+       real slice, which the table sizes for. A flat analysis of top and
+       slices was not run.
+     - sign-off ir at both levels
+   * - 19
+     - The pad currents given to chip integration (2.3 mA average, 2.9 mA
+       over a slice) were 7 to 9 times under the analysis: 19.4 mA at the
+       VDD pad at (140, 220) and 25.7 mA at the VSS pad at (530, 300).
+     - moderate
+     - Integration notes give the pad positions and the peak currents under
+       the analysis.
+     - Integration notes, Supply
+   * - 20
+     - The spine's exception kept every stack on the first strap of each net
+       at the west edge only, for a clock buffer that had moved 21 um away in
+       run 19; the east end had the same one-sided rails (the last VSS stack
+       19.8 um from the die edge) and read low only because no cell drew
+       current there.
+     - minor
+     - The straps within 21.6 um of either die edge keep every stack.
+     - sign-off ir on the routed top after the change
+   * - 21
+     - Texts stale or wrong: two empty rows beside a slice where the flow
+       leaves four, five of 18 outer-strip rows where 14 remain, the worst top
+       cell placed in the west strip where it sits in the spine, the chip
+       allowed to route above M9 where the outline forbids it, and the south
+       pins on M5 and M7 where the layout has M3 and M5.
+     - minor
+     - Texts corrected in Specification and Integration notes.
+     - read against the DEF of routed run 19

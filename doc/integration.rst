@@ -81,8 +81,9 @@ Outline
 
 The outline follows from 62% standard-cell utilization of the slice core
 outside its macros and halos, and from the floorplan in Specification. It is
-fixed at RTL freeze and does not change after that. The chip routes nothing
-over the die.
+fixed at RTL freeze and does not change after that. The chip routes no
+signal over the die, and joins its grid to the top only through the pads on
+M9 (section Supply).
 
 Pins
 ----
@@ -103,7 +104,7 @@ Pins
      - M3 and M5
    * - south, within slice G's span (G = 4 to 7)
      - as on the north edge
-     - M5 and M7
+     - M3 and M5
    * - east
      - none
      -
@@ -124,17 +125,19 @@ Supply
 
 The top is fed through pads on its M9 straps, which stand for the vias of
 the chip's grid above it. Each rail needs a pad of 2.0 x 8.0 um every 40 um
-along every M9 strap of its net. The M9 straps are 2.0 um wide and alternate
-VDD and VSS every 10 um, so each rail has a pad on a 20 x 40 um grid, 328
-pads in all, each carrying about 2.3 mA on average and 2.9 mA over a slice.
-The top's grid script places them as the pins of ``VDD`` and ``VSS`` and
-lists them in its report ``2_feed_points.txt``.
+along every M9 strap of its net, centred at y = 20 + 40k um, on the straps
+at x = 20k um for ``VDD`` and x = 10 + 20k um for ``VSS`` (k = 0, 1, ...).
+Each rail so has a pad on a 20 x 40 um grid, 328 pads in all, which the
+top's grid script draws as the pins of ``VDD`` and ``VSS`` and lists in its
+report ``2_feed_points.txt``. On average a pad carries 2.3 mA. In the drop
+analysis, which draws each slice's current along its centre line, the pads
+beside that line carry the most, up to 19.4 mA on ``VDD`` and 25.7 mA on
+``VSS`` (routed run 19), and the chip's grid must supply them at that.
 
 The static IR drop of 3% per rail at SS is shared as 1.0% for a slice and
 2.0% for the top, measured from the pads with an ideal supply there. Any drop
 in the chip's grid before the pads is outside this budget. M8 and M9 carry
-only the top's power grid, and the chip may route over the top only above
-M9.
+only the top's power grid.
 
 Clocks and resets
 -----------------

@@ -714,14 +714,15 @@ Layers and power grid
        2.0 um every 20 um for each net over the whole die; pads on M9
 
 The top's grid is sized in Sizes and margins, Static IR drop. The rows
-along the north and south die edges and the two rows next to each slice's
-inner and outer edges hold no cells: the die-edge rails lie half outside the
-die, and the top's M7 straps stop short of the slices' own straps, so those
-rails would get no via stack. In the spine each strap keeps the stack on
-every other rail of its net, alternating from strap to strap, so that M4 and
-M6 keep the tracks that the spine's buses need. The first strap of each net
-at the west die edge keeps all its stacks, because the clock root buffer sits
-beside it. Apart from the rails, no strap below M7 runs along the spine.
+along the north and south die edges and the four rows (1.08 um) next to each
+slice's inner and outer edges hold no cells: the die-edge rails lie half
+outside the die, and the top's M7 straps stop short of the slices' own
+straps, so those rails would get no via stack. In the spine each strap keeps
+the stack on every other rail of its net, alternating from strap to strap,
+so that M4 and M6 keep the tracks that the spine's buses need. The straps
+within 21.6 um of the west and east die edges keep every stack, because a
+rail there is fed from one side only. Apart from the rails, no strap below
+M7 runs along the spine.
 
 Static IR drop is judged at SS with the memory powers in Memories. Of the 3%
 per rail, 1.0% belongs to a slice and 2.0% to the top, because their drops
@@ -869,8 +870,8 @@ Pins against edge tracks
 The slice's outer edge does not fit on M5 alone (1,906 slots), so its pins
 use M3 and M5. The top's port buffers, one per group pin, sit in the 5 um
 outer strip over their slice pins: 2,103 ``BUFx4`` cells of 0.378 um take
-about 800 um of row length, or five of the strip's 18 rows over a slice's
-span.
+about 800 um of row length, or five of the strip's 14 rows over a slice's
+span (19 rows, less the die-edge row and the four beside the slice).
 
 Ready loop and write-buffer depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -984,12 +985,10 @@ of 2.0 x 8.0 um every 40 um along every M9 strap of the rail, so that each
 rail has a pad on a 20 x 40 um grid, 328 in all. A pad over a slice serves
 800 um2 and carries about 2.9 mA.
 
-In the drop analysis a slice draws its current at the centre of each of its
-M6 supply pins, 24 per rail at a 5.4 um pitch, about 3.6 mA each. The top's
-grid must bring that current to each slice's centre line, and the pair of M7
-straps astride it takes the current within 0.32 um of where it enters.
-Resistances are the sign-off's: 0.40 ohm per square on M7, M8 and M9 and
-0.38 on M6.
+A slice draws its current evenly over its area through its own grid, and
+the top's grid is sized for that draw. Resistances are the sign-off's: 0.40
+ohm per square on M7, M8 and M9, 0.38 on M6, 8.2 ohm per V6 and V7 cut and
+6.3 per V8 cut.
 
 .. list-table::
    :header-rows: 1
@@ -997,46 +996,49 @@ Resistances are the sign-off's: 0.40 ohm per square on M7, M8 and M9 and
    * - Path
      - Sizing
      - Current
-     - Typical drop
-     - Worst alignment
+     - Drop
    * - M9 strap between two pads
      - 2.0 um wide, 32 um between pads (6.4 ohm)
      - 2.9 mA a pad, drawn along the strap
      - 2.3 mV (I R / 8)
-     - 2.3 mV
-   * - M8 strap to a slice's centre line
-     - 2.0 um wide, one every 10 um for each net, 0 to 10 um from an M9
-       strap of its net on each side (1.0 ohm at 5 um)
-     - 7.2 mA, two M6 pins' worth, half from each side
-     - 3.6 mV
-     - 7.2 mV, centre line midway between two M9 straps of its net
-   * - M7 strap of the centre pair to an M8 strap
-     - 0.544 um wide, M8 of its net every 10 um, pins every 5.4 um
-       (0.74 ohm per um)
-     - 3.6 mA a pin, half each way
-     - 1.7 mV at 2.5 um
-     - 3.3 mV at 5 um
-   * - M6 pin from the centre line to the pair, and the V6 array
-     - 0.288 um wide, 0.32 um (0.42 ohm); 16 cuts on 0.288 x 0.544 um
-     - 3.6 mA a pin
-     - 1.5 mV
-     - 1.5 mV
-   * - sum at a slice
-     -
-     -
-     - 9.1 mV
-     - 14.3 mV
+   * - M8 strap between two M9 straps of its net
+     - 2.0 um wide, one every 10 um for each net, 20 um between M9 straps
+       of its net (4.0 ohm)
+     - 0.73 mA from a band of 10 x 20 um
+     - 0.4 mV
+   * - M7 strap between two M8 straps of its net
+     - 0.544 um wide, one every 10.8 um for each net, 10 um between M8
+       straps (7.4 ohm)
+     - 0.39 mA from a band of 10.8 x 10 um
+     - 0.4 mV
+   * - V6 array into a slice's M6 pin
+     - 28 cuts on 0.288 x 0.544 um (0.29 ohm)
+     - 0.21 mA from 10.8 x 5.4 um
+     - 0.1 mV
 
-The worst alignments do not fall on one slice together, and the current then
-spreads over the neighbouring M8 and M9 straps, so the last column bounds
-the drop from above. The sign-off run reads 10.1 mV at ``u_slice6``, whose
-centre line lies midway between two M9 straps of VDD, and 8.0 mV at
-``u_slice0``, whose centre line lies 2.3 um from one, on VDD, and 9.5 mV on
-VSS (routed run 19, see the run records). The top's own cells draw their
+For that draw the top takes about 3 mV of its 12.6 mV, most of it on M9
+between the pads. The margin is kept for the sign-off's analysis, which
+treats a slice differently: it joins the slice's supply pins of one net
+inside the slice and draws the slice's whole current, 87.5 mA, at their
+centre line, where the largest currents into the top's M7 (up to 6.6 mA)
+enter. Over each slice the top therefore has M7 straps of its own in VDD and
+VSS pairs every 10.8 um, one pair astride the centre line, 0.32 um on either
+side. The die-wide straps can't do it, because the slice pitch of 193.968 um
+is no multiple of 10.8 um. Under that analysis the current to a slice
+gathers on the M8 and M9 straps next to its centre line and the pads beside
+it carry up to 25.7 mA. A hand estimate that sends one pin's share along the
+worst path of each layer at ``u_slice6``, whose centre line lies midway
+between two VDD M9 straps and whose pin at y = 85.2 um lies midway between
+two VDD M8 straps, gives far more than the share (about 11 mV on M9, 7 mV on
+M8, 7 mV on M7 and 2.6 mV on M6 and V6), but the joined pins let the current
+take the lowest path. The analysis reads 10.1 mV at ``u_slice6`` and 8.0 mV
+at ``u_slice0`` on VDD, and 9.5 mV on VSS (routed run 19, see the run
+records), so under it the top's share is met with 2.5 mV in hand and rests
+on that analysis, not on the estimate. The top's own cells draw their
 current over 0.018 um rails on M1 and M2 to a stack every 10.8 um, or 21.6 um
-in the spine, where the repeaters and registers draw several times the
-average. The worst of them read 8.7 mV on VDD (a clock buffer in the west
-strip) and 9.0 mV on VSS (the spine's first row) in the same run.
+in the spine, where repeaters and registers draw several times the average;
+the worst of them read 8.7 mV on VDD (a clock buffer in the spine over
+column 0) and 9.0 mV on VSS (the spine's first row) in the same run.
 
 The slice's own grid takes 6.3 mV from its M6 pins to its cells
 and macros, and the slice's sign-off run reads 0.62%. The drop ahead of the

@@ -136,7 +136,7 @@ can't do it), with the mesh of the trial above (M8 2.0 um every 10 um, M9
 2.0 um every 20 um) and pads of 2 x 8 um. The die-wide straps stop short of
 the slices' own straps, which left the first rail beside each slice without a
 stack (a floating VDD rail at y = 136.35 um in the scratch session), so the
-two rows next to each slice's inner and outer edges hold no cells.
+four rows next to each slice's inner and outer edges hold no cells.
 
 .. list-table::
    :header-rows: 1
