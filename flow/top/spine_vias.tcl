@@ -1,9 +1,3 @@
-# In the spine every M7 strap met its net's rails every 0.54 um with a stack
-# from M2 to M7, whose M4 and M6 landings take horizontal tracks, so each strap
-# became a thin column that the spine's long nets had to squeeze through. There
-# each strap keeps the stacks on every other rail of its net, alternating from
-# one strap to the next, so that every rail still meets a strap of its net
-# every 21.6 um.
 source [file join [file dirname [info script]] outline.tcl]
 derive_outline
 
@@ -15,10 +9,17 @@ set bottom [ord::microns_to_dbu $::spine_bottom]
 set top [ord::microns_to_dbu $::spine_top]
 set rail_pitch [ord::microns_to_dbu 0.54]
 
-# the first strap of each net keeps all its stacks: the clock root buffer
-# sits at the west die edge, fed from one side only, and was the grid's worst
-# point with every other stack gone (13.5 mV in routed run 17)
-set west_edge [ord::microns_to_dbu 10.8]
+# in the spine each strap keeps the stacks on every other rail of its net,
+# alternating from strap to strap, because the M4 and M6 landings of a full
+# column take the tracks that the spine's long nets need; every rail still
+# meets a strap of its net every 21.6 um
+
+# straps within 21.6 um of the west and east die edges keep every stack: a
+# rail there is fed from one side only, and with every other stack gone the
+# clock root buffer at the west edge was the grid's worst point (13.5 mV in
+# routed run 17)
+set edge_reach [ord::microns_to_dbu 21.6]
+set die_right [[$block getDieArea] xMax]
 
 proc via_levels { box } {
   set via [$box getTechVia]
@@ -65,7 +66,8 @@ foreach net_name {VDD VSS} {
       set strap [lsearch -exact -integer [lmap span $straps {
         expr { $x >= [lindex $span 0] && $x <= [lindex $span 1] }
       }] 1]
-      if { $strap < 0 || [lindex $straps $strap 1] < $west_edge } {
+      if { $strap < 0 || [lindex $straps $strap 1] < $edge_reach
+           || [lindex $straps $strap 0] > $die_right - $edge_reach } {
         continue
       }
       set rail [expr { int(round(double([$box yMin] + [$box yMax]) / 2 / $rail_pitch)) }]
