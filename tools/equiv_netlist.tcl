@@ -1,4 +1,3 @@
-# usage: EQUIV_ODB=STAGE.odb EQUIV_NETLIST=OUT.v laypnr -exit -no_init tools/equiv_netlist.tcl
 read_db $::env(EQUIV_ODB)
 
 # taps, fillers and decaps have supply pins alone and no function to compare

@@ -1,4 +1,3 @@
-# usage: tclsh tools/equiv_ports.tcl IN.v OUT.v MODULE PORT ...
 # turns the named outputs of MODULE into plain wires, for a netlist whose
 # reference was written without them
 lassign $argv source target module

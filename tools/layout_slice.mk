@@ -1,5 +1,3 @@
-# slice layout, netlist to routed database, GDS and timing views, on laypnr
-# through the stock flow
 # stages rerun when the hash of their inputs changes, not their dates
 
 BUILD ?= build
@@ -12,6 +10,7 @@ SLICE_RESULTS := $(SLICE_BUILD)/results/asap7/rse_slice/base
 SLICE_STAMPS := $(SLICE_BUILD)/stamps
 SLICE_THREADS ?= 4
 LAYPNR ?= /usr/local/bin/laypnr
+LAYOUT_TOOL := $(LAYPNR)
 FLOW_HOME ?= /opt/orfs/flow
 
 # approved cell list, or its patterns until the list is written; flops

@@ -1,4 +1,3 @@
-# usage: gatesyn tools/synth.tcl TOP OUT_DIR CELLS_DIR "VT ..." "PARAMETER=VALUE ..." "BLACK_BOX ..." SDC RTL ...
 lassign $argv top out_dir cells_dir flavours parameters black_boxes sdc
 set sources [lrange $argv 7 end]
 if {$sdc eq "" || ![llength $sources]} {
