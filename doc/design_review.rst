@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work, with only the plan and "Basalt-RSE:
-partition hand-off, yield-approved cell list" to go on, and the revised plan
-was reviewed again in the same way. Each row is a fault that was shown with a
-concrete case, with the change made to the plan and the test or run that
+The specification was reviewed before design work, with only the
+specification and "Basalt-RSE: partition hand-off, yield-approved cell list"
+to go on, and the revised specification was reviewed again in the same way. Each row is a fault that was shown with a
+concrete case, with the change made to the specification and the test or run that
 covers it. Rows 1 to 10 come from the first review and rows 11 to 15 from the
 second. Rows 16 to 21 come from a review of the top's power grid after it was
 sized again from the current, with the same inputs and the routed run's drop

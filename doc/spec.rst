@@ -13,8 +13,7 @@ closed on ASAP7 at 1.05 GHz with the yield-approved cell list, at about
 330,000 instances and 72 SRAM macros as placed.
 
 The ports, their timing, the register maps and the outcome of each
-collision are given in Interface. This page describes the design behind them,
-its floorplan and clocking, and derives the main sizes. All counts and widths
+collision are given in Interface. All counts and widths
 are for the planned ``CONTAINERS`` = 16 (C below). The record is 16C bits and
 the context store has ceil(C/4) data macros and one check-bit macro. At C = 4
 a slice has one data macro and is about a third smaller.
@@ -1023,7 +1022,7 @@ inside the slice and draws the slice's whole current, 87.5 mA, at their
 centre line, where the largest currents into the top's M7 (up to 6.6 mA)
 enter. Over each slice the top therefore has M7 straps of its own in VDD and
 VSS pairs every 10.8 um, one pair astride the centre line, 0.32 um on either
-side. The die-wide straps can't do it, because the slice pitch of 193.968 um
+side. The die-wide straps cannot serve for this, because the slice pitch of 193.968 um
 is no multiple of 10.8 um. Under that analysis the current to a slice
 gathers on the M8 and M9 straps next to its centre line and the pads beside
 it carry up to 25.7 mA. A hand estimate that sends one pin's share along the
@@ -1089,7 +1088,7 @@ Both models pass. Three findings changed this specification and Interface:
   in cycle 8 on a count of five and finds the queue full when it lands in
   cycle 11. The bench's fill run replays this at full size.
 * A stale return accepted after a reissue can pass records on along a chain
-  of reissues. The first robbed packet's return is caught only if the handle
+  of reissues. The return of the first packet to lose its record is caught only if the handle
   is not issued again by then. Interface states the window, and the bench's
   stale run replays the chain.
 * Returns in every cycle, valid or not, hold off every drain of the write
@@ -1097,9 +1096,9 @@ Both models pass. Three findings changed this specification and Interface:
   leaves the drains their cycles, so this is stated as a rule of the port and
   not changed in the design.
 
-The model writer also fixed points that the plan left open: ``bc_ready``
+The models also settle four points: ``bc_ready``
 uses the counts of cycle n before that cycle's updates, a handle is issued
 from its decision cycle, a record pushed in a read cycle is not seen by that
 read, and the record of a released handle still drains to the store. The
 sizes, run times and what each model leaves out (SEC-DED, profiles, credits,
-resets, a full write buffer) are in the models' own README.
+resets, a full write buffer) are given in the document "Protocol models" beside the models.

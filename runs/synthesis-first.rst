@@ -53,7 +53,6 @@ Timing without wires at SS (OpenSTA, ideal clocks): slice -4.9 ps on
 ``u_rejoin.return_valid`` to ``u_write_buffer.used[3]``, where one inverter
 drives a net that synthesis leaves for layout to buffer; top +86.8 ps. Hold
 misses of about 20 ps at the inputs are expected before the tree. SLVT is
-0.2% of the slice's cells at a leakage price of 1.0; RVT alone missed by 107
-ps.
+0.2% of the slice's cells, and RVT alone missed by 107 ps.
 
 Not run here: equivalence, which came later (Checks), and any layout.

@@ -147,12 +147,12 @@ both corners in one session, where only the reference pin serves, so the
 nominal form needs a flow that repairs hold one corner at a time. These are
 estimates from the measured parts, not timed runs.
 
-Attempt c, the repair's choice of cell, measured from the installed libraries
+The repair's choice of cell, measured from the installed libraries
 at FF (Liberty delay without derate, in a chain of the cell's own kind):
 BUFx4_ASAP7_75t_R 157.4 ps per um2, BUFx2_ASAP7_75t_R 153.4, BUFx4_ASAP7_75t_L
 135.9, INVx1_ASAP7_75t_R in pairs 101.3. The repair used 8,584 BUFx2_R and
 5,345 BUFx4_R, the two best, and the same delay from BUFx4_R alone would
-save 16.45 um2 (13.58% to 13.42%). The cell choice is not the lever.
+save 16.45 um2 (13.58% to 13.42%). A better choice of cell gains little.
 
 Not run: shift mode and TT, the removal of the unneeded buffers with
 extraction again, and a sign-off run on constraints in the nominal form.

@@ -138,7 +138,7 @@ constraints.
 
 Run 3: with the clock gates moved next to the clock pin, ``scan_in[7]`` missed
 by 50.8 ps to its first flop at mid-spine, 440 um from its port, and hold
-repair stopped at its buffer limit (RSZ-0508). The chains are now cut into
+repair stopped at its buffer limit. The chains are now cut into
 bands by y, each running east and back, and the gates stay beside their banks,
 since a bank whose clock parts from the others at the root leaves no common
 path for the reconvergence credit.
@@ -196,7 +196,7 @@ back.
 
 Run 15 put a repeater halfway along each net over the slew limit before that
 repair, with every routed cell held in place, and routed the changed nets
-again. Five of the six hops were mended; the repair's own rounds then pushed
+again. Five of the six hops were fixed; the repair's own rounds then pushed
 ``u_spine.east_header[940]`` from just under the limit to 322 ps. Run 16 takes
 every pin within 5% of the limit (304 ps) as well: eight repeaters, no pin
 over the limit at either corner, setup +34.8 ps and hold +5.2 ps. Its third

@@ -132,7 +132,7 @@ x = 724.167 um on ``u_slice7``). The top's nearest VDD strap stood 4.5 to
 through one V6 array. Over each slice the top now has M7 straps of its own,
 in VDD and VSS pairs every 10.8 um with one pair astride the centre line
 (the slice pitch of 193.968 um is no multiple of 10.8, so the die-wide straps
-can't do it), with the mesh of the trial above (M8 2.0 um every 10 um, M9
+cannot serve for this), with the mesh of the trial above (M8 2.0 um every 10 um, M9
 2.0 um every 20 um) and pads of 2 x 8 um. The die-wide straps stop short of
 the slices' own straps, which left the first rail beside each slice without a
 stack (a floating VDD rail at y = 136.35 um in the scratch session), so the
@@ -174,7 +174,7 @@ spine's every-other-stack rule had left each rail a stack every 21.6 um.
 Keeping every stack in the spine (run 18) read 1.60% in the scratch session
 but cost 32 ps of setup against run 17 on the spine's half-segments, so run 19 keeps all
 stacks on the first strap of each net only. The slice's scan enable branch to
-``u_gate_east_cfg`` (190 um behind one BUFx3) in run 17 is mended by the
+``u_gate_east_cfg`` (190 um behind one BUFx3) in run 17 is repaired by the
 post-route repair, which now puts a repeater halfway to any load pin near the
 slew limit, not only on single-load nets.
 

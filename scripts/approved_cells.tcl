@@ -1,6 +1,4 @@
 #!/usr/bin/env tclsh
-# usage: tclsh scripts/approved_cells.tcl OUT_DIR ?LIBERTY ...?
-# Without Liberty files the kit's own are read from $FLOW_HOME/platforms/asap7/lib/NLDM.
 
 proc fail {message} {
     puts stderr "approved_cells: $message"

@@ -1,9 +1,4 @@
 #!/usr/bin/env tclsh
-# usage: tclsh scripts/census.tcl -cells DIR -top NAME -out REPORT ?-block NAME ...? ?-hold_prefix PREFIX? NETLIST.v|LAYOUT.def
-#
-# Hold repair cells are recognised as buffer or delay instances whose name starts with the
-# repair's prefix (hold, as OpenROAD's resizer names them). A flip-flop counts as gated when
-# its clock pin is driven by an integrated clock gate, directly or through buffers only.
 
 proc fail {message} {
     puts stderr "census: $message"

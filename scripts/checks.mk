@@ -1,5 +1,3 @@
-# the project's own sign-off scripts; included after tools/layout_*.mk, whose
-# results folders and layout tool they read
 
 CHECKS_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 checks_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(CHECKS_LIBERTY)/asap7sc7p5t_, \
@@ -32,7 +30,7 @@ $(SCAN_MODELS)/cells.v: $(call checks_libs,SS) tests/scan/clock_gate.v
 	done > $(@D)/clock_gates.v
 	mv $@.new $@
 
-SCAN_SIM = LAYOUT_TOOL='$(LAYPNR)' scripts/scan_sim.sh
+SCAN_SIM = LAYOUT_TOOL='$(LAYOUT_TOOL)' scripts/scan_sim.sh
 
 SCAN_SIM_SLICE = $(SCAN_SIM) rse_slice $(SCAN_BUILD)/slice $(SCAN_MODELS) "$(SLICE_STAGES)" $(SLICE_STITCH_REPORT)
 
@@ -86,7 +84,7 @@ $(POWER_BENCH): $(BENCH_RTL) $(BENCH_SOURCES) scripts/idle_power_trace.sv
 	  $(BENCH_RTL) $(BENCH_SOURCES) scripts/idle_power_trace.sv > $(POWER_BUILD)/activity/build.log 2>&1 \
 	  || { tail -30 $(POWER_BUILD)/activity/build.log; exit 1; }
 
-IDLE_POWER = LAYOUT_TOOL='$(LAYPNR)' SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl CELLS_DIR=$(BUILD)/cells \
+IDLE_POWER = LAYOUT_TOOL='$(LAYOUT_TOOL)' SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl CELLS_DIR=$(BUILD)/cells \
   scripts/idle_power.sh
 
 # every slice is judged over a window of its own in which it takes a spill, or
@@ -122,7 +120,7 @@ FLAT_BUILD := $(BUILD)/flat
 FLAT_SLICE_FINAL := $(abspath $(SLICE_RESULTS))/6_final
 FLAT_VIEWS := $(abspath $(SLICE_VIEWS))
 FLAT_SDC_DIR ?= constraints
-FLAT_TIMING = $(LAYPNR) -no_init -exit scripts/flat_timing.tcl
+FLAT_TIMING = $(LAYOUT_TOOL) -no_init -exit scripts/flat_timing.tcl
 
 # newest layout stage of the top that is not older than the stage before it
 define flat_top_stage

@@ -1,10 +1,4 @@
 #!/usr/bin/env bash
-# usage: idle_power.sh LEVEL OUTPUT_DIR BENCH_BINARY DUT_SCOPE "INSTANCE:WINDOW..." "DATABASE..." SDC "LIBERTY..." [LIMIT_PCT]
-# Each INSTANCE (a path below DUT_SCOPE, or LEVEL for the scope itself) is
-# judged over the bench's sustained WINDOW against the idle run's window.
-# LAYOUT_TOOL names the layout tool's command, SET_RC the platform's wire
-# settings, CELLS_DIR the approved-cell tables for the census, POWER_JOBS the
-# number of runs at once (4).
 set -euo pipefail
 
 level=$1

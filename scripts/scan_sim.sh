@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# usage: scan_sim.sh LEVEL OUTPUT_DIR MODELS_DIR "DATABASE..." STITCH_REPORT [BLOCK_DIR] [FAULT]
-# LAYOUT_TOOL names the layout tool's command, which reads the database.
 set -euo pipefail
 
 level=$1

@@ -1,5 +1,5 @@
 # the top's own scan flops, stitched by location once globally placed: bits 7:0
-# on clk and bit 8 on reg_clk. The slices' chains (bits 8 and up) pass straight
+# on clk and bit 8 on reg_clk. The slices' chains (bits 9 and up) pass straight
 # through the top and are left as the netlist has them.
 set db [ord::get_db]
 set block [ord::get_db_block]

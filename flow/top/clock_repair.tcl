@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
-# no hold buffers are approved, so hold is mended with full-drive buffers.
+# no hold buffers are approved, so hold is repaired with full-drive buffers.
 # Every intake and parser group input needs 30 to 40 ps of them at FF: its
 # budget counts from the mean arrival, and the 5% derates on a 400 ps tree
 # are not credited back between that reference and the capturing register.

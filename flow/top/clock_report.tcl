@@ -105,8 +105,8 @@ proc report_clocks { stem } {
     }
     puts $report ""
     close $report
-    report_clock_skew -setup -corner $corner -digits 1 >> $::env(REPORTS_DIR)/${stem}_$corner.rpt
-    report_clock_skew -hold -corner $corner -digits 1 >> $::env(REPORTS_DIR)/${stem}_$corner.rpt
+    report_clock_skew -setup -scenes $corner -digits 1 >> $::env(REPORTS_DIR)/${stem}_$corner.rpt
+    report_clock_skew -hold -scenes $corner -digits 1 >> $::env(REPORTS_DIR)/${stem}_$corner.rpt
     puts "$stem $corner: [exec head -2 $::env(REPORTS_DIR)/${stem}_$corner.rpt | tr \\n { }]\
       worst setup [format %.1f [sta::worst_slack -max -corner $corner]] ps,\
       total [format %.1f [sta::total_negative_slack -max -corner $corner]] ps,\

@@ -15,8 +15,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # M7 straps cross the slices' M6 supply pins and the top's rails
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 
-# mesh over the whole die, fed at the pads that feed.tcl adds; widths and
-# pitches follow from the drop budget in the specification's power grid section
+# mesh over the whole die, fed at the pads that feed.tcl adds
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 5.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 10.0
 

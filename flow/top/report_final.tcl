@@ -8,9 +8,9 @@ source [file join [file dirname [info script]] clock_report.tcl]
 report_clocks 6_clock
 foreach corner $::env(CORNERS) {
   set report $::env(REPORTS_DIR)/6_timing_$corner.rpt
-  report_checks -path_delay max -corner $corner -group_path_count 10 \
+  report_checks -path_delay max -scenes $corner -group_path_count 10 \
     -endpoint_path_count 1 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 1 > $report
-  report_checks -path_delay min -corner $corner -group_path_count 10 \
+  report_checks -path_delay min -scenes $corner -group_path_count 10 \
     -endpoint_path_count 1 -digits 1 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }

@@ -1,3 +1,6 @@
+source [file join [file dirname [info script]] outline.tcl]
+derive_outline
+
 # launch and mid-spine registers are placed bit by bit at the x of the slice
 # pin that each one drives (slice 0 for launch, slice 2 for mid-spine), in a
 # band of rows at the middle of the spine. Every broadcast bit then drops
@@ -5,8 +8,6 @@
 # left to the placer, each bank packed at the end nearest its inputs, and the
 # spine overflowed there. The registers stay fixed through global placement
 # only. They are placed after the taps, around them.
-source [file join [file dirname [info script]] outline.tcl]
-derive_outline
 
 set ::block [ord::get_db_block]
 set ::site_width [ord::dbu_to_microns [[[lindex [$::block getRows] 0] getSite] getWidth]]

@@ -1,4 +1,3 @@
-# usage: tclsh tests/cases/equiv_fault.tcl IN.v OUT.v REGISTER
 # swaps the gate that drives the data pin of REGISTER for its dual (AND for
 # OR, NAND for NOR), so that the equivalence check must find a difference
 lassign $argv source target register
