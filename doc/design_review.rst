@@ -203,8 +203,12 @@ analysis. Bench runs are named by their run name, and the models run with
        19.8 um from the die edge) and read low only because no cell drew
        current there.
      - minor
-     - The straps within 21.6 um of either die edge keep every stack.
-     - sign-off ir on the routed top after the change
+     - The straps within 21.6 um of either die edge kept every stack (run
+       20), but the spine's middle then read 2.09% and 2.28%. The spine now
+       keeps every stack, as the rest of the die does, and the repair on
+       global routes keeps 20 ps of setup in hand for the spine's
+       half-segments.
+     - sign-off ir on routed runs 20 and 22
    * - 21
      - Texts stale or wrong: two empty rows beside a slice where the flow
        leaves four, five of 18 outer-strip rows where 14 remain, the worst top

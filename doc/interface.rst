@@ -1,17 +1,17 @@
 Interface
 =========
 
-This page gives everything that can be seen at the ports of ``rse_top`` and
-``rse_slice``: the transfers, their timing in core clock cycles, the register
-maps, the resets, and the outcome wherever two requests meet on one handle,
-address or store. A testbench written from this page and the specification
-must be able to predict every output that it checks.
+The ports of ``rse_top`` and ``rse_slice`` carry spills in, headers and
+restored vectors out to the parser groups, and register accesses. A testbench
+written from this page and the specification must be able to predict every
+output that it checks, including the outcome wherever two requests meet on
+one handle, address or store.
 
 Cycles are counted at the rising edge of ``clk``. "Cycle n" is the clock
 period that begins with edge n. A signal "in cycle n" is the value that the
 edge which ends cycle n samples. All core ports are sampled and driven on
 ``clk``, the register port on ``reg_clk``. The sizing parameter ``CONTAINERS``
-(C below, 4 to 16, planned 16) is a parameter of both modules.
+(C below, 4 to 16, built at 16) is a parameter of both modules.
 
 Top ports
 ---------

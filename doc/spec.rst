@@ -623,7 +623,7 @@ Floorplan
    * - Item
      - Plan
    * - Die
-     - about 822 x 328 um, 2.5:1
+     - 821.664 x 331.830 um, 2.48:1, from the slice outline
    * - Slice
      - about 183 x 129 um at 62% utilization, snapped to the row height
        (0.27 um) and site width (0.054 um)
@@ -716,11 +716,12 @@ The top's grid is sized in Sizes and margins, Static IR drop. The rows
 along the north and south die edges and the four rows (1.08 um) next to each
 slice's inner and outer edges hold no cells: the die-edge rails lie half
 outside the die, and the top's M7 straps stop short of the slices' own
-straps, so those rails would get no via stack. In the spine each strap keeps
-the stack on every other rail of its net, alternating from strap to strap,
-so that M4 and M6 keep the tracks that the spine's buses need. The straps
-within 21.6 um of the west and east die edges keep every stack, because a
-rail there is fed from one side only. Apart from the rails, no strap below
+straps, so those rails would get no via stack. Every rail meets a strap of its net
+every 10.8 um, in the spine too. With every other stack taken out there, to
+leave M4 and M6 tracks to the spine's buses, the repeaters and registers in
+the middle of the spine read up to 14.4 mV (routed runs 17 to 21). The full
+columns of stacks cost the spine's half-segments up to 40 ps once routed, so
+the repair on global routes keeps 20 ps of setup in hand. Apart from the rails, no strap below
 M7 runs along the spine.
 
 Static IR drop is judged at SS with the memory powers in Memories. Of the 3%
@@ -1031,13 +1032,12 @@ between two VDD M9 straps and whose pin at y = 85.2 um lies midway between
 two VDD M8 straps, gives far more than the share (about 11 mV on M9, 7 mV on
 M8, 7 mV on M7 and 2.6 mV on M6 and V6), but the joined pins let the current
 take the lowest path. The analysis reads 10.1 mV at ``u_slice6`` and 8.0 mV
-at ``u_slice0`` on VDD, and 9.5 mV on VSS (routed run 19, see the run
+at ``u_slice0`` on VDD, and 9.5 mV on VSS (routed run 22, see the run
 records), so under it the top's share is met with 2.5 mV in hand and rests
 on that analysis, not on the estimate. The top's own cells draw their
-current over 0.018 um rails on M1 and M2 to a stack every 10.8 um, or 21.6 um
-in the spine, where repeaters and registers draw several times the average;
-the worst of them read 8.7 mV on VDD (a clock buffer in the spine over
-column 0) and 9.0 mV on VSS (the spine's first row) in the same run.
+current over 0.018 um rails on M1 and M2 to a stack every 10.8 um, and the
+worst of them read 5.1 mV on VDD and 5.0 mV on VSS, in the spine's middle,
+in the same run.
 
 The slice's own grid takes 6.3 mV from its M6 pins to its cells
 and macros, and the slice's sign-off run reads 0.62%. The drop ahead of the

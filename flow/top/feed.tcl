@@ -1,5 +1,3 @@
-source [file join [file dirname [info script]] spine_vias.tcl]
-
 # pads of the chip's grid above, as the integration notes state them: one of
 # 8 um along every M9 strap of each net, every 40 um, so that each net is fed
 # on a 20 x 40 um grid and the drop over the top's own mesh is what sign-off

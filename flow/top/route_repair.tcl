@@ -13,6 +13,9 @@ estimate_parasitics -global_routing
 # Setup only: the global routes put the tree about 25% later than extraction
 # does, and a hold repair against that added 7,688 buffers to the 14,184 of the
 # tree step. Hold is repaired after the tree, on the tree as it is built
+# the spine's every stack costs its half-segments up to 40 ps once routed
+# (routed run 18), so the repair keeps 20 ps in hand here
+set ::env(SETUP_SLACK_MARGIN) 20
 repair_timing_helper -setup -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
