@@ -76,7 +76,7 @@ $(TOP_STAMPS)/tapcell.hash: top-stamps-force
 	$(call top_stamp,tapcell,$(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/outline.tcl,TAPCELL_TCL|MACRO_ROWS_HALO_X|MACRO_ROWS_HALO_Y,)
 
 $(TOP_STAMPS)/pdn.hash: top-stamps-force
-	$(call top_stamp,pdn,$(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/feed.tcl $(TOP_FLOW)/spine_vias.tcl $(TOP_FLOW)/outline.tcl,PDN_TCL|POST_PDN_TCL,)
+	$(call top_stamp,pdn,$(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/feed.tcl $(TOP_FLOW)/outline.tcl,PDN_TCL|POST_PDN_TCL,)
 
 $(TOP_STAMPS)/global_place.hash: top-stamps-force
 	$(call top_stamp,global_place,$(TOP_FLOW)/spine.tcl $(TOP_FLOW)/ports.tcl $(TOP_FLOW)/release.tcl $(TOP_FLOW)/outline.tcl scripts/scan_stitch_top.tcl,PLACE_DENSITY|GPL_[A-Z_]+|PRE_GLOBAL_PLACE_SKIP_IO_TCL|PRE_GLOBAL_PLACE_TCL|POST_GLOBAL_PLACE_TCL|TOP_SCAN_STITCH_TCL|CELL_PAD_IN_SITES_GLOBAL_PLACEMENT|DONT_BUFFER_PORTS,)
