@@ -218,6 +218,14 @@ off any load pin near the slew limit: setup +34.4 ps, hold +5.7 ps at FF, no
 pin over the slew limit at either corner, no router violation, hold buffers
 11.52% of the cell area.
 
+Runs 20 to 22 settle the spine's stacks (drop figures in the top's sign-off
+record). Run 20 kept every stack on the straps within 21.6 um of either die
+edge: setup +38.5 ps, but the spine's middle over the drop share. Run 21 also
+kept every stack in the spine's central 21.6 um: setup +25.7 ps. Run 22 keeps
+every stack in the spine, with the repair on global routes aiming 20 ps past
+zero setup slack: setup +26.6 ps, no router violation, no pin over the slew
+limit.
+
 Not checked in the flow: shift-mode hold on the pass-through chains beyond the
 flow's own report, IR drop (the sign-off run), DRC and LVS of the merged GDS
 (the sign-off run).

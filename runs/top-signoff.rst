@@ -168,15 +168,47 @@ four rows next to each slice's inner and outer edges hold no cells.
      - +34.4 ps, +5.7 ps, no slew pin over the limit
 
 Each drop is ``signoff run --only power,ir`` on that run's layout with each
-slice at its own run's 55.14 mW. In run 17 the worst point was the clock root
-buffer at the west die edge, fed from straps on its east side only, where the
-spine's every-other-stack rule had left each rail a stack every 21.6 um.
-Keeping every stack in the spine (run 18) read 1.60% in the scratch session
-but cost 32 ps of setup against run 17 on the spine's half-segments, so run 19 keeps all
-stacks on the first strap of each net only. The slice's scan enable branch to
-``u_gate_east_cfg`` (190 um behind one BUFx3) in run 17 is repaired by the
-post-route repair, which now puts a repeater halfway to any load pin near the
-slew limit, not only on single-load nets.
+slice at its own run's 55.14 mW (given as ``[power] macro_mw`` in a scratch
+configuration for runs 21 and 22, whose checkouts held no slice run). In run
+17 the worst point was the clock root buffer at the west die edge, fed from
+straps on its east side only, where the spine's every-other-stack rule had
+left each rail a stack every 21.6 um. Keeping every spine stack (run 18) read
+1.60% in the scratch session but cost 32 ps of setup against run 17 on the
+spine's half-segments. Run 19 kept every stack on the first strap of each net
+at the west edge only and passed, but the review of the grid found the same
+one-sided rails at the east edge, and run 20, with the rule at both edges,
+put the spine's middle over the share: the repeaters there had moved closer
+together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed run
+     - Spine stacks
+     - VDD drop
+     - VSS drop
+     - Setup (flow)
+   * - 20
+     - every other, all on straps within 21.6 um of either edge
+     - 2.09%, 13.2 mV at ``load_slew37451`` (375.7, 161.2)
+     - 2.28%, 14.4 mV at ``load_slew36960`` (370.4, 162.5)
+     - +38.5 ps
+   * - 21
+     - as 20, and all in the spine's central 21.6 um
+     - 1.63%, 10.1 mV at ``u_slice6``
+     - 1.63%, 10.3 mV in the spine's first row (210.7, 137.2)
+     - +25.7 ps
+   * - 22
+     - all, and the repair on global routes keeps 20 ps of setup in hand
+     - 1.60%, 10.1 mV at ``u_slice6``
+     - 1.51%, 9.5 mV at ``u_slice0``; top cells at most 5.0 mV
+     - +26.6 ps
+
+Run 22 is taken: its own cells read at most 5.1 mV on either rail, half of
+run 21's, so the slices' centre lines alone set the drop. The slice's scan
+enable branch to ``u_gate_east_cfg`` (190 um behind one BUFx3) in run 17 is
+repaired by the post-route repair, which now puts a repeater halfway to any
+load pin near the slew limit, not only on single-load nets.
 
 Not checked in these runs: the whole sign-off (see the run after them),
 current density (ASAP7 states no limit), and the slice's power under the
