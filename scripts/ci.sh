@@ -4,23 +4,22 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -f build/ci/*.status
+steps=()
 
 step() {
     local name=$1
     shift
     local log=build/ci/$name.log
     local start=$SECONDS
+    steps+=("$name")
     echo "== $name: $*"
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
+        echo "pass $((SECONDS - start))" > build/ci/$name.status
+        echo "   $name: pass ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+        echo "FAIL $((SECONDS - start))" > build/ci/$name.status
+        echo "   $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
         tail -n 25 "$log" | sed 's/^/   | /'
     fi
 }
@@ -29,23 +28,48 @@ step() {
 step lock signoff lock
 step cells make check-cells
 
-# function: testbench and mutants, each level
-step function-slice signoff run signoff/rse_slice.toml --only ${CI_FUNCTION:-lock,design,bench,coverage,mutants} --out build/signoff/ci-slice-function -j 4
-step function-top signoff run signoff/rse_top.toml --only ${CI_FUNCTION:-lock,design,bench,coverage,mutants} --out build/signoff/ci-top-function -j 4
+# function: testbench, coverage and mutants at each level, four jobs each,
+# beside the flow, which takes four threads of its own
+(
+    step function-slice signoff run signoff/rse_slice.toml --only ${CI_FUNCTION:-lock,design,bench,coverage,mutants} --out build/signoff/ci-slice-function -j 4
+    step function-top signoff run signoff/rse_top.toml --only ${CI_FUNCTION:-lock,design,bench,coverage,mutants} --out build/signoff/ci-top-function -j 4
+) &
+function_jobs=$!
+steps+=(function-slice function-top)
 
-# flow at full size, as far as each level goes
+# flow at full size, as far as each level goes; the slice's early check runs
+# beside the top's flow
 step synth make synth
 step flow-slice make ${CI_SLICE_FLOW:-slice-final slice-views slice-report}
 step floorplan-slice make slice-check
-step early-slice signoff run signoff/rse_slice.toml --early ${CI_SLICE_EARLY:-build/slice/rse_slice_placed.def} --out build/signoff/ci-slice-early -j 4
+step early-slice signoff run signoff/rse_slice.toml --early ${CI_SLICE_EARLY:-build/slice/rse_slice_placed.def} --out build/signoff/ci-slice-early -j 4 &
+early_job=$!
+steps+=(early-slice)
 step flow-top make ${CI_TOP_FLOW:-top-place top-final}
 step floorplan-top make top-check
+wait $early_job
 step early-top signoff run signoff/rse_top.toml --early ${CI_TOP_EARLY:-build/top/rse_top_placed.def} --out build/signoff/ci-top-early -j 4
 step flow-results make flow-check
 
 # the last netlist of the flow against the RTL
 step equiv-slice make equiv-slice
 step equiv-top make equiv-top
+
+wait $function_jobs
+
+# a step without a status ended without a verdict, which counts as a failure
+passed=0
+failed=0
+failures=()
+for name in "${steps[@]}"; do
+    read -r verdict _ < build/ci/$name.status 2>/dev/null || verdict=missing
+    if [ "$verdict" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+done
 
 echo
 if ((failed > 0)); then
