@@ -181,6 +181,33 @@ figure. Each run has a record beside this page.
      - 0
      - 0
      - 8,450 (hold buffers 11.52%)
+   * - top-route-20
+     - top
+     - final, every other spine stack
+     - +38.5
+     - 0
+     - \-
+     - 0
+     - 0
+     - \-
+   * - top-route-21
+     - top
+     - final, full stacks in the spine's centre
+     - +25.7
+     - 0
+     - \-
+     - 0
+     - 0
+     - \-
+   * - top-route-22
+     - top
+     - final, post-route repair (flow check)
+     - +31.7
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 8,582 (hold buffers 12.82%)
    * - top-hold-1
      - top
      - hold table on top-route-16 (measurement)
