@@ -238,6 +238,25 @@ if { $above > 0 } {
 # scan chains: scan_in[k] through the flops, by way of buffers only, to an AND
 # with the scan enable that drives scan_out[k], each on one clock; ports that
 # pass straight to a block's chain hold no flop and are no chain here
+# an output gate counts only if it reaches a scan_out port, through buffers at
+# most: a chain's last flop can also feed functional AND gates
+proc reaches_scan_out { net } {
+  foreach bterm [$net getBTerms] {
+    if { [string match {scan_out*} [$bterm getName]] } {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if { $output != "NULL" && [reaches_scan_out $output] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc sinks { net } {
   set found {}
   foreach iterm [$net getITerms] {
@@ -339,7 +358,8 @@ for { set chain 0 } { [$block findBTerm "scan_in\[$chain\]"] != "NULL" } { incr 
       set pin [[$iterm getMTerm] getName]
       if { $pin == "SI" } {
         lappend next [$iterm getInst]
-      } elseif { [regexp {^AND2} [[[$iterm getInst] getMaster] getName]] } {
+      } elseif { [regexp {^AND2} [[[$iterm getInst] getMaster] getName]]
+                 && [reaches_scan_out [[[$iterm getInst] findITerm Y] getNet]] } {
         lappend gate [$iterm getInst]
       }
     }
