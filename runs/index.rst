@@ -217,6 +217,15 @@ figure. Each run has a record beside this page.
      - \-
      - \-
      - 1,172 in hold buffers
+   * - slice-signoff-3
+     - slice
+     - whole sign-off run (PASS), same layout as slice-signoff-2
+     - +31.9
+     - 0
+     - +1.2
+     - \-
+     - 0
+     - 9,365
 
 Records
 -------

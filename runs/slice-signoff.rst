@@ -66,3 +66,21 @@ the top joins them.
 The hold slack at FF of 1.2 ps leaves less than the 4 to 6 ps by which a
 block's hold reads worse in flat timing than alone; the flat timing script
 judges that.
+
+Third whole run
+---------------
+
+slice-signoff-3 ran the unchanged slice layout again (eight jobs,
+``--record``), since the testbench had gained its ``sustained`` run and the
+slice's GDS had been written again by a rebuild of the final stage. It took
+30 minutes beside the top's flow and ended in SIGNOFF PASS with the
+same figures as slice-signoff-2: setup +31.9 ps, hold +1.2 ps, IR drop 0.62%,
+power 55.1 mW, coverage 100% and 98.98%, mutants 93.3% and 100%.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 199 s
+   PASS  drc          3 of 3 items passed, 1161 s
+   PASS  ir           2 of 2 items passed, 1238 s
+   PASS  mutants      2 of 2 items passed, 1347 s
+   SIGNOFF PASS rse_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
