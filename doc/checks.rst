@@ -186,3 +186,19 @@ The worst flat hold path at FF, +0.8 ps, runs from ``dp_header[83]`` to the
 gather head register in the top, against +5.4 ps in the top's sign-off run,
 where the slices are timed by their models; the worst paths into a slice's
 pins have +7.2 ps.
+
+Hold table
+----------
+
+``make hold-table`` (``scripts/hold_table.tcl``) measures where the top's
+hold buffers go, and has no bar. It loads the routed top as sign-off does, at
+one corner (FF unless ``HOLD_CORNER=SS``) with the sign-off run's extraction,
+traces each ``hold*`` buffer through its fanout to register, slice and output
+pins, and prints for each interface the buffers, their area, the worst hold
+slack with and without them (their cell delay set to zero) and the parts of
+each requirement: skew, derate on the shared and the unshared part of the
+tree, common-path credit, uncertainty and library hold. It also ranks the
+approved buffers and inverters by hold delay per area at that corner. It
+fails when the layout, the extraction, the slice's view or the cell list is
+missing, or when the extraction is older than the layout. Its figures for
+routed run 16 are in the run records, "Top hold buffering by interface".
