@@ -248,3 +248,20 @@ The slice's ``pg_*`` budget is the top's 430 ps plus 35 ps for the top's port
 buffer and its wire. Its ``bc_*`` and ``cfg_*`` budgets leave the top about
 400 ps of spine wire per segment. Flat timing across both levels confirms the
 split.
+
+Models and open items
+---------------------
+
+The SRAMs are the kit's ``fakeram`` macros with typical-only timing and power
+views. Every figure that passes through them (the slice's timing into and
+out of its memories, its power and so the IR drop at both levels) is an
+estimate, and the constraints derate the memories' arcs by 10% for it. The
+static IR drop counts each memory at the power that sign-off reads from its
+Liberty view, 50.2 mW for a slice's nine memories against the 23.5 mW that
+the specification's memory powers give.
+
+Items that are not signed off stand in ``signoff/pending`` with their figure
+and cause. At this hand-over they are the top's hold-buffer share (12.82% of
+its cell area against 7%) and the two rows in which the layout flow's timer
+leaves the reset synchronizers' first flops untimed; sign-off's own
+constrained check accepts their bounds.
