@@ -1,22 +1,23 @@
 # Basalt-RSE
 
 Basalt-RSE is the resubmit engine of one switch ingress pipe. The deparser
-spills a packet that must pass the parser again; the engine keeps a SEC-DED
-coded record of the packet's metadata under a handle, queues its 128-byte
-header, issues the header back into the parser ahead of front-panel traffic,
-and restores the record into the parser's metadata vector when the handle
-returns. The top, `rse_top`, holds intake, gather, dispatch along the spine
-and the register port. The slice, `rse_slice`, is a hardened partition with
-nine SRAMs, placed eight times (`u_slice0` to `u_slice7`), one per parser
-group. Both levels are built on ASAP7 at 1.05 GHz against a yield-approved
-cell list derived from the installed libraries.
+spills a packet that must pass the parser again. The engine keeps a SEC-DED
+coded record of the packet's metadata under a handle and queues its 128-byte
+header. It issues the header back into the parser ahead of front-panel
+traffic, and restores the record into the parser's metadata vector when the
+handle returns. The top, `rse_top`, holds intake, gather, dispatch along the
+spine and the register port. The slice, `rse_slice`, is a hardened partition
+with nine SRAMs, placed eight times (`u_slice0` to `u_slice7`), one per
+parser group. Both levels are built on ASAP7 at 1.05 GHz against a
+yield-approved cell list derived from the installed libraries.
 
 **The design is not signed off.** The slice `rse_slice` passed its whole
-sign-off run (SIGNOFF PASS, run slice-signoff-2). The top `rse_top` ended
-its second whole run in SIGNOFF OPEN (run top-signoff-2): 29 checks passed,
-and static IR drop is open at 8.91% on VDD and 14.48% on VSS against 2%. The cell census of the routed top
-misses the hold-buffer bar (13.58% of cell area against 7%). The open items
-stand in `signoff/pending`.
+sign-off run (SIGNOFF PASS, slice-signoff-3). The top `rse_top` @TOP_VERDICT@
+in its third whole run (top-signoff-3, routed run 22), with static IR drop at
+1.60% against its 2% share. The cell census of the routed top misses the
+hold-buffer limit (12.82% of cell area against 7%), and the layout flow's
+timer leaves the reset synchronizers' first flops untimed. These items are
+listed in `signoff/pending`.
 
 ![The routed top: eight slices in two rows, the spine's M6 and M7 signal wiring between them, the west strip](doc/images/rse_top_routed.png)
 
@@ -64,7 +65,7 @@ flow means the layout flow's own extracted timing.
 | `doc/` | specification (`spec.rst`), interface and registers (`interface.rst`), review table, integration notes, the project's own checks |
 | `rtl/` | RTL: `common/` wrappers, `slice/`, `top/` |
 | `sim/` | behavioural models of the SRAMs and the clock gate, for simulation |
-| `tb/` | reference model and self-checking testbench (twelve runs) |
+| `tb/` | reference model and self-checking testbench (thirteen runs) |
 | `model/` | protocol models of the handle lifecycle and the slice pipeline |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout hooks and settings per level |
@@ -88,12 +89,14 @@ checks at both levels, synthesis, each level's layout flow through detailed
 routing and the post-route repair, the floorplan and scan check, the early
 sign-off run on each placed design, the flow-result check with the cell
 census, and the equivalence proofs of the routed netlists, and ends with a
-line `ci: N passed, N failed`. It takes about 50 minutes.
+line `ci: N passed, N failed`. It took 26 minutes on 15 cores, the
+function checks running beside the layout flow.
 
-Other targets: `make bench` (all twelve bench runs), `make model` (protocol
+Other targets: `make bench` (all thirteen bench runs), `make model` (protocol
 models, outside CI), `make signoff` (every level from a clean checkout to GDS,
 then the whole sign-off of the slice and of the top and the project's own
-checks, which `doc/checks.rst` describes), `make handoff` (GDS, LEF, Liberty
+checks, which Project checks describes), `make hold-table` (the top's hold
+buffers by interface), `make handoff` (GDS, LEF, Liberty
 at SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff`),
 `make pictures` (the routed pictures in `doc/images`).
 
