@@ -147,7 +147,7 @@ left to sign-off, which times each level alone.
 Results
 -------
 
-Figures from the routed databases of slice-route-3 and top-route-16, each
+Figures from the routed databases of slice-route-3 and top-route-22, each
 check on the final stage of its level.
 
 .. list-table::
@@ -163,15 +163,16 @@ check on the final stage of its level.
    * - idle power at SS
      - 2.150 mW idle against 20.905 to 21.059 mW, 10.21% to 10.28%, worst
        ``u_slice0``. 99.58% of flops gated
-     - 1.513 mW idle against 53.729 mW, 2.82%, 99.43% of flops gated
+     - 1.520 mW idle against 54.231 mW, 2.80%, 99.43% of flops gated
    * - flat timing, top with eight routed slices
      - \-
-     - SS ``func``: setup WNS +17.2 ps, hold +8.8 ps. SS ``shift``: setup
-       +134.7 ps. FF ``func`` and ``shift``: hold +0.8 ps, setup +225.4 and
-       +476.3 ps. No negative slack
+     - SS ``func``: setup WNS +17.2 ps, hold -13.7 ps. SS ``shift``: setup
+       +124.7 ps. FF ``func`` and ``shift``: hold -0.6 ps, setup +226.2 and
+       +477.6 ps. Fails on hold (listed in ``signoff/pending``)
    * - flow results and census
      - pass: SLVT 6.41%, hold buffers 5.99%, gated 99.58%, no removed cell
-     - hold buffers 13.58% of cell area (listed in ``signoff/pending``);
+     - hold buffers 12.82% of cell area and 11 reset synchronizer inputs
+       untimed by the flow's timer (both listed in ``signoff/pending``);
        SLVT 0%, gated 99.43%, no removed cell
    * - four-state reset
      - with the top
@@ -179,13 +180,16 @@ check on the final stage of its level.
    * - clock tree (extracted)
      - SS 189.0 / 241.1 / 263.3 ps min / mean / max over 13,231 sinks, the
        SRAM clock pins included; FF 111.2 / 144.6 / 156.9 ps
-     - ``clk`` SS 604.1 / 612.4 / 637.4 ps over 6,743 registers, FF 382.5 /
-       389.8 / 410.8 ps; ``reg_clk`` SS 155.4 / 156.4 / 158.0 ps
+     - ``clk`` SS 614.9 / 626.1 / 644.5 ps over 6,743 registers, FF 382.6 /
+       391.5 / 402.7 ps; ``reg_clk`` SS 162.0 / 162.7 / 164.6 ps
 
-The worst flat hold path at FF, +0.8 ps, runs from ``dp_header[83]`` to the
-gather head register in the top, against +5.4 ps in the top's sign-off run,
-where the slices are timed by their models; the worst paths into a slice's
-pins have +7.2 ps.
+The worst flat hold path at SS, -13.7 ps, runs from ``dp_header[916]`` to
+``u_intake.skid_header[916]``. In the flat session the input budgets count
+from a reference register chosen over the slices' flops as well, whose early
+arrival at SS (560.9 ps) lies about 36 ps before the top's own mean (626.1
+ps), while the top's sign-off run, with the slices as models, counts from the
+top's registers alone and meets hold on these paths. On routed run 16 the
+same check read +8.8 ps at SS and +0.8 ps at FF.
 
 Hold table
 ----------
