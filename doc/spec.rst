@@ -974,7 +974,7 @@ Static IR drop
 
 At 0.63 V the slice's 1.0% is 6.3 mV per rail and the top's 2.0% is 12.6 mV.
 The sign-off power check gives 55.1 mW for a slice and 470 mW for the die,
-of which 29 mW is the top's own cells (slice-signoff-2 and top-signoff-2 in
+of which 29 mW is the top's own cells (slice-signoff-3 and top-signoff-3 in
 the run records). Each rail so carries 87.5 mA into each slice and 746 mA in
 all, 3.6 uA/um2 over a slice and 0.6 uA/um2 on average over the top's own
 rows.

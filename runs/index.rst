@@ -226,6 +226,15 @@ figure. Each run has a record beside this page.
      - \-
      - 0
      - 9,365
+   * - top-signoff-3
+     - top
+     - whole sign-off run (PASS) on routed run 22
+     - +27.4
+     - 0
+     - +3.3
+     - \-
+     - 0
+     - 8,582
 
 Records
 -------

@@ -50,16 +50,16 @@ rse_top,bench_slice_rate_pct,100
 rse_top,bench_spills,3380
 rse_top,bench_workload_from_ns,309.4
 rse_top,bench_workload_to_ns,4403
-rse_top,cell_area_um2,8632.23
-rse_top,core_area_um2,272653
+rse_top,cell_area_um2,8581.99
+rse_top,core_area_um2,272209
 rse_top,die_area_um2,272653
 rse_top,excepted_endpoints,1048
 rse_top,exceptions,16
-rse_top,hold_slack_ns,0.005395
+rse_top,hold_slack_ns,0.003273
 rse_top,max_delays_ns,2.852
 rse_top,period_ns,0.952
-rse_top,power_mw,470.325
-rse_top,setup_slack_ns,0.030113
+rse_top,power_mw,470.54
+rse_top,setup_slack_ns,0.027372
 rse_top,synth_cells,20369
 rse_top,timed_endpoints,82393
-rse_top,wire_length_um,1.85627e+06
+rse_top,wire_length_um,1.87668e+06

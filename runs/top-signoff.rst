@@ -217,3 +217,57 @@ against 5 mW in the sign-off workload) but lower in macros (the specification's
 23.5 mW against the 50.2 mW that sign-off reads from the memories' Liberty),
 so the 55.14 mW that the top's analysis uses stands above the 44.5 mW that
 the specification's memory powers and sustained load give.
+
+Third whole run
+---------------
+
+top-signoff-3 judged routed run 22 with the slices of slice-signoff-3 (eight
+jobs, ``--record``, patience 3). It took 78 minutes, most of them in DRC,
+beside CI in a fresh clone, and ended in SIGNOFF PASS.
+
+.. code-block:: text
+
+   PASS  crossings    6 of 6 items passed, 97 s
+   PASS  slack        36 of 36 items passed, 536 s
+   PASS  ir           2 of 2 items passed, 1071 s
+   PASS  lvs          7 of 7 items passed, 1207 s
+   PASS  mutants      2 of 2 items passed, 3115 s
+   PASS  drc          3 of 3 items passed, 4683 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS rse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-2 (routed run 16)
+     - top-signoff-3 (routed run 22)
+   * - setup, hold slack
+     - +30.1 ps, +5.4 ps
+     - +27.4 ps, +3.3 ps
+   * - static IR drop, worst rail
+     - 14.48% (VSS), 8.91% (VDD)
+     - 1.60% (VDD, 10.1 mV), 1.51% (VSS)
+   * - power at SS
+     - 470.3 mW
+     - 470.5 mW, slices 441.1 mW
+   * - clock latency, skew, port skew
+     - 622 ps, 32.8 ps, 20.6 ps
+     - 639 ps, 27.8 ps, 10.3 ps
+   * - standard-cell area
+     - 8,632 um2
+     - 8,582 um2
+   * - coverage, lines and branches
+     - 99.21%, 98.70%
+     - 99.21%, 98.70%
+   * - mutants caught, all and control
+     - 93.3%, 100%
+     - 93.3%, 100%
+
+Notes from the command: the DRC deck ran on 565 of the die's 2,822 windows,
+and 676,803 markers lie in 15 rules that stock blocks break too, which are
+not judged; the slices' power is their own run's 55.14 mW, so power and IR
+drop are estimates; ASAP7 has no LVS deck, so metal was traced to the cell
+pins. Left outside this run: the project's own checks, of which the census
+(hold buffers 12.82%) and flat timing (hold -13.7 ps at SS on the intake
+inputs) miss and are listed in ``signoff/pending``.

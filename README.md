@@ -11,13 +11,16 @@ with nine SRAMs, placed eight times (`u_slice0` to `u_slice7`), one per
 parser group. Both levels are built on ASAP7 at 1.05 GHz against a
 yield-approved cell list derived from the installed libraries.
 
-**The design is not signed off.** The slice `rse_slice` passed its whole
-sign-off run (SIGNOFF PASS, slice-signoff-3). The top `rse_top` @TOP_VERDICT@
-in its third whole run (top-signoff-3, routed run 22), with static IR drop at
-1.60% against its 2% share. The cell census of the routed top misses the
-hold-buffer limit (12.82% of cell area against 7%), and the layout flow's
-timer leaves the reset synchronizers' first flops untimed. These items are
-listed in `signoff/pending`.
+**The design is not signed off.** Both levels pass their whole sign-off
+runs: the slice `rse_slice` in slice-signoff-3 and the top `rse_top` in
+top-signoff-3 (routed run 22), with static IR drop at 1.60% against the top's
+2% share. Three of the project's own checks still miss: the cell census of
+the routed top (hold buffers 12.82% of cell area against 7%), flat timing
+across both levels (hold 13.7 ps short on the intake inputs), and the layout
+flow's timer, which leaves the reset synchronizers' first flops untimed.
+These items are listed in `signoff/pending` with their causes. The whole
+runs were made on a build rebuilt in steps from the committed files; `make
+signoff` from a clean checkout has not been run on this commit.
 
 ![The routed top: eight slices in two rows, the spine's M6 and M7 signal wiring between them, the west strip](doc/images/rse_top_routed.png)
 
@@ -39,24 +42,24 @@ Figures are from the runs named, on the commit that adds this table; the
 records are in `runs/`. Sign-off means the whole run of the sign-off command,
 flow means the layout flow's own extracted timing.
 
-| Target | Bar | Measured | Run |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.952 ns at SS, 5% OCV, 30 ps setup uncertainty, hold at FF | slice: setup +31.9 ps, hold +1.2 ps; top: setup +30.1 ps, hold +5.4 ps; flat across both levels: setup +17.2 ps, hold +0.8 ps | slice-signoff-2, top-signoff-1, flat timing on top-route-16 |
-| Port budgets | dp 380 ps, pg 430 ps, rp 2.5 ns (slice pg 465 ps, bc and cfg 550 ps) | met in every mode at both corners | slice-signoff-2, top-signoff-1 |
+| Clock | 0.952 ns at SS, 5% OCV, 30 ps setup uncertainty, hold at FF | slice: setup +31.9 ps, hold +1.2 ps; top: setup +27.4 ps, hold +3.3 ps; flat across both levels: setup +17.2 ps, hold -13.7 ps at SS, **missed** (listed) | slice-signoff-3, top-signoff-3, flat timing on top-route-22 |
+| Port budgets | dp 380 ps, pg 430 ps, rp 2.5 ns (slice pg 465 ps, bc and cfg 550 ps) | met in every mode at both corners | slice-signoff-3, top-signoff-3 |
 | Intake rate | 100% | 100% | bench `workload` |
 | Slice rate | 100% | 100% | bench `workload` |
 | Rejoin latency | at most 6 cycles | 5 | bench `workload` |
-| Removed cells | 0 per level | 0 at both levels, routed, clock tree and hold repair included | census, slice-route-3, top-route-16 |
+| Removed cells | 0 per level | 0 at both levels, routed, clock tree and hold repair included | census, slice-route-3, top-route-22 |
 | SLVT share | at most 35% | slice 6.41%, top 0% | census |
-| Hold buffering | at most 7% of cell area | slice 5.99%; top 13.58%, **missed** (inputs with a 0 ps minimum delay need 40 to 60 ps at FF) | census, top-route-16 |
+| Hold buffering | at most 7% of cell area | slice 5.99%; top 12.82%, **missed** (inputs count from the reference register's early arrival with no common-path credit) | census, top-route-22 |
 | Gated flops | at least 95% | slice 99.58%, top 99.43% | census |
-| Idle power | at most 15% of sustained, SS | slice 10.28% (worst of `u_slice0` to `u_slice7`), top 2.82% | idle-power script |
-| Static IR drop | 1.0% slice, 2.0% top, at SS | slice 0.62%; top VDD 8.91%, VSS 14.48%, **missed** (a denser M8 and M9 mesh read 3.05% on VDD in a trial) | slice-signoff-2, top-signoff-1 and -2 |
-| Coverage | 90% of lines and branches | slice 100% and 98.98%, top 99.21% and 98.70% | slice-signoff-2, top-signoff-1 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% at both levels | slice-signoff-2, top-signoff-1 |
-| DRC, LVS | no error beyond a stock block's | both pass (DRC on sampled windows; ASAP7 LVS by tracing to cell pins) | slice-signoff-2, top-signoff-1 |
+| Idle power | at most 15% of sustained, SS | slice 10.28% (worst of `u_slice0` to `u_slice7`), top 2.80% | idle-power script, top-route-22 |
+| Static IR drop | 1.0% slice, 2.0% top, at SS | slice 0.62%; top 1.60% VDD, 1.51% VSS (fed from 2 x 8 um pads every 40 um on each M9 strap) | slice-signoff-3, top-signoff-3 |
+| Coverage | 90% of lines and branches | slice 100% and 98.98%, top 99.21% and 98.70% | slice-signoff-3, top-signoff-3 |
+| Mutants | 85% of 30, 70% of 20 in control | slice 93.3% and 100%, top 93.3% and 100% | slice-signoff-3, top-signoff-3 |
+| DRC, LVS | no error beyond a stock block's | both levels pass (DRC on sampled windows; ASAP7 LVS by tracing to cell pins) | slice-signoff-3, top-signoff-3 |
 | Scan | 8 chains a slice, 8 top chains on `clk`, 1 on `reg_clk` | every chain flushed: slice 1,652 or 1,653 flops, top 842 or 843, `reg_clk` 90 | scan-sim script |
-| Clock tree | | slice 241 ps mean insertion at SS, 32.5 ps skew at sign-off; top 612 ps mean (SS) to its registers, balanced to the slices' flops | clock-report script, sign-off |
+| Clock tree | | slice 241 ps mean insertion at SS, 32.5 ps skew at sign-off; top 626 ps mean (SS) to its registers, balanced to the slices' flops | clock-report script, sign-off |
 
 ## Layout of the repository
 
