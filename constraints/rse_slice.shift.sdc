@@ -35,6 +35,10 @@ set_output_delay {*}$core -max 3000 $shift_outputs
 set_output_delay {*}$core -min 0 $shift_outputs
 
 # rst_n is asynchronous and only feeds the two-flop reset synchronizer, so it gets a delay
-# bound in place of a clocked budget and no hold check
+# bound in place of a clocked budget and no hold check. The layout tool counts an endpoint
+# whose only check is a bound from an input without a delay as unconstrained, so the port
+# gets a 0 ps input delay on clk. The bound still replaces the setup check and leaves out
+# the clock's latency, and the hold check is cut as before.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 400 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
