@@ -46,10 +46,3 @@ set_output_delay {*}$core -min 0 $inner_outputs
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 400 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-
-# The layout flow times both modes at once with scan_en free, so it sees the scan-enable
-# feed-through to scan_out at the functional period. That path exists only in shift, where
-# sign-off times it at 10 ns, so the flow leaves it out; sign-off's modes set SIGNOFF_MODE.
-if {![info exists ::env(SIGNOFF_MODE)]} {
-    set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
-}

@@ -1,5 +1,8 @@
 set block [ord::get_db_block]
 
+# the tree is built against both modes, with ideal clocks
+source [file join [file dirname [info script]] modes.tcl]
+
 # clock wires are routed on M4 to M6, so the tree is built with their
 # resistance in place of the platform's clock estimate, which is near M2's
 set_wire_rc -clock -layers {M4 M5}

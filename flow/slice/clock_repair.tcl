@@ -39,8 +39,7 @@ proc driver_of { net } {
 # port budgets count from the mean arrival at the registers, which exists
 # only now that the tree is built
 set ::clock_tree_built 1
-source $::env(SLICE_SDC_FILE)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
 
 # srams back onto the ungated part of the register tree, each through a
@@ -106,6 +105,14 @@ foreach corner $::env(CORNERS) {
   puts "clock tree $corner: mean register arrival [format %.1f [mean_clock_arrival clk $corner]] ps,\
     worst setup slack [format %.1f [sta::worst_slack -max -corner $corner]] ps,\
     worst hold slack [format %.1f [sta::worst_slack -min -corner $corner]] ps"
+}
+dict for { mode scenes } $::mode_scenes {
+  foreach scene $scenes {
+    if { $scene ni $::env(CORNERS) } {
+      puts "clock tree $scene: worst setup slack [format %.1f [sta::worst_slack -max -corner $scene]] ps,\
+        worst hold slack [format %.1f [sta::worst_slack -min -corner $scene]] ps"
+    }
+  }
 }
 
 # share of the clock tree that runs ahead of the gates, and the scan enable tree

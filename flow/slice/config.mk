@@ -48,7 +48,12 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
   -root_buf BUFx16f_ASAP7_75t_L -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_DIR)clock_repair.tcl
-export SLICE_SDC_FILE = $(SDC_FILE)
+
+# from the tree on, the flow times both modes of sign-off, each from its own
+# constraints. Up to the tree it reads the shared constraints, in which
+# scan_en is free, so that the design repair buffers the scan enable
+export SLICE_MODES = func $(PROJECT_DIR)/constraints/rse_slice.func.sdc \
+  shift $(PROJECT_DIR)/constraints/rse_slice.shift.sdc
 
 # repair after the tree and at global route
 export SETUP_SLACK_MARGIN = 0
