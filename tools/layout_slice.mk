@@ -31,7 +31,8 @@ SLICE_FLOORPLAN_INPUTS = flow/slice/floorplan.tcl flow/slice/pins.tcl flow/slice
   flow/slice/taps.tcl flow/slice/grid.tcl flow/slice/route_layers.tcl scripts/scan_swap.tcl
 SLICE_PLACE_INPUTS = flow/slice/place.tcl scripts/scan_stitch.tcl
 SLICE_REPORT_INPUTS = flow/slice/report_place.tcl constraints/rse_slice.func.sdc
-SLICE_CTS_INPUTS = flow/slice/clock.tcl flow/slice/clock_repair.tcl
+SLICE_CTS_INPUTS = flow/slice/clock.tcl flow/slice/clock_repair.tcl flow/slice/modes.tcl \
+  constraints/rse_slice.func.sdc constraints/rse_slice.shift.sdc
 SLICE_GRT_INPUTS = flow/slice/route_repair.tcl
 SLICE_ROUTE_INPUTS =
 SLICE_FINAL_INPUTS = flow/slice/report_final.tcl
