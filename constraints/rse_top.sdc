@@ -86,7 +86,13 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # rst_n and reg_rst_n are asynchronous and feed only reset synchronizers, here and in each
 # slice, so they get a delay bound in place of a clocked budget and no hold check. rst_n runs
 # the spine's length to all eight slices; 1.9 ns (two core cycles) keeps the levels' release
-# within the cycle or two that the reset rules allow, and is met unregistered.
+# within the cycle or two that the reset rules allow, and is met unregistered. The layout
+# tool counts an endpoint whose only check is a bound from an input without a delay as
+# unconstrained, so each port gets a 0 ps input delay on the clock of the domain that it
+# resets. The bounds still replace the setup checks and leave out the clocks' latency, and
+# the hold checks are cut as before.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay 1900 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 952 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
