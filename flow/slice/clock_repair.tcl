@@ -96,9 +96,9 @@ estimate_parasitics -placement
 # insertion delay and skew at each corner, and the srams against the registers
 foreach corner $::env(CORNERS) {
   set report $::env(REPORTS_DIR)/4_clock_$corner.rpt
-  report_clock_latency -corner $corner -digits 1 > $report
-  report_clock_skew -setup -corner $corner -digits 1 >> $report
-  report_clock_skew -hold -corner $corner -digits 1 >> $report
+  report_clock_latency -scenes $corner -digits 1 > $report
+  report_clock_skew -setup -scenes $corner -digits 1 >> $report
+  report_clock_skew -hold -scenes $corner -digits 1 >> $report
   foreach entry $::sram_clock_pins {
     report_arrival -scene $corner -digits 1 [get_pins [lindex $entry 0]/clk] >> $report
   }

@@ -17,12 +17,12 @@ dict for { mode scenes } $::mode_scenes {
   set_mode $mode
   foreach scene $scenes {
     set report $::env(REPORTS_DIR)/6_timing_$scene.rpt
-    report_clock_latency -corner $scene -digits 1 > $report
-    report_clock_skew -setup -corner $scene -digits 1 >> $report
-    report_clock_skew -hold -corner $scene -digits 1 >> $report
-    report_checks -path_delay max -corner $scene -group_path_count 10 \
+    report_clock_latency -scenes $scene -digits 1 > $report
+    report_clock_skew -setup -scenes $scene -digits 1 >> $report
+    report_clock_skew -hold -scenes $scene -digits 1 >> $report
+    report_checks -path_delay max -scenes $scene -group_path_count 10 \
       -endpoint_path_count 1 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 1 >> $report
-    report_checks -path_delay min -corner $scene -group_path_count 10 \
+    report_checks -path_delay min -scenes $scene -group_path_count 10 \
       -endpoint_path_count 1 -digits 1 >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
     puts "routed slice $scene: worst setup slack [format %.1f [sta::worst_slack -max -corner $scene]] ps,\

@@ -37,9 +37,9 @@ dict for { mode scenes } $::mode_scenes {
   set_mode $mode
   foreach scene $scenes {
     set report $::env(REPORTS_DIR)/5_1_grt_timing_$scene.rpt
-    report_checks -path_delay max -corner $scene -group_path_count 10 \
+    report_checks -path_delay max -scenes $scene -group_path_count 10 \
       -endpoint_path_count 1 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 1 > $report
-    report_checks -path_delay min -corner $scene -group_path_count 5 \
+    report_checks -path_delay min -scenes $scene -group_path_count 5 \
       -endpoint_path_count 1 -digits 1 >> $report
     puts "global route $scene: worst setup slack [format %.1f [sta::worst_slack -max -corner $scene]] ps,\
       total [format %.1f [sta::total_negative_slack -max -corner $scene]] ps,\
