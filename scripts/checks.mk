@@ -130,7 +130,9 @@ endef
 
 # each corner and mode in a session of its own; with estimated or stale
 # parasitics the figures are printed but the check fails. The kit has one
-# extraction rule set, so the top's one extraction serves both corners
+# extraction rule set, so the top's one extraction serves both corners.
+# Port budgets count from the register that the top's sign-off would choose,
+# found first in a session with the slices by their timing view
 define flat_run
 	@mkdir -p $(1)
 	@status=0; $(flat_top_stage); \
@@ -152,12 +154,19 @@ define flat_run
 	  case $$corner in ss) libs="$(call checks_libs,SS)";; ff) libs="$(call checks_libs,FF)";; esac; \
 	  use_top_spef=$$top_spef; \
 	  slice_spef=$(FLAT_VIEWS)/rse_slice_$$corner.spef; [ $$slice_views = yes ] || slice_spef=$(FLAT_SLICE_FINAL).spef; \
+	  slice_view=$(FLAT_VIEWS)/rse_slice_$$corner.lib; \
+	  [ -f $$slice_view ] || { echo "flat_timing: FAIL no timing view $$slice_view of the slice"; exit 1; }; \
 	  for mode in func shift; do \
+	    FLAT_STEP=reference FLAT_OUTPUT=$(1) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs $$slice_view" \
+	      FLAT_TOP_SPEF=$$use_top_spef FLAT_CLOCK_TREE=$$clock_tree FLAT_SDC=$(FLAT_SDC_DIR)/rse_top.$$mode.sdc \
+	      $(FLAT_TIMING) > $(1)/$${corner}_$$mode.reference.log 2>&1 \
+	      || { tail -20 $(1)/$${corner}_$$mode.reference.log; echo "flat_timing: FAIL $$corner $$mode reference did not run"; exit 1; }; \
 	    FLAT_STEP=time FLAT_OUTPUT=$(1) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs $(POWER_SRAM_LIBS)" \
 	      FLAT_SLICE_NETLIST=$$slice_netlist FLAT_SLICE_SPEF=$$slice_spef FLAT_TOP_SPEF=$$use_top_spef \
 	      FLAT_CLOCK_TREE=$$clock_tree FLAT_SDC=$(FLAT_SDC_DIR)/rse_top.$$mode.sdc FLAT_SLICE_SDC=constraints/rse_slice.sdc \
 	      $(FLAT_TIMING) > $(1)/$${corner}_$$mode.log 2>&1 \
 	      || { tail -20 $(1)/$${corner}_$$mode.log; echo "flat_timing: FAIL $$corner $$mode did not run"; exit 1; }; \
+	    grep '^flat_timing: .* counts from ' $(1)/$${corner}_$$mode.log | sed "s/^flat_timing: /flat_timing: $$corner $$mode /"; \
 	    line=$$(tr '\n' ' ' < $(1)/$${corner}_$$mode.txt); \
 	    echo "flat_timing: $$corner $$mode $$line"; \
 	    if echo "$$line" | awk '{ for (i = 2; i <= NF; i += 2) if ($$i + 0 < 0) bad = 1 } END { exit !bad }'; then \

@@ -26,6 +26,72 @@ if { $::env(FLAT_STEP) eq "prepare" } {
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
+
+# the port budgets count from the register nearest the mean clock arrival.
+# The top's sign-off reads each slice as a macro, so that register is chosen
+# from the top's own registers; flat, the slices' flops would join the mean.
+# This session picks it as sign-off does, with the slices by their timing view
+# of this corner, and writes it for the flat session
+if { $::env(FLAT_STEP) eq "reference" } {
+  foreach library $::env(FLAT_LIBS) {
+    read_liberty $library
+  }
+  read_verilog $output/rse_top.v
+  link_design rse_top
+  if { $::env(FLAT_TOP_SPEF) ne "" } {
+    read_spef $::env(FLAT_TOP_SPEF)
+  } else {
+    read_spef $output/rse_top_estimated.spef
+  }
+  set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
+  read_sdc $::env(FLAT_SDC)
+  set channel [open $output/${corner}_${mode}.reference w]
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock pin
+    puts $channel "$clock $pin"
+  }
+  close $channel
+  exit
+}
+
+# the constraints as read, with each at_mean_arrival replaced by the register
+# that the reference step chose; files that they source are written in
+proc fixed_reference { file references } {
+  set lines {}
+  set channel [open $file r]
+  foreach line [split [read $channel] \n] {
+    if { [regexp {^\s*source\s+(\S+)\s*$} $line -> included] && $included ne "/opt/signoff/sdc.tcl" } {
+      lappend lines {*}[fixed_reference $included $references]
+      continue
+    }
+    dict for { clock pin } $references {
+      set line [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $line]
+    }
+    lappend lines $line
+  }
+  close $channel
+  return $lines
+}
+set references {}
+if { $::env(FLAT_CLOCK_TREE) } {
+  set channel [open $output/${corner}_${mode}.reference r]
+  foreach line [split [string trim [read $channel]] \n] {
+    dict set references {*}$line
+  }
+  close $channel
+  if { [dict size $references] == 0 } {
+    puts "flat_timing: no reference register was chosen in the reference step"
+    exit 1
+  }
+}
+set sdc $output/${corner}_${mode}.sdc
+set channel [open $sdc w]
+puts $channel [join [fixed_reference $::env(FLAT_SDC) $references] \n]
+close $channel
+dict for { clock pin } $references {
+  puts "flat_timing: $clock counts from $pin"
+}
+
 foreach library $::env(FLAT_LIBS) {
   read_liberty $library
 }
@@ -47,7 +113,7 @@ foreach slice $slices {
 # the clock helpers of the constraints propagate the clocks once the tree
 # is built; before that every clock, the slices' included, stays ideal
 set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
-read_sdc $::env(FLAT_SDC)
+read_sdc $sdc
 
 # the slice's own derates on its macros hold in the flat view too
 set channel [open $::env(FLAT_SLICE_SDC) r]
