@@ -37,29 +37,43 @@ help:
 ci:
 	scripts/ci.sh
 
-# whole sign-off, one level at a time, the slice first because the top reads its run
+# whole sign-off, one level at a time, the slice first because the top reads its run;
+# SIGNOFF_ARGS adds options, such as --release or --record
+SIGNOFF_ARGS ?=
+
 signoff-slice: slice-views
-	signoff run signoff/rse_slice.toml -j 8
+	signoff run signoff/rse_slice.toml -j 8 $(SIGNOFF_ARGS)
 
 signoff-top: signoff-slice top-final
-	signoff run signoff/rse_top.toml -j 8
+	signoff run signoff/rse_top.toml -j 8 $(SIGNOFF_ARGS)
 
 signoff: signoff-top flow-check scan-sim idle-power flat-timing clock-report xcheck
 
-# hand-off views
+# hand-off views, the census of each routed netlist with the approved list it
+# was judged against, and a manifest; HANDOFF_RUN names the run in the manifest.
+# A census that misses a bar is handed off with its verdict; one that can't run
+# stops the target
 HANDOFF := $(BUILD)/handoff
+HANDOFF_RUN ?= build of $(shell git rev-parse --short HEAD)
 
-handoff: slice-views top-level-views
-	mkdir -p $(HANDOFF)/rse_slice $(HANDOFF)/rse_top
+handoff: slice-views top-level-views $(CELLS_APPROVED)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rse_slice $(HANDOFF)/rse_top $(HANDOFF)/cells
+	cp $(BUILD)/slice/results/asap7/rse_slice/base/6_final.odb $(HANDOFF)/rse_slice/rse_slice.odb
 	cp $(BUILD)/slice/final/rse_slice.gds $(BUILD)/slice/final/rse_slice.def $(HANDOFF)/rse_slice/
 	cp $(BUILD)/slice/views/rse_slice.lef $(BUILD)/slice/views/rse_slice_*.lib $(HANDOFF)/rse_slice/
 	cp $(BUILD)/slice/views/rse_slice.v $(BUILD)/slice/views/rse_slice_*.spef $(HANDOFF)/rse_slice/
 	cp constraints/rse_slice.func.sdc constraints/rse_slice.shift.sdc constraints/rse_slice.sdc $(HANDOFF)/rse_slice/
+	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/rse_top/rse_top.odb
 	cp $(BUILD)/top/final/rse_top.gds $(BUILD)/top/final/rse_top.def $(HANDOFF)/rse_top/
 	cp $(BUILD)/top/level_views/rse_top.lef $(BUILD)/top/level_views/rse_top_*.lib $(HANDOFF)/rse_top/
 	cp $(BUILD)/top/level_views/rse_top.v $(BUILD)/top/level_views/rse_top_*.spef $(HANDOFF)/rse_top/
 	cp constraints/rse_top.func.sdc constraints/rse_top.shift.sdc constraints/rse_top.sdc $(HANDOFF)/rse_top/
-	@ls -l $(HANDOFF)/rse_slice $(HANDOFF)/rse_top
+	cp $(CELLS_APPROVED) $(CELLS_DIR)/cells.tsv $(HANDOFF)/cells/
+	tclsh scripts/census.tcl -cells $(CELLS_DIR) -top rse_slice -out $(HANDOFF)/rse_slice/census.txt \
+	  $(HANDOFF)/rse_slice/rse_slice.v || grep -q '^CENSUS FAIL$$' $(HANDOFF)/rse_slice/census.txt
+	tclsh scripts/census.tcl -cells $(CELLS_DIR) -top rse_top -block rse_slice -out $(HANDOFF)/rse_top/census.txt \
+	  $(HANDOFF)/rse_top/rse_top.v || grep -q '^CENSUS FAIL$$' $(HANDOFF)/rse_top/census.txt
+	python3 scripts/manifest.py $(HANDOFF) '$(HANDOFF_RUN)'
 
 # pictures of the routed levels for the documents
 PICTURE_ROUTED = env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) \

@@ -330,6 +330,52 @@ foreach flop $flops {
     }
 }
 
+# clock tree cells: the buffers and inverters on the way back from each
+# clock pin (flops, clock gates, macros' and hardened blocks' pins named
+# clk) through buffers and clock gates to the port
+set clock_starts {}
+foreach flop $flops {
+    lappend clock_starts [list $flop [lindex $library($masters($flop)) 3]]
+}
+foreach key [array names pin_net] {
+    lassign [split $key ,] instance pin
+    set master $masters($instance)
+    if {[info exists library($master)]} {
+        if {[lindex $library($master) 2] eq "clock_gate" && $pin eq [lindex $library($master) 3]} {
+            lappend clock_starts [list $instance $pin]
+        }
+    } elseif {[master_kind $master] in {macro block} && [string match -nocase *clk $pin]} {
+        lappend clock_starts [list $instance $pin]
+    }
+}
+array set clock_cells {}
+foreach start $clock_starts {
+    lassign $start instance pin
+    if {![info exists pin_net($instance,$pin)]} continue
+    set net $pin_net($instance,$pin)
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set source [driver $net]
+        if {[llength $source] != 2} break
+        lassign $source instance pin
+        lassign $library($masters($instance)) vt area role clock_pin inputs
+        if {$role in {buffer inverter}} {
+            if {[info exists clock_cells($instance)]} break
+            set clock_cells($instance) $area
+            set input [lindex $inputs 0]
+        } elseif {$role eq "clock_gate"} {
+            set input $clock_pin
+        } else {
+            break
+        }
+        if {![info exists pin_net($instance,$input)]} break
+        set net $pin_net($instance,$input)
+    }
+}
+set clock_area 0.0
+foreach instance [array names clock_cells] {
+    set clock_area [expr {$clock_area + $clock_cells($instance)}]
+}
+
 # bars
 proc percent {part whole} {
     expr {$whole > 0 ? 100.0 * $part / $whole : 0.0}
@@ -369,6 +415,7 @@ foreach vt {RVT LVT SLVT} {
 lappend lines [format "%-34s %8d" "flip-flops" [llength $flops]]
 lappend lines [format "%-34s %8d" "  behind a clock gate" $gated]
 lappend lines [format "%-34s %8d  area %.2f um2" "hold repair buffers ($hold_prefix*)" $hold_count $hold_area]
+lappend lines [format "%-34s %8d  area %.2f um2" "clock tree buffers and inverters" [array size clock_cells] $clock_area]
 foreach {kind label} {filler_one_site "one-site fillers (apart)" physical "taps, decaps, other fillers" macro "macros" block "hardened blocks"} {
     lappend lines [format "%-34s %8d" $label [expr {[info exists per_kind($kind)] ? $per_kind($kind) : 0}]]
 }

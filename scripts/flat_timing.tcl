@@ -46,9 +46,11 @@ if { $::env(FLAT_STEP) eq "reference" } {
   set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
   read_sdc $::env(FLAT_SDC)
   set channel [open $output/${corner}_${mode}.reference w]
-  foreach key [lsort [array names ::clock_arrival::chosen]] {
-    lassign [split $key ,] clock pin
-    puts $channel "$clock $pin"
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    set words [at_mean_arrival $clock]
+    if { [dict exists $words -reference_pin] } {
+      puts $channel "$clock [get_full_name [dict get $words -reference_pin]]"
+    }
   }
   close $channel
   exit
