@@ -22,9 +22,22 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Port budgets count from the mean clock arrival at the top's registers, taken
+# as a number at each corner. Counted from a reference register instead, they
+# would carry that register's 5% early and late derates on a tree of 400 to
+# 630 ps, which the timer does not credit back against the capturing
+# register's.
+# Sign-off reads one corner a session; the layout flow times each corner in a
+# mode of its own and names that corner's scene in port_scene.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set register_port [at_mean_arrival reg_clk]
+proc mean_arrival {clock} {
+    if {[info exists ::port_scene]} {
+        return [mean_clock_arrival $clock $::port_scene]
+    }
+    return [mean_clock_arrival $clock]
+}
+set core [mean_arrival clk]
+set register_port [mean_arrival reg_clk]
 
 # ports on the core clock
 set core_inputs [get_ports -filter "direction == input" {dp_* pg* scan_en}]
@@ -38,20 +51,20 @@ foreach port [get_ports {scan_in* scan_out*}] {
         lappend core_outputs $port
     }
 }
-set_input_delay {*}$core -max 3000 $core_inputs
-set_input_delay {*}$core -min 0 $core_inputs
-set_output_delay {*}$core -max 3000 $core_outputs
-set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay -clock clk -max [expr {$core + 3000}] $core_inputs
+set_input_delay -clock clk -min [expr {$core + 0}] $core_inputs
+set_output_delay -clock clk -max [expr {3000 - $core}] $core_outputs
+set_output_delay -clock clk -min [expr {0 - $core}] $core_outputs
 
 # ports on the register port clock
 set register_inputs [get_ports -filter "direction == input" {rp_* scan_in[8]}]
 set register_outputs [get_ports -filter "direction == output" {rp_* scan_out[8]}]
-set_input_delay {*}$register_port -max 3000 $register_inputs
-set_input_delay {*}$register_port -min 0 $register_inputs
-set_output_delay {*}$register_port -max 3000 $register_outputs
-set_output_delay {*}$register_port -min 0 $register_outputs
-set_input_delay {*}$register_port -max 3000 -add_delay [get_ports scan_en]
-set_input_delay {*}$register_port -min 0 -add_delay [get_ports scan_en]
+set_input_delay -clock reg_clk -max [expr {$register_port + 3000}] $register_inputs
+set_input_delay -clock reg_clk -min [expr {$register_port + 0}] $register_inputs
+set_output_delay -clock reg_clk -max [expr {3000 - $register_port}] $register_outputs
+set_output_delay -clock reg_clk -min [expr {0 - $register_port}] $register_outputs
+set_input_delay -clock reg_clk -max [expr {$register_port + 3000}] -add_delay [get_ports scan_en]
+set_input_delay -clock reg_clk -min [expr {$register_port + 0}] -add_delay [get_ports scan_en]
 
 # reg_clk and clk are asynchronous. The request, acknowledge and core-reset levels cross through
 # two-flop synchronizers and the address, data and read data are held while they do, so every
