@@ -61,7 +61,7 @@ proc report_clocks { stem } {
   lassign [cell_area] area hold
   puts [format "%s: top cell area %.0f um2, hold buffers %.0f um2 (%.1f%%)" $stem $area $hold \
     [expr { 100.0 * $hold / $area }]]
-  foreach corner $::env(CORNERS) {
+  foreach corner $::top_scenes {
     set report [open $::env(REPORTS_DIR)/${stem}_$corner.rpt w]
     foreach clock {clk reg_clk} {
       set times {}

@@ -1,9 +1,10 @@
 # the stock repair after global routing is replaced: the port budgets are set
 # again from the mean arrival on the global routes first, so that the
 # reference register is the one that sign-off picks on the routed top
-set ::clock_tree_built 1
-source $::env(TOP_SDC_FILE)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] modes.tcl]
+define_corner_modes
+estimate_parasitics -global_routing
+read_corner_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 
@@ -26,7 +27,7 @@ write_guides $::env(RESULTS_DIR)/route.guide
 
 source [file join [file dirname [info script]] clock_report.tcl]
 report_clocks 5_clock
-foreach corner $::env(CORNERS) {
+foreach corner $::top_scenes {
   set report $::env(REPORTS_DIR)/5_1_grt_timing_$corner.rpt
   report_checks -path_delay max -scenes $corner -group_path_count 10 \
     -endpoint_path_count 1 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 1 > $report
