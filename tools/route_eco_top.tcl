@@ -2,12 +2,13 @@
 # step, on extracted parasitics
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
-# the port budgets count from the mean arrival on the routed tree
+# the port budgets count from the mean arrival on the routed tree, at each
+# corner in a mode of its own (flow/top/modes.tcl)
 set extraction [list -ext_model_file $::env(RCX_RULES)]
+source $::env(TOP_MODES_TCL)
+define_corner_modes
 extract_parasitics -for_timing {*}$extraction
-set ::clock_tree_built 1
-source $::env(TOP_SDC_FILE)
-set_propagated_clock [all_clocks]
+read_corner_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 
 # a repeater halfway between the driver and each load pin near or over the
