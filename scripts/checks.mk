@@ -96,7 +96,7 @@ POWER_SLICES := $(foreach slice,0 1 2 3 4 5 6 7,u_slice$(slice):sustained_slice$
 IDLE_POWER_SLICE = $(IDLE_POWER) rse_slice $(POWER_BUILD)/slice $(POWER_BENCH) $(POWER_DUT) "$(POWER_SLICES)" \
   "$(SLICE_STAGES)" constraints/rse_slice.func.sdc "$(call checks_libs,SS) $(POWER_SRAM_LIBS)"
 IDLE_POWER_TOP = $(IDLE_POWER) rse_top $(POWER_BUILD)/top $(POWER_BENCH) $(POWER_DUT) rse_top:sustained_top \
-  "$(TOP_STAGES)" constraints/rse_top.func.sdc "$(call checks_libs,SS) $(TOP_VIEWS)/rse_slice.lib"
+  "$(TOP_STAGES)" constraints/rse_top.func.sdc "$(call checks_libs,SS) $(abspath $(SLICE_VIEWS))/rse_slice_ss.lib"
 
 idle-power: $(POWER_BENCH)
 	@status=0; \
@@ -147,7 +147,7 @@ define flat_run
 	[ -f $$slice_netlist ] || { echo "flat_timing: FAIL no routed slice netlist"; exit 1; }; \
 	if [ -z "$$top_spef" ]; then echo "flat_timing: the top is not routed; its parasitics are estimated from the placement"; status=1; fi; \
 	FLAT_STEP=prepare FLAT_OUTPUT=$(1) FLAT_TOP_DATABASE=$$database FLAT_TOP_SPEF=$$top_spef \
-	  FLAT_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLAT_LIBS="$(call checks_libs,SS) $(TOP_VIEWS)/rse_slice.lib" \
+	  FLAT_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLAT_LIBS="$(call checks_libs,SS) $(FLAT_VIEWS)/rse_slice_ss.lib" \
 	  $(FLAT_TIMING) > $(1)/prepare.log 2>&1 || { tail -20 $(1)/prepare.log; echo "flat_timing: FAIL the top netlist was not written"; exit 1; }; \
 	clock_tree=0; case $$(basename $$database) in 4_*|5_*|6_*) clock_tree=1;; esac; \
 	for corner in ss ff; do \

@@ -27,8 +27,8 @@ if { $stage ni {cts grt route final} } {
 }
 puts "clock_report: $level reached $stage, reading [file tail $database]"
 
-if { ![info exists ::env(CORNERS)] || "slow" ni $::env(CORNERS) || "fast" ni $::env(CORNERS) } {
-  give_up "the flow's settings give no slow and fast corner (CORNERS)"
+if { ![info exists ::env(SLOW_LIB_FILES)] || ![info exists ::env(FAST_LIB_FILES)] } {
+  give_up "the flow's settings give no slow and fast libraries (SLOW_LIB_FILES, FAST_LIB_FILES)"
 }
 define_corners SS FF
 foreach file $::env(SLOW_LIB_FILES) {
@@ -39,8 +39,12 @@ foreach file $::env(FAST_LIB_FILES) {
 }
 read_db $database
 
+# the clocks are what this report reads; port budgets that count from the
+# mean arrival as a number take the slow corner's, as they are not timed here
 set ::clock_tree_built 1
+set ::port_scene SS
 read_sdc $::env(CLOCK_SDC)
+unset ::port_scene
 set_propagated_clock [all_clocks]
 
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -49,7 +49,8 @@ if { $::env(FLAT_STEP) eq "reference" } {
   foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     set words [at_mean_arrival $clock]
     if { [dict exists $words -reference_pin] } {
-      puts $channel "$clock [get_full_name [dict get $words -reference_pin]]"
+      puts $channel "$clock reference [get_full_name [dict get $words -reference_pin]]"
+      puts $channel "$clock mean [mean_clock_arrival $clock]"
     }
   }
   close $channel
@@ -57,7 +58,8 @@ if { $::env(FLAT_STEP) eq "reference" } {
 }
 
 # the constraints as read, with each at_mean_arrival replaced by the register
-# that the reference step chose; files that they source are written in
+# that the reference step chose, and each mean_arrival by the mean that it
+# took; files that they source are written in
 proc fixed_reference { file references } {
   set lines {}
   set channel [open $file r]
@@ -66,8 +68,11 @@ proc fixed_reference { file references } {
       lappend lines {*}[fixed_reference $included $references]
       continue
     }
-    dict for { clock pin } $references {
-      set line [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $line]
+    dict for { clock taken } $references {
+      set pin [dict get $taken reference]
+      set mean [dict get $taken mean]
+      set line [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]" \
+        "\[mean_arrival $clock\]" $mean] $line]
     }
     lappend lines $line
   }
@@ -78,7 +83,8 @@ set references {}
 if { $::env(FLAT_CLOCK_TREE) } {
   set channel [open $output/${corner}_${mode}.reference r]
   foreach line [split [string trim [read $channel]] \n] {
-    dict set references {*}$line
+    lassign $line clock kind value
+    dict set references $clock $kind $value
   }
   close $channel
   if { [dict size $references] == 0 } {
@@ -90,8 +96,8 @@ set sdc $output/${corner}_${mode}.sdc
 set channel [open $sdc w]
 puts $channel [join [fixed_reference $::env(FLAT_SDC) $references] \n]
 close $channel
-dict for { clock pin } $references {
-  puts "flat_timing: $clock counts from $pin"
+dict for { clock taken } $references {
+  puts "flat_timing: $clock counts from [dict get $taken reference], mean [format %.1f [dict get $taken mean]] ps"
 }
 
 foreach library $::env(FLAT_LIBS) {
@@ -112,10 +118,13 @@ foreach slice $slices {
   read_spef -path $slice $::env(FLAT_SLICE_SPEF)
 }
 
-# the clock helpers of the constraints propagate the clocks once the tree
-# is built; before that every clock, the slices' included, stays ideal
+# clocks are propagated once the tree is built; before that every clock, the
+# slices' included, stays ideal
 set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
 read_sdc $sdc
+if { $::env(FLAT_CLOCK_TREE) } {
+  set_propagated_clock [all_clocks]
+}
 
 # the slice's own derates on its macros hold in the flat view too
 set channel [open $::env(FLAT_SLICE_SDC) r]

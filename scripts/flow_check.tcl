@@ -72,15 +72,13 @@ puts "flow_check: $level reached $stage, checking [file tail $database]"
 
 # libraries by corner
 set corners {}
-if { [info exists ::env(CORNERS)] && $::env(CORNERS) ne "" } {
-  foreach corner $::env(CORNERS) {
-    switch -- $corner {
-      slow { dict set corners SS $::env(SLOW_LIB_FILES) }
-      fast { dict set corners FF $::env(FAST_LIB_FILES) }
-    }
-  }
+if { [info exists ::env(SLOW_LIB_FILES)] && $::env(SLOW_LIB_FILES) ne "" } {
+  dict set corners SS $::env(SLOW_LIB_FILES)
 } elseif { $::env(CORNER) eq "WC" } {
   dict set corners SS $::env(LIB_FILES)
+}
+if { [info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne "" } {
+  dict set corners FF $::env(FAST_LIB_FILES)
 }
 if { ![dict exists $corners SS] } {
   error_out "the flow's settings give no slow corner"
@@ -90,10 +88,11 @@ if { $tree_built && ![dict exists $corners FF] } {
   error_out "the clock tree is built but the flow's settings give no fast corner for hold"
   stop_here
 }
-define_corners {*}[dict keys $corners]
+# every library is read into the one default scene; each mode and corner gets
+# a scene of its own with that corner's libraries alone further down
 dict for { corner files } $corners {
   foreach file $files {
-    read_liberty -corner $corner $file
+    read_liberty $file
   }
 }
 
@@ -294,42 +293,89 @@ if { ![file readable $report] } {
   }
 }
 
-# constraints by mode; the port budgets follow the mean clock arrival once the tree exists
-set ::clock_tree_built $tree_built
+# one timing mode and scene for each mode and corner, named MODE_CORNER, each
+# with that corner's libraries: the top's port budgets count from the mean
+# clock arrival as a number, which differs between corners. The first names
+# replace mode default and scene default
 set scenes {}
-set not_found {}
-set first_mode ""
 foreach { mode sdc } $::env(FLOW_CHECK_MODES) {
-  if { ![file readable $sdc] } {
-    error_out "can't read $sdc"
-    continue
-  }
-  if { [catch { tee -variable text [list read_sdc -mode $mode $sdc] } message] } {
-    error_out "$sdc: $message"
-    continue
-  }
-  foreach line [split $text \n] {
-    if { [regexp {^\[WARNING STA-[0-9]+\] .*not found} $line] } {
-      lappend not_found "$mode: $line"
-    }
-  }
-  if { $first_mode eq "" } {
-    set first_mode $mode
-    set_mode $mode
-    foreach corner [dict keys $corners] {
-      dict set scenes $mode $corner $corner
-    }
-  } else {
-    foreach corner [dict keys $corners] {
-      define_scene ${mode}_$corner -mode $mode -liberty [dict get $corners $corner]
-      dict set scenes $mode $corner ${mode}_$corner
-    }
-  }
-  if { $tree_built } {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
+  foreach corner [dict keys $corners] {
+    set name ${mode}_$corner
+    set_mode $name
+    define_scene $name -mode $name -liberty [dict get $corners $corner]
+    dict set scenes $mode $corner $name
   }
 }
+
+# parasitics for the stage, in every scene; read or estimated again once the
+# constraints are in, so that their loads count
+source $::env(PLATFORM_DIR)/setRC.tcl
+switch -- $stage {
+  place - cts {
+    set parasitics "placement estimate"
+  }
+  grt {
+    set parasitics "global route estimate"
+  }
+  default {
+    set spef $::env(RESULTS_DIR)/6_final.spef
+    if { $stage eq "final" && [file exists $spef] && [file mtime $spef] >= [file mtime $database] } {
+      set parasitics "extracted, [file tail $spef]"
+    } else {
+      set spef $out/$level.spef
+      extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+      write_spef $spef
+      set parasitics "extracted here"
+    }
+  }
+}
+proc stage_parasitics {} {
+  global stage spef
+  switch -- $stage {
+    place - cts { estimate_parasitics -placement }
+    grt { estimate_parasitics -global_routing }
+    default { read_spef $spef }
+  }
+}
+stage_parasitics
+
+# constraints of each mode, read for each corner; the port budgets follow the
+# mean clock arrival once the tree exists
+set ::clock_tree_built $tree_built
+set not_found {}
+set unread {}
+dict for { mode by_corner } $scenes {
+  set sdc [dict get $::env(FLOW_CHECK_MODES) $mode]
+  if { ![file readable $sdc] } {
+    error_out "can't read $sdc"
+    lappend unread $mode
+    continue
+  }
+  dict for { corner name } $by_corner {
+    set ::port_scene $name
+    if { [catch { tee -variable text [list read_sdc -mode $name $sdc] } message] } {
+      error_out "$sdc at $corner: $message"
+      lappend unread $mode
+      break
+    }
+    if { $corner eq "SS" } {
+      foreach line [split $text \n] {
+        if { [regexp {^\[WARNING STA-[0-9]+\] .*not found} $line] } {
+          lappend not_found "$mode: $line"
+        }
+      }
+    }
+    if { $tree_built } {
+      set_mode $name
+      set_propagated_clock [all_clocks]
+    }
+  }
+}
+unset -nocomplain ::port_scene
+foreach mode [lsort -unique $unread] {
+  dict unset scenes $mode
+}
+stage_parasitics
 if { ![dict size $scenes] } {
   error_out "no mode's constraints could be read"
 } elseif { [llength $not_found] } {
@@ -344,7 +390,7 @@ if { ![dict size $scenes] } {
 # unconstrained endpoints
 set unconstrained {}
 foreach mode [dict keys $scenes] {
-  set_mode $mode
+  set_mode [dict get $scenes $mode SS]
   set report $out/${level}_unconstrained_$mode.txt
   check_setup -verbose -unconstrained_endpoints > $report
   set channel [open $report r]
@@ -383,30 +429,6 @@ if { ![dict size $scenes] } {
   result unconstrained "" "no unconstrained endpoint in [join [dict keys $scenes] {, }]"
 }
 
-# parasitics for the stage
-source $::env(PLATFORM_DIR)/setRC.tcl
-switch -- $stage {
-  place - cts {
-    estimate_parasitics -placement
-    set parasitics "placement estimate"
-  }
-  grt {
-    estimate_parasitics -global_routing
-    set parasitics "global route estimate"
-  }
-  default {
-    set spef $::env(RESULTS_DIR)/6_final.spef
-    if { $stage eq "final" && [file exists $spef] && [file mtime $spef] >= [file mtime $database] } {
-      set parasitics "extracted, [file tail $spef]"
-    } else {
-      set spef $out/$level.spef
-      extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-      write_spef $spef
-      set parasitics "extracted here"
-    }
-    read_spef $spef
-  }
-}
 puts "flow_check: parasitics $parasitics"
 
 # slack: setup at SS, hold at SS and, once the tree is built, at FF
@@ -420,9 +442,9 @@ set setup {}
 set hold {}
 set untimed {}
 foreach mode [dict keys $scenes] {
-  set_mode $mode
   foreach { delay corner } $checks {
     set scene [dict get $scenes $mode $corner]
+    set_mode $scene
     set worst [sta::worst_slack -$delay -corner $scene]
     set total [sta::total_negative_slack -$delay -corner $scene]
     set label [expr { $delay eq "max" ? "setup" : "hold" }]
