@@ -13,10 +13,8 @@ TOP_LOGS := $(TOP_WORK)/logs/asap7/rse_top/base
 TOP_VIEWS := $(abspath $(TOP_BUILD)/views)
 TOP_THREADS := 4
 
-# netlist: the synthesis result once it exists, else a trial netlist of our own
-TOP_SYNTH_NETLIST := $(BUILD)/synth/rse_top/synth.v
-TOP_TRIAL_NETLIST := $(TOP_BUILD)/trial/synth.v
-TOP_NETLIST ?= $(if $(wildcard $(TOP_SYNTH_NETLIST)),$(TOP_SYNTH_NETLIST),$(TOP_TRIAL_NETLIST))
+# netlist: the synthesis result, made by synthesis.mk
+TOP_NETLIST ?= $(BUILD)/synth/rse_top/synth.v
 TOP_SDC ?= constraints/rse_top.func.sdc
 TOP_SDC_SOURCES := $(TOP_SDC) constraints/rse_top.sdc
 
@@ -63,7 +61,7 @@ top-stamps-force:
 $(TOP_STAMPS)/views.hash: top-stamps-force $(TOP_SLICE_VIEWS)/rse_slice.lef
 	$(call top_stamp,views,$(TOP_SLICE_SOURCES),,$(TOP_SLICE_SOURCES))
 
-$(TOP_STAMPS)/synth.hash: top-stamps-force
+$(TOP_STAMPS)/synth.hash: top-stamps-force $(TOP_NETLIST)
 	$(call top_stamp,synth,$(TOP_NETLIST) $(TOP_SDC_SOURCES) $(TOP_CELLS) $(TOP_DONT_USE_LIST),DESIGN_NAME|CORNER|CORNERS|SLOW_LIB_FILES|FAST_LIB_FILES|ASAP7_USE_VT|ADDITIONAL_LEFS|ADDITIONAL_LIBS,$(TOP_NETLIST))
 
 $(TOP_STAMPS)/floorplan.hash: top-stamps-force
@@ -102,7 +100,7 @@ $(TOP_STAMPS)/grt.hash: top-stamps-force
 $(TOP_STAMPS)/route.hash: top-stamps-force
 	$(call top_stamp,route,tools/route_eco_top.tcl,PRE_DETAIL_ROUTE_TCL|POST_DETAIL_ROUTE_TCL|DETAILED_ROUTE_[A-Z_]+|FILL_CELLS,)
 
-$(TOP_STAMPS)/final.hash: top-stamps-force
+$(TOP_STAMPS)/final.hash: top-stamps-force $(TOP_SLICE_GDS)
 	$(call top_stamp,final,$(TOP_FLOW)/final_rc.tcl $(TOP_FLOW)/report_final.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_SLICE_GDS),PRE_FINAL_REPORT_TCL|POST_FINAL_REPORT_TCL|ADDITIONAL_GDS|USE_FILL,)
 
 # slice views
@@ -115,14 +113,6 @@ $(TOP_VIEWS)/rse_slice.lef: $(TOP_STAMPS)/views.hash
 $(TOP_VIEWS)/rse_slice_slow.lib $(TOP_VIEWS)/rse_slice_fast.lib: $(TOP_VIEWS)/rse_slice.lef
 
 top-views: $(TOP_VIEWS)/rse_slice.lef
-
-# trial netlist, with the slice as a black box
-$(TOP_TRIAL_NETLIST): tools/synth.tcl $(TOP_SDC_SOURCES) $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) $(TOP_CELLS)
-	@mkdir -p $(@D)
-	gatesyn --run-record $(@D)/run.json tools/synth.tcl rse_top $(@D) $(BUILD)/cells "RVT LVT SLVT" \
-		"CONTAINERS=16" "rse_slice" constraints/rse_top.sdc $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) \
-		> $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
-	@grep -E '^(cells|registers|area) ' $(@D)/results.txt
 
 top-netlist: $(TOP_NETLIST)
 
@@ -194,7 +184,7 @@ TOP_LEVEL_VIEWS := $(abspath $(TOP_BUILD)/level_views)
 TOP_SLICE_CORNER_LIBS := SS $(abspath $(TOP_SLICE_VIEWS))/rse_slice_ss.lib \
 	TT $(abspath $(TOP_SLICE_VIEWS))/rse_slice_tt.lib FF $(abspath $(TOP_SLICE_VIEWS))/rse_slice_ff.lib
 
-$(TOP_STAMPS)/level_views.hash: top-stamps-force
+$(TOP_STAMPS)/level_views.hash: top-stamps-force $(TOP_SLICE_VIEWS)/rse_slice.lef
 	$(call top_stamp,level_views,flow/views.tcl $(TOP_SLICE_VIEWS)/rse_slice_tt.lib,,)
 
 $(TOP_LEVEL_VIEWS)/rse_top.lef: $(TOP_STAMPS)/level_views.hash $(TOP_FINAL)/rse_top.gds
