@@ -47,7 +47,7 @@ signoff-slice: slice-views
 signoff-top: signoff-slice top-final
 	signoff run signoff/rse_top.toml -j 8 $(SIGNOFF_ARGS)
 
-signoff: signoff-top flow-check scan-sim idle-power flat-timing clock-report xcheck
+signoff: signoff-top flow-check scan-sim idle-power flat-timing clock-report xcheck lef-pins
 
 # hand-off views, the census of each routed netlist with the approved list it
 # was judged against, and a manifest; HANDOFF_RUN names the run in the manifest.

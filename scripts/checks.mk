@@ -226,3 +226,35 @@ hold-table:
 	@cat $(HOLD_BUILD)/hold_table.txt
 	@echo
 	@cat $(HOLD_BUILD)/cells.txt
+
+# pins of each level's abstract LEF against the pin sides and layers of its
+# floorplan targets
+LEF_PINS_BUILD := $(BUILD)/lefpins
+LEF_PINS = LEF_PINS_TECH=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(LAYOUT_TOOL) -no_init -exit scripts/lef_pins.tcl
+
+.PHONY: lef-pins lef-pins-fault
+
+lef-pins: slice-views top-level-views
+	@mkdir -p $(LEF_PINS_BUILD)
+	@status=0; \
+	LEF_PINS_DESIGN=rse_slice LEF_PINS_LEF=$(SLICE_VIEWS)/rse_slice.lef LEF_PINS_TARGETS=flow/slice/targets.tcl \
+	  LEF_PINS_REPORT=$(LEF_PINS_BUILD)/rse_slice.txt $(LEF_PINS) > $(LEF_PINS_BUILD)/rse_slice.log 2>&1 || status=1; \
+	LEF_PINS_DESIGN=rse_top LEF_PINS_LEF=$(TOP_LEVEL_VIEWS)/rse_top.lef LEF_PINS_TARGETS=flow/top/targets.tcl \
+	  LEF_PINS_REPORT=$(LEF_PINS_BUILD)/rse_top.txt $(LEF_PINS) > $(LEF_PINS_BUILD)/rse_top.log 2>&1 || status=1; \
+	for level in rse_slice rse_top; do \
+	  [ -f $(LEF_PINS_BUILD)/$$level.txt ] || { tail -5 $(LEF_PINS_BUILD)/$$level.log; echo "lef-pins: FAIL $$level wrote no report"; exit 1; }; \
+	  cat $(LEF_PINS_BUILD)/$$level.txt; done; \
+	if [ $$status != 0 ]; then echo "lef-pins: FAIL"; exit 1; fi; echo "lef-pins: PASS"
+
+# the slice's clk moved to the outer edge in a copy of its LEF must fail
+lef-pins-fault: slice-views
+	@mkdir -p $(LEF_PINS_BUILD)/fault
+	@awk '/^  PIN clk$$/ { pin = 1 } pin && /^ *RECT / { $$3 = 130.642; $$5 = 130.68 } { print } /^  END clk$$/ { pin = 0 }' \
+	  $(SLICE_VIEWS)/rse_slice.lef > $(LEF_PINS_BUILD)/fault/rse_slice.lef
+	@if LEF_PINS_DESIGN=rse_slice LEF_PINS_LEF=$(LEF_PINS_BUILD)/fault/rse_slice.lef LEF_PINS_TARGETS=flow/slice/targets.tcl \
+	  LEF_PINS_REPORT=$(LEF_PINS_BUILD)/fault/rse_slice.txt $(LEF_PINS) > $(LEF_PINS_BUILD)/fault/rse_slice.log 2>&1; then \
+	  echo "lef-pins-fault: the moved clk passed"; exit 1; fi
+	@grep -q "off target: clk on north, not on the south edge" $(LEF_PINS_BUILD)/fault/rse_slice.txt || \
+	  { echo "lef-pins-fault: failed for another reason"; cat $(LEF_PINS_BUILD)/fault/rse_slice.log; exit 1; }
+	@echo "lef-pins-fault: refused as expected"
