@@ -166,7 +166,7 @@ define flat_run
 	      FLAT_CLOCK_TREE=$$clock_tree FLAT_SDC=$(FLAT_SDC_DIR)/rse_top.$$mode.sdc FLAT_SLICE_SDC=constraints/rse_slice.sdc \
 	      $(FLAT_TIMING) > $(1)/$${corner}_$$mode.log 2>&1 \
 	      || { tail -20 $(1)/$${corner}_$$mode.log; echo "flat_timing: FAIL $$corner $$mode did not run"; exit 1; }; \
-	    grep '^flat_timing: .* counts from ' $(1)/$${corner}_$$mode.log | sed "s/^flat_timing: /flat_timing: $$corner $$mode /"; \
+	    grep -E '^flat_timing: (.* counts from |boundary )' $(1)/$${corner}_$$mode.log | sed "s/^flat_timing: /flat_timing: $$corner $$mode /"; \
 	    line=$$(tr '\n' ' ' < $(1)/$${corner}_$$mode.txt); \
 	    echo "flat_timing: $$corner $$mode $$line"; \
 	    if echo "$$line" | awk '{ for (i = 2; i <= NF; i += 2) if ($$i + 0 < 0) bad = 1 } END { exit !bad }'; then \

@@ -1,6 +1,15 @@
 set output $::env(FLAT_OUTPUT)
 file mkdir $output
 
+# worst setup or hold slack of the paths through the given pins
+proc worst_through { pins delay } {
+  set worst 1e30
+  foreach path [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack] {
+    set worst [expr { min($worst, [get_property $path slack]) }]
+  }
+  return $worst
+}
+
 # top netlist and, until the top is routed, parasitics estimated from its
 # placement; the slices are black boxes in this session
 if { $::env(FLAT_STEP) eq "prepare" } {
@@ -45,6 +54,16 @@ if { $::env(FLAT_STEP) eq "reference" } {
   }
   set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
   read_sdc $::env(FLAT_SDC)
+  if { $::env(FLAT_CLOCK_TREE) } {
+    set_propagated_clock [all_clocks]
+  }
+  # the slices' boundary as their timing views give it, for the flat session
+  # to compare
+  set boundary [get_pins -of_objects [get_cells u_slice*]]
+  set channel [open $output/${corner}_${mode}.views w]
+  puts $channel "setup [worst_through $boundary max]"
+  puts $channel "hold [worst_through $boundary min]"
+  close $channel
   set channel [open $output/${corner}_${mode}.reference w]
   foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     set words [at_mean_arrival $clock]
@@ -146,6 +165,17 @@ report_checks -path_delay max -through $boundary -group_path_count 5 -fields {sl
 report_checks -path_delay min -through $boundary -group_path_count 5 -fields {slew cap} -digits 1 >> $report
 report_checks -path_delay max -group_path_count 3 -digits 1 >> $report
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+
+# the same boundary flat, against the slices' timing views
+set channel [open $output/${corner}_${mode}.views r]
+set views [string trim [read $channel]]
+close $channel
+foreach delay {max min} label {setup hold} {
+  set flat [worst_through $boundary $delay]
+  set model [dict get $views $label]
+  puts [format "flat_timing: boundary %s flat %.1f ps, with the slices' views %.1f ps, flat minus views %+.1f ps" \
+    $label $flat $model [expr { $flat - $model }]]
+}
 
 set summary [open $output/${corner}_${mode}.txt w]
 foreach {name value} [list setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns] {
