@@ -39,6 +39,13 @@ include ``scripts/checks.mk`` after the layout and testbench includes.
        behind a clock gate
      - ``make flow-check-fault``, ``tests/cases/flow_check_macro_overlap.def``;
        ``make check-census``, ``tests/cases/census_removed_cell.v``
+   * - LEF pins
+     - ``make lef-pins``
+     - every signal pin of each level's abstract LEF on the edge and layers
+       that the floorplan targets give its port, supply pins on the supply
+       layer
+     - ``make lef-pins-fault``, the slice's LEF with ``clk`` moved to the
+       outer edge
    * - four-state reset
      - ``make xcheck``
      - no control output of the top or of any slice is unknown in reset or in
@@ -135,14 +142,39 @@ top's parasitics and the slice's read under each copy with ``read_spef -path``,
 in one session for each corner and mode: SS and FF, each in ``func`` and
 ``shift`` from the top's sign-off constraints. The kit has one extraction rule
 set, so the top's one extraction serves both corners, and the slice's views of
-each corner carry the same parasitics. The slice's macro derates from its own constraints are applied as
-well. Clocks are propagated once the top has a clock tree and ideal before.
-Each session reports setup and hold WNS and TNS, the five worst paths of each
-group through a slice's pins, and the three worst paths overall. The check
-fails on negative slack, and it also fails, after printing its figures, while
-the top's parasitics are estimated or while the slice's views are older than
-its final database. Crosstalk, signal integrity and the register port's crossings are
-left to sign-off, which times each level alone.
+each corner carry the same parasitics. The slice's macro derates from its own
+constraints are applied as well. Clocks are propagated once the top has a
+clock tree and ideal before.
+
+The top's port budgets count from the mean clock arrival at the top's own
+registers, as in the top's sign-off, where each slice is a macro; flat, the
+slices' flops would join that mean. A first session for each corner and mode
+therefore loads the top with the slices' timing views, as sign-off does, and
+takes the mean arrival and the register nearest it; the flat session reads the
+constraints with those in place of the helpers that compute them, and prints
+them. The first session also gives the worst setup and hold slack through the
+slices' pins with the views, which the flat session compares with its own.
+
+Each session reports setup and hold WNS and TNS, the boundary comparison, the
+five worst paths of each group through a slice's pins, and the three worst
+paths overall. The check fails on negative slack, and it also fails, after
+printing its figures, while the top's parasitics are estimated or while the
+slice's views are older than its final database. The boundary comparison has
+no bar of its own here; the margin for it is in Specification, Port budgets.
+Crosstalk, signal integrity and the register port's crossings are left to
+sign-off, which times each level alone.
+
+LEF pins
+--------
+
+``scripts/lef_pins.tcl`` reads the technology LEF and a level's abstract LEF
+(the slice's from its views, the top's from its own hand-off views) into the
+layout tool, and classifies every pin shape of the macro by the edge it
+touches and its layer. Each signal pin must touch only the edge that the
+level's floorplan targets (``flow/slice/targets.tcl``, ``flow/top/targets.tcl``,
+the same that the floorplan check holds the placed database to) give its port,
+on their signal layers, and each supply pin must lie on the supply layer. The
+report counts pins by edge and layer.
 
 Results
 -------

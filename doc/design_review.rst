@@ -8,8 +8,8 @@ concrete case, with the change made to the specification and the test or run tha
 covers it. Rows 1 to 10 come from the first review and rows 11 to 15 from the
 second. Rows 16 to 21 come from a review of the top's power grid after it was
 sized again from the current, with the same inputs and the routed run's drop
-analysis. Bench runs are named by their run name, and the models run with
-``make model``.
+analysis. Row 22 comes from the hold table of the routed top. Bench runs are
+named by their run name, and the models run with ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +218,17 @@ analysis. Bench runs are named by their run name, and the models run with
      - minor
      - Texts corrected in Specification and Integration notes.
      - read against the DEF of routed run 19
+   * - 22
+     - The port budgets counted from a reference register, whose 5% early and
+       late derates the timer does not credit back against the capturing
+       register's. On the top's 390 ps tree at FF that made the intake and
+       gather head registers need 66 and 48 ps of hold buffering on average,
+       and hold buffers took 12.82% of the top's cell area (routed run 22)
+       against 7%.
+     - moderate
+     - The top counts its budgets from the mean clock arrival as a number at
+       each corner, and its flow times each corner in a mode of its own from
+       the clock tree on (Specification, Port budgets). The slice, with a
+       240 ps tree, keeps the reference register.
+     - hold table and flow check on routed run 23 (4.10%); the top's
+       sign-off run

@@ -42,13 +42,19 @@ is kept in the repository.
      - ``func`` and ``shift``
      - ``func`` and ``shift``
    * - cell census
-     - yes
-     - yes
+     - yes, against the approved list of the same build
+     - yes, against the approved list of the same build
+
+``make handoff`` puts these in ``build/handoff``, with the approved list and
+the cell table that the census read (``cells/``) and ``MANIFEST.tsv``, which
+gives every file's size, SHA-256, the commit that the build came from and the
+run that made it.
 
 The SDC of each mode sources the level's common file by its path in the
 repository (``constraints/``) and the sign-off command's ``sdc.tcl``, whose
-``at_mean_arrival`` counts the port budgets from the mean clock arrival at
-the level's registers; ``make handoff`` copies the three files of each level
+helpers count the port budgets from the mean clock arrival at the level's
+registers (section Port budgets); ``make handoff`` copies the three files of
+each level
 side by side. The timing models were written from the common file without
 its driving cell, one corner to a session.
 
@@ -109,6 +115,53 @@ Pins
      - none
      -
 
+The hand-off LEF of each level has its pins as below (``make lef-pins``,
+which holds every pin to the edge and layers that the floorplan targets give
+its port, on the views of the release build).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins on M3
+     - Pins on M4
+     - Pins on M5
+     - Pins on M6
+   * - ``rse_top``
+     - west
+     - \-
+     - LEF_TOP_WEST_M4
+     - \-
+     - LEF_TOP_WEST_M6
+   * - ``rse_top``
+     - north
+     - LEF_TOP_NORTH_M3
+     - \-
+     - LEF_TOP_NORTH_M5
+     - \-
+   * - ``rse_top``
+     - south
+     - LEF_TOP_SOUTH_M3
+     - \-
+     - LEF_TOP_SOUTH_M5
+     - \-
+   * - ``rse_slice``
+     - north (outer edge in R0)
+     - LEF_SLICE_NORTH_M3
+     - \-
+     - LEF_SLICE_NORTH_M5
+     - \-
+   * - ``rse_slice``
+     - south (inner edge in R0)
+     - LEF_SLICE_SOUTH_M3
+     - \-
+     - LEF_SLICE_SOUTH_M5
+     - \-
+
+The top's supply pins are its ``VDD`` and ``VSS`` pads on M9, the slice's its
+M6 straps.
+
 Slice G spans the die from 60 + 193G um to 243 + 193G um from the west edge
 for G = 0 to 3, and from 60 + 193(G - 4) um to 243 + 193(G - 4) um for G = 4
 to 7 (planned). The parser group's wiring should meet its pins within that
@@ -165,7 +218,12 @@ Clocks and resets
 
 Both resets are synchronized inside the block, and both clocks must run while
 a reset is low for the minimum to hold. What each reset alone does is given
-in Interface, section Resets. The timing models treat every input as driven
+in Interface, section Resets. The chip must keep three rules: each reset low
+for at least 20 ns with its clock running; the pipe's parser groups reset by
+the same ``rst_n``, so that they forget every handle that they hold and none
+issued before the reset returns after it; and a register-port master that
+keeps to the four-phase handshake of Interface, section Register port,
+across either reset. The timing models treat every input as driven
 by a ``BUFx4_ASAP7_75t_R`` and every output as loaded with 5 fF.
 
 Scan
@@ -197,7 +255,13 @@ Port budgets
 
 A budget is the time on the far side of the pin, from the launching clock
 edge to the pin for an input and from the pin to the capturing edge for an
-output, in both directions. Setup and hold uncertainty are 30 ps and 8 ps.
+output, in both directions. Each counts from the mean clock arrival at the
+level's own registers, and the minimum input and output delay is 0 ps: the
+chip's side must hold each input at least until that mean arrival and may
+change it from then on. Setup and hold uncertainty are 30 ps and 8 ps. The
+top takes the mean as a number at each corner (the constraints'
+``mean_clock_arrival``), the slice from the register nearest it
+(``at_mean_arrival``), for the reason given in Specification, Port budgets.
 
 .. list-table::
    :header-rows: 1

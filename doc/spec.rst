@@ -969,6 +969,30 @@ arbiter decision. The slice's side of a ``pg_`` pin has 467 ps. The early
 sign-off timing checks each level against these budgets, and flat timing
 across the levels confirms the split.
 
+Every budget counts from the mean clock arrival at the level's own registers,
+the minimum input and output delays being 0 ps. The top's registers are its
+own flip-flops; a slice's pins count by its timing model, and its flops are
+not among them. The top takes the mean as a number at each corner; the slice
+counts from the register whose arrival lies nearest the mean. The two agree
+at the nominal arrival, but a reference register brings its own 5% early and
+late derates, which the timer does not credit back against those of the
+capturing register. On a tree of 350 to 630 ps that costs a port path about
+10% of the latency in hold: on routed run 22, with the reference register at
+the top, the intake and gather head registers needed 66 and 48 ps of hold
+buffering on average, and hold buffers took 12.82% of the top's cell area
+(see the record Top hold buffering by interface). Counted from the number,
+the top's share is 4.10% on run 23. The slice's tree is about 240 ps at SS
+and 140 ps at FF, where the reference costs about 14 ps at FF, and its hold
+buffers stay at 5.1%. One mode holds one number for all its corners, so the
+layout flow times each corner of the top in a mode of its own from the clock
+tree on; sign-off times one corner a session.
+
+The slice's timing views stand for its netlist in the top's runs. They may
+be optimistic at the slice's pins by at most 5 ps, the hold margin to which
+the top's flow repairs. Flat timing of the top with the eight routed slices
+compares the worst setup and hold slack through the slices' pins, flat and
+with the views, at SS and FF in both modes (Checks, Flat timing).
+
 Static IR drop
 ~~~~~~~~~~~~~~
 

@@ -235,6 +235,33 @@ figure. Each run has a record beside this page.
      - \-
      - 0
      - 8,582
+   * - slice-route-4
+     - slice
+     - final, two modes from the tree on, reset input delay
+     - +23.4 (sign-off timing +32.6)
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 9,155 (hold buffers 5.10%)
+   * - top-route-23
+     - top
+     - final, budgets from the mean as a number, a mode per corner
+     - +51.5
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 7,695 (hold buffers 4.10%)
+   * - top-hold-2
+     - top
+     - hold table on top-route-22 and top-route-23 (measurement)
+     - \-
+     - \-
+     - +5.1 on run 23
+     - \-
+     - \-
+     - 315 in hold buffers on run 23, 1,100 on run 22
 
 Records
 -------

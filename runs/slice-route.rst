@@ -97,3 +97,30 @@ to its pin (3,452 of them), and the repair after placement buffers the wire
 behind it. The rebuilt slice: setup +25.2 ps and hold +1.3 ps in the flow,
 +31.9 ps and +1.2 ps at sign-off; no slice pin is over the limit in the top's
 runs 13 to 16. The flow takes about four minutes on four threads.
+
+Two modes and the reset's input delay (slice-route-4)
+-----------------------------------------------------
+
+From the clock tree on, the slice's flow times ``func`` and ``shift`` as two
+modes, each from its own constraints (``flow/slice/modes.tcl``), in place of
+one merged mode with ``scan_en`` free and a switch in the constraints that
+cut the ``scan_en`` to ``scan_out`` feed-through for the flow alone. ``rst_n``
+has a 0 ps input delay on ``clk``, so that the layout tool counts its
+synchronizer's first flop as constrained; the 400 ps bound and the cut hold
+check are unchanged. The slice was synthesized and laid out again; the flow
+takes about four minutes on four threads.
+
+Flow figures (slow and fast corner, each mode)::
+
+    step          func SS setup   func FF hold   shift SS setup   shift FF hold
+    clock tree    +30.5 ps        -0.6 ps        +333.8 ps        -0.6 ps
+    global route  +20.4 ps        +5.0 ps        +334.4 ps        +5.0 ps
+    routed        +23.4 ps        +2.7 ps        +335.1 ps        +3.2 ps
+
+Mean register clock arrival on the routed slice: 231.5 ps at SS, 138.9 ps at
+FF. Sign-off's timing group on this database (``signoff run --only timing``):
+setup +32.6 ps, hold +2.7 ps, 59,208 endpoints timed. The flow check passes
+with no unconstrained endpoint in either mode; census: no removed cell, SLVT
+2.21% of instances, hold buffers 5.10% of cell area, 99.58% of flops behind
+a clock gate. The whole sign-off of this layout is in the record of the
+slice's sign-off.

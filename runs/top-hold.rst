@@ -154,5 +154,66 @@ BUFx4_ASAP7_75t_R 157.4 ps per um2, BUFx2_ASAP7_75t_R 153.4, BUFx4_ASAP7_75t_L
 5,345 BUFx4_R, the two best, and the same delay from BUFx4_R alone would
 save 16.45 um2 (13.58% to 13.42%). A better choice of cell gains little.
 
-Not run: shift mode and TT, the removal of the unneeded buffers with
-extraction again, and a sign-off run on constraints in the nominal form.
+Not run on routed run 16: shift mode and TT, and the removal of the unneeded
+buffers with extraction again.
+
+Budgets from the mean arrival as a number (routed run 23)
+---------------------------------------------------------
+
+Attempt d. The top's constraints now count every port budget from the mean
+clock arrival as a number at each corner (``mean_clock_arrival``) instead of
+from the register nearest the mean, so no reference register's derate enters
+a port path. The number differs by corner and one mode holds one number for
+all its corners, so the top's flow runs its own steps at the slow corner alone
+and, from the clock tree on, times the slow and the fast corner each as the
+one scene of a mode of its own (``flow/top/modes.tcl``). The slice is
+unchanged.
+
+First, on routed run 22, sign-off's timing group passed with the new
+constraints (slack 36 of 36, hold +2.7 ps; ``signoff run --only timing``), and
+the hold table on run 22's extraction with them found 5,191 of the 13,173 hold
+buffers unneeded and a shortfall without buffers of 24.65 ns at FF, against
+192.76 ns that the buffers supplied. Run 23 was then laid out with the new
+flow, on the slice of the two-mode flow with its reset input delay (Records,
+slice). A layout of that slice with the old constraints, made before and not
+kept, had 14.0% in hold buffers and +5.4 ps of routed setup in the flow's
+report, so the change below is the constraints' and not the slice's. Both tables below are from ``make hold-table`` at
+FF on the extraction of a sign-off timing run of the same database, with the
+constraints in the number form.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 22 (repaired to a reference register)
+     - Run 23 (repaired to the mean as a number)
+   * - hold buffers
+     - 13,173
+     - 3,755
+   * - their area, share of cell area
+     - 1,099.87 um2, 12.82%
+     - 315.18 um2, 4.10%
+   * - intake, gather head buffers
+     - 4,356, 2,714
+     - 1,713, 570
+   * - shortfall without buffers, delay supplied (FF)
+     - 24.65 ns, 192.76 ns
+     - 22.66 ns, 71.08 ns
+   * - worst hold, FF (the table's own timing)
+     - +5.0 ps
+     - +5.1 ps
+   * - flow's routed setup WNS at SS, hold at FF
+     - +26.6 ps, +5.5 ps
+     - +51.5 ps, +5.3 ps
+   * - mean register clock arrival, SS and FF
+     - 626.1 ps, 391.5 ps
+     - 549.8 ps, 353.6 ps
+
+The share falls below the 7% bar, and the spine and outputs of the slices now
+take no hold buffer at all. With fewer buffers the tree step also built a
+shorter tree (mean arrival 76 ps earlier at SS) and setup gained 25 ps. The
+remaining buffers sit where the capture register's own late derate on its
+350 ps tree (17.5 ps at FF), the 8 ps uncertainty and the library hold exceed
+the inputs' path: intake 20.10 ns and gather head 2.20 ns of the 22.66 ns.
+The whole sign-off runs of this layout are in the record of the top's
+sign-off.

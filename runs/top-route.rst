@@ -226,6 +226,32 @@ every stack in the spine, with the repair on global routes aiming 20 ps past
 zero setup slack: setup +26.6 ps, no router violation, no pin over the slew
 limit.
 
+Run 23 counts the port budgets from the mean clock arrival as a number at
+each corner, and the flow times the slow and the fast corner each in a mode
+of its own from the clock tree on (cause and before-and-after table in the
+record of the top's hold buffering). It reads the views of slice-route-4.
+
+::
+
+    step          setup SS   hold SS   hold FF   hold buffers   mean arrival SS / FF
+    clock tree    +42.2 ps   +15.7 ps  +6.4 ps   4.4%           564.3 / 364.3 ps
+    global route  +38.3 ps   +8.0 ps   -0.0 ps   4.1%           665.2 / 443.9 ps
+    routed        +51.5 ps   +14.0 ps  +5.3 ps   4.1%           549.8 / 353.6 ps
+
+The router closed with no violation and the post-route repair left no pin
+over the slew limit. The flow check passes with no listed row: no
+unconstrained endpoint in either mode, hold buffers 4.10% of cell area, SLVT
+0%, 99.43% of flops gated. Flat timing with the eight routed slices: setup
++23.4 ps at SS (a path inside ``u_slice5``, as the slice's own worst), hold
++14.0 ps at SS and +3.2 ps at FF. Through the slices' pins in ``func`` the
+flat figures lie 1.0 to 2.5 ps above those with the slices' views (setup
++53.7 against +51.5 ps at SS, hold +13.9 against +12.9 ps at FF), so the
+views are not optimistic there. In ``shift`` the flat setup through the
+pins is 122 to 193 ps below the views', on ``rst_n``'s 1.9 ns bound, which
+the flat session carries on to the synchronizer inside each slice (415 ps
+left at SS); the views end it at the slice's pin, where the slice's own
+400 ps bound takes over.
+
 Not checked in the flow: shift-mode hold on the pass-through chains beyond the
 flow's own report, IR drop (the sign-off run), DRC and LVS of the merged GDS
 (the sign-off run).
