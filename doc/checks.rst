@@ -101,7 +101,7 @@ standard-cell figure is the total less macros and pads. Each of ``u_slice0``
 to ``u_slice7`` is measured in its own window and the worst is judged, and
 the top in the rotating window. The share of flops behind a clock gate is taken from the
 cell census of the same netlist and printed with the ratio. The figures are
-estimates in these ways: the timer's propagation stands in for the real
+estimates in these ways: the timer's propagation replaces the real
 activity of combinational cells, clock tree buffers take the activity of the
 clock or of the gate above them and glitches are not counted, and the SAIF
 counts high and low time from time zero, so a duty is taken as the level at

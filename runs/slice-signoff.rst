@@ -5,7 +5,7 @@ Two whole runs of the sign-off command were made on ``rse_slice``, each with
 eight jobs and ``--record``. The first (32 minutes) judged the slice of the
 route record's final5 layout, the second (38 minutes) the slice rebuilt with
 its port buffers moved to their pins, which is the slice that the top reads.
-Both ended in SIGNOFF PASS. The second run's figures stand in
+Both ended in SIGNOFF PASS. The second run's figures are in
 ``runs/signoff.csv``, which the command writes under ``--record`` and which
 its record check compares later runs with.
 

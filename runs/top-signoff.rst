@@ -67,7 +67,7 @@ feed is a 1.6 x 4 um contact every 40 um on each 1.6 um M9 strap, with M8 at a
 20 um pitch and 0.544 um M7 straps every 10.8 um. The ground drop is 20 to
 30 mV along most of the south edge but 78 to 91 mV under the ``pg5`` port
 buffers and 47 to 63 mV under ``pg7``, which points at the rails of those
-rows rather than the mesh. Neither was changed in this run; both stand in
+rows rather than the mesh. Neither was changed in this run; both were listed in
 ``signoff/pending``.
 
 The second whole run, on the same layout with the corrected crossings and
