@@ -115,9 +115,10 @@ Pins
      - none
      -
 
-The hand-off LEF of each level has its pins as below (``make lef-pins``,
-which holds every pin to the edge and layers that the floorplan targets give
-its port, on the views of the release build).
+The hand-off LEF of each level has its pins as below: 18,473 signal pins at
+the top and 3,469 on a slice (``make lef-pins``, which holds every pin to the
+edge and layers that the floorplan targets give its port; read on the views
+of routed runs slice-route-4 and top-route-23).
 
 .. list-table::
    :header-rows: 1
@@ -131,32 +132,32 @@ its port, on the views of the release build).
    * - ``rse_top``
      - west
      - \-
-     - LEF_TOP_WEST_M4
+     - 825
      - \-
-     - LEF_TOP_WEST_M6
+     - 824
    * - ``rse_top``
      - north
-     - LEF_TOP_NORTH_M3
+     - 4,812
      - \-
-     - LEF_TOP_NORTH_M5
+     - 3,600
      - \-
    * - ``rse_top``
      - south
-     - LEF_TOP_SOUTH_M3
+     - 4,812
      - \-
-     - LEF_TOP_SOUTH_M5
+     - 3,600
      - \-
    * - ``rse_slice``
      - north (outer edge in R0)
-     - LEF_SLICE_NORTH_M3
+     - 1,203
      - \-
-     - LEF_SLICE_NORTH_M5
+     - 900
      - \-
    * - ``rse_slice``
      - south (inner edge in R0)
-     - LEF_SLICE_SOUTH_M3
+     - 784
      - \-
-     - LEF_SLICE_SOUTH_M5
+     - 582
      - \-
 
 The top's supply pins are its ``VDD`` and ``VSS`` pads on M9, the slice's its
@@ -215,6 +216,39 @@ Clocks and resets
    * - ``reg_rst_n``
      - asynchronous, active low, at least 20 ns low, independent of
        ``rst_n``
+
+The timing models give each level's clock latency from its clock pin to its
+registers, the shortest and the longest path for a sharp edge, derates
+included (hand-off views of slice-route-4 and top-route-23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model and clock
+     - SS
+     - TT
+     - FF
+   * - ``rse_top``, ``clk``
+     - 464.1 to 563.7 ps
+     - 365.0 to 438.4 ps
+     - 307.5 to 371.1 ps
+   * - ``rse_top``, ``reg_clk``
+     - 176.0 to 187.6 ps
+     - 132.7 to 142.4 ps
+     - 108.1 to 116.8 ps
+   * - ``rse_slice``, ``clk``
+     - 148.5 to 225.6 ps
+     - 113.7 to 172.9 ps
+     - 93.8 to 144.2 ps
+
+The top's tree balances its own registers to the slices' flops, the slices'
+own latency taken from their models: on the routed top the mean register
+arrival is 549.8 ps at SS and 353.6 ps at FF, over a spread of 21.8 and
+19.7 ps (flow report of routed run 23, extracted), and sign-off holds the
+registers on port paths within 5% of the period of that mean. Each tree
+runs ungated from its clock pin to the clock gates: in the slice 128 clock
+nets lie ahead of the gates, of 606 tree buffers in all (slice flow report);
+the top's ungated part was not counted.
 
 Both resets are synchronized inside the block, and both clocks must run while
 a reset is low for the minimum to hold. What each reset alone does is given

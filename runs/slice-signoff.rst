@@ -84,3 +84,30 @@ power 55.1 mW, coverage 100% and 98.98%, mutants 93.3% and 100%.
    PASS  ir           2 of 2 items passed, 1238 s
    PASS  mutants      2 of 2 items passed, 1347 s
    SIGNOFF PASS rse_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Fourth whole run, from a clean checkout
+---------------------------------------
+
+slice-signoff-4 is the first whole run of ``make signoff`` from a fresh clone
+with ``build/`` empty, at commit 0596fe3 (eight jobs, ``--record``), on
+slice-route-4: the slice of the two-mode flow with the reset's input delay.
+It took 27 minutes and ended in SIGNOFF PASS: setup +32.6 ps (func SS), hold
++2.7 ps (FF, both modes), IR drop 0.74% (4.7 mV) against the 1.0% share,
+power 54.7 mW (50.2 mW of it the memories), clock skew 27.9 ps, port skew
+15.1 ps, coverage 100% of lines and 98.98% of branches, mutants 93.3% and
+100% in control, no DRC marker outside the stock rules.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 249 s
+   PASS  drc          3 of 3 items passed, 1042 s
+   PASS  ir           2 of 2 items passed, 1085 s
+   PASS  mutants      2 of 2 items passed, 1182 s
+   PASS  clocks       10 of 10 items passed, 1628 s
+   SIGNOFF PASS rse_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check read not applicable in this run, because the clone stood
+where the command finds no specification beside it; ``signoff lock`` in the
+same clone passed once it could (files: 0 of 2 locked files missing or
+changed), and the release run checks it. The IR drop rose from 0.62% to
+0.74% with the new layout and keeps 2.6 mV of the share.
