@@ -47,7 +47,12 @@ signoff-slice: slice-views
 signoff-top: signoff-slice top-final
 	signoff run signoff/rse_top.toml -j 8 $(SIGNOFF_ARGS)
 
-signoff: signoff-top flow-check scan-sim idle-power flat-timing clock-report xcheck lef-pins
+# the project's checks read the finished layouts, so they start only once the
+# top's whole run is done, also under make -j
+SIGNOFF_CHECKS := flow-check scan-sim idle-power flat-timing clock-report xcheck lef-pins
+
+signoff: signoff-top
+	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
 
 # hand-off views, the census of each routed netlist with the approved list it
 # was judged against, and a manifest; HANDOFF_RUN names the run in the manifest.
