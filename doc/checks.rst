@@ -179,8 +179,10 @@ report counts pins by edge and layer.
 Results
 -------
 
-Figures from the routed databases of slice-route-3 and top-route-22, each
-check on the final stage of its level.
+Figures from ``make signoff`` in a fresh clone with ``build/`` empty at
+commit 0596fe3 (routed slice-route-4 and top-route-23), each check on the
+final stage of its level. The boundary comparison of flat timing and the LEF
+pin check came in later commits and were run on the same build.
 
 .. list-table::
    :header-rows: 1
@@ -193,35 +195,39 @@ check on the final stage of its level.
      - 73 chains pass: chains 0 to 7 of 842 and 843 flops, chain 8
        (``reg_clk``) of 90, and the 64 chains through the slices
    * - idle power at SS
-     - 2.150 mW idle against 20.905 to 21.059 mW, 10.21% to 10.28%, worst
+     - 1.625 mW idle against 20.522 to 20.673 mW, 7.86% to 7.92%, worst
        ``u_slice0``. 99.58% of flops gated
-     - 1.520 mW idle against 54.231 mW, 2.80%, 99.43% of flops gated
+     - 1.539 mW idle against 50.673 mW, 3.04%, 99.43% of flops gated
    * - flat timing, top with eight routed slices
      - \-
-     - SS ``func``: setup WNS +17.2 ps, hold -13.7 ps. SS ``shift``: setup
-       +124.7 ps. FF ``func`` and ``shift``: hold -0.6 ps, setup +226.2 and
-       +477.6 ps. Fails on hold (listed in ``signoff/pending``)
+     - SS ``func``: setup WNS +23.4 ps (inside ``u_slice5``), hold +14.0 ps.
+       SS ``shift``: setup +155.7 ps. FF ``func`` and ``shift``: hold
+       +3.2 ps, setup +257.7 and +508.2 ps. Through the slices' pins in
+       ``func``, flat lies 1.0 to 2.5 ps above the views (views not
+       optimistic); in ``shift``, setup through the pins is 122 to 193 ps
+       below the views' on ``rst_n``'s bound, with 415 ps left
    * - flow results and census
-     - pass: SLVT 6.41%, hold buffers 5.99%, gated 99.58%, no removed cell
-     - hold buffers 12.82% of cell area and 11 reset synchronizer inputs
-       untimed by the flow's timer (both listed in ``signoff/pending``);
-       SLVT 0%, gated 99.43%, no removed cell
+     - pass: SLVT 2.21%, hold buffers 5.10%, gated 99.58%, no removed cell,
+       no unconstrained endpoint
+     - pass: SLVT 0%, hold buffers 4.10%, gated 99.43%, no removed cell, no
+       unconstrained endpoint
+   * - LEF pins
+     - 3,469 signal pins: 2,103 on the outer edge (1,203 on M3, 900 on M5),
+       1,366 on the inner edge (784 on M3, 582 on M5); supply on M6
+     - 18,473 signal pins: 1,649 west (825 on M4, 824 on M6), 8,412 north and
+       8,412 south (4,812 on M3, 3,600 on M5 each); supply on M9
    * - four-state reset
      - with the top
-     - pass; with both resets left high, 1,800 unknown samples and a fail
+     - pass; its fault case (both resets left high) was not run on this build
    * - clock tree (extracted)
-     - SS 189.0 / 241.1 / 263.3 ps min / mean / max over 13,231 sinks, the
-       SRAM clock pins included; FF 111.2 / 144.6 / 156.9 ps
-     - ``clk`` SS 614.9 / 626.1 / 644.5 ps over 6,743 registers, FF 382.6 /
-       391.5 / 402.7 ps; ``reg_clk`` SS 162.0 / 162.7 / 164.6 ps
+     - SS 178.7 / 231.5 / 244.2 ps min / mean / max over 13,231 sinks, the
+       SRAM clock pins included; FF 105.4 / 138.9 / 149.4 ps
+     - ``clk`` SS 543.1 / 549.8 / 564.9 ps over 6,743 registers, FF 347.3 /
+       353.6 / 367.0 ps; ``reg_clk`` SS 199.4 / 200.9 / 202.1 ps
 
-The worst flat hold path at SS, -13.7 ps, runs from ``dp_header[916]`` to
-``u_intake.skid_header[916]``. In the flat session the input budgets count
-from a reference register chosen over the slices' flops as well, whose early
-arrival at SS (560.9 ps) lies about 36 ps before the top's own mean (626.1
-ps), while the top's sign-off run, with the slices as models, counts from the
-top's registers alone and meets hold on these paths. On routed run 16 the
-same check read +8.8 ps at SS and +0.8 ps at FF.
+On routed run 22 the flat check read hold -13.7 ps at SS, while its port
+budgets counted from a reference register chosen over the slices' flops as
+well; it now takes the top's own mean as the top's sign-off does.
 
 Hold table
 ----------

@@ -358,8 +358,11 @@ static IR drop counts each memory at the power that sign-off reads from its
 Liberty view, 50.2 mW for a slice's nine memories against the 23.5 mW that
 the specification's memory powers give.
 
-Items that are not signed off stand in ``signoff/pending`` with their figure
-and cause. At this hand-over they are the top's hold-buffer share (12.82% of
-its cell area against 7%) and the two rows in which the layout flow's timer
-leaves the reset synchronizers' first flops untimed; sign-off's own
-constrained check accepts their bounds.
+Nothing is listed in ``signoff/pending`` at this hand-over: both levels
+passed their whole sign-off runs and every project check from a clean
+checkout (README). What the sign-off leaves open by its own limits: the DRC
+deck ran on a sample of windows (565 of 2,822 at the top), ASAP7 has no LVS
+deck, so the GDS's metal and vias were traced to the cell pins, and the
+memories' figures are the typical-only estimates above. The top's timing
+model is written from the ``func`` constraints; the slice's from the
+constraints of both modes with ``scan_en`` free.

@@ -18,19 +18,19 @@ rse_slice,bench_slice_rate_pct,100
 rse_slice,bench_spills,3380
 rse_slice,bench_workload_from_ns,309.4
 rse_slice,bench_workload_to_ns,4403
-rse_slice,cell_area_um2,9365.3
+rse_slice,cell_area_um2,9155.07
 rse_slice,core_area_um2,23408.9
 rse_slice,die_area_um2,24084.6
 rse_slice,excepted_endpoints,4
 rse_slice,exceptions,6
-rse_slice,hold_slack_ns,0.00124
+rse_slice,hold_slack_ns,0.002738
 rse_slice,max_delays_ns,0.4
 rse_slice,period_ns,0.952
-rse_slice,power_mw,55.1402
-rse_slice,setup_slack_ns,0.031944
-rse_slice,synth_cells,41946
+rse_slice,power_mw,54.7061
+rse_slice,setup_slack_ns,0.032597
+rse_slice,synth_cells,41967
 rse_slice,timed_endpoints,59208
-rse_slice,wire_length_um,637189
+rse_slice,wire_length_um,661995
 rse_top,bench_burst_issue_cycles,53
 rse_top,bench_commit_inflight_spills,6
 rse_top,bench_cycles,5768
@@ -50,16 +50,16 @@ rse_top,bench_slice_rate_pct,100
 rse_top,bench_spills,3380
 rse_top,bench_workload_from_ns,309.4
 rse_top,bench_workload_to_ns,4403
-rse_top,cell_area_um2,8581.99
+rse_top,cell_area_um2,7695.11
 rse_top,core_area_um2,272209
 rse_top,die_area_um2,272653
-rse_top,excepted_endpoints,1048
+rse_top,excepted_endpoints,1052
 rse_top,exceptions,16
-rse_top,hold_slack_ns,0.003273
+rse_top,hold_slack_ns,0.005091
 rse_top,max_delays_ns,2.852
 rse_top,period_ns,0.952
-rse_top,power_mw,470.54
-rse_top,setup_slack_ns,0.027372
+rse_top,power_mw,465.141
+rse_top,setup_slack_ns,0.050561
 rse_top,synth_cells,20369
 rse_top,timed_endpoints,82393
-rse_top,wire_length_um,1.87668e+06
+rse_top,wire_length_um,1.85413e+06

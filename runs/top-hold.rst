@@ -216,4 +216,6 @@ remaining buffers sit where the capture register's own late derate on its
 350 ps tree (17.5 ps at FF), the 8 ps uncertainty and the library hold exceed
 the inputs' path: intake 20.10 ns and gather head 2.20 ns of the 22.66 ns.
 The whole sign-off runs of this layout are in the record of the top's
-sign-off.
+sign-off. Attempts a (shorter trees) and b (the input registers clocked
+early) were not made, since attempt d removed the cause that both worked
+around.

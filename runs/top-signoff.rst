@@ -271,3 +271,71 @@ drop are estimates; ASAP7 has no LVS deck, so metal was traced to the cell
 pins. Left outside this run: the project's own checks, of which the census
 (hold buffers 12.82%) and flat timing (hold -13.7 ps at SS on the intake
 inputs) miss and are listed in ``signoff/pending``.
+
+Fourth whole run, from a clean checkout
+---------------------------------------
+
+top-signoff-4 is the top's part of ``make signoff`` from a fresh clone with
+``build/`` empty at commit 0596fe3 (eight jobs, ``--record``, patience 3),
+after slice-signoff-4. It judged routed run 23: the port budgets counted from
+the mean clock arrival as a number at each corner, and the top laid out with
+a mode per corner (records of the top's routing and hold buffering). The
+top's layout in that build was made by the run script's ``make handoff``
+step of an earlier invocation in the same clone, whose ``make signoff`` had
+stopped at once because the command refuses ``--record`` together with
+``--release``; it ran while the slice's sign-off ran, and ``make signoff``
+then found it current. Its flow figures equal run 23's. The run took 78
+minutes, most of them in DRC, beside CI in another fresh clone for the first
+26, and ended in SIGNOFF PASS.
+
+.. code-block:: text
+
+   PASS  crossings    6 of 6 items passed, 88 s
+   PASS  slack        36 of 36 items passed, 504 s
+   PASS  ir           2 of 2 items passed, 1126 s
+   PASS  lvs          7 of 7 items passed, 1227 s
+   PASS  mutants      2 of 2 items passed, 3143 s
+   PASS  sdc          21 of 21 items passed, 3360 s
+   PASS  drc          3 of 3 items passed, 4399 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS rse_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-3 (routed run 22)
+     - top-signoff-4 (routed run 23)
+   * - setup slack (func SS), hold slack (FF)
+     - +27.4 ps, +3.3 ps
+     - +50.6 ps, +5.1 ps
+   * - hold slack at SS and TT
+     - \-
+     - +12.9 ps, +8.9 ps
+   * - static IR drop at SS
+     - 1.60% (VDD, 10.1 mV), 1.51% (VSS)
+     - 1.59% (VDD, 10.0 mV at ``u_slice6``), 1.50% (VSS, 9.5 mV at ``u_slice0``)
+   * - power at SS
+     - 470.5 mW
+     - 465.1 mW, slices 437.6 mW
+   * - clock latency, skew, port skew
+     - 639 ps, 27.8 ps, 10.3 ps
+     - 563 ps, 22.9 ps, 7.4 ps
+   * - standard-cell area
+     - 8,582 um2
+     - 7,695 um2
+   * - coverage, lines and branches
+     - 99.21%, 98.70%
+     - 99.21%, 98.70%
+   * - mutants caught, all and control
+     - 93.3%, 100%
+     - 93.3%, 100%
+
+Notes from the command: the DRC deck ran on 565 of the die's 2,822 windows,
+and 681,108 markers lie in 14 rules that stock blocks break too, which are
+not judged; each slice counts with the 54.71 mW of its own run, and the
+activity comes from a run without cell delays, so glitch power is left out;
+ASAP7 has no LVS deck, so metal was traced to the cell pins. The lock check
+read not applicable, since no specification stood beside the clone when the
+run started; the release run checks it. The project's own checks of the
+same build are in Checks, Results.
