@@ -39,6 +39,12 @@ include ``scripts/checks.mk`` after the layout and testbench includes.
        behind a clock gate
      - ``make flow-check-fault``, ``tests/cases/flow_check_macro_overlap.def``;
        ``make check-census``, ``tests/cases/census_removed_cell.v``
+   * - clock tree report
+     - ``make clock-report``
+     - no bar: insertion delay and its spread for each clock and corner on
+       extracted parasitics; fails when a level has no tree or a clock
+       reaches no register
+     - none, since it judges nothing
    * - LEF pins
      - ``make lef-pins``
      - every signal pin of each level's abstract LEF on the edge and layers
@@ -151,7 +157,7 @@ registers, as in the top's sign-off, where each slice is a macro; flat, the
 slices' flops would join that mean. A first session for each corner and mode
 therefore loads the top with the slices' timing views, as sign-off does, and
 takes the mean arrival and the register nearest it; the flat session reads the
-constraints with those in place of the helpers that compute them, and prints
+constraints with those in place of the procedures that compute them, and prints
 them. The first session also gives the worst setup and hold slack through the
 slices' pins with the views, which the flat session compares with its own.
 
@@ -181,7 +187,9 @@ Results
 
 Figures from ``make signoff`` in a fresh clone with ``build/`` empty at
 commit 0596fe3 (routed slice-route-4 and top-route-23), each check on the
-final stage of its level. The boundary comparison of flat timing and the LEF
+final stage of its level. The top's layout in that build was made by a
+``make handoff`` in the same clone while the slice's sign-off ran (record of
+the top's sign-off). The boundary comparison of flat timing and the LEF
 pin check came in later commits and were run on the same build.
 
 .. list-table::
@@ -243,4 +251,4 @@ tree, common-path credit, uncertainty and library hold. It also ranks the
 approved buffers and inverters by hold delay per area at that corner. It
 fails when the layout, the extraction, the slice's view or the cell list is
 missing, or when the extraction is older than the layout. Its figures for
-routed run 16 are in the run records, "Top hold buffering by interface".
+routed runs 16, 22 and 23 are in the record Top hold buffering by interface.

@@ -191,7 +191,8 @@ named by their run name, and the models run with ``make model``.
    * - 19
      - The pad currents given to chip integration (2.3 mA average, 2.9 mA
        over a slice) were 7 to 9 times under the analysis: 19.4 mA at the
-       VDD pad at (140, 220) and 25.7 mA at the VSS pad at (530, 300).
+       VDD pad at (140, 220) and 25.7 mA at the VSS pad at (530, 300)
+       (routed run 19).
      - moderate
      - Integration notes give the pad positions and the peak currents under
        the analysis.
@@ -230,5 +231,4 @@ named by their run name, and the models run with ``make model``.
        each corner, and its flow times each corner in a mode of its own from
        the clock tree on (Specification, Port budgets). The slice, with a
        240 ps tree, keeps the reference register.
-     - hold table and flow check on routed run 23 (4.10%); the top's
-       sign-off run
+     - hold table and flow check on routed run 23 (4.10%), top-signoff-4

@@ -443,8 +443,9 @@ are constrained with a datapath-only maximum delay of one core period
 only after the request or acknowledge launched with it has passed two
 synchronizer stages, so the bus has at least one full receiving period to
 settle. ``rst_n`` and ``reg_rst_n`` feed only reset synchronizers, so their
-paths have a maximum delay in place of a clocked budget (one core period in
-the top, 400 ps inside a slice) and no hold check, because both inputs are
+paths have a maximum delay in place of a clocked budget (1.9 ns for
+``rst_n`` across the top to the slices' pins, one core period for
+``reg_rst_n``, 400 ps inside a slice) and no hold check, because both inputs are
 asynchronous. ``scan_en`` is held low by case analysis in
 ``func``.
 
@@ -965,7 +966,7 @@ the far corner of column 3 (about 380 um). At about 1 ps/um for buffered M4
 and M6 wire at SS (estimate) this fits the 400 ps. The slice's side of a
 ``bc_`` or ``cfg_`` pin then has 952 - 550 - 30 = 372 ps, enough for a pin
 that goes straight into a register and for ``bc_valid``'s few gates into the
-arbiter decision. The slice's side of a ``pg_`` pin has 467 ps. The early
+arbiter decision. The slice's side of a ``pg_`` pin has 952 - 465 - 30 = 457 ps. The early
 sign-off timing checks each level against these budgets, and flat timing
 across the levels confirms the split.
 
@@ -991,15 +992,16 @@ The slice's timing views stand for its netlist in the top's runs. They may
 be optimistic at the slice's pins by at most 5 ps, the hold margin to which
 the top's flow repairs. Flat timing of the top with the eight routed slices
 compares the worst setup and hold slack through the slices' pins, flat and
-with the views, at SS and FF in both modes (Checks, Flat timing).
+with the views, at SS and FF in both modes (Project checks, Flat timing).
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
 At 0.63 V the slice's 1.0% is 6.3 mV per rail and the top's 2.0% is 12.6 mV.
-The sign-off power check gives 55.1 mW for a slice and 470 mW for the die,
-of which 29 mW is the top's own cells (slice-signoff-3 and top-signoff-3 in
-the run records). Each rail so carries 87.5 mA into each slice and 746 mA in
+The grid was sized on the sign-off power of slice-signoff-3 and
+top-signoff-3: 55.1 mW for a slice and 470 mW for the die, of which 29 mW is
+the top's own cells. slice-signoff-4 and top-signoff-4 read 54.7 mW and
+465.1 mW, which changes none of the sizes below. Each rail so carries 87.5 mA into each slice and 746 mA in
 all, 3.6 uA/um2 over a slice and 0.6 uA/um2 on average over the top's own
 rows.
 
@@ -1055,16 +1057,15 @@ worst path of each layer at ``u_slice6``, whose centre line lies midway
 between two VDD M9 straps and whose pin at y = 85.2 um lies midway between
 two VDD M8 straps, gives far more than the share (about 11 mV on M9, 7 mV on
 M8, 7 mV on M7 and 2.6 mV on M6 and V6), but the joined pins let the current
-take the lowest path. The analysis reads 10.1 mV at ``u_slice6`` and 8.0 mV
-at ``u_slice0`` on VDD, and 9.5 mV on VSS (routed run 22, see the run
-records), so under it the top's share is met with 2.5 mV in hand and rests
-on that analysis, not on the estimate. The top's own cells draw their
-current over 0.018 um rails on M1 and M2 to a stack every 10.8 um, and the
-worst of them read 5.1 mV on VDD and 5.0 mV on VSS, in the spine's middle,
-in the same run.
+take the lowest path. The analysis reads 10.0 mV at ``u_slice6`` on VDD and
+9.5 mV at ``u_slice0`` on VSS (top-signoff-4, routed run 23), so under it the
+top's share is met with 2.6 mV in hand and rests on that analysis, not on
+the estimate. The top's own cells draw their current over 0.018 um rails on
+M1 and M2 to a stack every 10.8 um, and the worst of them read 5.1 mV on VDD
+and 5.0 mV on VSS, in the spine's middle (top-signoff-3, routed run 22).
 
-The slice's own grid takes 6.3 mV from its M6 pins to its cells
-and macros, and the slice's sign-off run reads 0.62%. The drop ahead of the
+The slice's own grid has the 6.3 mV from its M6 pins to its cells and
+macros, and slice-signoff-4 reads 4.7 mV (0.74%). The drop ahead of the
 pads, in the chip's own grid, is outside both shares.
 
 Top size

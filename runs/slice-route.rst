@@ -6,8 +6,8 @@ database with its views. The whole flow takes about four minutes on six
 threads and 1.7 GB. WNS below leaves out eight endpoints
 ``scan_en -> AND -> scan_out[k]``, which the flow timed at the functional
 period with 550 ps in and 465 ps out and which missed by about 300 ps in every
-run. That path exists only in shift mode, so the flow's constraints now leave
-it out, and sign-off times it in shift mode.
+run. That path exists only in shift mode. Since slice-route-4 the flow times
+``shift`` as a mode of its own, which covers that path.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +124,6 @@ with no unconstrained endpoint in either mode; census: no removed cell, SLVT
 2.21% of instances, hold buffers 5.10% of cell area, 99.58% of flops behind
 a clock gate. The whole sign-off of this layout is in the record of the
 slice's sign-off.
+
+Not run on this database in the slice's own flow: flat timing, which is in
+the records of the top's routing.

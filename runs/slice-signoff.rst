@@ -1,13 +1,13 @@
 Slice sign-off
 ==============
 
-Two whole runs of the sign-off command were made on ``rse_slice``, each with
-eight jobs and ``--record``. The first (32 minutes) judged the slice of the
-route record's final5 layout, the second (38 minutes) the slice rebuilt with
-its port buffers moved to their pins, which is the slice that the top reads.
-Both ended in SIGNOFF PASS. The second run's figures are in
-``runs/signoff.csv``, which the command writes under ``--record`` and which
-its record check compares later runs with.
+The first two whole runs of the sign-off command on ``rse_slice``, each with
+eight jobs and ``--record``, are below. The first (32 minutes) judged the
+slice of the route record's final5 layout, the second (38 minutes) the slice
+rebuilt with its port buffers moved to their pins. Both ended in SIGNOFF
+PASS. ``runs/signoff.csv``, which the command writes under ``--record`` and
+with which its record check compares later runs, holds the figures of the
+latest recorded run (slice-signoff-4, below).
 
 .. code-block:: text
 
@@ -110,4 +110,4 @@ The lock check read not applicable in this run, because the clone stood
 where the command finds no specification beside it; ``signoff lock`` in the
 same clone passed once it could (files: 0 of 2 locked files missing or
 changed), and the release run checks it. The IR drop rose from 0.62% to
-0.74% with the new layout and keeps 2.6 mV of the share.
+0.74% with the new layout and keeps 1.6 mV of the share.

@@ -55,4 +55,4 @@ drives a net that synthesis leaves for layout to buffer; top +86.8 ps. Hold
 misses of about 20 ps at the inputs are expected before the tree. SLVT is
 0.2% of the slice's cells, and RVT alone missed by 107 ps.
 
-Not run here: equivalence, which came later (Checks), and any layout.
+Not run here: equivalence, which came later (Project checks), and any layout.

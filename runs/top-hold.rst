@@ -160,7 +160,7 @@ buffers with extraction again.
 Budgets from the mean arrival as a number (routed run 23)
 ---------------------------------------------------------
 
-Attempt d. The top's constraints now count every port budget from the mean
+The top's constraints now count every port budget from the mean
 clock arrival as a number at each corner (``mean_clock_arrival``) instead of
 from the register nearest the mean, so no reference register's derate enters
 a port path. The number differs by corner and one mode holds one number for
@@ -175,8 +175,8 @@ the hold table on run 22's extraction with them found 5,191 of the 13,173 hold
 buffers unneeded and a shortfall without buffers of 24.65 ns at FF, against
 192.76 ns that the buffers supplied. Run 23 was then laid out with the new
 flow, on the slice of the two-mode flow with its reset input delay (Records,
-slice). A layout of that slice with the old constraints, made before and not
-kept, had 14.0% in hold buffers and +5.4 ps of routed setup in the flow's
+slice). A top layout on that slice with the old constraints, not kept and
+given no run name, had 14.0% in hold buffers and +5.4 ps of routed setup in the flow's
 report, so the change below is the constraints' and not the slice's. Both tables below are from ``make hold-table`` at
 FF on the extraction of a sign-off timing run of the same database, with the
 constraints in the number form.
@@ -216,6 +216,6 @@ remaining buffers sit where the capture register's own late derate on its
 350 ps tree (17.5 ps at FF), the 8 ps uncertainty and the library hold exceed
 the inputs' path: intake 20.10 ns and gather head 2.20 ns of the 22.66 ns.
 The whole sign-off runs of this layout are in the record of the top's
-sign-off. Attempts a (shorter trees) and b (the input registers clocked
-early) were not made, since attempt d removed the cause that both worked
-around.
+sign-off. Two other remedies, shorter trees and input registers clocked
+early, were not tried, because counting from the mean as a number removed the
+cause that both work around.

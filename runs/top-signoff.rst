@@ -280,11 +280,10 @@ top-signoff-4 is the top's part of ``make signoff`` from a fresh clone with
 after slice-signoff-4. It judged routed run 23: the port budgets counted from
 the mean clock arrival as a number at each corner, and the top laid out with
 a mode per corner (records of the top's routing and hold buffering). The
-top's layout in that build was made by the run script's ``make handoff``
-step of an earlier invocation in the same clone, whose ``make signoff`` had
-stopped at once because the command refuses ``--record`` together with
-``--release``; it ran while the slice's sign-off ran, and ``make signoff``
-then found it current. Its flow figures equal run 23's. The run took 78
+top's layout in that build was made by a ``make handoff`` in the same clone,
+run while the slice's sign-off ran, after a ``make signoff`` that had stopped
+at once because the command refuses ``--record`` together with
+``--release``. The following ``make signoff`` found the layout current. Its flow figures equal run 23's. The run took 78
 minutes, most of them in DRC, beside CI in another fresh clone for the first
 26, and ended in SIGNOFF PASS.
 
@@ -338,4 +337,4 @@ activity comes from a run without cell delays, so glitch power is left out;
 ASAP7 has no LVS deck, so metal was traced to the cell pins. The lock check
 read not applicable, since no specification stood beside the clone when the
 run started; the release run checks it. The project's own checks of the
-same build are in Checks, Results.
+same build are in Project checks, Results.
