@@ -30,7 +30,7 @@ include model/model.mk
 help:
 	@echo "make bench        testbench, every run, in the open-source simulator"
 	@echo "make ci           what CI runs on every landing"
-	@echo "make signoff      every level from a clean checkout to GDS, then sign-off and the own checks"
+	@echo "make signoff      every level from a clean checkout to GDS, then sign-off and the project's checks"
 	@echo "make handoff      GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 	@echo "make model        protocol models (outside CI)"
 
@@ -63,7 +63,7 @@ HANDOFF_RUN ?= build of $(shell git rev-parse --short HEAD)
 
 handoff: slice-views top-level-views $(CELLS_APPROVED)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rse_slice $(HANDOFF)/rse_top $(HANDOFF)/cells
-	cp $(BUILD)/slice/results/asap7/rse_slice/base/6_final.odb $(HANDOFF)/rse_slice/rse_slice.odb
+	cp $(SLICE_RESULTS)/6_final.odb $(HANDOFF)/rse_slice/rse_slice.odb
 	cp $(BUILD)/slice/final/rse_slice.gds $(BUILD)/slice/final/rse_slice.def $(HANDOFF)/rse_slice/
 	cp $(BUILD)/slice/views/rse_slice.lef $(BUILD)/slice/views/rse_slice_*.lib $(HANDOFF)/rse_slice/
 	cp $(BUILD)/slice/views/rse_slice.v $(BUILD)/slice/views/rse_slice_*.spef $(HANDOFF)/rse_slice/

@@ -1,6 +1,3 @@
-# pins of a level's abstract LEF by edge and layer, held to the pin sides and
-# layers of the level's floorplan targets (the ones check_floorplan.tcl holds
-# the placed database to), and its supply pins to the supply layer
 set design $::env(LEF_PINS_DESIGN)
 set report $::env(LEF_PINS_REPORT)
 source $::env(LEF_PINS_TARGETS)

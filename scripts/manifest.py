@@ -1,8 +1,3 @@
-"""Manifest of the hand-off folder: every file with its size, SHA-256, the
-commit that the build came from and the run that made it.
-
-python3 scripts/manifest.py FOLDER RUN
-"""
 import hashlib
 import os
 import subprocess
