@@ -131,14 +131,14 @@ endef
 # each corner and mode in a session of its own; with estimated or stale
 # parasitics the figures are printed but the check fails. The kit has one
 # extraction rule set, so the top's one extraction serves both corners.
-# Port budgets count from the register that the top's sign-off would choose,
-# found first in a session with the slices by their timing view
+# Port budgets count from the top-only mean arrival, taken first in a session
+# with the slices by their timing views
 define flat_run
 	@mkdir -p $(1)
 	@status=0; $(flat_top_stage); \
 	[ -n "$$database" ] || { echo "flat_timing: FAIL no layout database of the top"; exit 1; }; \
 	echo "flat_timing: top from $$database"; \
-	top_spef=""; top_views=yes; \
+	top_spef=""; \
 	if [ "$$(basename $$database)" = 6_final.odb ]; then top_spef=$${database%.odb}.spef; fi; \
 	slice_netlist=$(FLAT_VIEWS)/rse_slice.v; slice_views=yes; \
 	if [ ! -f $$slice_netlist ] || [ $$slice_netlist -ot $(FLAT_SLICE_FINAL).odb ]; then \
@@ -152,17 +152,16 @@ define flat_run
 	clock_tree=0; case $$(basename $$database) in 4_*|5_*|6_*) clock_tree=1;; esac; \
 	for corner in ss ff; do \
 	  case $$corner in ss) libs="$(call checks_libs,SS)";; ff) libs="$(call checks_libs,FF)";; esac; \
-	  use_top_spef=$$top_spef; \
 	  slice_spef=$(FLAT_VIEWS)/rse_slice_$$corner.spef; [ $$slice_views = yes ] || slice_spef=$(FLAT_SLICE_FINAL).spef; \
 	  slice_view=$(FLAT_VIEWS)/rse_slice_$$corner.lib; \
 	  [ -f $$slice_view ] || { echo "flat_timing: FAIL no timing view $$slice_view of the slice"; exit 1; }; \
 	  for mode in func shift; do \
 	    FLAT_STEP=reference FLAT_OUTPUT=$(1) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs $$slice_view" \
-	      FLAT_TOP_SPEF=$$use_top_spef FLAT_CLOCK_TREE=$$clock_tree FLAT_SDC=$(FLAT_SDC_DIR)/rse_top.$$mode.sdc \
+	      FLAT_TOP_SPEF=$$top_spef FLAT_CLOCK_TREE=$$clock_tree FLAT_SDC=$(FLAT_SDC_DIR)/rse_top.$$mode.sdc \
 	      $(FLAT_TIMING) > $(1)/$${corner}_$$mode.reference.log 2>&1 \
 	      || { tail -20 $(1)/$${corner}_$$mode.reference.log; echo "flat_timing: FAIL $$corner $$mode reference did not run"; exit 1; }; \
 	    FLAT_STEP=time FLAT_OUTPUT=$(1) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs $(POWER_SRAM_LIBS)" \
-	      FLAT_SLICE_NETLIST=$$slice_netlist FLAT_SLICE_SPEF=$$slice_spef FLAT_TOP_SPEF=$$use_top_spef \
+	      FLAT_SLICE_NETLIST=$$slice_netlist FLAT_SLICE_SPEF=$$slice_spef FLAT_TOP_SPEF=$$top_spef \
 	      FLAT_CLOCK_TREE=$$clock_tree FLAT_SDC=$(FLAT_SDC_DIR)/rse_top.$$mode.sdc FLAT_SLICE_SDC=constraints/rse_slice.sdc \
 	      $(FLAT_TIMING) > $(1)/$${corner}_$$mode.log 2>&1 \
 	      || { tail -20 $(1)/$${corner}_$$mode.log; echo "flat_timing: FAIL $$corner $$mode did not run"; exit 1; }; \

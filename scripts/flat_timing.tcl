@@ -36,11 +36,11 @@ if { $::env(FLAT_STEP) eq "prepare" } {
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 
-# the port budgets count from the register nearest the mean clock arrival.
-# The top's sign-off reads each slice as a macro, so that register is chosen
-# from the top's own registers; flat, the slices' flops would join the mean.
-# This session picks it as sign-off does, with the slices by their timing view
-# of this corner, and writes it for the flat session
+# the port budgets count from the mean clock arrival at the top's own
+# registers, or from the register nearest it. The top's sign-off reads each
+# slice as a macro, so flat the slices' flops would join that mean: this
+# session takes the mean and that register as sign-off does, with the slices
+# by their timing view of this corner, for the flat session
 if { $::env(FLAT_STEP) eq "reference" } {
   foreach library $::env(FLAT_LIBS) {
     read_liberty $library
@@ -107,7 +107,7 @@ if { $::env(FLAT_CLOCK_TREE) } {
   }
   close $channel
   if { [dict size $references] == 0 } {
-    puts "flat_timing: no reference register was chosen in the reference step"
+    puts "flat_timing: the reference step took no mean arrival"
     exit 1
   }
 }
