@@ -52,7 +52,7 @@ run that made it.
 
 The SDC of each mode sources the level's common file by its path in the
 repository (``constraints/``) and the sign-off command's ``sdc.tcl``, whose
-helpers count the port budgets from the mean clock arrival at the level's
+procedures count the port budgets from the mean clock arrival at the level's
 registers (section Port budgets); ``make handoff`` copies the three files of
 each level
 side by side. The timing models were written from the common file without
@@ -163,10 +163,10 @@ of routed runs slice-route-4 and top-route-23).
 The top's supply pins are its ``VDD`` and ``VSS`` pads on M9, the slice's its
 M6 straps.
 
-Slice G spans the die from 60 + 193G um to 243 + 193G um from the west edge
-for G = 0 to 3, and from 60 + 193(G - 4) um to 243 + 193(G - 4) um for G = 4
-to 7 (planned). The parser group's wiring should meet its pins within that
-span.
+Slice G spans the die from 50.112 + 193.968G um to 234.414 + 193.968G um
+from the west edge for G = 0 to 3, and likewise with G - 4 for G = 4 to 7
+(DEF of routed run 23). The parser group's wiring should meet its pins within
+that span.
 
 ``rse_slice`` has its ``pg_*``, ``scan_in`` and ``scan_out`` pins on its
 outer edge and its ``bc_*``, ``cfg_*``, ``clk``, ``rst_n`` and ``scan_en``
@@ -186,7 +186,8 @@ top's grid script draws as the pins of ``VDD`` and ``VSS`` and lists in its
 report ``2_feed_points.txt``. On average a pad carries 2.3 mA. In the drop
 analysis, which draws each slice's current along its centre line, the pads
 beside that line carry the most, up to 19.4 mA on ``VDD`` and 25.7 mA on
-``VSS`` (routed run 19), and the chip's grid must supply them at that.
+``VSS`` (routed run 19, not measured again on run 23), and the chip's grid
+must supply them at that.
 
 The static IR drop of 3% per rail at SS is shared as 1.0% for a slice and
 2.0% for the top, measured from the pads with an ideal supply there. Any drop
@@ -247,7 +248,8 @@ arrival is 549.8 ps at SS and 353.6 ps at FF, over a spread of 21.8 and
 19.7 ps (flow report of routed run 23, extracted), and sign-off holds the
 registers on port paths within 5% of the period of that mean. Each tree
 runs ungated from its clock pin to the clock gates: in the slice 128 clock
-nets lie ahead of the gates, of 606 tree buffers in all (slice flow report);
+nets lie ahead of the gates, of 606 tree buffers in all (flow report of
+slice-route-4);
 the top's ungated part was not counted.
 
 Both resets are synchronized inside the block, and both clocks must run while
@@ -257,8 +259,9 @@ for at least 20 ns with its clock running; the pipe's parser groups reset by
 the same ``rst_n``, so that they forget every handle that they hold and none
 issued before the reset returns after it; and a register-port master that
 keeps to the four-phase handshake of Interface, section Register port,
-across either reset. The timing models treat every input as driven
-by a ``BUFx4_ASAP7_75t_R`` and every output as loaded with 5 fF.
+across either reset. The constraints drive every input with a
+``BUFx4_ASAP7_75t_R`` and load every output with 5 fF; the timing models
+leave the driving cell out.
 
 Scan
 ----
@@ -336,8 +339,8 @@ top takes the mean as a number at each corner (the constraints'
      - 550 ps
      - 3 ns
 
-``scan_en`` is held low in ``func`` and has the 3 ns budget in ``shift`` at
-both levels. ``rst_n`` and ``reg_rst_n`` are asynchronous and reach only
+``scan_en`` is held by case analysis in both modes at both levels (low in
+``func``, high in ``shift``), so no path from it is timed. ``rst_n`` and ``reg_rst_n`` are asynchronous and reach only
 reset synchronizers, so they are bounded by a maximum delay instead of a
 budget: 1.9 ns for ``rst_n`` across the top to the slices' pins and 400 ps
 from a slice's pin to its synchronizer, one core period for ``reg_rst_n``.
@@ -358,11 +361,16 @@ static IR drop counts each memory at the power that sign-off reads from its
 Liberty view, 50.2 mW for a slice's nine memories against the 23.5 mW that
 the specification's memory powers give.
 
-Nothing is listed in ``signoff/pending`` at this hand-over: both levels
-passed their whole sign-off runs and every project check from a clean
-checkout (README). What the sign-off leaves open by its own limits: the DRC
-deck ran on a sample of windows (565 of 2,822 at the top), ASAP7 has no LVS
-deck, so the GDS's metal and vias were traced to the cell pins, and the
-memories' figures are the typical-only estimates above. The top's timing
-model is written from the ``func`` constraints; the slice's from the
-constraints of both modes with ``scan_en`` free.
+``signoff/pending`` is empty at this hand-over. Both levels passed their
+whole sign-off runs from a clean checkout at commit 0596fe3 (slice-signoff-4,
+top-signoff-4) and their release runs, and the project's checks passed on
+that build (Project checks, section Results). The sign-off leaves these open
+by its own limits:
+
+* the DRC deck ran on a sample of windows (565 of 2,822 at the top);
+* ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cell
+  pins;
+* the memories' figures are the typical-only estimates above.
+
+The top's timing model is written from the ``func`` constraints, the
+slice's from the constraints of both modes with ``scan_en`` free.

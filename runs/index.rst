@@ -262,6 +262,42 @@ figure. Each run has a record beside this page.
      - \-
      - \-
      - 315 in hold buffers on run 23, 1,100 on run 22
+   * - slice-signoff-4
+     - slice
+     - whole sign-off run (PASS) from a clean checkout, slice-route-4
+     - +32.6
+     - 0
+     - +2.7
+     - \-
+     - 0
+     - 9,155
+   * - top-signoff-4
+     - top
+     - whole sign-off run (PASS) from a clean checkout, routed run 23
+     - +50.6
+     - 0
+     - +5.1
+     - \-
+     - 0
+     - 7,695
+   * - slice-release-1
+     - slice
+     - release run (PASS) on the build of slice-signoff-4
+     - +32.6
+     - 0
+     - +2.7
+     - \-
+     - 0
+     - 9,155
+   * - top-release-1
+     - top
+     - release run (PASS) on the build of top-signoff-4
+     - +50.6
+     - 0
+     - +5.1
+     - \-
+     - 0
+     - 7,695
 
 Records
 -------
@@ -277,3 +313,4 @@ Records
    top-route
    top-signoff
    top-hold
+   release
