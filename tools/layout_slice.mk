@@ -17,7 +17,9 @@ FLOW_HOME ?= /opt/orfs/flow
 # without a scan twin are barred as well
 SLICE_DONT_USE = $(if $(wildcard $(SLICE_DONT_USE_FILE)),$(shell cat $(SLICE_DONT_USE_FILE)),*xp*_ASAP7* AO*3*_ASAP7* OA*3*_ASAP7*) DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# -j1: the flow's make runs the steps of one call in the order given, also
+# under make -j, since its steps name no order among themselves
+SLICE_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) \
   WORK_HOME=$(abspath $(SLICE_BUILD)) \
   OPENROAD_EXE=$(LAYPNR) \

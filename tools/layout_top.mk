@@ -16,7 +16,7 @@ TOP_THREADS := 4
 # netlist: the synthesis result, made by synthesis.mk
 TOP_NETLIST ?= $(BUILD)/synth/rse_top/synth.v
 TOP_SDC ?= constraints/rse_top.func.sdc
-TOP_SDC_SOURCES := $(TOP_SDC) constraints/rse_top.sdc
+TOP_SDC_SOURCES := $(TOP_SDC) constraints/rse_top.sdc constraints/rse_top.shared.sdc
 
 # slice views: the routed slice's own hand-off views (abstract, and a timing
 # model for each corner), built by the slice's flow ahead of the top
@@ -31,8 +31,9 @@ TOP_FINAL := $(TOP_BUILD)/final
 
 # the approved list, and no SLVT in any repair: the top's paths meet without
 # it, and the placement repair otherwise spends it on the parser group paths,
-# whose budget leaves no margin by design
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# whose budget leaves no margin by design. -j1 keeps the steps of one call in
+# order under make -j, as in the slice's flow
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
 	WORK_HOME=$(TOP_WORK) \
 	TOP_VIEWS=$(TOP_VIEWS) \

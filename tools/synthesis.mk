@@ -27,5 +27,5 @@ $(SYNTH_SLICE): tools/synth.tcl constraints/rse_slice.sdc $(RTL_COMMON) $(RTL_SL
 	$(call synthesize,rse_slice,,constraints/rse_slice.sdc,$(RTL_COMMON) $(RTL_SLICE))
 
 # the slice is hardened apart, so the top sees it as a black box
-$(SYNTH_TOP): tools/synth.tcl constraints/rse_top.sdc $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) $(SYNTH_CELLS)
+$(SYNTH_TOP): tools/synth.tcl constraints/rse_top.sdc constraints/rse_top.shared.sdc $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) $(SYNTH_CELLS)
 	$(call synthesize,rse_top,rse_slice,constraints/rse_top.sdc,$(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP))
