@@ -56,8 +56,8 @@ read_spef $views/${design}_$suffix.spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$suffix -cell_name $design $views/${design}_$suffix.lib
 # the slacks printed here are those of the constraints that the view is written
-# from; the slice's has scan_en free, so that its scan_en to scan_out
-# feed-through is timed at the core period, which sign-off times only in shift
+# from, with scan_en free, so that the scan paths are timed at the core period,
+# which sign-off times only in shift
 puts [format "view %s from %s: mean register arrival %.1f ps, worst setup slack %.1f ps, worst hold slack %.1f ps" \
   $corner [file tail $::env(VIEW_SDC)] [mean_clock_arrival clk] [sta::worst_slack -max] [sta::worst_slack -min]]
 

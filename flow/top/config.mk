@@ -13,10 +13,8 @@ export ADDITIONAL_LEFS = $(TOP_VIEWS)/rse_slice.lef
 export ADDITIONAL_LIBS = $(TOP_VIEWS)/rse_slice_slow.lib
 export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/slice/final/rse_slice.gds
 
-# corners: setup at SS and hold at FF, each with the slice's model of it.
-# The flow's own steps run the slow corner alone; from the clock tree on, the
-# hooks time each corner in a mode of its own (modes.tcl), since the port
-# budgets count from each corner's own mean clock arrival
+# corners: setup at SS and hold at FF, each with the slice's model of it; the
+# flow's own steps run SS alone, and the hooks add FF from the tree on
 export TOP_MODES_TCL = $(FLOW_TOP)/modes.tcl
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_VIEWS)/rse_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/rse_slice_fast.lib

@@ -1,17 +1,9 @@
-# The top's port budgets count from the mean clock arrival at its registers,
-# taken as a number at each corner, and a mode's constraints hold one number
-# for all of its scenes. From the clock tree on, the flow therefore times each
-# corner as the one scene of a mode of its own, slow and fast, and reads the
-# functional constraints into each with that corner's mean arrival, so that
-# the repair sees the port budgets of both corners as sign-off does, one
-# corner a session.
-#
-# The flow's steps read the slow libraries into its one default scene. A
-# library read without a scene joins every scene there is, so the fast ones
-# are read while that default scene is the only one, and it is then replaced
-# by a scene of the slow libraries alone.
+# A mode's constraints hold one mean arrival for all of its scenes, so from
+# the tree on each corner is the one scene of a mode of its own.
 set ::top_scenes {slow fast}
 
+# A library read without a scene joins every scene, so the fast ones are read
+# while the default scene is the only one, which the slow scene then replaces.
 proc define_corner_modes {} {
   if { [llength [get_scenes]] > 1 } {
     return

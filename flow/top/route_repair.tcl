@@ -1,6 +1,5 @@
-# the stock repair after global routing is replaced: the port budgets are set
-# again from the mean arrival on the global routes first, so that the
-# reference register is the one that sign-off picks on the routed top
+# replaces the stock repair; the port budgets are read again from the mean
+# arrivals on the global routes
 source [file join [file dirname [info script]] modes.tcl]
 define_corner_modes
 estimate_parasitics -global_routing
@@ -8,14 +7,10 @@ read_corner_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 
-# no design repair here: slew and load were repaired after placement, and on
-# global routes the repair buffered 23,762 nets as long wires, against no
-# limit, adding 28,260 buffers and overflow in the spine.
-# Setup only: the global routes put the tree about 25% later than extraction
-# does, and a hold repair against that added 7,688 buffers to the 14,184 of the
-# tree step. Hold is repaired after the tree, on the tree as it is built
-# the spine's every stack costs its half-segments up to 40 ps once routed
-# (routed run 18), so the repair keeps 20 ps in hand here
+# Setup only. A design repair on global routes buffered 23,762 nets as long
+# wires and overflowed the spine, and the global routes put the tree about 25%
+# later than extraction does, so a hold repair here added 7,688 buffers.
+# 20 ps are kept for the spine's stacks, which cost up to 40 ps once routed
 set ::env(SETUP_SLACK_MARGIN) 20
 repair_timing_helper -setup -max_buffer_percent 40
 global_route -start_incremental
