@@ -93,7 +93,7 @@ $(TOP_STAMPS)/report.hash: top-stamps-force
 	$(call top_stamp,report,$(TOP_FLOW)/report.tcl $(TOP_FLOW)/picture.tcl,,)
 
 $(TOP_STAMPS)/cts.hash: top-stamps-force
-	$(call top_stamp,cts,$(TOP_FLOW)/clock.tcl $(TOP_FLOW)/clock_repair.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_SDC_SOURCES),PRE_CTS_TCL|CTS_[A-Z_]+|SKIP_CTS_REPAIR_TIMING|POST_CTS_TCL|TOP_SDC_FILE|SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN,)
+	$(call top_stamp,cts,$(TOP_FLOW)/clock.tcl $(TOP_FLOW)/clock_repair.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/modes.tcl $(TOP_SDC_SOURCES),PRE_CTS_TCL|CTS_[A-Z_]+|SKIP_CTS_REPAIR_TIMING|POST_CTS_TCL|TOP_SDC_FILE|SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN,)
 
 $(TOP_STAMPS)/grt.hash: top-stamps-force
 	$(call top_stamp,grt,$(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_FLOW)/clock_report.tcl,PRE_GLOBAL_ROUTE_TCL|GLOBAL_ROUTE_ARGS|SKIP_INCREMENTAL_REPAIR|POST_GLOBAL_ROUTE_TCL,)
@@ -180,19 +180,21 @@ $(TOP_FINAL)/rse_top.gds: $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/5_route.odb
 
 # the top's own hand-off views: abstract, and a timing model and parasitics
 # for each corner, each corner in a session of its own with the slice's view
-# of that corner
+# of that corner. The model is written from the functional constraints with
+# scan_en free, as the slice's is, so that it holds the shift arcs too
 TOP_LEVEL_VIEWS := $(abspath $(TOP_BUILD)/level_views)
+TOP_VIEW_SDC := constraints/rse_top.sdc
 TOP_SLICE_CORNER_LIBS := SS $(abspath $(TOP_SLICE_VIEWS))/rse_slice_ss.lib \
 	TT $(abspath $(TOP_SLICE_VIEWS))/rse_slice_tt.lib FF $(abspath $(TOP_SLICE_VIEWS))/rse_slice_ff.lib
 
 $(TOP_STAMPS)/level_views.hash: top-stamps-force $(TOP_SLICE_VIEWS)/rse_slice.lef
-	$(call top_stamp,level_views,flow/views.tcl $(TOP_SLICE_VIEWS)/rse_slice_tt.lib,,)
+	$(call top_stamp,level_views,flow/views.tcl $(TOP_VIEW_SDC) constraints/rse_top.shared.sdc $(TOP_SLICE_VIEWS)/rse_slice_tt.lib,,)
 
 $(TOP_LEVEL_VIEWS)/rse_top.lef: $(TOP_STAMPS)/level_views.hash $(TOP_FINAL)/rse_top.gds
 	@mkdir -p $(TOP_LEVEL_VIEWS)
 	for corner in SS TT FF; do \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DESIGN=rse_top VIEW_SDC=$(TOP_SDC) \
+	    VIEW_CORNER=$$corner VIEW_DESIGN=rse_top VIEW_SDC=$(TOP_VIEW_SDC) \
 	    VIEW_BLOCK_LIBS='$(TOP_SLICE_CORNER_LIBS)' VIEWS_DIR=$(TOP_LEVEL_VIEWS) || exit 1; \
 	done
 	cp $(TOP_RESULTS)/6_final.v $(TOP_LEVEL_VIEWS)/rse_top.v
