@@ -25,7 +25,8 @@ include ``scripts/checks.mk`` after the layout and testbench includes.
    * - idle power
      - ``make idle-power``
      - idle standard-cell power at most 15% of sustained load's, at SS, for every slice and the top
-     - ``make idle-power-fault``, ``tests/cases/power_gates_open.tcl``
+     - ``make idle-power-fault``, ``tests/cases/power_gates_open.tcl``;
+       ``make idle-power-tree-fault``, ``tests/cases/power_tree_no_gates.tcl``
    * - flat timing
      - ``make flat-timing``
      - no negative setup or hold slack in any corner and mode
@@ -113,6 +114,25 @@ clock or of the gate above them and glitches are not counted, and the SAIF
 counts high and low time from time zero, so a duty is taken as the level at
 the start of the window for the time before it. The SRAMs' power comes from
 their typical-only Liberty and is left out of the figure.
+
+The idle run also measures the ungated part of each clock tree, which runs
+from the clock port (``clk``, and ``reg_clk`` at the top) through buffers and
+inverters to the first clock gate, register clock pin or macro clock pin. At
+the top the slices are macros, so only the top's own cells are counted. For
+each clock the check counts the buffers and inverters of that part, sums the
+wire capacitance (extracted, SS) and the pin capacitance of the nets that
+they drive, and takes their internal power and the switching power of those
+nets from the same session, activity and corner as the idle figure. The
+clock port's own net is driven from outside the level and is not in the
+idle figure, so its capacitance is written to the run's report apart and
+left out of the sums. The check prints one line for each level with the
+ungated power as a share of the idle figure, the largest share over the
+slices for ``rse_slice``. It has no bar, but the level fails when a clock
+port is missing, when a clock reaches no clock gate, or when a net of the
+ungated part has no extracted wire on a routed database.
+``make idle-power-tree-fault`` runs ``u_slice0`` alone twice, once with a
+clock port that the slice does not have and once with every clock gate taken
+off the tree (``tests/cases/power_tree_no_gates.tcl``), and each must fail.
 
 Flow results and cell census
 ----------------------------

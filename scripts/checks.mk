@@ -12,7 +12,7 @@ TOP_STAGES = $(addprefix $(TOP_RESULTS)/,3_place.odb 3_6_place_repair_timing.odb
 SLICE_STITCH_REPORT = $(abspath $(SLICE_BUILD))/reports/asap7/rse_slice/base/scan_chains.rpt
 TOP_STITCH_REPORT = $(TOP_REPORTS)/3_scan_chains.rpt
 
-.PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-fault idle-power idle-power-fault flat-timing flat-timing-fault
+.PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-fault idle-power idle-power-fault idle-power-tree-fault flat-timing flat-timing-fault
 
 # scan shift simulation
 
@@ -93,9 +93,12 @@ IDLE_POWER = LAYOUT_TOOL='$(LAYOUT_TOOL)' SET_RC=$(FLOW_HOME)/platforms/asap7/se
 POWER_DUT := idle_power_trace.bench.dut
 POWER_SLICES := $(foreach slice,0 1 2 3 4 5 6 7,u_slice$(slice):sustained_slice$(slice))
 
-IDLE_POWER_SLICE = $(IDLE_POWER) rse_slice $(POWER_BUILD)/slice $(POWER_BENCH) $(POWER_DUT) "$(POWER_SLICES)" \
+# the idle runs also measure each clock's ungated tree, from the clock ports
+# named first
+idle_power_slice = POWER_TREE_CLOCKS='$(1)' $(IDLE_POWER) rse_slice $(2) $(POWER_BENCH) $(POWER_DUT) "$(3)" \
   "$(SLICE_STAGES)" constraints/rse_slice.func.sdc "$(call checks_libs,SS) $(POWER_SRAM_LIBS)"
-IDLE_POWER_TOP = $(IDLE_POWER) rse_top $(POWER_BUILD)/top $(POWER_BENCH) $(POWER_DUT) rse_top:sustained_top \
+IDLE_POWER_SLICE = $(call idle_power_slice,clk,$(POWER_BUILD)/slice,$(POWER_SLICES))
+IDLE_POWER_TOP = POWER_TREE_CLOCKS='clk reg_clk' $(IDLE_POWER) rse_top $(POWER_BUILD)/top $(POWER_BENCH) $(POWER_DUT) rse_top:sustained_top \
   "$(TOP_STAGES)" constraints/rse_top.func.sdc "$(call checks_libs,SS) $(abspath $(SLICE_VIEWS))/rse_slice_ss.lib"
 
 idle-power: $(POWER_BENCH)
@@ -113,6 +116,26 @@ idle-power-fault: $(POWER_BENCH)
 	@cat $(POWER_BUILD)/fault.log
 	@grep -q '^idle_power: rse_slice FAIL$$' $(POWER_BUILD)/fault.log || { echo "idle-power-fault: failed for another reason"; exit 1; }
 	@echo "idle-power-fault: refused as expected"
+
+# a clock port that the slice does not have, and a slice whose clock gates are
+# off the tree, must each fail the ungated tree rather than give it as zero
+TREE_FAULT_BUILD := $(POWER_BUILD)/tree_fault
+
+idle-power-tree-fault: $(POWER_BENCH)
+	@mkdir -p $(TREE_FAULT_BUILD)
+	@if $(call idle_power_slice,clk_missing,$(TREE_FAULT_BUILD)/port,u_slice0:sustained_slice0) \
+	  > $(TREE_FAULT_BUILD)/port.log 2>&1; then \
+	  cat $(TREE_FAULT_BUILD)/port.log; echo "idle-power-tree-fault: the missing clock port passed"; exit 1; fi
+	@cat $(TREE_FAULT_BUILD)/port.log
+	@grep -q '^idle_power: FAIL rse_slice ungated tree of u_slice0: no clock port clk_missing$$' $(TREE_FAULT_BUILD)/port.log \
+	  || { echo "idle-power-tree-fault: the missing clock port failed for another reason"; exit 1; }
+	@if POWER_FAULT=$(abspath tests/cases/power_tree_no_gates.tcl) \
+	  $(call idle_power_slice,clk,$(TREE_FAULT_BUILD)/gates,u_slice0:sustained_slice0) > $(TREE_FAULT_BUILD)/gates.log 2>&1; then \
+	  cat $(TREE_FAULT_BUILD)/gates.log; echo "idle-power-tree-fault: the tree without clock gates passed"; exit 1; fi
+	@cat $(TREE_FAULT_BUILD)/gates.log
+	@grep -q '^idle_power: FAIL rse_slice ungated tree of u_slice0: clk reaches no clock gate$$' $(TREE_FAULT_BUILD)/gates.log \
+	  || { echo "idle-power-tree-fault: the tree without clock gates failed for another reason"; exit 1; }
+	@echo "idle-power-tree-fault: refused as expected"
 
 # flat timing across the hierarchy
 

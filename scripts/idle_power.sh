@@ -96,10 +96,10 @@ done
 
 # power of each instance over its window and over the idle window
 power() {
-    local name=$1 window=$2 scope=$3 report=$4 netlist=$5 fault=$6
+    local name=$1 window=$2 scope=$3 report=$4 netlist=$5 fault=$6 clocks=$7
     local from to
     read -r from to < "$activity_dir/$window.saif.window"
-    POWER_FAULT=$fault POWER_DATABASE=$(realpath "$database") POWER_SDC=$sdc POWER_SPEF=$spef POWER_LIBS="$libraries" \
+    POWER_FAULT=$fault POWER_TREE_CLOCKS=$clocks POWER_DATABASE=$(realpath "$database") POWER_SDC=$sdc POWER_SPEF=$spef POWER_LIBS="$libraries" \
         POWER_SAIF=$(realpath "$activity_dir/$window.saif") POWER_SCOPE=$scope POWER_FROM_NS=$from POWER_TO_NS=$to \
         POWER_REPORT=$report POWER_NETLIST=$netlist POWER_SET_RC=$SET_RC \
         $LAYOUT_TOOL -no_init -exit "$project/scripts/idle_power.tcl" > "${report%.txt}.log" 2>&1 \
@@ -115,10 +115,10 @@ for entry in $instances; do
     mkdir -p "$output/$instance"
     rm -f "$output/$instance"/*.txt "$output/$instance"/*.failed
     throttle
-    power "$instance" "$window" "$scope" "$output/$instance/sustained.txt" "$netlist" "" &
+    power "$instance" "$window" "$scope" "$output/$instance/sustained.txt" "$netlist" "" "" &
     netlist=""
     throttle
-    power "$instance" idle "$scope" "$output/$instance/idle.txt" "" "${POWER_FAULT:-}" &
+    power "$instance" idle "$scope" "$output/$instance/idle.txt" "" "${POWER_FAULT:-}" "${POWER_TREE_CLOCKS:-}" &
 done
 wait
 for entry in $instances; do
@@ -169,7 +169,55 @@ label=$level
 [ "$worst" = "$level" ] || label="$level worst $worst,"
 printf 'idle_power: %s idle/sustained %s%% (limit %s%%), gated flops %s\n' \
     "$label" "$worst_ratio" "$limit_pct" "${gated:-not counted}"
-if awk -v ratio="$worst_ratio" -v limit="$limit_pct" 'BEGIN { exit !(ratio <= limit) }' && [ -n "$gated" ]; then
+
+# ungated clock tree of each idle run against that run's idle figure; the
+# largest share is printed
+tree=ok
+if [ -n "${POWER_TREE_CLOCKS:-}" ]; then
+    tree_line=""
+    tree_share=-1
+    for entry in $instances; do
+        instance=${entry%%:*}
+        report=$output/$instance/idle.txt
+        if grep -q '^ungated_tree_fail ' "$report"; then
+            sed -n "s/^ungated_tree_fail /idle_power: FAIL $level ungated tree of $instance: /p" "$report"
+            tree=failed
+            continue
+        fi
+        for clock in $POWER_TREE_CLOCKS; do
+            if ! grep -q "^ungated_tree $clock " "$report"; then
+                echo "idle_power: FAIL $level ungated tree of $instance: no figures for $clock"
+                tree=failed
+            fi
+        done
+        [ "$tree" = ok ] || continue
+        idle=$(sed -n 's/^standard_cell_mw //p' "$report")
+        line=$(awk -v idle="$idle" -v instance="$instance" -v level="$level" '
+            $1 == "ungated_tree" {
+                for (i = 3; i < NF; i += 2) value[$i] = $(i + 1)
+                buffers += value["buffers"]; wire += value["wire_ff"]; pins += value["pins_ff"]
+                uw += value["internal_uw"] + value["switching_uw"]
+                detail = detail sprintf("; %s %d buffers to %d gates, %d registers, %d macros, %.1f uW", $2,
+                    value["buffers"], value["gates"], value["registers"], value["macros"],
+                    value["internal_uw"] + value["switching_uw"])
+                if (value["other"] > 0) detail = detail sprintf(", %d other loads", value["other"])
+            }
+            END {
+                share = 100 * uw / (1000 * idle)
+                label = (instance == level) ? level : level " " instance
+                printf "%.2f idle_power: %s ungated tree: %d buffers, %.1f fF wire, %.1f fF pins, %.1f uW, %.2f%% of idle%s\n",
+                    share, label, buffers, wire, pins, uw, share, detail
+            }' "$report")
+        share=${line%% *}
+        if awk -v share="$share" -v largest="$tree_share" 'BEGIN { exit !(share > largest) }'; then
+            tree_share=$share
+            tree_line=${line#* }
+        fi
+    done
+    [ "$tree" = ok ] && echo "$tree_line"
+fi
+
+if awk -v ratio="$worst_ratio" -v limit="$limit_pct" 'BEGIN { exit !(ratio <= limit) }' && [ -n "$gated" ] && [ "$tree" = ok ]; then
     echo "idle_power: $level PASS"
 else
     echo "idle_power: $level FAIL"

@@ -152,6 +152,80 @@ if { [info exists ::env(POWER_FAULT)] && $::env(POWER_FAULT) ne "" } {
   source $::env(POWER_FAULT)
 }
 
+# ungated part of each clock tree, from the port through buffers and
+# inverters to the first clock gate, register or macro clock pin. The port's
+# own net is driven from outside the level and is reported apart, because its
+# switching is not in the level's power.
+set tree_lines {}
+set tree_failures {}
+set scene [sta::cmd_scene]
+set tree_clocks [expr { [info exists ::env(POWER_TREE_CLOCKS)] ? $::env(POWER_TREE_CLOCKS) : "" }]
+foreach clock_port $tree_clocks {
+  set bterm [$block findBTerm $clock_port]
+  if { $bterm eq "NULL" || [$bterm getNet] eq "NULL" } {
+    lappend tree_failures "no clock port $clock_port"
+    continue
+  }
+  set port_net [get_nets [[$bterm getNet] getName]]
+  set port_wire [$port_net wire_capacitance $scene max]
+  set port_pins [sta::Net_pin_capacitance $port_net $scene max]
+  set buffers 0
+  set wire 0.0
+  set pins 0.0
+  set internal 0.0
+  set switching 0.0
+  set ends [dict create gates 0 registers 0 macros 0 other 0]
+  set bare_nets {}
+  set queue [list [$bterm getNet]]
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [regexp {^(BUF|INV|CKINV)} [$master getName]] } {
+        set output [output_iterm $inst]
+        if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+          continue
+        }
+        incr buffers
+        lassign [sta::instance_power [get_cells [$inst getName]] $scene] cell_internal cell_switching
+        set internal [expr { $internal + $cell_internal }]
+        set switching [expr { $switching + $cell_switching }]
+        set driven [get_nets [[$output getNet] getName]]
+        set net_wire [$driven wire_capacitance $scene max]
+        if { $net_wire <= 0.0 } {
+          lappend bare_nets [[$output getNet] getName]
+        }
+        set wire [expr { $wire + $net_wire }]
+        set pins [expr { $pins + [sta::Net_pin_capacitance $driven $scene max] }]
+        lappend queue [$output getNet]
+      } elseif { [regexp {^ICGx} [$master getName]] } {
+        dict incr ends gates
+      } elseif { [$master isBlock] } {
+        dict incr ends macros
+      } elseif { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+        dict incr ends registers
+      } else {
+        dict incr ends other
+      }
+    }
+  }
+  if { [dict get $ends gates] == 0 } {
+    lappend tree_failures "$clock_port reaches no clock gate"
+  }
+  if { $::env(POWER_SPEF) ne "" && [llength $bare_nets] > 0 } {
+    lappend tree_failures "$clock_port: [llength $bare_nets] ungated nets without extracted wire, [lindex $bare_nets 0] first"
+  }
+  lappend tree_lines [format "ungated_tree %s buffers %d wire_ff %.3f pins_ff %.3f internal_uw %.3f switching_uw %.3f gates %d registers %d macros %d other %d port_wire_ff %.3f port_pins_ff %.3f" \
+    $clock_port $buffers [expr { $wire * 1e15 }] [expr { $pins * 1e15 }] [expr { $internal * 1e6 }] [expr { $switching * 1e6 }] \
+    [dict get $ends gates] [dict get $ends registers] [dict get $ends macros] [dict get $ends other] \
+    [expr { $port_wire * 1e15 }] [expr { $port_pins * 1e15 }]]
+}
+
 # power at the sign-off corner; macros and pads are left out of the
 # standard-cell figure
 report_power -digits 6 > $::env(POWER_REPORT).power
@@ -175,6 +249,12 @@ puts $report "flops_matched $flops_matched of $flops_total"
 puts $report "clock_gates_matched $gates_matched of $gates_total"
 puts $report "gated_tree_buffers $tree_buffers"
 puts $report "macro_outputs_matched $macro_pins_matched of $macro_pins_total"
+foreach line $tree_lines {
+  puts $report $line
+}
+foreach failure $tree_failures {
+  puts $report "ungated_tree_fail $failure"
+}
 close $report
 
 if { [info exists ::env(POWER_NETLIST)] && $::env(POWER_NETLIST) ne "" } {
