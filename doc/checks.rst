@@ -53,6 +53,14 @@ include ``scripts/checks.mk`` after the layout and testbench includes.
        layer
      - ``make lef-pins-fault``, the slice's LEF with ``clk`` moved to the
        outer edge
+   * - pad currents
+     - ``make pad-currents``
+     - no bar: number of pads, total, average and largest pad current of
+       each rail in the top's sign-off IR analysis; fails when a file is
+       missing or a row can't be read, or when the pads do not carry the
+       analysis' power
+     - ``make pad-currents-fault``, the ``VSS`` current file cut off, the
+       ``VDD`` log missing
    * - four-state reset
      - ``make xcheck``
      - no control output of the top or of any slice is unknown in reset or in
@@ -272,3 +280,27 @@ approved buffers and inverters by hold delay per area at that corner. It
 fails when the layout, the extraction, the slice's view or the cell list is
 missing, or when the extraction is older than the layout. Its figures for
 routed runs 16, 22 and 23 are in the record Top hold buffering by interface.
+
+Pad currents
+------------
+
+``make pad-currents`` (``scripts/pad_currents.py``) reads the static IR
+analysis of the top's sign-off run (``build/signoff/rse_top`` unless
+``PADS_SIGNOFF`` names another) and gives, for each rail, the number of pads,
+their total current, the average and the largest pad current and where that
+pad lies. It has no bar. The pads are the feed points that the analysis was
+given, which its script in ``ir/`` lists in database units, and the units
+are read from the run's DEF. The current file ``ir/NET.current.csv`` holds one
+row for each resistor of the rail's grid, with its two nodes and its current
+in amperes. Every node on a pad is held at the supply, so the current of a
+pad is the sum over the resistors with exactly one node on it, vias down to
+M8 and the M9 strap on either side. Resistors between two nodes of one pad
+carry next to nothing (at most 4 nA on top-signoff-4) and are only reported.
+
+The script fails when a file is missing or a row can't be read, when the
+number of rows or the largest current differs from the analysis log's, when
+a pad meets no resistor, and when the pads' total differs by more than 1%
+from the log's total power over the supply. Each pad's current is
+written to ``build/pads/pads.tsv``. ``make pad-currents-fault`` runs it on a
+copy of the analysis with the ``VSS`` current file cut off in the middle of a
+row, and on one without the ``VDD`` log, and each must fail.

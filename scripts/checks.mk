@@ -280,3 +280,35 @@ lef-pins-fault: slice-views
 	@grep -q "off target: clk on north, not on the south edge" $(LEF_PINS_BUILD)/fault/rse_slice.txt || \
 	  { echo "lef-pins-fault: failed for another reason"; cat $(LEF_PINS_BUILD)/fault/rse_slice.log; exit 1; }
 	@echo "lef-pins-fault: refused as expected"
+
+# current of each supply pad in the top's sign-off IR analysis; no bar
+PADS_BUILD := $(BUILD)/pads
+PADS_SIGNOFF ?= $(BUILD)/signoff/rse_top
+
+.PHONY: pad-currents pad-currents-fault
+
+pad-currents:
+	@mkdir -p $(PADS_BUILD)
+	scripts/pad_currents.py $(PADS_SIGNOFF) --table $(PADS_BUILD)/pads.tsv
+
+# a copy of the analysis with VSS's current file cut off mid-line, and one
+# without VDD's log, must each fail
+pad-currents-fault:
+	@rm -rf $(PADS_BUILD)/fault && mkdir -p $(PADS_BUILD)/fault/cut/ir $(PADS_BUILD)/fault/cut/layout
+	@ln -s $(abspath $(PADS_SIGNOFF))/layout/final.def $(PADS_BUILD)/fault/cut/layout/final.def
+	@for file in VDD.log VDD.tcl VDD.current.csv VSS.log VSS.tcl; do \
+	  ln -s $(abspath $(PADS_SIGNOFF))/ir/$$file $(PADS_BUILD)/fault/cut/ir/$$file; done
+	@head -n 1000000 $(PADS_SIGNOFF)/ir/VSS.current.csv > $(PADS_BUILD)/fault/cut/ir/VSS.current.csv
+	@sed -n 1000001p $(PADS_SIGNOFF)/ir/VSS.current.csv | head -c 20 >> $(PADS_BUILD)/fault/cut/ir/VSS.current.csv
+	@cp -r $(PADS_BUILD)/fault/cut $(PADS_BUILD)/fault/no_log && rm $(PADS_BUILD)/fault/no_log/ir/VDD.log
+	@if scripts/pad_currents.py $(PADS_BUILD)/fault/cut > $(PADS_BUILD)/fault/cut.log 2>&1; then \
+	  cat $(PADS_BUILD)/fault/cut.log; echo "pad-currents-fault: the cut file passed"; exit 1; fi
+	@cat $(PADS_BUILD)/fault/cut.log
+	@grep -q '^pad_currents: FAIL .*/VSS.current.csv line 1000001: cut off' $(PADS_BUILD)/fault/cut.log \
+	  || { echo "pad-currents-fault: the cut file failed for another reason"; exit 1; }
+	@if scripts/pad_currents.py $(PADS_BUILD)/fault/no_log > $(PADS_BUILD)/fault/no_log.log 2>&1; then \
+	  cat $(PADS_BUILD)/fault/no_log.log; echo "pad-currents-fault: the missing log passed"; exit 1; fi
+	@cat $(PADS_BUILD)/fault/no_log.log
+	@grep -q '^pad_currents: FAIL no .*/VDD.log$$' $(PADS_BUILD)/fault/no_log.log \
+	  || { echo "pad-currents-fault: the missing log failed for another reason"; exit 1; }
+	@echo "pad-currents-fault: refused as expected"
