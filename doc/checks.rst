@@ -217,8 +217,9 @@ Figures from ``make signoff`` in a fresh clone with ``build/`` empty at
 commit 0596fe3 (routed slice-route-4 and top-route-23), each check on the
 final stage of its level. The top's layout in that build was made by a
 ``make handoff`` in the same clone while the slice's sign-off ran (record of
-the top's sign-off). The boundary comparison of flat timing and the LEF
-pin check came in later commits and were run on the same build.
+the top's sign-off). The boundary comparison of flat timing, the LEF pin
+check, the ungated tree of the idle-power check and the pad currents came in
+later commits and were run on the same build.
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +233,11 @@ pin check came in later commits and were run on the same build.
        (``reg_clk``) of 90, and the 64 chains through the slices
    * - idle power at SS
      - 1.625 mW idle against 20.522 to 20.673 mW, 7.86% to 7.92%, worst
-       ``u_slice0``. 99.58% of flops gated
-     - 1.539 mW idle against 50.673 mW, 3.04%, 99.43% of flops gated
+       ``u_slice0``. 99.58% of flops gated. Ungated tree: 127 buffers,
+       1,056.5 uW, 65.0% of idle
+     - 1.539 mW idle against 50.673 mW, 3.04%, 99.43% of flops gated.
+       Ungated trees: 122 buffers (``clk`` 112, ``reg_clk`` 10), 740.9 uW,
+       48.1% of idle
    * - flat timing, top with eight routed slices
      - \-
      - SS ``func``: setup WNS +23.4 ps (inside ``u_slice5``), hold +14.0 ps.
@@ -252,6 +256,10 @@ pin check came in later commits and were run on the same build.
        1,366 on the inner edge (784 on M3, 582 on M5); supply on M6
      - 18,473 signal pins: 1,649 west (825 on M4, 824 on M6), 8,412 north and
        8,412 south (4,812 on M3, 3,600 on M5 each); supply on M9
+   * - pad currents (top-signoff-4)
+     - \-
+     - 328 pads a rail, 738.3 mA each, 2.25 mA average; largest 19.23 mA
+       (``VDD``, at 140, 220 um) and 25.52 mA (``VSS``, at 530, 300 um)
    * - four-state reset
      - with the top
      - pass; its fault case (both resets left high) was not run on this build

@@ -183,11 +183,32 @@ along every M9 strap of its net, centred at y = 20 + 40k um, on the straps
 at x = 20k um for ``VDD`` and x = 10 + 20k um for ``VSS`` (k = 0, 1, ...).
 Each rail so has a pad on a 20 x 40 um grid, 328 pads in all, which the
 top's grid script draws as the pins of ``VDD`` and ``VSS`` and lists in its
-report ``2_feed_points.txt``. On average a pad carries 2.3 mA. In the drop
-analysis, which draws each slice's current along its centre line, the pads
-beside that line carry the most, up to 19.4 mA on ``VDD`` and 25.7 mA on
-``VSS`` (routed run 19, not measured again on run 23), and the chip's grid
-must supply them at that.
+report ``2_feed_points.txt``.
+
+The drop analysis draws each slice's current along its centre line, so the
+pads beside that line carry the most, and the chip's grid must supply each
+pad at the current below. The pads of the west strip carry almost nothing.
+Figures are from the static drop analysis of top-signoff-4 (routed run 23),
+as ``make pad-currents`` reads it (Project checks, section Pad currents):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pads
+     - Total
+     - Average
+     - Largest
+   * - ``VDD``
+     - 328
+     - 738.3 mA
+     - 2.25 mA
+     - 19.23 mA at (140, 220) um, beside ``u_slice0``'s centre line
+   * - ``VSS``
+     - 328
+     - 738.3 mA
+     - 2.25 mA
+     - 25.52 mA at (530, 300) um, beside ``u_slice2``'s centre line
 
 The static IR drop of 3% per rail at SS is shared as 1.0% for a slice and
 2.0% for the top, measured from the pads with an ideal supply there. Any drop
@@ -246,11 +267,49 @@ The top's tree balances its own registers to the slices' flops, the slices'
 own latency taken from their models: on the routed top the mean register
 arrival is 549.8 ps at SS and 353.6 ps at FF, over a spread of 21.8 and
 19.7 ps (flow report of routed run 23, extracted), and sign-off holds the
-registers on port paths within 5% of the period of that mean. Each tree
-runs ungated from its clock pin to the clock gates: in the slice 128 clock
-nets lie ahead of the gates, of 606 tree buffers in all (flow report of
-slice-route-4);
-the top's ungated part was not counted.
+registers on port paths within 5% of the period of that mean.
+
+Each tree runs ungated from its clock pin through buffers and inverters to
+the clock gates, and that part toggles in every cycle, idle or not. It is
+the largest part of each level's idle power. The idle-power check measures
+it at SS on extracted parasitics, with the activity of its idle run
+(Project checks, section Idle power). On the build of commit 0596fe3 it
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and clock
+     - Buffers and inverters
+     - Ends at
+     - Wire
+     - Pins
+     - Power
+   * - ``rse_slice``, ``clk``
+     - 127
+     - 170 clock gates, 55 flops, 9 SRAMs
+     - 288.4 fF
+     - 1,046.8 fF
+     - 1,056.5 uW
+   * - ``rse_top``, ``clk``
+     - 112
+     - 26 clock gates, 26 flops, 8 slices
+     - 391.6 fF
+     - 314.1 fF
+     - 729.3 uW
+   * - ``rse_top``, ``reg_clk``
+     - 10
+     - 2 clock gates, 13 flops
+     - 27.5 fF
+     - 23.6 fF
+     - 11.6 uW
+
+Wire and pins are those of the nets that the ungated buffers drive, and the
+power is their internal power and the switching power of those nets. In the
+slice this is 65.0% of the idle standard-cell power of 1.625 mW, or 5.1% of
+the sustained load's 20.522 mW in ``u_slice0``, against the limit of 15%.
+At the top the 740.9 uW of both clocks is 48.1% of the idle 1.539 mW, or
+1.5% of the sustained load's 50.673 mW, the slices' own trees not included.
 
 Both resets are synchronized inside the block, and both clocks must run while
 a reset is low for the minimum to hold. What each reset alone does is given

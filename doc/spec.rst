@@ -1051,10 +1051,12 @@ enter. Over each slice the top therefore has M7 straps of its own in VDD and
 VSS pairs every 10.8 um, one pair astride the centre line, 0.32 um on either
 side. The die-wide straps cannot serve for this, because the slice pitch of 193.968 um
 is no multiple of 10.8 um. Under that analysis the current to a slice
-gathers on the M8 and M9 straps next to its centre line and the pads beside
-it carry up to 25.7 mA. A hand estimate that sends one pin's share along the
-worst path of each layer at ``u_slice6``, whose centre line lies midway
-between two VDD M9 straps and whose pin at y = 85.2 um lies midway between
+gathers on the M8 and M9 straps next to its centre line, and the pads beside
+it carry up to 19.23 mA on ``VDD`` and 25.52 mA on ``VSS``, against 2.25 mA
+on average over all 328 pads of a rail (top-signoff-4, routed run 23). A
+hand estimate that sends one pin's share along the worst path of each
+layer at ``u_slice6``, whose centre line lies midway between two VDD M9
+straps and whose pin at y = 85.2 um lies midway between
 two VDD M8 straps, gives far more than the share (about 11 mV on M9, 7 mV on
 M8, 7 mV on M7 and 2.6 mV on M6 and V6), but the joined pins let the current
 take the lowest path. The analysis reads 10.0 mV at ``u_slice6`` on VDD and
