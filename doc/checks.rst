@@ -181,13 +181,14 @@ constraints are applied as well. Clocks are propagated once the top has a
 clock tree and ideal before.
 
 The top's port budgets count from the mean clock arrival at the top's own
-registers, as in the top's sign-off, where each slice is a macro; flat, the
+registers, as in the top's sign-off, where each slice is a macro. Flat, the
 slices' flops would join that mean. A first session for each corner and mode
 therefore loads the top with the slices' timing views, as sign-off does, and
-takes the mean arrival and the register nearest it; the flat session reads the
-constraints with those in place of the procedures that compute them, and prints
-them. The first session also gives the worst setup and hold slack through the
-slices' pins with the views, which the flat session compares with its own.
+takes the mean arrival of each clock. The flat session reads the constraints
+with that number in place of every ``mean_arrival`` call, prints it, and fails
+if a call is left for a clock that the first session did not measure. The
+first session also gives the worst setup and hold slack through the slices'
+pins with the views, which the flat session compares with its own.
 
 Each session reports setup and hold WNS and TNS, the boundary comparison, the
 five worst paths of each group through a slice's pins, and the three worst

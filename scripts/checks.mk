@@ -142,7 +142,8 @@ idle-power-tree-fault: $(POWER_BENCH)
 FLAT_BUILD := $(BUILD)/flat
 FLAT_SLICE_FINAL := $(abspath $(SLICE_RESULTS))/6_final
 FLAT_VIEWS := $(abspath $(SLICE_VIEWS))
-FLAT_SDC_DIR ?= constraints
+FLAT_FUNC_SDC ?= constraints/rse_top.func.sdc
+FLAT_SHIFT_SDC ?= constraints/rse_top.shift.sdc
 FLAT_TIMING = $(LAYOUT_TOOL) -no_init -exit scripts/flat_timing.tcl
 
 # newest layout stage of the top that is not older than the stage before it
@@ -155,7 +156,8 @@ endef
 # parasitics the figures are printed but the check fails. The kit has one
 # extraction rule set, so the top's one extraction serves both corners.
 # Port budgets count from the top-only mean arrival, taken first in a session
-# with the slices by their timing views
+# with the slices by their timing views, which also times the slices' boundary
+# for comparison
 define flat_run
 	@mkdir -p $(1)
 	@status=0; $(flat_top_stage); \
@@ -179,13 +181,14 @@ define flat_run
 	  slice_view=$(FLAT_VIEWS)/rse_slice_$$corner.lib; \
 	  [ -f $$slice_view ] || { echo "flat_timing: FAIL no timing view $$slice_view of the slice"; exit 1; }; \
 	  for mode in func shift; do \
-	    FLAT_STEP=reference FLAT_OUTPUT=$(1) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs $$slice_view" \
-	      FLAT_TOP_SPEF=$$top_spef FLAT_CLOCK_TREE=$$clock_tree FLAT_SDC=$(FLAT_SDC_DIR)/rse_top.$$mode.sdc \
-	      $(FLAT_TIMING) > $(1)/$${corner}_$$mode.reference.log 2>&1 \
-	      || { tail -20 $(1)/$${corner}_$$mode.reference.log; echo "flat_timing: FAIL $$corner $$mode reference did not run"; exit 1; }; \
+	    case $$mode in func) sdc=$(FLAT_FUNC_SDC);; shift) sdc=$(FLAT_SHIFT_SDC);; esac; \
+	    FLAT_STEP=views FLAT_OUTPUT=$(1) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs $$slice_view" \
+	      FLAT_TOP_SPEF=$$top_spef FLAT_CLOCK_TREE=$$clock_tree FLAT_SDC=$$sdc \
+	      $(FLAT_TIMING) > $(1)/$${corner}_$$mode.views.log 2>&1 \
+	      || { tail -20 $(1)/$${corner}_$$mode.views.log; echo "flat_timing: FAIL $$corner $$mode with the slices' views did not run"; exit 1; }; \
 	    FLAT_STEP=time FLAT_OUTPUT=$(1) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs $(POWER_SRAM_LIBS)" \
 	      FLAT_SLICE_NETLIST=$$slice_netlist FLAT_SLICE_SPEF=$$slice_spef FLAT_TOP_SPEF=$$top_spef \
-	      FLAT_CLOCK_TREE=$$clock_tree FLAT_SDC=$(FLAT_SDC_DIR)/rse_top.$$mode.sdc FLAT_SLICE_SDC=constraints/rse_slice.sdc \
+	      FLAT_CLOCK_TREE=$$clock_tree FLAT_SDC=$$sdc FLAT_SLICE_SDC=constraints/rse_slice.sdc \
 	      $(FLAT_TIMING) > $(1)/$${corner}_$$mode.log 2>&1 \
 	      || { tail -20 $(1)/$${corner}_$$mode.log; echo "flat_timing: FAIL $$corner $$mode did not run"; exit 1; }; \
 	    grep -E '^flat_timing: (.* counts from |boundary )' $(1)/$${corner}_$$mode.log | sed "s/^flat_timing: /flat_timing: $$corner $$mode /"; \
@@ -204,13 +207,12 @@ endef
 flat-timing:
 	$(call flat_run,$(FLAT_BUILD))
 
-# constraints with the core clock 300 ps faster must give negative slack
+# functional constraints with the core clock 300 ps faster must give negative
+# slack
 flat-timing-fault:
-	@rm -rf $(FLAT_BUILD)/fault_sdc && mkdir -p $(FLAT_BUILD)/fault_sdc
-	@for mode in func shift; do sed "s#source constraints/rse_top.sdc#source $(abspath tests/cases/flat_fast_clock.sdc)#" \
-	  constraints/rse_top.$$mode.sdc > $(FLAT_BUILD)/fault_sdc/rse_top.$$mode.sdc; done
+	@mkdir -p $(FLAT_BUILD)
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing FLAT_BUILD=$(FLAT_BUILD)/fault \
-	  FLAT_SDC_DIR=$(FLAT_BUILD)/fault_sdc > $(FLAT_BUILD)/fault.log 2>&1; then \
+	  FLAT_FUNC_SDC=tests/cases/flat_fast_clock.sdc > $(FLAT_BUILD)/fault.log 2>&1; then \
 	  cat $(FLAT_BUILD)/fault.log; echo "flat-timing-fault: the fast clock passed"; exit 1; fi
 	@cat $(FLAT_BUILD)/fault.log
 	@grep -q '^flat_timing: FAIL negative slack at ss func' $(FLAT_BUILD)/fault.log || \

@@ -37,11 +37,10 @@ set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 
 # the port budgets count from the mean clock arrival at the top's own
-# registers, or from the register nearest it. The top's sign-off reads each
-# slice as a macro, so flat the slices' flops would join that mean: this
-# session takes the mean and that register as sign-off does, with the slices
-# by their timing view of this corner, for the flat session
-if { $::env(FLAT_STEP) eq "reference" } {
+# registers. The top's sign-off reads each slice as a macro, whereas flat the
+# slices' flops would join that mean, so this session takes it with the slices
+# by their timing views of this corner and writes it for the flat session
+if { $::env(FLAT_STEP) eq "views" } {
   foreach library $::env(FLAT_LIBS) {
     read_liberty $library
   }
@@ -57,6 +56,7 @@ if { $::env(FLAT_STEP) eq "reference" } {
   if { $::env(FLAT_CLOCK_TREE) } {
     set_propagated_clock [all_clocks]
   }
+
   # the slices' boundary as their timing views give it, for the flat session
   # to compare
   set boundary [get_pins -of_objects [get_cells u_slice*]]
@@ -64,59 +64,46 @@ if { $::env(FLAT_STEP) eq "reference" } {
   puts $channel "setup [worst_through $boundary max]"
   puts $channel "hold [worst_through $boundary min]"
   close $channel
-  set channel [open $output/${corner}_${mode}.reference w]
+
+  set channel [open $output/${corner}_${mode}.means w]
   foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-    set words [at_mean_arrival $clock]
-    if { [dict exists $words -reference_pin] } {
-      puts $channel "$clock reference [get_full_name [dict get $words -reference_pin]]"
-      puts $channel "$clock mean [mean_clock_arrival $clock]"
-    }
+    puts $channel "$clock [mean_clock_arrival $clock]"
   }
   close $channel
   exit
 }
 
-# the constraints as read, with each at_mean_arrival replaced by the register
-# that the reference step chose, and each mean_arrival by the mean that it
-# took; files that they source are written in
-proc fixed_reference { file references } {
+# the constraints as read, each mean_arrival replaced by the mean that the
+# views session took, and the files that they source written in
+proc with_means { file means } {
   set lines {}
   set channel [open $file r]
   foreach line [split [read $channel] \n] {
     if { [regexp {^\s*source\s+(\S+)\s*$} $line -> included] && $included ne "/opt/signoff/sdc.tcl" } {
-      lappend lines {*}[fixed_reference $included $references]
+      lappend lines {*}[with_means $included $means]
       continue
     }
-    dict for { clock taken } $references {
-      set pin [dict get $taken reference]
-      set mean [dict get $taken mean]
-      set line [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]" \
-        "\[mean_arrival $clock\]" $mean] $line]
+    dict for { clock mean } $means {
+      set line [string map [list "\[mean_arrival $clock\]" $mean] $line]
+    }
+    if { [string first {[mean_arrival } $line] >= 0 } {
+      puts "flat_timing: no mean arrival taken for: [string trim $line]"
+      exit 1
     }
     lappend lines $line
   }
   close $channel
   return $lines
 }
-set references {}
-if { $::env(FLAT_CLOCK_TREE) } {
-  set channel [open $output/${corner}_${mode}.reference r]
-  foreach line [split [string trim [read $channel]] \n] {
-    lassign $line clock kind value
-    dict set references $clock $kind $value
-  }
-  close $channel
-  if { [dict size $references] == 0 } {
-    puts "flat_timing: the reference step took no mean arrival"
-    exit 1
-  }
-}
+set channel [open $output/${corner}_${mode}.means r]
+set means [string trim [read $channel]]
+close $channel
 set sdc $output/${corner}_${mode}.sdc
 set channel [open $sdc w]
-puts $channel [join [fixed_reference $::env(FLAT_SDC) $references] \n]
+puts $channel [join [with_means $::env(FLAT_SDC) $means] \n]
 close $channel
-dict for { clock taken } $references {
-  puts "flat_timing: $clock counts from [dict get $taken reference], mean [format %.1f [dict get $taken mean]] ps"
+dict for { clock mean } $means {
+  puts "flat_timing: $clock counts from the mean arrival, [format %.1f $mean] ps"
 }
 
 foreach library $::env(FLAT_LIBS) {
@@ -139,7 +126,6 @@ foreach slice $slices {
 
 # clocks are propagated once the tree is built; before that every clock, the
 # slices' included, stays ideal
-set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
 read_sdc $sdc
 if { $::env(FLAT_CLOCK_TREE) } {
   set_propagated_clock [all_clocks]
