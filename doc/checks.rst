@@ -278,17 +278,29 @@ Hold table
 ----------
 
 ``make hold-table`` (``scripts/hold_table.tcl``) measures where the top's
-hold buffers go, and has no bar. It loads the routed top as sign-off does, at
-one corner (FF unless ``HOLD_CORNER=SS``) with the sign-off run's extraction,
-traces each ``hold*`` buffer through its fanout to register, slice and output
-pins, and prints for each interface the buffers, their area, the worst hold
-slack with and without them (their cell delay set to zero) and the parts of
-each requirement: skew, derate on the shared and the unshared part of the
-tree, common-path credit, uncertainty and library hold. It also ranks the
-approved buffers and inverters by hold delay per area at that corner. It
-fails when the layout, the extraction, the slice's view or the cell list is
-missing, or when the extraction is older than the layout. Its figures for
-routed runs 16, 22 and 23 are in the record Top hold buffering by interface.
+hold buffers go, and has no bar. It reads the top's routed database into the
+layout tool and times it at one corner (FF unless ``HOLD_CORNER=SS``) on the
+sign-off run's extraction, with the slice's view of that corner, the
+functional constraints, propagated clocks and on-chip variation. It traces
+each ``hold*`` buffer through its fanout to register, slice and output pins,
+and prints for each interface the buffers, their area, the worst hold slack
+with and without them (their cell delay set to zero) and the parts of each
+requirement: skew, derate on the shared and the unshared part of the tree,
+common-path credit, uncertainty and library hold. It also ranks the approved
+buffers and inverters by hold delay per area at that corner. It fails when
+the layout, the extraction, the slice's view or the cell list is missing or
+cannot be read, or when the extraction is older than the layout. Its figures
+for routed runs 16, 22 and 23 are in the record Top hold buffering by
+interface.
+
+The layout tool's timer is not sign-off's, so the table's slacks are close to
+sign-off's but not equal. On the release 1.0 build, 99% of the 28,588
+endpoints that the table breaks down were within 0.16 ps of sign-off's hold
+slack and the 173 below 10 ps within 0.12 ps. The largest difference was
+3.4 ps, on an endpoint with 53.3 ps of slack, because the tool times the
+inputs of a gate that carry one signal as switching together. The table's
+worst slack is +5.2 ps against sign-off's +5.1 ps. Hold is judged on
+sign-off's figures.
 
 Pad currents
 ------------

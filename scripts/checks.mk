@@ -228,21 +228,21 @@ flat-timing-fault:
 HOLD_CORNER ?= FF
 HOLD_MARGIN ?= 5
 HOLD_BUILD ?= $(BUILD)/hold
-HOLD_DEF ?= $(TOP_FINAL)/rse_top.def
+HOLD_DATABASE ?= $(TOP_RESULTS)/6_final.odb
 HOLD_SPEF ?= $(BUILD)/signoff/rse_top/parasitics/$(HOLD_CORNER).spef
 HOLD_SLICE_LIB = $(TOP_SLICE_VIEWS)/rse_slice_$(subst F,f,$(subst S,s,$(subst T,t,$(HOLD_CORNER)))).lib
 HOLD_TABLE = HOLD_OUTPUT=$(HOLD_BUILD) HOLD_CORNER=$(HOLD_CORNER) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_CELLS=$(BUILD)/cells/cells.tsv \
   HOLD_LIBS="$(call checks_libs,$(HOLD_CORNER)) $(HOLD_SLICE_LIB)" HOLD_LEFS="$(TOP_LEFS)" \
-  HOLD_DEF=$(HOLD_DEF) HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=constraints/rse_top.func.sdc \
-  openroad -no_init -no_splash -exit scripts/hold_table.tcl
+  HOLD_DATABASE=$(HOLD_DATABASE) HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=constraints/rse_top.func.sdc \
+  $(LAYOUT_TOOL) -no_init -exit scripts/hold_table.tcl
 
 .PHONY: hold-table
 
 hold-table:
 	@mkdir -p $(HOLD_BUILD)
-	@for file in $(HOLD_DEF) $(HOLD_SPEF) $(HOLD_SLICE_LIB) $(BUILD)/cells/cells.tsv; do \
+	@for file in $(HOLD_DATABASE) $(HOLD_SPEF) $(HOLD_SLICE_LIB) $(BUILD)/cells/cells.tsv; do \
 	  [ -f $$file ] || { echo "hold-table: FAIL no $$file"; exit 1; }; done
-	@[ ! $(HOLD_SPEF) -ot $(HOLD_DEF) ] || { echo "hold-table: FAIL $(HOLD_SPEF) is older than $(HOLD_DEF)"; exit 1; }
+	@[ ! $(HOLD_SPEF) -ot $(HOLD_DATABASE) ] || { echo "hold-table: FAIL $(HOLD_SPEF) is older than $(HOLD_DATABASE)"; exit 1; }
 	@HOLD_STEP=table $(HOLD_TABLE) > $(HOLD_BUILD)/table.log 2>&1 \
 	  || { tail -20 $(HOLD_BUILD)/table.log; echo "hold-table: FAIL the table step did not run"; exit 1; }
 	@HOLD_STEP=cells $(HOLD_TABLE) > $(HOLD_BUILD)/cells.log 2>&1 \

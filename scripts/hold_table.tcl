@@ -191,10 +191,7 @@ if { $::env(HOLD_STEP) eq "cells" } {
 foreach library $::env(HOLD_LIBS) {
   read_liberty $library
 }
-foreach lef $::env(HOLD_LEFS) {
-  read_lef $lef
-}
-read_def $::env(HOLD_DEF)
+read_db $::env(HOLD_DATABASE)
 read_spef $::env(HOLD_SPEF)
 set ::clock_tree_built 1
 source $::env(HOLD_SDC)
@@ -486,7 +483,7 @@ set total_area 0.0
 foreach hold $holds {
   set total_area [expr { $total_area + [lindex $hold 2] }]
 }
-lappend lines "Hold buffering of rse_top by interface at $corner ([file tail $::env(HOLD_DEF)], [file tail $::env(HOLD_SPEF)])"
+lappend lines "Hold buffering of rse_top by interface at $corner ([file tail $::env(HOLD_DATABASE)], [file tail $::env(HOLD_SPEF)])"
 foreach clock [lsort [array names reference]] {
   lassign [arrivals $reference($clock)] early late
   lappend lines "reference pin of $clock: [get_full_name $reference($clock)] (early [ps $early], late [ps $late] ps)"
