@@ -198,10 +198,10 @@ source $::env(HOLD_SDC)
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
-# reference registers that the constraints' port budgets count from
+# port inputs launch at their clock's mean arrival, the number that the
+# constraints take at this corner
 foreach clock [all_clocks] {
-  set words [at_mean_arrival [get_name $clock]]
-  set reference([get_name $clock]) [dict get $words -reference_pin]
+  set clock_mean([get_name $clock]) [mean_clock_arrival [get_name $clock]]
 }
 
 # interface of an endpoint: a slice pin, a top port or a register pin
@@ -365,13 +365,13 @@ proc tree { pin } {
   return $tree_path($name)
 }
 
-# per endpoint: capturing clock pin, the launching one (the reference
-# register for a port), and the parts of the hold requirement
+# per endpoint: capturing clock pin, the launching one or for a port its
+# clock's mean arrival, and the parts of the hold requirement
 set slacks {}
 set parts {}
 set uncertainty_range {}
 set endpoint_file [open $output/endpoints.tsv w]
-puts $endpoint_file [join {endpoint interface slack_ps slack_without_ps capture source common capture_early capture_late \
+puts $endpoint_file [join {endpoint interface launch slack_ps slack_without_ps capture source common capture_early capture_late \
   source_early source_late common_early common_late skew derate_unshared derate_shared crpr uncertainty hold requirement} \t]
 dict for {endpoint values} $with {
   lassign $values slack margin required start start_clock
@@ -388,7 +388,6 @@ dict for {endpoint values} $with {
     continue
   }
   if { [$start is_top_level_port] } {
-    set source $reference($start_clock)
     set launched_by port
   } elseif { [regexp {^(u_slice[0-9])/} [get_full_name $start] -> slice] } {
     set source [get_pins $slice/clk]
@@ -400,32 +399,43 @@ dict for {endpoint values} $with {
     continue
   }
   lassign [arrivals $capture] capture_early capture_late
-  lassign [arrivals $source] source_early source_late
-  set common ""
-  foreach one [tree $source] other [tree $capture] {
-    if { $one ne $other } {
-      break
-    }
-    set common $one
-  }
-  lassign [arrivals $common] common_early common_late
 
-  # the timer credits the shared part back only where a register or a
-  # slice launches; a port counts from its reference pin without credit
+  # a port launches at a number, which has no derate and shares no tree with
+  # the capture, so the capture's late derate is all counted against it. A
+  # register or a slice shares part of the tree, and the timer credits that
+  # part back
+  if { $launched_by eq "port" } {
+    set source_name "mean arrival of $start_clock"
+    set source_early $clock_mean($start_clock)
+    set source_late $source_early
+    lassign {- - - 0.0} common common_early common_late shared
+  } else {
+    set source_name [get_full_name $source]
+    lassign [arrivals $source] source_early source_late
+    set common ""
+    foreach one [tree $source] other [tree $capture] {
+      if { $one ne $other } {
+        break
+      }
+      set common $one
+    }
+    lassign [arrivals $common] common_early common_late
+    set common [get_full_name $common]
+    set shared [expr { $common_late - $common_early }]
+  }
   set skew [expr { ($capture_early + $capture_late - $source_early - $source_late) / 2.0 }]
   set derate [expr { ($capture_late - $capture_early + $source_late - $source_early) / 2.0 }]
-  set shared [expr { $common_late - $common_early }]
-  set crpr [expr { $launched_by eq "port" ? 0.0 : $shared }]
-  set uncertainty [expr { $required - $capture_late - $margin + $crpr }]
+  set uncertainty [expr { $required - $capture_late - $margin + $shared }]
   set requirement [expr { $required - $source_early }]
   lappend uncertainty_range $uncertainty
-  set common [get_full_name $common]
-  dict lappend parts $name [list [get_full_name $capture] [get_full_name $source] $common $capture_early $capture_late \
-    $source_early $source_late $common_early $common_late $skew [expr { $derate - $shared }] $shared $crpr $uncertainty \
-    $margin $requirement [expr { $requirement + $slack_without }] $launched_by]
-  puts $endpoint_file [join [list $endpoint $name [ps $slack 2] [ps $slack_without 2] [get_full_name $capture] \
-    [get_full_name $source] $common {*}[lmap value [list $capture_early $capture_late $source_early $source_late \
-    $common_early $common_late $skew [expr { $derate - $shared }] $shared $crpr $uncertainty $margin $requirement] { ps $value 2 }]] \t]
+  set common_part [expr { $launched_by eq "port" ? "-" : $shared }]
+  set group [expr { $launched_by eq "port" ? [list $name port $start_clock] : [list $name $launched_by] }]
+  dict lappend parts $group [list [get_full_name $capture] $source_name $common $capture_early $capture_late \
+    $source_early $source_late $common_early $common_late $skew [expr { $derate - $shared }] $common_part $common_part $uncertainty \
+    $margin $requirement [expr { $requirement + $slack_without }]]
+  puts $endpoint_file [join [list $endpoint $name $launched_by [ps $slack 2] [ps $slack_without 2] [get_full_name $capture] \
+    $source_name $common {*}[lmap value [list $capture_early $capture_late $source_early $source_late \
+    $common_early $common_late $skew [expr { $derate - $shared }] $common_part $common_part $uncertainty $margin $requirement] { ps $value 2 }]] \t]
 }
 close $endpoint_file
 
@@ -484,9 +494,8 @@ foreach hold $holds {
   set total_area [expr { $total_area + [lindex $hold 2] }]
 }
 lappend lines "Hold buffering of rse_top by interface at $corner ([file tail $::env(HOLD_DATABASE)], [file tail $::env(HOLD_SPEF)])"
-foreach clock [lsort [array names reference]] {
-  lassign [arrivals $reference($clock)] early late
-  lappend lines "reference pin of $clock: [get_full_name $reference($clock)] (early [ps $early], late [ps $late] ps)"
+foreach clock [lsort [array names clock_mean]] {
+  lappend lines "mean arrival of $clock: [ps $clock_mean($clock)] ps"
 }
 lappend lines [format "hold buffers: %d, %.2f um2, %.2f%% of %.2f um2 of standard cells" [llength $holds] $total_area \
   [expr { 100.0 * $total_area / $cell_area }] $cell_area]
@@ -541,74 +550,49 @@ lappend lines "fail_without: endpoints below zero without them; needed_ns: the s
 lappend lines "supplied_ns: the delay that the buffers add, summed over the endpoints"
 lappend lines ""
 
-set widths {-28 13 13 -26 -28 13 7 9 7 7 7 7 12 8 10 10}
-lappend lines "Hold requirement by interface at $corner, means over the endpoints (ps)"
-set all_nominal 0.0
-set all_credited 0.0
-lappend lines [row $widths {interface capture_e/l source_e/l source_pin common_node common_e/l skew unshared shared crpr uncert hold requirement path_without nominal_ns credited_ns}]
+set widths {-24 -8 9 13 13 -26 -28 13 7 9 7 7 7 7 12 12}
+lappend lines "Hold requirement by interface and launch at $corner, means over the endpoints (ps)"
+lappend lines [row $widths {interface launch endpoints capture_e/l source_e/l source common_node common_e/l skew unshared shared crpr uncert hold requirement path_without}]
+set launches [concat [lmap clock [lsort [array names clock_mean]] { list port $clock }] register slice]
 foreach name $order {
-  if { ![dict exists $parts $name] } {
-    continue
-  }
-  set rows [dict get $parts $name]
-  foreach column {capture source common capture_early capture_late source_early source_late common_early common_late skew unshared shared crpr \
-    uncertainty hold requirement path} index {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16} {
-    set values [lmap item $rows { lindex $item $index }]
-    if { $index <= 2 } {
-      set counted {}
-      foreach value $values {
-        dict incr counted $value
+  foreach launch $launches {
+    if { ![dict exists $parts [list $name {*}$launch]] } {
+      continue
+    }
+    set rows [dict get $parts [list $name {*}$launch]]
+    foreach column {capture source common capture_early capture_late source_early source_late common_early common_late skew unshared shared crpr \
+      uncertainty hold requirement path} index {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16} {
+      set values [lmap item $rows { lindex $item $index }]
+      if { $index <= 2 } {
+        set counted {}
+        foreach value $values {
+          dict incr counted $value
+        }
+        set value [lindex [lsort -integer -decreasing -stride 2 -index 1 $counted] 0]
+        set share [expr { 100 * [dict get $counted $value] / [llength $values] }]
+        set $column [expr { [dict size $counted] == 1 ? $value : "$value ($share%)" }]
+        set ${column}_count [dict size $counted]
+      } else {
+        set $column [mean [lsearch -all -inline -not -exact $values -]]
       }
-      set value [lindex [lsort -integer -decreasing -stride 2 -index 1 $counted] 0]
-      set share [expr { 100 * [dict get $counted $value] / [llength $values] }]
-      set $column [expr { [dict size $counted] == 1 ? $value : "$value ($share%)" }]
-      set ${column}_count [dict size $counted]
-    } else {
-      set $column [mean $values]
     }
+    set requirement_max [tcl::mathfunc::max {*}[lmap item $rows { lindex $item 15 }]]
+    set source_text [expr { $source_count > 1 ? "$source_count launch pins" : $source }]
+    lappend lines [row $widths [list $name [lindex $launch 0] [llength $rows] "[ps $capture_early]/[ps $capture_late]" \
+      "[ps $source_early]/[ps $source_late]" $source_text $common "[ps $common_early]/[ps $common_late]" [ps $skew] \
+      [ps $unshared] [ps $shared] [ps $crpr] [ps $uncertainty] [ps $hold] "[ps $requirement]/[ps $requirement_max]" [ps $path]]]
   }
-  set requirement_max [tcl::mathfunc::max {*}[lmap item $rows { lindex $item 15 }]]
-
-  # shortfalls if port inputs counted from the reference pin's nominal
-  # arrival, or if the timer credited the shared part on port paths too
-  set nominal 0.0
-  set credited 0.0
-  foreach item $rows {
-    lassign $item - - - - - source_early_part source_late_part - - - - shared_part crpr_part - - requirement_part path_part launched_by
-    set short [expr { $requirement_part - $path_part }]
-    if { $launched_by eq "port" } {
-      set nominal [expr { $nominal + max(0.0, $short - ($source_late_part - $source_early_part) / 2.0) }]
-    } else {
-      set nominal [expr { $nominal + max(0.0, $short) }]
-    }
-    set credited [expr { $credited + max(0.0, $short - $shared_part + $crpr_part) }]
-  }
-  set all_nominal [expr { $all_nominal + $nominal }]
-  set all_credited [expr { $all_credited + $credited }]
-  if { $source_count > 1 } {
-    set source_text "$source_count launch pins"
-  } elseif { $source eq [get_full_name $reference(clk)] } {
-    set source_text "reference pin"
-  } else {
-    set source_text $source
-  }
-  lappend lines [row $widths [list $name "[ps $capture_early]/[ps $capture_late]" "[ps $source_early]/[ps $source_late]" \
-    $source_text $common "[ps $common_early]/[ps $common_late]" [ps $skew] [ps $unshared] \
-    [ps $shared] [ps $crpr] [ps $uncertainty] [ps $hold] "[ps $requirement]/[ps $requirement_max]" [ps $path] \
-    [ps [expr { $nominal / 1000.0 }] 2] [ps [expr { $credited / 1000.0 }] 2]]]
 }
-lappend lines [format "summed shortfall without buffers: %.2f ns as timed, %.2f ns from the nominal reference, %.2f ns credited" \
-  [expr { $all_needed / 1000.0 }] [expr { $all_nominal / 1000.0 }] [expr { $all_credited / 1000.0 }]]
 lappend lines ""
-lappend lines "capture, source: early/late clock arrival of the capturing pin and of the reference or launching register"
-lappend lines "common_node: last tree pin that both clock paths share (the most frequent), with its arrivals"
-lappend lines "skew: nominal capture minus nominal source; unshared, shared: the 5% derates on the parts of the two clock"
-lappend lines "paths that they do not share and that they share; crpr: what the timer credits back of the shared part"
+lappend lines "capture, source: early/late clock arrival of the capturing pin and of the launching register or slice;"
+lappend lines "a port input launches at the mean arrival of its clock plus 0 ps, a number without derate"
+lappend lines "common_node: last tree pin that both clock paths share (the most frequent), with its arrivals; none for a port"
+lappend lines "skew: nominal capture minus nominal source; unshared, shared: the derates on the parts of the two clock"
+lappend lines "paths that they do not share and that they share; crpr: what the timer credits back of the shared part."
+lappend lines "For a port, unshared is the capture's late derate, none of which is credited back against the number"
 lappend lines "hold: the library hold time, for a slice its timing model's (its own clock latency included)"
 lappend lines "requirement = skew + unshared + shared - crpr + uncert + hold (mean/max), the data path delay needed"
-lappend lines "path_without: the data path's own minimum delay without the hold buffers"
-lappend lines "nominal_ns, credited_ns: the summed shortfall without buffers if port inputs counted from the reference"
-lappend lines "pin's nominal arrival, or if the shared part were credited on port paths too"
+lappend lines "path_without: the data path's own minimum delay without the hold buffers, from the port for an input"
 
 set channel [open $output/hold_table.txt w]
 puts $channel [join $lines \n]
