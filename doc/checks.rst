@@ -283,15 +283,22 @@ layout tool and times it at one corner (FF unless ``HOLD_CORNER=SS``) on the
 sign-off run's extraction, with the slice's view of that corner, the
 functional constraints, propagated clocks and on-chip variation. It traces
 each ``hold*`` buffer through its fanout to register, slice and output pins,
-and prints for each interface the buffers, their area, the worst hold slack
-with and without them (their cell delay set to zero) and the parts of each
-requirement: skew, derate on the shared and the unshared part of the tree,
-common-path credit, uncertainty and library hold. It also ranks the approved
-buffers and inverters by hold delay per area at that corner. It fails when
-the layout, the extraction, the slice's view or the cell list is missing or
-cannot be read, or when the extraction is older than the layout. Its figures
-for routed runs 16, 22 and 23 are in the record Top hold buffering by
-interface.
+and prints for each interface the buffers, their area and the worst hold
+slack with and without them (their cell delay set to zero). It then breaks
+each requirement into parts, by interface and by what launches the path.
+Where a register or a slice launches, the parts are skew, the derates on the
+shared and the unshared part of the tree, common-path credit, uncertainty and
+library hold. A port input launches at the mean arrival of its clock, which
+the table prints, as the constraints set it. That number has no derate and
+shares no tree with the capture, so the parts are the capture's arrival
+against it, its late derate (none of it credited back), uncertainty and
+library hold. The mean is taken on the extraction that the table reads, as
+in sign-off, and can differ from the flow's own (365.8 against 353.6 ps at FF
+on the release 1.0 build). The table also ranks the approved buffers and
+inverters by hold delay per area at that corner. It fails when the layout,
+the extraction, the slice's view or the cell list is missing or cannot be
+read, or when the extraction is older than the layout. Its figures for routed
+runs 16, 22 and 23 are in the record Top hold buffering by interface.
 
 The layout tool's timer is not sign-off's, so the table's slacks are close to
 sign-off's but not equal. On the release 1.0 build, 99% of the 28,588
