@@ -115,7 +115,7 @@ The spine's paths into the slices (10,632 endpoints) need no buffer
 Cause
 -----
 
-The reference pin that the constraints pick at FF is
+The reference pin that the constraints picked at FF was
 ``u_intake.skid_header[906]$_DFF_P_/CLK`` (early 371.5 ps, late 424.7 ps). An
 input that counts from it launches at the reference pin's early arrival and is
 captured at the register's late arrival, and the timer gives no common-path
@@ -219,3 +219,52 @@ The whole sign-off runs of this layout are in the record of the top's
 sign-off. Two other remedies, shorter trees and input registers clocked
 early, were not tried, because counting from the mean as a number removed the
 cause that both work around.
+
+Port inputs against the number (release 1.0 build)
+---------------------------------------------------
+
+The table's requirement breakdown now times a port input from the mean
+arrival of its clock as the constraints set it, a number with no derate and
+no tree shared with the capturing register, and gives a row for each
+interface and launch. On the release 1.0 build (the layout of run 23, on the
+extraction of its sign-off run) at FF the mean of ``clk`` is 365.8 ps, as in
+sign-off's effective constraints (365.77 ps). The flow's own extraction gives
+353.6 ps. The totals are those of the layout tool's timing: 3,755 buffers,
+315.18 um2 (4.10%), 405 unneeded, 1,607 endpoints and 22.68 ns short without
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface, launch
+     - Endpoints
+     - Skew (ps)
+     - Late derate (ps)
+     - Uncertainty (ps)
+     - Hold (ps)
+     - Requirement, mean/max (ps)
+     - Path without (ps)
+   * - intake, ports
+     - 1,545
+     - -0.9
+     - 25.4
+     - 8.0
+     - 5.4
+     - 37.9/44.5
+     - 36.8
+   * - gather head, ports
+     - 773
+     - -3.0
+     - 24.9
+     - 8.0
+     - 5.8
+     - 35.7/40.4
+     - 47.8
+
+The late derate is the capturing register's late arrival less its nominal
+one. About 18 ps of it is the 5% derate on a 365 ps tree and about 7 ps is
+the timer's own spread between early and late arrival, which remains with
+the derates set to 1 (``u_intake.skid_header[0]$_DFF_P_/CLK``: 357.7 and
+372.2 ps without derate, 339.8 and 390.8 ps with). The gather head's
+registers that a register launches (853 endpoints) need 29.0 ps on average,
+because the timer credits back the 33.2 ps shared part of their tree.
