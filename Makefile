@@ -67,12 +67,11 @@ handoff: slice-views top-level-views $(CELLS_APPROVED)
 	cp $(BUILD)/slice/final/rse_slice.gds $(BUILD)/slice/final/rse_slice.def $(HANDOFF)/rse_slice/
 	cp $(BUILD)/slice/views/rse_slice.lef $(BUILD)/slice/views/rse_slice_*.lib $(HANDOFF)/rse_slice/
 	cp $(BUILD)/slice/views/rse_slice.v $(BUILD)/slice/views/rse_slice_*.spef $(HANDOFF)/rse_slice/
-	cp constraints/rse_slice.func.sdc constraints/rse_slice.shift.sdc constraints/rse_slice.sdc $(HANDOFF)/rse_slice/
 	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/rse_top/rse_top.odb
 	cp $(BUILD)/top/final/rse_top.gds $(BUILD)/top/final/rse_top.def $(HANDOFF)/rse_top/
 	cp $(BUILD)/top/level_views/rse_top.lef $(BUILD)/top/level_views/rse_top_*.lib $(HANDOFF)/rse_top/
 	cp $(BUILD)/top/level_views/rse_top.v $(BUILD)/top/level_views/rse_top_*.spef $(HANDOFF)/rse_top/
-	cp constraints/rse_top.func.sdc constraints/rse_top.shift.sdc constraints/rse_top.sdc $(HANDOFF)/rse_top/
+	$(MAKE) --no-print-directory handoff-sdc HANDOFF=$(HANDOFF)
 	cp $(CELLS_APPROVED) $(CELLS_DIR)/cells.tsv $(HANDOFF)/cells/
 	tclsh scripts/census.tcl -cells $(CELLS_DIR) -top rse_slice -out $(HANDOFF)/rse_slice/census.txt \
 	  $(HANDOFF)/rse_slice/rse_slice.v || grep -q '^CENSUS FAIL$$' $(HANDOFF)/rse_slice/census.txt

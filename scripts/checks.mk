@@ -314,3 +314,127 @@ pad-currents-fault:
 	@grep -q '^pad_currents: FAIL no .*/VDD.log$$' $(PADS_BUILD)/fault/no_log.log \
 	  || { echo "pad-currents-fault: the missing log failed for another reason"; exit 1; }
 	@echo "pad-currents-fault: refused as expected"
+
+# hand-off constraints: the project's SDC of each level, mode and corner
+# written out standalone, with the arrivals that it took on the routed layout
+# as numbers; each in a session of its own with that corner's libraries and
+# the hand-off parasitics, four at a time. The routed databases and views are
+# read as they are, make handoff builds them first
+
+HANDOFF_SDC_BUILD := $(BUILD)/handoff_sdc
+HANDOFF_SDC_LEVELS := rse_slice rse_top
+HANDOFF_SDC_MODES := func shift
+HANDOFF_SDC_CORNERS := ss tt ff
+HANDOFF_SDC_SESSIONS := $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES), \
+  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(level).$(mode).$(corner))))
+HANDOFF_SDC_TOOL = $(LAYOUT_TOOL) -no_init -exit $(abspath scripts/handoff_sdc.tcl)
+
+# level, mode and corner of a session target's stem
+handoff_level = $(word 1,$(subst ., ,$*))
+handoff_mode = $(word 2,$(subst ., ,$*))
+handoff_corner = $(word 3,$(subst ., ,$*))
+handoff_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(handoff_corner))))
+handoff_is_slice = $(filter rse_slice,$(handoff_level))
+
+# a session's libraries, given the slice's timing view of the corner for the top
+handoff_session = HANDOFF_DESIGN=$(handoff_level) HANDOFF_MODE=$(handoff_mode) HANDOFF_CORNER=$(handoff_upper) \
+  HANDOFF_LIBS="$(call checks_libs,$(handoff_upper)) $(if $(handoff_is_slice),$(POWER_SRAM_LIBS),$(1)/rse_slice_$(handoff_corner).lib)"
+
+HANDOFF_SDC_DATABASE = $(if $(handoff_is_slice),$(abspath $(SLICE_RESULTS)),$(TOP_RESULTS))/6_final.odb
+HANDOFF_SDC_SPEF = $(if $(handoff_is_slice),$(abspath $(SLICE_VIEWS)),$(TOP_LEVEL_VIEWS))/$(handoff_level)_$(handoff_corner).spef
+
+.PHONY: handoff-sdc handoff-sdc-check
+
+$(HANDOFF_SDC_BUILD)/write/%.log:
+	@mkdir -p $(@D) $(HANDOFF)/$(handoff_level)
+	@for file in $(HANDOFF_SDC_DATABASE) $(HANDOFF_SDC_SPEF) $(if $(handoff_is_slice),,$(abspath $(TOP_SLICE_VIEWS))/rse_slice_$(handoff_corner).lib); do \
+	  [ -f $$file ] || { echo "handoff-sdc: FAIL $* has no $$file"; exit 1; }; done
+	@HANDOFF_STEP=write $(call handoff_session,$(abspath $(TOP_SLICE_VIEWS))) \
+	  HANDOFF_DATABASE=$(HANDOFF_SDC_DATABASE) HANDOFF_SPEF=$(HANDOFF_SDC_SPEF) \
+	  HANDOFF_SDC=constraints/$(handoff_level).$(handoff_mode).sdc HANDOFF_OUTPUT=$(HANDOFF)/$(handoff_level)/$*.sdc \
+	  HANDOFF_ARRIVALS=$(@D)/$*.arrivals HANDOFF_RUN='$(HANDOFF_RUN)' $(HANDOFF_SDC_TOOL) > $@.new 2>&1 \
+	  || { tail -20 $@.new; echo "handoff-sdc: FAIL $* was not written"; exit 1; }
+	@grep '^handoff_sdc: ' $@.new
+	@mv $@.new $@
+
+handoff-sdc:
+	@rm -rf $(HANDOFF_SDC_BUILD)/write
+	@rm -f $(foreach session,$(HANDOFF_SDC_SESSIONS),$(HANDOFF)/$(word 1,$(subst ., ,$(session)))/$(session).sdc)
+	@$(MAKE) --no-print-directory -j4 -k -f $(firstword $(MAKEFILE_LIST)) HANDOFF=$(HANDOFF) \
+	  $(addprefix $(HANDOFF_SDC_BUILD)/write/,$(addsuffix .log,$(HANDOFF_SDC_SESSIONS))) || { echo "handoff-sdc: FAIL"; exit 1; }
+	@cat $(HANDOFF_SDC_BUILD)/write/*.arrivals | awk ' \
+	  $$5 == "mean" { key = sprintf("%-10s %-8s %-6s", $$1, $$4, $$2); if (!(key in seen)) { seen[key] = 1; order[++count] = key } \
+	    mean[key, $$3] = $$6 } \
+	  $$5 == "reference" { reference[++references] = sprintf("%s %s %s: %s counts from %s", $$1, $$2, $$3, $$4, $$6) } \
+	  END { printf "%-10s %-8s %-6s %9s %9s %9s\n", "level", "clock", "mode", "SS", "TT", "FF"; \
+	    for (row = 1; row <= count; row++) printf "%s %9s %9s %9s\n", order[row], mean[order[row], "ss"], mean[order[row], "tt"], mean[order[row], "ff"]; \
+	    for (row = 1; row <= references; row++) print reference[row] }' > $(HANDOFF_SDC_BUILD)/arrivals.txt
+	@echo "handoff-sdc: mean clock arrival at each level's registers, ps (in $(HANDOFF_SDC_BUILD)/arrivals.txt)"
+	@cat $(HANDOFF_SDC_BUILD)/arrivals.txt
+	@echo "handoff-sdc: $(words $(HANDOFF_SDC_SESSIONS)) constraint files in $(HANDOFF)"
+
+# the routed layout in the hand-off folder timed with the project's
+# constraints, from the project's root, and with the hand-off ones, from a
+# folder outside the project; both must give every endpoint the same slack
+HANDOFF_CHECK_BUILD := $(HANDOFF_SDC_BUILD)/check
+HANDOFF_CHECK = $(call handoff_session,$(abspath $(HANDOFF))/rse_slice) \
+  HANDOFF_DATABASE=$(abspath $(HANDOFF))/$(handoff_level)/$(handoff_level).odb \
+  HANDOFF_SPEF=$(abspath $(HANDOFF))/$(handoff_level)/$(handoff_level)_$(handoff_corner).spef
+
+.SECONDARY: $(addprefix $(HANDOFF_CHECK_BUILD)/,$(addsuffix .project,$(HANDOFF_SDC_SESSIONS)))
+
+$(HANDOFF_CHECK_BUILD)/%.project:
+	@mkdir -p $(@D)
+	@HANDOFF_STEP=time HANDOFF_ROLE=project $(HANDOFF_CHECK) HANDOFF_SDC=constraints/$(handoff_level).$(handoff_mode).sdc \
+	  HANDOFF_RESULT=$@.new $(HANDOFF_SDC_TOOL) > $@.log 2>&1 \
+	  || { tail -20 $@.log; echo "handoff-sdc-check: FAIL $* did not run with the project's constraints"; exit 1; }
+	@mv $@.new $@
+
+# $(1) is the folder of the hand-off constraints
+define handoff_time
+	@elsewhere=$$(mktemp -d); trap 'rm -rf $$elsewhere' EXIT; cd $$elsewhere && \
+	  HANDOFF_STEP=time HANDOFF_ROLE=handoff $(HANDOFF_CHECK) HANDOFF_SDC=$(1)/$*.sdc \
+	  HANDOFF_RESULT=$(abspath $@).new HANDOFF_AGAINST=$(abspath $<) HANDOFF_ROW=$(abspath $@).row \
+	  $(HANDOFF_SDC_TOOL) > $(abspath $@).log 2>&1 \
+	  || { grep -h '^handoff_sdc: FAIL' $(abspath $@).log || tail -5 $(abspath $@).log; exit 1; }
+	@mv $@.new $@
+endef
+
+$(HANDOFF_CHECK_BUILD)/%.handoff: $(HANDOFF_CHECK_BUILD)/%.project
+	$(call handoff_time,$(abspath $(HANDOFF))/$(handoff_level))
+
+$(HANDOFF_CHECK_BUILD)/fault/%.handoff: $(HANDOFF_CHECK_BUILD)/%.project
+	$(call handoff_time,$(abspath $(@D)))
+
+# a copy of the top's func SS constraints with the core clock's arrival 10 ps
+# later must give other slack
+HANDOFF_FAULT := rse_top.func.ss
+
+handoff-sdc-check:
+	@rm -rf $(HANDOFF_CHECK_BUILD) && mkdir -p $(HANDOFF_CHECK_BUILD)/fault
+	@status=0; \
+	$(MAKE) --no-print-directory -j4 -k -f $(firstword $(MAKEFILE_LIST)) HANDOFF=$(HANDOFF) \
+	  $(addprefix $(HANDOFF_CHECK_BUILD)/,$(addsuffix .handoff,$(HANDOFF_SDC_SESSIONS))) || status=1; \
+	awk '/^set core [0-9.]+$$/ && !moved { $$3 = sprintf("%.3f", $$3 + 10); moved = 1 } { print }' \
+	  $(HANDOFF)/rse_top/$(HANDOFF_FAULT).sdc > $(HANDOFF_CHECK_BUILD)/fault/$(HANDOFF_FAULT).sdc; \
+	fault="core arrival 10 ps later"; \
+	if cmp -s $(HANDOFF)/rse_top/$(HANDOFF_FAULT).sdc $(HANDOFF_CHECK_BUILD)/fault/$(HANDOFF_FAULT).sdc; then \
+	  echo "handoff-sdc-check: FAIL no core arrival to move in $(HANDOFF_FAULT).sdc"; status=1; \
+	elif $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF=$(HANDOFF) \
+	  $(HANDOFF_CHECK_BUILD)/fault/$(HANDOFF_FAULT).handoff > $(HANDOFF_CHECK_BUILD)/fault.log 2>&1; then \
+	  echo "handoff-sdc-check: FAIL the $$fault gave the same slack"; status=1; \
+	elif ! grep -q ' DIFFER' $(HANDOFF_CHECK_BUILD)/fault/$(HANDOFF_FAULT).handoff.row 2>/dev/null; then \
+	  cat $(HANDOFF_CHECK_BUILD)/fault.log; echo "handoff-sdc-check: FAIL the $$fault did not run"; status=1; fi; \
+	{ echo "worst slack in ps on the routed layout in $(HANDOFF) ($(HANDOFF_RUN)), with the project's constraints and the hand-off ones,"; \
+	  echo "and the largest difference in any endpoint's worst slack"; \
+	  printf '%-22s %-27s %s\n' "" "setup" "hold"; \
+	  printf '%-9s %-5s %-6s %9s %9s %7s %9s %9s %7s %9s %8s\n' level mode corner project hand-off diff project hand-off diff \
+	    endpoints largest; \
+	  for session in $(HANDOFF_SDC_SESSIONS); do \
+	    cat $(HANDOFF_CHECK_BUILD)/$$session.handoff.row 2>/dev/null || echo "$$session did not run"; done; \
+	  echo "$(HANDOFF_FAULT) with the $$fault:"; \
+	  cat $(HANDOFF_CHECK_BUILD)/fault/$(HANDOFF_FAULT).handoff.row 2>/dev/null || echo "did not run"; \
+	} > $(HANDOFF_CHECK_BUILD)/report.txt; \
+	cat $(HANDOFF_CHECK_BUILD)/report.txt; \
+	if [ $$status != 0 ]; then echo "handoff-sdc-check: FAIL"; exit 1; fi; \
+	echo "handoff-sdc-check: PASS"

@@ -217,7 +217,7 @@ set channel [open $::env(HANDOFF_ARRIVALS) a]
 dict for { variable taken } $replaced {
   lassign $taken clock value mean
   if { ![string is double -strict $value] } {
-    puts $channel [list $design $mode [string tolower $corner] $clock reference $value]
+    puts $channel "$design $mode [string tolower $corner] $clock reference $value"
   }
 }
 close $channel
