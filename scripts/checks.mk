@@ -365,7 +365,8 @@ handoff-sdc:
 	@cat $(HANDOFF_SDC_BUILD)/write/*.arrivals | awk ' \
 	  $$5 == "mean" { key = sprintf("%-10s %-8s %-6s", $$1, $$4, $$2); if (!(key in seen)) { seen[key] = 1; order[++count] = key } \
 	    mean[key, $$3] = $$6 } \
-	  $$5 == "reference" { reference[++references] = sprintf("%s %s %s: %s counts from %s", $$1, $$2, $$3, $$4, $$6) } \
+	  $$5 == "reference" { reference[++references] = sprintf("%s %s %s: %s counts from %s, %s ps early, %s ps late", \
+	    $$1, $$2, $$3, $$4, $$6, $$8, $$10) } \
 	  END { printf "%-10s %-8s %-6s %9s %9s %9s\n", "level", "clock", "mode", "SS", "TT", "FF"; \
 	    for (row = 1; row <= count; row++) printf "%s %9s %9s %9s\n", order[row], mean[order[row], "ss"], mean[order[row], "tt"], mean[order[row], "ff"]; \
 	    for (row = 1; row <= references; row++) print reference[row] }' > $(HANDOFF_SDC_BUILD)/arrivals.txt

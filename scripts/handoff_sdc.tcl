@@ -217,7 +217,12 @@ set channel [open $::env(HANDOFF_ARRIVALS) a]
 dict for { variable taken } $replaced {
   lassign $taken clock value mean
   if { ![string is double -strict $value] } {
-    puts $channel "$design $mode [string tolower $corner] $clock reference $value"
+    # early and late arrival of the reference register's rising edge
+    with_output_to_variable text [list report_arrival -digits 3 [get_pins $value]]
+    set early -
+    set late -
+    regexp [format {\(%s \^\) r ([0-9.]+):([0-9.]+)} $clock] $text -> early late
+    puts $channel "$design $mode [string tolower $corner] $clock reference $value early $early late $late"
   }
 }
 close $channel
