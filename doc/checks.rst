@@ -61,6 +61,13 @@ include ``scripts/checks.mk`` after the layout and testbench includes.
        analysis' power
      - ``make pad-currents-fault``, the ``VSS`` current file cut off, the
        ``VDD`` log missing
+   * - hand-off constraints
+     - ``make handoff-sdc-check``
+     - the hand-off SDC of each level, mode and corner, read from outside the
+       repository, gives every endpoint of the routed layout the worst setup
+       and hold slack of the project's constraints to 0.1 ps
+     - built in: a copy of the top's ``func`` SS file with the core clock's
+       arrival 10 ps later must give other slack
    * - four-state reset
      - ``make xcheck``
      - no control output of the top or of any slice is unknown in reset or in
@@ -211,6 +218,31 @@ the same that the floorplan check holds the placed database to) give its port,
 on their signal layers, and each supply pin must lie on the supply layer. The
 report counts pins by edge and layer.
 
+Hand-off constraints
+--------------------
+
+``make handoff-sdc`` (``scripts/handoff_sdc.tcl``, called by ``make
+handoff``) writes each level's SDC for each mode and corner into the hand-off
+folder. Each file comes from a session of its own with that corner's cell
+libraries (the SRAMs' for the slice, the slice's timing view for the top),
+the routed database and the hand-off SPEF, in which the project's constraints
+are read as sign-off reads them. The files that they source are written in,
+the sign-off helper and the procedure around it are left out, and each clock
+arrival is set as the session took it, as a number at the top and as the
+reference register's pin at the slice. The target fails when a line that
+sources a file or takes an arrival is left, or when an arrival could not be
+taken. It prints each level's mean arrival per clock and corner and the
+slice's reference register (``build/handoff_sdc/arrivals.txt``).
+
+``make handoff-sdc-check`` times the routed layout of the hand-off folder in
+two sessions for each level, mode and corner, one with the project's
+constraints from the project's root and one with the hand-off file from a
+temporary folder outside the repository, which fails if the sign-off helper's
+procedures are defined after reading it. It compares the worst setup and hold
+slack and the worst slack of every endpoint, and fails on a difference above
+0.1 ps or an endpoint timed in one session only. The table is written to
+``build/handoff_sdc/check/report.txt``. The sessions run four at a time.
+
 Results
 -------
 
@@ -219,8 +251,9 @@ commit 0596fe3 (routed slice-route-4 and top-route-23), each check on the
 final stage of its level. The top's layout in that build was made by a
 ``make handoff`` in the same clone while the slice's sign-off ran (record of
 the top's sign-off). The boundary comparison of flat timing, the LEF pin
-check, the ungated tree of the idle-power check and the pad currents came in
-later commits and were run on the same build.
+check, the ungated tree of the idle-power check, the pad currents and the
+hand-off constraints check came in later commits and were run on the same
+build.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +294,13 @@ later commits and were run on the same build.
      - \-
      - 328 pads a rail, 738.3 mA each, 2.25 mA average; largest 19.23 mA
        (``VDD``, at 140, 220 um) and 25.52 mA (``VSS``, at 530, 300 um)
+   * - hand-off constraints
+     - every endpoint agrees (59,199 in ``func``, 59,215 in ``shift``, largest
+       difference below 0.01 ps); worst setup and hold +23.4 and +19.5 ps at
+       SS, +191.9 and +3.2 ps at FF in ``func``
+     - every endpoint agrees (82,370 and 82,388); worst setup and hold +51.5
+       and +14.0 ps at SS, +255.2 and +5.3 ps at FF in ``func``. The copy with
+       the core arrival 10 ps later moved setup by -6.7 ps and was refused
    * - four-state reset
      - with the top
      - pass; its fault case (both resets left high) was not run on this build

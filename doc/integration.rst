@@ -39,8 +39,10 @@ is kept in the repository.
      - SS, TT and FF (the kit has one extraction rule set, so the three agree)
      - SS, TT and FF
    * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
+     - ``func`` and ``shift`` at SS, TT and FF, standalone, counting from
+       the corner's reference register
+     - ``func`` and ``shift`` at SS, TT and FF, standalone, counting from
+       the corner's mean clock arrivals as numbers
    * - cell census
      - yes, against the approved list of the same build
      - yes, against the approved list of the same build
@@ -50,13 +52,30 @@ the cell table that the census read (``cells/``) and ``MANIFEST.tsv``, which
 gives every file's size, SHA-256, the commit that the build came from and the
 run that made it.
 
-The SDC of each mode sources the level's common file by its path in the
-repository (``constraints/``) and the sign-off command's ``sdc.tcl``, whose
-procedures count the port budgets from the mean clock arrival at the level's
-registers (section Port budgets); ``make handoff`` copies the three files of
-each level
-side by side. The timing models were written from the common file without
-its driving cell, one corner to a session.
+The SDC of each level is handed off once for each mode and corner
+(``rse_top.func.ss.sdc`` and so on). It stands alone: the level's common file
+is written in, and it sources no file and calls no procedure of the sign-off
+command. ``make handoff`` writes it from the project's constraints of that
+mode, read on the routed database with that corner's libraries and SPEF as
+sign-off reads them, and sets each clock arrival that the constraints took
+there in place of the call that took it (section Port budgets). Its first
+line names the database and corner that it comes from, and it must not be
+edited. The top's budgets count from its mean clock arrivals as numbers. The
+slice's count from the register nearest its mean arrival, named by its clock
+pin, because the timer takes that register's early or late arrival, as each
+check needs, and gives each output back the clock path that it shares with
+the register that launches it. No single number does the same. With the
+closest numbers, ten outputs of the slice lose 7.5 ps of setup and hold slack
+at SS, because their launching flops share more of the tree with the
+reference register than the others do.
+
+Timed on the routed layouts in the hand-off folder, the hand-off SDC and the
+project's constraints give every endpoint the same worst setup and hold slack
+to 0.1 ps, for both levels in both modes at SS, TT and FF (``make
+handoff-sdc-check``, release 1.0 build of commit 0596fe3). The hand-off
+files were read there from a folder outside the repository. The timing
+models were written from the common file without its driving cell, one
+corner to a session.
 
 The kit's SRAMs are abstract models without layout. The GDS holds them as
 empty cells under their macro names (``fakeram_256x64``,
@@ -397,6 +416,56 @@ top takes the mean as a number at each corner (the constraints'
      - ``clk``
      - 550 ps
      - 3 ns
+
+The hand-off SDC of each corner carries these arrivals, which are the same
+in both modes (release 1.0 build of commit 0596fe3, ``make handoff-sdc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - ``rse_top``
+     - ``clk``
+     - 549.8 ps
+     - 424.1 ps
+     - 353.6 ps
+   * - ``rse_top``
+     - ``reg_clk``
+     - 200.9 ps
+     - 149.3 ps
+     - 120.4 ps
+   * - ``rse_slice``
+     - ``clk``
+     - 231.5 ps
+     - 171.4 ps
+     - 138.9 ps
+
+The slice's figures are its mean. Its budgets count from the flop nearest
+that mean at each corner, whose rising edge arrives as below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Reference flop of ``rse_slice``
+     - Early
+     - Late
+   * - SS
+     - ``u_profile_array.g_bank[22].g_slot[6].stored[0]$_DFFE_PP_``
+     - 212.6 ps
+     - 250.4 ps
+   * - TT
+     - ``u_write_buffer.g_entry[5].stored[240]$_DFF_P_``
+     - 157.4 ps
+     - 185.3 ps
+   * - FF
+     - ``u_write_buffer.g_entry[11].stored[243]$_DFF_P_``
+     - 128.1 ps
+     - 149.7 ps
 
 ``scan_en`` is held by case analysis in both modes at both levels (low in
 ``func``, high in ``shift``), so no path from it is timed. ``rst_n`` and ``reg_rst_n`` are asynchronous and reach only

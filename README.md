@@ -110,10 +110,11 @@ checks, which Project checks describes; 135 minutes from an empty build;
 `SIGNOFF_ARGS=--record` or `--release` is passed to the sign-off command),
 `make lef-pins` (the hand-off LEFs against the floorplan's pin sides),
 `make hold-table` (the top's hold buffers by interface), `make handoff`
-(routed databases, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
-of both levels, the cell census with the approved list it was judged
+(routed databases, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and a
+standalone SDC for each mode and corner of both levels, the cell census with the approved list it was judged
 against, and `MANIFEST.tsv` with every file's size, SHA-256, commit and run,
-in `build/handoff`), `make pictures` (the routed pictures in `doc/images`,
+in `build/handoff`), `make handoff-sdc-check` (the hand-off SDC against the
+project's constraints on the hand-off layouts), `make pictures` (the routed pictures in `doc/images`,
 generated files kept in the repository).
 
 The sign-off command is the project's sign-off, and only its SIGNOFF PASS
