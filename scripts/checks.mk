@@ -315,11 +315,13 @@ pad-currents-fault:
 	  || { echo "pad-currents-fault: the missing log failed for another reason"; exit 1; }
 	@echo "pad-currents-fault: refused as expected"
 
-# hand-off constraints: the project's SDC of each level, mode and corner
-# written out standalone, with the arrivals that it took on the routed layout
-# as numbers; each in a session of its own with that corner's libraries and
-# the hand-off parasitics, four at a time. The routed databases and views are
-# read as they are, make handoff builds them first
+# hand-off constraints
+
+# the project's SDC of each level, mode and corner written out standalone,
+# with the arrivals that it took on the routed layout. Each is a session of
+# its own with that corner's libraries and the hand-off parasitics, four at
+# a time. The routed databases and views are read as they are, since make
+# handoff builds them first
 
 HANDOFF_SDC_BUILD := $(BUILD)/handoff_sdc
 HANDOFF_SDC_LEVELS := rse_slice rse_top
@@ -411,21 +413,24 @@ $(HANDOFF_CHECK_BUILD)/fault/%.handoff: $(HANDOFF_CHECK_BUILD)/%.project
 # later must give other slack
 HANDOFF_FAULT := rse_top.func.ss
 
+# the sessions and the fault each run in a line of their own, so that make -n
+# only prints the rest
 handoff-sdc-check:
 	@rm -rf $(HANDOFF_CHECK_BUILD) && mkdir -p $(HANDOFF_CHECK_BUILD)/fault
-	@status=0; \
-	$(MAKE) --no-print-directory -j4 -k -f $(firstword $(MAKEFILE_LIST)) HANDOFF=$(HANDOFF) \
-	  $(addprefix $(HANDOFF_CHECK_BUILD)/,$(addsuffix .handoff,$(HANDOFF_SDC_SESSIONS))) || status=1; \
-	awk '/^set core [0-9.]+$$/ && !moved { $$3 = sprintf("%.3f", $$3 + 10); moved = 1 } { print }' \
-	  $(HANDOFF)/rse_top/$(HANDOFF_FAULT).sdc > $(HANDOFF_CHECK_BUILD)/fault/$(HANDOFF_FAULT).sdc; \
-	fault="core arrival 10 ps later"; \
+	@$(MAKE) --no-print-directory -j4 -k -f $(firstword $(MAKEFILE_LIST)) HANDOFF=$(HANDOFF) \
+	  $(addprefix $(HANDOFF_CHECK_BUILD)/,$(addsuffix .handoff,$(HANDOFF_SDC_SESSIONS))) || touch $(HANDOFF_CHECK_BUILD)/failed
+	@awk '/^set core [0-9.]+$$/ && !moved { $$3 = sprintf("%.3f", $$3 + 10); moved = 1 } { print }' \
+	  $(HANDOFF)/rse_top/$(HANDOFF_FAULT).sdc > $(HANDOFF_CHECK_BUILD)/fault/$(HANDOFF_FAULT).sdc
+	@mkdir -p $(HANDOFF_CHECK_BUILD)/fault && $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF=$(HANDOFF) \
+	  $(HANDOFF_CHECK_BUILD)/fault/$(HANDOFF_FAULT).handoff > $(HANDOFF_CHECK_BUILD)/fault.log 2>&1 || true
+	@status=0; [ ! -f $(HANDOFF_CHECK_BUILD)/failed ] || status=1; \
+	fault="core arrival 10 ps later"; fault_row=$(HANDOFF_CHECK_BUILD)/fault/$(HANDOFF_FAULT).handoff.row; \
 	if cmp -s $(HANDOFF)/rse_top/$(HANDOFF_FAULT).sdc $(HANDOFF_CHECK_BUILD)/fault/$(HANDOFF_FAULT).sdc; then \
 	  echo "handoff-sdc-check: FAIL no core arrival to move in $(HANDOFF_FAULT).sdc"; status=1; \
-	elif $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF=$(HANDOFF) \
-	  $(HANDOFF_CHECK_BUILD)/fault/$(HANDOFF_FAULT).handoff > $(HANDOFF_CHECK_BUILD)/fault.log 2>&1; then \
-	  echo "handoff-sdc-check: FAIL the $$fault gave the same slack"; status=1; \
-	elif ! grep -q ' DIFFER' $(HANDOFF_CHECK_BUILD)/fault/$(HANDOFF_FAULT).handoff.row 2>/dev/null; then \
-	  cat $(HANDOFF_CHECK_BUILD)/fault.log; echo "handoff-sdc-check: FAIL the $$fault did not run"; status=1; fi; \
+	elif [ ! -f $$fault_row ]; then \
+	  tail -5 $(HANDOFF_CHECK_BUILD)/fault.log; echo "handoff-sdc-check: FAIL the $$fault did not run"; status=1; \
+	elif ! grep -q ' DIFFER' $$fault_row; then \
+	  echo "handoff-sdc-check: FAIL the $$fault gave the same slack"; status=1; fi; \
 	{ echo "worst slack in ps on the routed layout in $(HANDOFF) ($(HANDOFF_RUN)), with the project's constraints and the hand-off ones,"; \
 	  echo "and the largest difference in any endpoint's worst slack"; \
 	  printf '%-22s %-27s %s\n' "" "setup" "hold"; \
@@ -434,7 +439,7 @@ handoff-sdc-check:
 	  for session in $(HANDOFF_SDC_SESSIONS); do \
 	    cat $(HANDOFF_CHECK_BUILD)/$$session.handoff.row 2>/dev/null || echo "$$session did not run"; done; \
 	  echo "$(HANDOFF_FAULT) with the $$fault:"; \
-	  cat $(HANDOFF_CHECK_BUILD)/fault/$(HANDOFF_FAULT).handoff.row 2>/dev/null || echo "did not run"; \
+	  cat $$fault_row 2>/dev/null || echo "did not run"; \
 	} > $(HANDOFF_CHECK_BUILD)/report.txt; \
 	cat $(HANDOFF_CHECK_BUILD)/report.txt; \
 	if [ $$status != 0 ]; then echo "handoff-sdc-check: FAIL"; exit 1; fi; \

@@ -101,7 +101,7 @@ if { $::env(HANDOFF_STEP) eq "time" } {
   exit
 }
 
-# the arrivals that the constraints took as they were read
+# mean arrival of every clock at this corner
 set output $::env(HANDOFF_OUTPUT)
 set channel [open $::env(HANDOFF_ARRIVALS) w]
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
@@ -169,9 +169,9 @@ proc handoff_lines { file } {
           fail "$variable: the reference pin $pin can't be named in the constraints"
         }
         lappend lines "${indent}# register nearest the mean arrival of $clock at the registers of $design at $corner (mean $mean ps)"
-        lappend lines "${indent}# Kept as a pin, because inputs count from its late arrival for setup and its early one for hold, and"
+        lappend lines "${indent}# it stays a pin because inputs count from its late arrival for setup and its early one for hold, and"
         lappend lines "${indent}# each output gets back the clock path that it shares with its launching register, so no one number"
-        lappend lines "${indent}# gives every port the slack of the project's constraints."
+        lappend lines "${indent}# gives every port the slack of the project's constraints"
         lappend lines "${indent}set $variable \[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
         set value $pin
       } else {
