@@ -49,7 +49,8 @@ signoff-top: signoff-slice top-final
 
 # the project's checks read the finished layouts, so they start only once the
 # top's whole run is done, also under make -j
-SIGNOFF_CHECKS := flow-check scan-sim idle-power flat-timing clock-report xcheck lef-pins pad-currents
+SIGNOFF_CHECKS := flow-check scan-sim idle-power flat-timing clock-report xcheck lef-pins pad-currents \
+  model-timing
 
 signoff: signoff-top
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)

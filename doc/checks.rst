@@ -68,6 +68,14 @@ include ``scripts/checks.mk`` after the layout and testbench includes.
        and hold slack of the project's constraints to 0.1 ps
      - built in: a copy of the top's ``func`` SS file with the core clock's
        arrival 10 ps later must give other slack
+   * - top's timing models
+     - ``make model-timing``
+     - at each corner, in ``func``, ``shift`` and under the common
+       constraints, every port group's worst setup and hold slack and every
+       port's own within 2 ps of the routed layout's, and no port that the
+       layout times left untimed by the model
+     - ``make model-timing-fault``, ``tests/cases/model_slow_scan_out.tcl``
+       (the SS model with ``scan_out[4]``'s clock-to-output arc 50 ps slower)
    * - four-state reset
      - ``make xcheck``
      - no control output of the top or of any slice is unknown in reset or in
@@ -243,6 +251,37 @@ slack and the worst slack of every endpoint, and fails on a difference above
 0.1 ps or an endpoint timed in one session only. The table is written to
 ``build/handoff_sdc/check/report.txt``. The sessions run four at a time.
 
+Timing models
+-------------
+
+``scripts/model_timing.tcl`` times the routed top in the layout tool, at one
+corner a session, with that corner's libraries, the slice's view of that
+corner and the extraction that came with the top's models. It reads the
+constraints of ``func``, of ``shift`` and the common file (the only one that
+leaves ``scan_en`` free), and writes every port's worst setup and hold slack
+and the mean clock arrivals that the constraints took. A second session times
+the model of the same corner alone, one instance under a wrapper with the
+routed netlist's ports, with the same constraints. There the mean arrivals
+are written in as numbers, since the model has no registers to take them
+from. Clocks are propagated in both, and the constraints' derates apply to
+the model as to any macro.
+
+The ports are grouped as intake (``dp_*``), parser groups (``pg*``) and
+register port (``rp_*``), each by direction, and ``scan_in``, ``scan_out``
+and ``scan_en``. Each group's worst slack and each port's own are compared
+over the ports that both sessions time. A port that only the model times is
+listed and passes, because the layout holds it constant where the model
+can't: the top's own ``scan_out`` bits are ANDed with ``scan_en``, which
+``func`` holds low. A port that only the layout times fails. The reset ports
+are left out, because their bound ignores clock latency, which a model's
+setup arc holds inside (``rst_n`` shows 300 ps more slack on the model at
+SS).
+
+The bound of 2 ps covers the table interpolation and the driving cell, which
+the models leave out. The intact models of the release 1.0 top came within
+1.2 ps on a group's worst slack and 1.8 ps at a port (``scan_out[5]`` in
+``shift`` at SS).
+
 Results
 -------
 
@@ -251,9 +290,10 @@ commit 0596fe3 (routed slice-route-4 and top-route-23), each check on the
 final stage of its level. The top's layout in that build was made by a
 ``make handoff`` in the same clone while the slice's sign-off ran (record of
 the top's sign-off). The boundary comparison of flat timing, the LEF pin
-check, the ungated tree of the idle-power check, the pad currents and the
-hand-off constraints check came in later commits and were run on the same
-build.
+check, the ungated tree of the idle-power check, the pad currents, the
+hand-off constraints check and the check of the top's timing models (on
+models written again from the common constraints) came in later commits and
+were run on the same build.
 
 .. list-table::
    :header-rows: 1
@@ -301,6 +341,11 @@ build.
      - every endpoint agrees (82,370 and 82,388); worst setup and hold +51.5
        and +14.0 ps at SS, +255.2 and +5.3 ps at FF in ``func``. The copy with
        the core arrival 10 ps later moved setup by -6.7 ps and was refused
+   * - top's timing models
+     - \-
+     - pass at SS, TT and FF in each mode: worst slack of a group within
+       1.2 ps, of a port within 1.8 ps; in ``func`` the model alone times
+       ``scan_out[8:0]``, worst setup +76.4 ps at SS
    * - four-state reset
      - with the top
      - pass; its fault case (both resets left high) was not run on this build

@@ -444,3 +444,63 @@ handoff-sdc-check:
 	cat $(HANDOFF_CHECK_BUILD)/report.txt; \
 	if [ $$status != 0 ]; then echo "handoff-sdc-check: FAIL"; exit 1; fi; \
 	echo "handoff-sdc-check: PASS"
+
+# the top's timing models against its routed layout at the ports, at each
+# corner in both modes and under the common file, the only constraints that
+# time scan_en. MODEL_TIMING_VIEWS names other models, with their SPEF and
+# the netlist that gives the ports
+MODEL_TIMING_BUILD ?= $(BUILD)/model_timing
+MODEL_TIMING_VIEWS ?= $(TOP_LEVEL_VIEWS)
+MODEL_TIMING_DATABASE ?= $(TOP_RESULTS)/6_final.odb
+MODEL_TIMING_CORNERS ?= ss tt ff
+# ps; the intact models of the release 1.0 top came within 1.8 ps at a port
+MODEL_TIMING_TOLERANCE ?= 2
+MODEL_TIMING = $(LAYOUT_TOOL) -no_init -exit scripts/model_timing.tcl
+
+.PHONY: model-timing model-timing-fault
+
+define model_timing_run
+	@mkdir -p $(1)
+	@for file in $(MODEL_TIMING_DATABASE) $(foreach corner,$(MODEL_TIMING_CORNERS),$(SLICE_VIEWS)/rse_slice_$(corner).lib); do \
+	  [ -f $$file ] || { echo "model_timing: FAIL no $$file"; exit 1; }; done
+	@for file in $(2)/rse_top.v $(foreach corner,$(MODEL_TIMING_CORNERS),$(2)/rse_top_$(corner).lib $(2)/rse_top_$(corner).spef); do \
+	  [ -f $$file ] || { echo "model_timing: FAIL no $$file"; exit 1; }; \
+	  [ ! $$file -ot $(MODEL_TIMING_DATABASE) ] || { echo "model_timing: FAIL $$file is older than $(MODEL_TIMING_DATABASE)"; exit 1; }; done
+	@status=0; \
+	for corner in $(MODEL_TIMING_CORNERS); do \
+	  case $$corner in ss) libs="$(call checks_libs,SS)";; tt) libs="$(call checks_libs,TT)";; ff) libs="$(call checks_libs,FF)";; esac; \
+	  for mode in func shift common; do \
+	    sdc=constraints/rse_top.$$mode.sdc; [ $$mode != common ] || sdc=constraints/rse_top.sdc; \
+	    settings="MODEL_TIMING_OUTPUT=$(1) MODEL_TIMING_CORNER=$$corner MODEL_TIMING_MODE=$$mode MODEL_TIMING_SDC=$$sdc MODEL_TIMING_TOLERANCE=$(MODEL_TIMING_TOLERANCE)"; \
+	    env $$settings MODEL_TIMING_STEP=layout MODEL_TIMING_LIBS="$$libs $(abspath $(SLICE_VIEWS))/rse_slice_$$corner.lib" \
+	      MODEL_TIMING_DATABASE=$(MODEL_TIMING_DATABASE) MODEL_TIMING_SPEF=$(2)/rse_top_$$corner.spef \
+	      $(MODEL_TIMING) > $(1)/$${corner}_$$mode.layout.log 2>&1 \
+	      || { tail -20 $(1)/$${corner}_$$mode.layout.log; echo "model_timing: FAIL $$corner $$mode layout did not run"; exit 1; }; \
+	    env $$settings MODEL_TIMING_STEP=model MODEL_TIMING_LIBS="$$libs" MODEL_TIMING_LIBERTY=$(2)/rse_top_$$corner.lib \
+	      MODEL_TIMING_NETLIST=$(2)/rse_top.v $(MODEL_TIMING) > $(1)/$${corner}_$$mode.model.log 2>&1 || status=1; \
+	    grep '^model_timing: ' $(1)/$${corner}_$$mode.model.log || \
+	      { tail -20 $(1)/$${corner}_$$mode.model.log; echo "model_timing: FAIL $$corner $$mode model did not run"; exit 1; }; \
+	  done; \
+	done; \
+	if [ $$status != 0 ]; then echo "model_timing: FAIL"; exit 1; fi; \
+	echo "model_timing: PASS, every port group within $(MODEL_TIMING_TOLERANCE) ps"
+endef
+
+model-timing: $(if $(filter $(TOP_LEVEL_VIEWS),$(abspath $(MODEL_TIMING_VIEWS))),top-level-views)
+	$(call model_timing_run,$(MODEL_TIMING_BUILD),$(abspath $(MODEL_TIMING_VIEWS)))
+
+# scan_out[4]'s clock-to-output arc 50 ps slower in a copy of the SS model
+# must fail in shift
+MODEL_TIMING_FAULT_VIEWS := $(abspath $(MODEL_TIMING_BUILD))/fault/views
+
+model-timing-fault: $(if $(filter $(TOP_LEVEL_VIEWS),$(abspath $(MODEL_TIMING_VIEWS))),top-level-views)
+	@rm -rf $(MODEL_TIMING_FAULT_VIEWS) && mkdir -p $(MODEL_TIMING_FAULT_VIEWS)
+	@tclsh tests/cases/model_slow_scan_out.tcl $(MODEL_TIMING_VIEWS)/rse_top_ss.lib $(MODEL_TIMING_FAULT_VIEWS)/rse_top_ss.lib 'scan_out[4]' 50
+	@ln -s $(abspath $(MODEL_TIMING_VIEWS))/rse_top_ss.spef $(abspath $(MODEL_TIMING_VIEWS))/rse_top.v $(MODEL_TIMING_FAULT_VIEWS)/
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) model-timing MODEL_TIMING_BUILD=$(MODEL_TIMING_BUILD)/fault \
+	  MODEL_TIMING_VIEWS=$(MODEL_TIMING_FAULT_VIEWS) MODEL_TIMING_CORNERS=ss > $(MODEL_TIMING_BUILD)/fault.log 2>&1; then \
+	  cat $(MODEL_TIMING_BUILD)/fault.log; echo "model-timing-fault: the slow scan_out passed"; exit 1; fi
+	@cat $(MODEL_TIMING_BUILD)/fault.log
+	@grep -q '^model_timing: ss_shift scan_out setup .*(scan_out\[4\]).* FAIL$$' $(MODEL_TIMING_BUILD)/fault.log || \
+	  { echo "model-timing-fault: failed for another reason"; exit 1; }
+	@echo "model-timing-fault: refused as expected"
