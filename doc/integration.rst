@@ -365,6 +365,123 @@ The scan outputs are ANDed with ``scan_en`` in each level and are low in
 ``func``. No chain mixes clocks. The lengths above are those that the scan
 shift simulation traced on the routed netlists.
 
+The top's timing models carry the arcs of the scan ports below (models of the
+release 1.0 routed top, written again from the common constraints). Each
+figure is read from the tables at 20 ps transition on the clock and data pins
+and 5 fF load. A setup or hold figure is the largest over the bits and both
+edges, and a delay is given from the shortest early to the longest late arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Related pin
+     - Arc
+     - SS
+     - TT
+     - FF
+   * - ``scan_in[7:0]``
+     - ``clk``
+     - setup
+     - -322.4 ps
+     - -263.8 ps
+     - -230.1 ps
+   * - ``scan_in[7:0]``
+     - ``clk``
+     - hold
+     - 500.1 ps
+     - 388.1 ps
+     - 329.7 ps
+   * - ``scan_in[8]``
+     - ``reg_clk``
+     - setup
+     - -46.2 ps
+     - -40.2 ps
+     - -38.6 ps
+   * - ``scan_in[8]``
+     - ``reg_clk``
+     - hold
+     - 118.6 ps
+     - 91.8 ps
+     - 76.1 ps
+   * - ``scan_in[72:9]``
+     - ``clk``
+     - setup
+     - -294.4 ps
+     - -256.2 ps
+     - -229.8 ps
+   * - ``scan_in[72:9]``
+     - ``clk``
+     - hold
+     - 469.6 ps
+     - 378.2 ps
+     - 327.9 ps
+   * - ``scan_out[7:0]``
+     - ``clk``
+     - clock to output
+     - 738.8 to 914.6 ps
+     - 552.9 to 674.1 ps
+     - 448.8 to 536.1 ps
+   * - ``scan_out[8]``
+     - ``reg_clk``
+     - clock to output
+     - 419.5 to 433.0 ps
+     - 298.9 to 309.1 ps
+     - 228.9 to 237.6 ps
+   * - ``scan_out[72:9]``
+     - ``clk``
+     - clock to output
+     - 694.6 to 779.3 ps
+     - 524.3 to 580.8 ps
+     - 426.6 to 471.9 ps
+   * - ``scan_out[7:0]``
+     - ``scan_en``
+     - combinational
+     - 192.5 to 401.6 ps
+     - 135.4 to 268.6 ps
+     - 101.0 to 196.6 ps
+   * - ``scan_out[8]``
+     - ``scan_en``
+     - combinational
+     - 213.7 to 234.8 ps
+     - 152.3 to 161.0 ps
+     - 114.3 to 118.9 ps
+   * - ``scan_out[72:9]``
+     - ``scan_en``
+     - combinational
+     - 963.3 to 2,433.1 ps
+     - 687.0 to 1,655.5 ps
+     - 517.3 to 1,259.9 ps
+   * - ``scan_en``
+     - ``clk``
+     - setup
+     - 2,854.0 ps
+     - 1,864.4 ps
+     - 1,341.2 ps
+   * - ``scan_en``
+     - ``clk``
+     - hold
+     - 396.4 ps
+     - 320.4 ps
+     - 283.9 ps
+   * - ``scan_en``
+     - ``reg_clk``
+     - setup
+     - 466.8 ps
+     - 290.8 ps
+     - 196.3 ps
+   * - ``scan_en``
+     - ``reg_clk``
+     - hold
+     - -51.5 ps
+     - -25.8 ps
+     - -9.5 ps
+
+Both modes hold ``scan_en`` constant, so its arcs count only where the chip
+times a change of it. Its setup against ``clk`` and its arcs to the slices'
+scan outputs are long because it reaches the slices through a chain of about
+20 buffers, 2.1 ns at SS from the port to the pin of ``u_slice3``.
+
 Port budgets
 ------------
 
@@ -500,5 +617,20 @@ by its own limits:
   pins;
 * the memories' figures are the typical-only estimates above.
 
-The top's timing model is written from the ``func`` constraints, the
-slice's from the constraints of both modes with ``scan_en`` free.
+Both levels' timing models are written from their common constraints, with
+``scan_en`` free, so they hold the arcs of both modes. The top's models of
+release 1.0 were written from ``func`` and lack the clock-to-output arcs of
+``scan_out[8:0]`` and every arc of ``scan_en``. Written again from the common
+constraints, they keep every functional table of those models unchanged. The
+top's model leaves the 5% early and late cell derates on its delay arcs to
+the constraints that time it, as for any macro; without them its outputs came
+out up to 47 ps optimistic at SS. Timed with them, alone under the
+constraints of ``func``, of ``shift`` and the common ones at SS, TT and FF,
+the top's models gave every port group's worst setup and hold slack within
+1.2 ps of the routed top's, and every port's own within 1.8 ps (release 1.0
+routed top, build of commit 0596fe3, models written again from the common
+constraints; Project checks, section Timing models). In ``func`` the model
+also times ``scan_out[8:0]``, which the layout holds low, with a worst setup
+slack of +76.4 ps at SS. The reset ports' setup arcs contain the clock
+latency, so the top's own bound on ``rst_n``, which ignores clock latency,
+can't be carried through the model.
