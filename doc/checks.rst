@@ -282,6 +282,11 @@ the models leave out. The intact models of the release 1.0 top came within
 1.2 ps on a group's worst slack and 1.8 ps at a port (``scan_out[5]`` in
 ``shift`` at SS).
 
+``scripts/model_arcs.py`` has no bar. It lists a model's arcs at given
+transitions and load (``--pins``, ``--slew``, ``--load``), and with
+``--compare`` it compares two models table by table and names the tables
+that only one of them has.
+
 Results
 -------
 
