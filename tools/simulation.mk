@@ -40,3 +40,11 @@ xcheck-fault: $(POPPY_DIR)/rtl.f
 	  echo "xcheck-fault: a design never reset passed"; exit 1; fi
 	@grep -m1 'unknown' $(POPPY_DIR)/xcheck_fault.log
 	@echo "xcheck-fault: refused as expected"
+
+# scan shift bench, compiled and run at once in four states
+SCAN_SIMULATOR = $(POPPY) sim --timescale 1ns/1ps --threads 3 --build-threads 3
+
+# idle-power bench with SAIF tracing; poppy verilate rather than poppy sim,
+# whose SAIF counts high and low time differently (README.rst)
+POWER_BENCH_BUILD = $(POPPY) verilate --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --trace-saif --trace-underscore
