@@ -92,21 +92,23 @@ the pin of a hardened block, or to the ``scan_out`` port behind its AND gate.
 The traced length must equal the length in the stitch report, every scan flop
 must lie on exactly one chain, and the inverters between flops must come in
 pairs. A chain of the top that passes through a slice takes the slice's traced
-length. The testbench ``tests/scan/scan_tb.sv`` then runs the netlist in
-Verilator with cell models built from the SS Liberty functions, the project's
-SRAM models and a clock gate model of ``tests/scan/clock_gate.v``. Flops start
-from random values. With ``scan_en`` high it shifts a pseudo-random stream into
-each chain at 100 MHz for twice the longest chain plus 64 cycles, and finds the
-latency and polarity at which ``scan_out`` repeats ``scan_in``. Each SDFH
-inverts once, so a chain of N flops must show the stream after N shifts,
-inverted when N is odd. It then fills every chain with the level that shows as
-1, drops ``scan_en`` and checks that every ``scan_out`` falls at once and stays
-low for 32 clocks. The top is run with the slice's netlist in all eight places,
-so the 64 chains that it passes through are flushed too. A chain that is not
-stitched fails. The stuck-at coverage of the chains and the capture cycle are
-not checked, and the models carry no timing, so hold on the chains is left to
-the shift mode of sign-off. The top's bench takes about 20 minutes to build,
-the slice's about 3.
+length. The testbench ``tests/scan/scan_tb.sv`` then runs the netlist in the
+simulator in four states, with cell models built from the SS Liberty functions,
+the project's SRAM models and a clock gate model of
+``tests/scan/clock_gate.v``. Flops start unknown. With ``scan_en`` high it
+shifts a pseudo-random stream into each chain at 100 MHz for twice the longest
+chain plus 64 cycles, and finds the latency and polarity at which ``scan_out``
+repeats ``scan_in``. Each SDFH inverts once, so a chain of N flops must show
+the stream after N shifts, inverted when N is odd. It then fills every chain
+with the level that shows as 1, drops ``scan_en`` and checks that every
+``scan_out`` falls at once and stays low for 32 clocks. The top is run with the
+slice's netlist in all eight places, so the 64 chains that it passes through
+are flushed too. A chain that is not stitched fails. The stuck-at coverage of
+the chains and the capture cycle are not checked, and the models carry no
+timing, so hold on the chains is left to the shift mode of sign-off. The top's
+run takes about 10 seconds, the slice's about 2. In the fault run the ungated
+``scan_out`` of chain 5 stays unknown after ``scan_en`` falls and is reported
+in each of the 32 clocks.
 
 Idle power
 ----------

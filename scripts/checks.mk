@@ -30,7 +30,7 @@ $(SCAN_MODELS)/cells.v: $(call checks_libs,SS) tests/scan/clock_gate.v
 	done > $(@D)/clock_gates.v
 	mv $@.new $@
 
-SCAN_SIM = LAYOUT_TOOL='$(LAYOUT_TOOL)' scripts/scan_sim.sh
+SCAN_SIM = LAYOUT_TOOL='$(LAYOUT_TOOL)' SIMULATOR='$(SCAN_SIMULATOR)' scripts/scan_sim.sh
 
 SCAN_SIM_SLICE = $(SCAN_SIM) rse_slice $(SCAN_BUILD)/slice $(SCAN_MODELS) "$(SLICE_STAGES)" $(SLICE_STITCH_REPORT)
 
@@ -71,7 +71,7 @@ scan-sim-fault: $(SCAN_MODELS)/cells.v
 # idle power
 
 POWER_BUILD := $(BUILD)/power
-POWER_BENCH := $(POWER_BUILD)/activity/verilator/Vidle_power_trace
+POWER_BENCH := $(POWER_BUILD)/activity/bench/idle_power_trace
 BENCH_RTL ?= $(wildcard rtl/common/*.v) $(wildcard rtl/slice/*.v) $(wildcard rtl/top/*.v) $(wildcard sim/*.v)
 BENCH_SOURCES ?= tb/rse_model_pkg.sv tb/rse_tb.sv
 POWER_SRAM_LIBS := $(foreach sram,$(CHECKS_SRAMS),$(CHECKS_LIBERTY)/$(sram).lib)
@@ -79,8 +79,7 @@ POWER_SRAM_LIBS := $(foreach sram,$(CHECKS_SRAMS),$(CHECKS_LIBERTY)/$(sram).lib)
 # the testbench, built again with SAIF tracing under a wrapper of its own
 $(POWER_BENCH): $(BENCH_RTL) $(BENCH_SOURCES) scripts/idle_power_trace.sv
 	@mkdir -p $(@D)
-	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --trace-saif --trace-underscore --top-module idle_power_trace -Mdir $(@D) -o $(@F) \
+	$(POWER_BENCH_BUILD) --top-module idle_power_trace -Mdir $(@D) -o $(@F) \
 	  $(BENCH_RTL) $(BENCH_SOURCES) scripts/idle_power_trace.sv > $(POWER_BUILD)/activity/build.log 2>&1 \
 	  || { tail -30 $(POWER_BUILD)/activity/build.log; exit 1; }
 

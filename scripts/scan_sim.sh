@@ -37,10 +37,7 @@ SCAN_DATABASE=$(realpath "$database") SCAN_OUTPUT=$output/trace SCAN_STITCH_REPO
     || { tail -20 "$output/trace.log"; echo "scan_sim: FAIL $level: the trace did not run"; exit 1; }
 grep '^scan_sim:' "$output/trace.log"
 
-# the bench is rebuilt only when the netlist or the chain table changes
-for file in "$output"/trace/*.v "$output/trace/scan_chains.vh" "$output/trace/chains.txt"; do
-    cmp -s "$file" "$output/$(basename "$file")" || cp "$file" "$output/"
-done
+cp "$output"/trace/*.v "$output/trace/scan_chains.vh" "$output/trace/chains.txt" "$output/"
 
 sources=("$models/cells.v" "$models/clock_gates.v" "$project"/sim/fakeram*.v)
 defines=()
@@ -50,25 +47,10 @@ if [ -n "$block_dir" ]; then
 fi
 sources+=("$output/$level.v" "$project/tests/scan/scan_tb.sv")
 
-binary=$output/obj/scan_tb
-rebuild=0
-[ -x "$binary" ] || rebuild=1
-for file in "${sources[@]}" "$output/scan_chains.vh"; do
-    [ "$file" -nt "$binary" ] && rebuild=1
-done
-if [ $rebuild = 1 ]; then
-    echo "scan_sim: building the $level bench"
-    verilator --binary --timing -j "${SCAN_SIM_JOBS:-3}" --timescale 1ns/1ps -O1 -CFLAGS -O1 --output-split 20000 \
-        -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-PINMISSING \
-        --x-assign unique --x-initial unique "${defines[@]}" \
-        --top-module scan_tb -I"$output" -Mdir "$output/obj" -o scan_tb "${sources[@]}" \
-        > "$output/build.log" 2>&1 \
-        || { tail -30 "$output/build.log"; echo "scan_sim: FAIL $level: the bench did not build"; exit 1; }
-fi
-
-# flops start from random values
 status=0
-"$binary" +verilator+rand+reset+2 +verilator+seed+7 > "$output/sim.log" 2>&1 || status=1
+$SIMULATOR "${defines[@]}" -I"$output" --top scan_tb "${sources[@]}" > "$output/sim.log" 2>&1 || status=1
+grep -q 'passed, [0-9]* failed$' "$output/sim.log" \
+    || { tail -20 "$output/sim.log"; echo "scan_sim: FAIL $level: the bench did not run"; exit 1; }
 grep -E '^scan_sim:|passed, [0-9]+ failed' "$output/sim.log" | sed "s/^scan_sim:/scan_sim: $level/"
 grep -q '^[0-9]* passed, 0 failed$' "$output/sim.log" || status=1
 grep -q 'failures$' "$output/trace.log" && ! grep -q ' 0 failures$' "$output/trace.log" && status=1
