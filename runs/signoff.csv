@@ -54,7 +54,7 @@ rse_top,cell_area_um2,7695.11
 rse_top,core_area_um2,272209
 rse_top,die_area_um2,272653
 rse_top,excepted_endpoints,1052
-rse_top,exceptions,16
+rse_top,exceptions,9
 rse_top,hold_slack_ns,0.005091
 rse_top,max_delays_ns,2.852
 rse_top,period_ns,0.952
