@@ -280,7 +280,7 @@ setup arc holds inside (``rst_n`` shows 300 ps more slack on the model at
 SS).
 
 The bound of 2 ps covers the table interpolation and the driving cell, which
-the models leave out. The intact models of the release 1.0 top came within
+the models leave out. The intact models of the release 1.1 top came within
 1.2 ps on a group's worst slack and 1.8 ps at a port (``scan_out[5]`` in
 ``shift`` at SS).
 
@@ -292,15 +292,15 @@ that only one of them has.
 Results
 -------
 
-Figures from ``make signoff`` in a fresh clone with ``build/`` empty at
-commit 0596fe3 (routed slice-route-4 and top-route-23), each check on the
-final stage of its level. The top's layout in that build was made by a
-``make handoff`` in the same clone while the slice's sign-off ran (record of
-the top's sign-off). The boundary comparison of flat timing, the LEF pin
-check, the ungated tree of the idle-power check, the pad currents, the
-hand-off constraints check and the check of the top's timing models (on
-models written again from the common constraints) came in later commits and
-were run on the same build.
+Figures from the release 1.1 build: ``make -j4 signoff`` in a fresh clone
+with ``build/`` empty at commit 4e83d8e, whose layout is identical to routed
+slice-route-4 and top-route-23, each check on the final stage of its level.
+``make signoff`` ran the checks of that commit, and every check below ran
+again on the same build at commit 446a0d9, where the scan simulation and the
+idle-power bench had moved to the simulator that the project uses and the
+ungated tree, the pad currents, the hand-off constraints check and the check
+of the top's timing models had come in. Both runs passed and gave the same
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +337,7 @@ were run on the same build.
        1,366 on the inner edge (784 on M3, 582 on M5); supply on M6
      - 18,473 signal pins: 1,649 west (825 on M4, 824 on M6), 8,412 north and
        8,412 south (4,812 on M3, 3,600 on M5 each); supply on M9
-   * - pad currents (top-signoff-4)
+   * - pad currents (top-signoff-5)
      - \-
      - 328 pads a rail, 738.3 mA each, 2.25 mA average; largest 19.23 mA
        (``VDD``, at 140, 220 um) and 25.52 mA (``VSS``, at 530, 300 um)

@@ -72,7 +72,7 @@ reference register than the others do.
 Timed on the routed layouts in the hand-off folder, the hand-off SDC and the
 project's constraints give every endpoint the same worst setup and hold slack
 to 0.1 ps, for both levels in both modes at SS, TT and FF (``make
-handoff-sdc-check``, release 1.0 build of commit 0596fe3). The hand-off
+handoff-sdc-check``, release 1.1 build of commit 4e83d8e). The hand-off
 files were read there from a folder outside the repository. The timing
 models were written from the common file without its driving cell, one
 corner to a session.
@@ -207,7 +207,7 @@ report ``2_feed_points.txt``.
 The drop analysis draws each slice's current along its centre line, so the
 pads beside that line carry the most, and the chip's grid must supply each
 pad at the current below. The pads of the west strip carry almost nothing.
-Figures are from the static drop analysis of top-signoff-4 (routed run 23),
+Figures are from the static drop analysis of top-signoff-5 (release 1.1),
 as ``make pad-currents`` reads it (Project checks, section Pad currents):
 
 .. list-table::
@@ -292,7 +292,8 @@ Each tree runs ungated from its clock pin through buffers and inverters to
 the clock gates, and that part toggles in every cycle, idle or not. It is
 the largest part of each level's idle power. The idle-power check measures
 it at SS on extracted parasitics, with the activity of its idle run
-(Project checks, section Idle power). On the build of commit 0596fe3 it
+(Project checks, section Idle power). On the release 1.1 build of commit
+4e83d8e it
 gave:
 
 .. list-table::
@@ -366,7 +367,7 @@ The scan outputs are ANDed with ``scan_en`` in each level and are low in
 shift simulation traced on the routed netlists.
 
 The top's timing models carry the arcs of the scan ports below (models of the
-release 1.0 routed top, written again from the common constraints). Each
+release 1.1 build of commit 4e83d8e). Each
 figure is read from the tables at 20 ps transition on the clock and data pins
 and 5 fF load. A setup or hold figure is the largest over the bits and both
 edges, and a delay is given from the shortest early to the longest late arc.
@@ -535,7 +536,7 @@ top takes the mean as a number at each corner (the constraints'
      - 3 ns
 
 The hand-off SDC of each corner carries these arrivals, which are the same
-in both modes (release 1.0 build of commit 0596fe3, ``make handoff-sdc``):
+in both modes (release 1.1 build of commit 4e83d8e, ``make handoff-sdc``):
 
 .. list-table::
    :header-rows: 1
@@ -584,11 +585,23 @@ that mean at each corner, whose rising edge arrives as below:
      - 128.1 ps
      - 149.7 ps
 
-``scan_en`` is held by case analysis in both modes at both levels (low in
-``func``, high in ``shift``), so no path from it is timed. ``rst_n`` and ``reg_rst_n`` are asynchronous and reach only
-reset synchronizers, so they are bounded by a maximum delay instead of a
-budget: 1.9 ns for ``rst_n`` across the top to the slices' pins and 400 ps
-from a slice's pin to its synchronizer, one core period for ``reg_rst_n``.
+These arrivals are taken on the hand-off SPEF, which the layout flow
+extracts. Sign-off extracts each level itself, and on its own extraction the
+top's ``clk`` mean is 562.7 ps at SS, 436.7 ps at TT and 365.8 ps at FF, 12 to
+13 ps later than above, and ``reg_clk`` lies within 1.1 ps of the table
+(top-signoff-5, constraints as read). The slice's reference flop there is
+another one at each corner. A budget counts from the mean arrival of the
+extraction that times the level, so a chip flow with its own extraction
+should set the arrivals in these files from it, as the mean rising-edge
+clock arrival at the level's own registers.
+
+The constraints of both modes hold ``scan_en`` by case analysis (low in
+``func``, high in ``shift``), so neither mode times a path from it. The timing
+models carry its arcs (section Scan). ``rst_n`` and ``reg_rst_n`` are
+asynchronous and reach only reset synchronizers, so they are bounded by a
+maximum delay instead of a budget: 1.9 ns for ``rst_n`` across the top to the
+slices' pins and 400 ps from a slice's pin to its synchronizer, one core
+period for ``reg_rst_n``.
 
 The slice's ``pg_*`` budget is the top's 430 ps plus 35 ps for the top's port
 buffer and its wire. Its ``bc_*`` and ``cfg_*`` budgets leave the top about
@@ -607,9 +620,10 @@ Liberty view, 50.2 mW for a slice's nine memories against the 23.5 mW that
 the specification's memory powers give.
 
 ``signoff/pending`` is empty at this hand-over. Both levels passed their
-whole sign-off runs from a clean checkout at commit 0596fe3 (slice-signoff-4,
-top-signoff-4) and their release runs, and the project's checks passed on
-that build (Project checks, section Results). The sign-off leaves these open
+whole sign-off runs from a clean checkout at commit 4e83d8e (slice-signoff-5,
+top-signoff-5) and their release runs (slice-release-2, top-release-2), and
+the project's checks passed on that build (Project checks, section
+Results). The sign-off leaves these open
 by its own limits:
 
 * the DRC deck ran on a sample of windows (565 of 2,822 at the top);
@@ -627,9 +641,8 @@ the constraints that time it, as for any macro; without them its outputs came
 out up to 47 ps optimistic at SS. Timed with them, alone under the
 constraints of ``func``, of ``shift`` and the common ones at SS, TT and FF,
 the top's models gave every port group's worst setup and hold slack within
-1.2 ps of the routed top's, and every port's own within 1.8 ps (release 1.0
-routed top, build of commit 0596fe3, models written again from the common
-constraints; Project checks, section Timing models). In ``func`` the model
+1.2 ps of the routed top's, and every port's own within 1.8 ps (release 1.1
+build of commit 4e83d8e; Project checks, section Timing models). In ``func`` the model
 also times ``scan_out[8:0]``, which the layout holds low, with a worst setup
 slack of +76.4 ps at SS. The reset ports' setup arcs contain the clock
 latency, so the top's own bound on ``rst_n``, which ignores clock latency,

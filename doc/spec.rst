@@ -1053,7 +1053,7 @@ side. The die-wide straps cannot serve for this, because the slice pitch of 193.
 is no multiple of 10.8 um. Under that analysis the current to a slice
 gathers on the M8 and M9 straps next to its centre line, and the pads beside
 it carry up to 19.23 mA on ``VDD`` and 25.52 mA on ``VSS``, against 2.25 mA
-on average over all 328 pads of a rail (top-signoff-4, routed run 23). A
+on average over all 328 pads of a rail (top-signoff-5, release 1.1). A
 hand estimate that sends one pin's share along the worst path of each
 layer at ``u_slice6``, whose centre line lies midway between two VDD M9
 straps and whose pin at y = 85.2 um lies midway between
