@@ -298,6 +298,44 @@ figure. Each run has a record beside this page.
      - \-
      - 0
      - 7,695
+   * - slice-signoff-5
+     - slice
+     - whole sign-off run (PASS) from a clean checkout under ``make -j4``,
+       release 1.1, layout identical to slice-route-4
+     - +32.6
+     - 0
+     - +2.7
+     - \-
+     - 0
+     - 9,155
+   * - top-signoff-5
+     - top
+     - whole sign-off run (PASS) from a clean checkout under ``make -j4``,
+       release 1.1, layout identical to routed run 23
+     - +50.6
+     - 0
+     - +5.1
+     - \-
+     - 0
+     - 7,695
+   * - slice-release-2
+     - slice
+     - release run (PASS) on the build of slice-signoff-5
+     - +32.6
+     - 0
+     - +2.7
+     - \-
+     - 0
+     - 9,155
+   * - top-release-2
+     - top
+     - release run (PASS) on the build of top-signoff-5
+     - +50.6
+     - 0
+     - +5.1
+     - \-
+     - 0
+     - 7,695
 
 Records
 -------

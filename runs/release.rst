@@ -1,5 +1,180 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 corrects the hand-off of release 1.0 and leaves the design
+alone: the RTL stays at f6f4861, and the flows and constraints change only
+in form. Its layout was built at commit 4e83d8e by ``make -j4 signoff`` in a
+fresh clone with ``build/`` empty and ``SIGNOFF_ARGS=--record``, in 134
+minutes with exit status 0. The slice's and the top's routed databases,
+DEFs, netlists, SPEFs, LEFs and the slice's timing models came out byte for
+byte equal to release 1.0's (slice-route-4 and routed run 23), and every
+figure of the whole sign-off runs equals release 1.0's. The clone was then
+brought to commit 446a0d9, which changes no input of the layout, for the
+project's checks, ``make handoff``, ``make handoff-sdc-check``, ``make
+pictures`` (both pictures unchanged) and ``signoff run --release`` at each
+level, from a second clone of 446a0d9 on the same build.
+
+Changes against 1.0
+~~~~~~~~~~~~~~~~~~~
+
+* The hand-off holds each level's SDC for each mode and corner (twelve
+  files), standalone, with the mean clock arrivals as numbers at the top and
+  the reference register as a fixed pin at the slice, in place of the
+  project's files, which source the sign-off command's helper.
+* The top's timing models are written from its common constraints with
+  ``scan_en`` free, as the slice's are, and so carry the clock-to-output arcs
+  of ``scan_out[8:0]`` and every arc of ``scan_en``. Their functional tables
+  are unchanged.
+* The top's two mode files share one file for derates, drive and load, mean
+  arrivals, scan port lists and the crossing and reset bounds; ``write_sdc``
+  of both modes on the routed top is byte-identical to 1.0's, and the
+  synthesized netlist is unchanged. The sign-off counts 9 exceptions at the
+  top where it counted 16, since the shared ones are read from one file; the
+  excepted endpoints stay 1,052.
+* The flow's make runs with ``-j1`` inside each call, so that ``make -j``
+  keeps the order of the steps that one call names. Under ``make -j`` the
+  slice's fill step had read ``5_2_route.odb`` before the router wrote it.
+* New project checks: the ungated clock tree in the idle-power check, the
+  pad currents of the top's sign-off run, the hand-off constraints check and
+  the check of the top's timing models. The scan shift simulation and the
+  idle-power bench run in the simulator that the project uses. Flat timing
+  and the hold table were tidied, the hold table runs in the layout tool.
+* Comments in the top's constraints and repair hooks name the mean arrival,
+  not the reference register of release 1.0's budgets.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Time
+   * - slice-signoff-5 (``--record``)
+     - SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults, record
+     - 34 min
+   * - top-signoff-5 (``--record``)
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
+       faults, record
+     - 74 min
+   * - slice-release-2 (``--release``)
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults
+     - 27 min
+   * - top-release-2 (``--release``)
+     - SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, rebuilt,
+       faults
+     - 73 min
+
+The lock check passed in all four runs. The record check of the release
+runs passed, every main figure within 2% of the recorded one (34 of 34 at
+each level), and every figure of the release runs equals that of the
+recorded run but the bench's simulation time.
+
+.. code-block:: text
+
+   slice-release-2
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 227 s
+   PASS  drc          3 of 3 items passed, 978 s
+   PASS  ir           2 of 2 items passed, 1099 s
+   PASS  mutants      2 of 2 items passed, 1140 s
+   PASS  sdc          20 of 20 items passed, 1578 s
+   PASS  record       34 of 34 items passed, 0 s
+   SIGNOFF PASS rse_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   top-release-2
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 509 s
+   PASS  ir           2 of 2 items passed, 1294 s
+   PASS  mutants      2 of 2 items passed, 2876 s
+   PASS  sdc          21 of 21 items passed, 3319 s
+   PASS  drc          3 of 3 items passed, 4368 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       34 of 34 items passed, 0 s
+   SIGNOFF PASS rse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Project checks
+~~~~~~~~~~~~~~
+
+Every project check passed on the build, first as ``make signoff`` ran them
+at 4e83d8e and again at 446a0d9 (``make flow-check scan-sim idle-power
+flat-timing clock-report xcheck lef-pins pad-currents model-timing``, 6
+minutes): figures in Project checks, Results, the same as release 1.0's where
+a check existed then. The new figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - ungated clock tree
+     - slice 127 buffers, 1,056.5 uW, 65.0% of the idle 1.625 mW; top 122
+       buffers, 740.9 uW, 48.1% of the idle 1.539 mW
+   * - pad currents (top-signoff-5)
+     - 328 pads a rail, 2.25 mA on average, largest 19.23 mA on ``VDD`` and
+       25.52 mA on ``VSS``
+   * - hand-off constraints
+     - every endpoint of both levels, both modes, SS, TT and FF agrees with
+       the project's constraints (largest difference below 0.01 ps); the top's
+       ``func`` SS file with the core arrival 10 ps later gave -6.67 ps of
+       setup and was refused
+   * - top's timing models
+     - within 1.2 ps of the layout per port group and 1.8 ps per port, at SS,
+       TT and FF, in ``func``, ``shift`` and under the common constraints
+
+.. code-block:: text
+
+   rse_top   func  ss          51.5      51.5   +0.00      14.0      14.0   +0.00     82370     0.00 agree
+   rse_top   shift ff         508.2     508.2   +0.00       5.3       5.3   +0.00     82388     0.00 agree
+   rse_slice func  ff         191.9     191.9   +0.00       3.2       3.2   +0.00     59199     0.00 agree
+   rse_top.func.ss with the core arrival 10 ps later:
+   rse_top   func  ss          51.5      44.8   -6.67      14.0      14.0   +0.00     82370    10.00 DIFFER
+   handoff-sdc-check: PASS
+
+CI (``.ci/run``) in a fresh clone with an empty HOME: 14 passed, 0 failed
+at 5e530d3 in 25 minutes, beside the release build's sign-off run of the
+slice. The commits after it move the scan shift simulation and the
+idle-power bench, which CI does not run, to the project's simulator, and
+change documents and records.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` wrote 38 files, 2,145,173,525 bytes, with ``MANIFEST.tsv``
+(commit 446a0d9). Against release 1.0's 32 files, the six project SDC copies
+gave way to twelve standalone files, the top's three Liberty models hold the
+scan arcs, and the two GDS files differ only in their library and structure
+time stamps (``BGNLIB`` and ``BGNSTR`` records). Every other file has the
+SHA-256 of release 1.0's. The census is release 1.0's: removed cells 0 at
+both levels, SLVT 2.21% and 0%, hold buffers 5.10% and 4.10% of cell area,
+gated flip-flops 99.58% and 99.43%.
+
+Open
+~~~~
+
+* The hand-off SDC takes its arrivals on the hand-off SPEF. On sign-off's
+  own extraction the top's ``clk`` mean lies 12 to 13 ps later (562.7 ps at
+  SS) and the slice's reference flop is another one, so the files reproduce
+  the project's slack on the hand-off SPEF, which is what was checked.
+* The simulator reports a race in the testbench (``tb/rse_tb.sv``, the
+  ``negedge clk`` monitor stores with blocking assignments that other
+  processes read on the same edge). No figure of any run changed, and the
+  bench was not changed in this release.
+* The hold table's slacks come from the layout tool's timer, within 0.16 ps
+  of sign-off's on 99% of the top's endpoints.
+* As in 1.0: DRC on sampled windows, no LVS deck for ASAP7, typical-only
+  SRAM models, the slice's FF hold of +2.7 ps.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the layout built at commit 0596fe3 by ``make signoff`` in a
 fresh clone with ``build/`` empty (slice-route-4, top-route-23), judged by the
@@ -14,7 +189,7 @@ the project's checks, the Makefile's order of the checks, the documents and
 ``tools/README.rst``, not the flows or the constraints.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +247,7 @@ ps, IR drop 1.59%, power 465.1 mW).
    SIGNOFF PASS rse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Project checks on the same build
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` ran the project's checks after the two whole runs and ended
 with exit status 0 (135 minutes in all): flow results and census, scan flush,
@@ -83,7 +258,7 @@ CI (``.ci/run``) in a fresh clone with an empty HOME at commit 53e5f5f: 14
 passed, 0 failed in 26 minutes.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` on the build wrote 32 files, 2,144,593,379 bytes, into
 ``build/handoff`` with ``MANIFEST.tsv`` (size, SHA-256, commit and run of
@@ -122,7 +297,7 @@ generated files, committed afterwards as they were.
      - 99.43%
 
 Weaknesses
-----------
+~~~~~~~~~~
 
 Stated by the sign-off command and not removed: the DRC deck ran on 565 of
 the top's 2,822 windows (another seed draws others); ASAP7 has no LVS deck;
