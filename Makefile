@@ -24,6 +24,7 @@ include scripts/cells.mk
 include scripts/flow_check.mk
 include scripts/checks.mk
 include model/model.mk
+include eco/eco.mk
 
 .PHONY: help ci signoff signoff-slice signoff-top handoff pictures
 
