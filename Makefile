@@ -25,6 +25,7 @@ include scripts/flow_check.mk
 include scripts/checks.mk
 include model/model.mk
 include eco/eco.mk
+include tools/eco.mk
 
 .PHONY: help ci signoff signoff-slice signoff-top handoff pictures
 
