@@ -109,3 +109,69 @@ $(ECO_VIEWS)/rse_slice.lef: $(ECO_STAMPS)/views $(ECO_FINAL)/rse_slice.gds
 	    VIEWS_DIR=$(abspath $(ECO_VIEWS)) || exit 1; \
 	done
 	cp $(ECO_RESULTS)/6_final.v $(ECO_VIEWS)/rse_slice.v
+
+# the top: its release layout, unchanged, with the ECO slice's GDS merged in
+# and its timing views written again against the ECO slice's
+ECO_TOP := $(ECO_DIR)/top
+ECO_TOP_RESULTS := $(TOP_WORK)/results/asap7/rse_top/eco
+ECO_TOP_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco ADDITIONAL_GDS=$(abspath $(ECO_FINAL))/rse_slice.gds
+ECO_TOP_LEVEL_VIEWS := $(abspath $(ECO_TOP))/level_views
+ECO_TOP_SLICE_LIBS := SS $(abspath $(ECO_VIEWS))/rse_slice_ss.lib \
+	TT $(abspath $(ECO_VIEWS))/rse_slice_tt.lib FF $(abspath $(ECO_VIEWS))/rse_slice_ff.lib
+
+eco-top: $(ECO_TOP)/start.odb $(ECO_TOP)/rse_top.gds $(ECO_TOP_LEVEL_VIEWS)/rse_top.lef
+
+$(ECO_TOP)/start.odb: $(TOP_FINAL)/rse_top.gds eco/top_start.tcl
+	@mkdir -p $(@D)
+	START_LEFS='$(TOP_LEFS)' START_DEF=$(TOP_FINAL)/rse_top.def START_DATABASE=$@.new \
+	  openroad -no_init -no_splash -exit eco/top_start.tcl > $(ECO_TOP)/start.log 2>&1 || { tail -20 $(ECO_TOP)/start.log; exit 1; }
+	mv $@.new $@
+
+$(ECO_TOP_RESULTS)/6_final.odb: $(TOP_FINAL)/rse_top.gds
+	@mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $(@D)/
+
+$(ECO_TOP)/rse_top.gds: $(ECO_TOP_RESULTS)/6_final.odb $(ECO_FINAL)/rse_slice.gds
+	$(ECO_TOP_ORFS) do-gds
+	@mkdir -p $(@D)
+	cp $(ECO_TOP_RESULTS)/6_final.gds $@
+
+$(ECO_TOP_LEVEL_VIEWS)/rse_top.lef: $(ECO_TOP_RESULTS)/6_final.odb $(ECO_VIEWS)/rse_slice.lef flow/views.tcl
+	@mkdir -p $(ECO_TOP_LEVEL_VIEWS)
+	for corner in SS TT FF; do \
+	  $(ECO_TOP_ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DESIGN=rse_top VIEW_SDC=$(TOP_VIEW_SDC) \
+	    VIEW_BLOCK_LIBS='$(ECO_TOP_SLICE_LIBS)' VIEWS_DIR=$(ECO_TOP_LEVEL_VIEWS) || exit 1; \
+	done
+	cp $(ECO_TOP_RESULTS)/6_final.v $(ECO_TOP_LEVEL_VIEWS)/rse_top.v
+
+# sign-off of release 1.2, one level at a time, the slice first
+signoff-slice-eco: eco-views eco-synth
+	signoff run signoff/rse_slice_eco.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-top-eco: signoff-slice-eco eco-top top-final
+	signoff run signoff/rse_top_eco.toml -j 8 $(SIGNOFF_ARGS)
+
+# the project's checks on release 1.2: the ECO slice in place of release
+# 1.1's, and the patched RTL and bench wherever the checks simulate
+ECO_RTL_ALL = $(sort $(wildcard $(ECO_SRC)/rtl/common/*.v) $(wildcard $(ECO_SRC)/rtl/slice/*.v) \
+  $(wildcard $(ECO_SRC)/rtl/top/*.v)) $(wildcard sim/*.v)
+ECO_CHECK_VARIABLES = SLICE_RESULTS=$(abspath $(ECO_RESULTS)) SLICE_VIEWS=$(ECO_VIEWS) SLICE_FINAL=$(ECO_FINAL) \
+  TOP_SLICE_VIEWS=$(ECO_VIEWS) TOP_LEVEL_VIEWS=$(ECO_TOP_LEVEL_VIEWS) \
+  SLICE_STITCH_REPORT=$(abspath $(SLICE_BUILD))/reports/asap7/rse_slice/base/scan_chains.rpt \
+  BENCH_RTL='$(ECO_RTL_ALL)' BENCH_SOURCES='$(ECO_SRC)/tb/rse_model_pkg.sv $(ECO_SRC)/tb/rse_tb.sv' \
+  POPPY_RTL='$(ECO_RTL_ALL)' POPPY_DIR=$(ECO_DIR)/poppy PADS_SIGNOFF=$(BUILD)/signoff/rse_top_eco \
+  HANDOFF=$(ECO_DIR)/handoff_check
+ECO_CHECKS := eco-census scan-sim idle-power flat-timing xcheck lef-pins pad-currents model-timing handoff-sdc-check
+
+.PHONY: eco-checks eco-census
+
+eco-checks: eco-views eco-top
+	$(MAKE) --no-print-directory $(ECO_CHECKS) $(ECO_CHECK_VARIABLES)
+
+# census of the ECO's routed netlist and of the top's, which is unchanged
+eco-census: $(CELLS_APPROVED) $(ECO_VIEWS)/rse_slice.lef
+	@mkdir -p $(ECO_DIR)/census
+	tclsh scripts/census.tcl -cells $(CELLS_DIR) -top rse_slice -out $(ECO_DIR)/census/rse_slice.txt $(ECO_VIEWS)/rse_slice.v
+	tclsh scripts/census.tcl -cells $(CELLS_DIR) -top rse_top -block rse_slice -out $(ECO_DIR)/census/rse_top.txt \
+	  $(ECO_TOP_LEVEL_VIEWS)/rse_top.v
