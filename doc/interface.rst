@@ -543,9 +543,11 @@ profile.
        in use
    * - 0x01
      - ``ERRORS``
-     - RO
+     - RO, a write subtracts
      - 15:0 rejoin outputs with ``pg_rejoin_error``, 31:16 corrected words;
-       each stops at 0xFFFF
+       each stops at 0xFFFF. A write subtracts its fields from the counts,
+       each stopping at 0 (section Clearing ERRORS). Releases 1.0 and 1.1
+       acknowledge and ignore the write.
    * - 0x02
      - ``INJECT``
      - RW
@@ -576,6 +578,77 @@ profile.
 After reset every register above reads 0, except ``ID`` and ``CONFIG``, and
 ``STATUS``, which then reads 256 free handles.
 
+Clearing ERRORS
+~~~~~~~~~~~~~~~
+
+The two counts of ``ERRORS`` are counted at the edge that registers the
+rejoin output, so a rejoin output in cycle r+5 is in the counts from cycle
+r+5 on. A rejoin output adds at most one to the rejoin-error count and at
+most C/4 to the corrected-word count.
+
+From release 1.2 a write to ``ERRORS`` subtracts its bits 15:0 from the
+rejoin-error count and its bits 31:16 from the corrected-word count, and
+each result stops at 0. A write that the slice sees with ``cfg_valid`` in
+cycle c takes effect at the end of cycle c+1 (see Configuration bus), and
+the events counted at that edge, which belong to a rejoin output in cycle
+c+2, are added after the subtraction, stopping at
+0xFFFF. For a count N, a written field W and E events at that edge, the
+count becomes min(0xFFFF, max(0, N - W) + E). The two fields act on their
+own counts only.
+
+Software clears what it has seen by reading ``ERRORS`` and writing the value
+read back. The write removes exactly the events that the read returned, and
+events counted between the read and the write stay in the counts for the
+next read. A write of 0xFFFF_FFFF empties both counts, and a write of 0
+changes nothing. A count read as 0xFFFF has stopped, and events after that
+were not counted, so writing it back leaves only the events of the write's
+own cycle.
+
+A write to 0xF01 subtracts the same value in every slice. The read of 0xF01
+returns the OR of the eight slices' values, which is not the count of any
+one slice, so writing it back removes the wrong number. Only 0xFFFF_FFFF is
+useful as a broadcast write, and it also discards the events that no read
+has returned. To keep exact counts, software reads and writes back each
+slice at its own address (0x101 + 0x100 G).
+
+A read in the transfer after a write returns the result of the write,
+because the write lands at the end of cycle c+1 and the top starts the next
+transfer only after the response in cycle c+2. ``rst_n`` clears both counts.
+The slice's synchronized reset takes priority over a write and masks a
+request that the slice sees while in reset, so no write lands while the
+slice is in reset or in the first cycle after it.
+
+.. list-table:: Requests that meet at ``ERRORS``
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - an event in the cycle in which the write takes effect (rejoin output
+       in cycle c+2)
+     - the event is added after the subtraction: max(0, N - W) + E, stopping
+       at 0xFFFF. After a write of 0xFFFF_FFFF the count is E, so the event
+       is not lost.
+   * - a count at 0xFFFF
+     - the subtraction starts from 0xFFFF. A write of 0xFFFF leaves E, and a
+       write of 0 leaves the count at 0xFFFF whatever the events.
+   * - a field larger than the count
+     - the count goes to 0, then E is added
+   * - reset asserted in cycle c+1, after the slice has seen the transfer
+     - reset clears both counts and the write is lost, with no response
+       (see Resets)
+   * - a transfer seen while the slice is in reset, its last cycle included
+     - masked: no write and no response, so no write lands in the first
+       cycle after reset
+   * - a transfer seen in the first cycle after reset
+     - performed at the end of the next cycle on counts of 0, which then
+       hold only the events of that edge
+   * - a read in the next transfer after a write
+     - the result of the write with the events counted since
+
+Releases 1.0 and 1.1 acknowledge a write to ``ERRORS`` and ignore it, and
+only ``rst_n`` clears the counts. A count that has stopped at 0xFFFF then
+sees no new event until the pipe is reset.
+
 Configuration bus
 -----------------
 
@@ -585,7 +658,9 @@ the addressed slice, or of all eight, for one cycle with ``cfg_write``,
 reads the register as it stands in cycle c+1, or writes it at the end of
 cycle c+1, and raises ``cfg_rvalid`` for one cycle in cycle c+2 with
 ``cfg_rdata`` (0 for a write). Where a landing, issue or rejoin changes the
-written register in cycle c+1 too, the write wins. The top waits for
+written register in cycle c+1 too, the write wins, except at ``ERRORS``,
+where the events of that edge are added after the write (section Clearing
+ERRORS). The top waits for
 ``cfg_rvalid`` of every addressed slice before it ends the transfer. Because
 ``cfg_rdata`` is 0 outside a response, the top ORs the read data of all
 slices into one 32-bit word at the spine, and a read of every slice returns
