@@ -293,7 +293,8 @@ Counts and configuration
 
 Each profile's 9-bit count rises at a landing and falls at the rejoin output
 of an issued handle, and both can happen in one cycle. ``BUSY`` is the OR of
-each count's bits. The ``ERRORS`` counters stop at their maximum. The
+each count's bits. The ``ERRORS`` counters stop at their maximum, and from
+release 1.2 a write subtracts from them (section Release 1.2). The
 configuration slave registers ``cfg_*`` at the pins, performs the access at
 the end of the next cycle and registers the response, as Interface, section
 Configuration bus, gives.
@@ -1129,3 +1130,98 @@ from its decision cycle, a record pushed in a read cycle is not seen by that
 read, and the record of a released handle still drains to the store. The
 sizes, run times and what each model leaves out (SEC-DED, profiles, credits,
 resets, a full write buffer) are given in the document "Protocol models" beside the models.
+
+Release 1.2
+-----------
+
+Release 1.2 changes one register of the slice. A write to ``ERRORS``
+subtracts its field 15:0 from the rejoin-error count and its field 31:16
+from the corrected-word count, each stopping at zero, and the events counted
+at the edge of the write are added after the subtraction, stopping at
+0xFFFF. Software reads the register and writes back the value read, which
+removes exactly the events that it has seen, even while new ones arrive
+between the read and the write. In releases 1.0 and 1.1 the write is
+acknowledged and ignored and only ``rst_n`` clears the counts, so a count
+that had stopped at 0xFFFF showed no new error until the pipe was reset.
+Interface, section Clearing ERRORS, gives the behaviour in full with the
+outcome of each request that meets. The top is unchanged, because it already
+forwards register writes to the slices' address 0x01 and to the broadcast
+0xF01.
+
+The change is made as a functional ECO on the routed slice of release 1.1.
+The top's database is reused as it stands, with the new slice's views and
+GDS in place of the old.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The change lies in ``rse_slice_regs``. Its write term is ``store &
+(request_address == 8'h01) & ~reset``, built from the request registers that
+the slice already has. Each counter gains a subtractor with a floor at zero,
+an adder for the events of the cycle with a ceiling at 0xFFFF, and a select
+in front of its flip-flops, which the write term switches. The existing
+next-state logic stays and feeds the other input of the select. The write
+term joins the enable of the counters' clock gate ``u_gate_errors``, whose
+test enable is still ``scan_en``. No flip-flop, port, SRAM or clock-tree cell
+is added.
+
+Reset keeps priority. The write term includes ``~reset``, and the request
+register that it reads is itself masked by the reset, so no write lands in
+the first cycle after reset. The gate's enable pin is a data pin of a cell
+that the clock tree already holds, so the tree is not changed.
+
+ECO flow
+~~~~~~~~
+
+The RTL, constraints and flow of release 1.1 stay as they are, so ``make``
+still rebuilds release 1.1's routed slice, and the ECO starts from that
+database. The SHA-256 of release 1.1's routed slice DEF is committed in
+``eco/rse_slice.def.sha256``. Before the ECO runs, ``make eco-guard``
+compares the rebuilt DEF with it and refuses to go on when they differ, and
+``make eco-guard-fault`` shows that refusal once on a changed DEF. The
+changes to the RTL, the reference model and the testbench are patches in
+``eco/``, which ``make`` applies to a copy of the release's sources under
+``build/eco/src``.
+
+The ECO script, ``eco/eco.tcl``, holds only the layout tool's OpenROAD
+commands. It
+
+1. reads the gates that synthesis makes from the changed cone, on the
+   approved cell list, and connects them to the netlist by name;
+2. places them on free sites near their loads, with no cell of the start
+   database moved;
+3. removes only the fillers on the sites that they take, and fills again;
+4. routes the changed nets incrementally;
+5. repairs timing only in the changed cone, with approved cells.
+
+Fillers are outside the frozen placement check, so the refill in step 3
+does not break it.
+
+Release 1.2 is signed off by two configurations of the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Design
+     - Start of the ``[frozen]`` check
+     - Held by the check and the goals
+   * - ``rse_slice_eco``
+     - the slice after the ECO, under the slice's limits
+     - release 1.1's routed slice DEF
+     - ports, pins, pin order, outline, placement and clock tree; goals
+       bound the cells added, removed and moved and the nets rerouted
+   * - ``rse_top_eco``
+     - the top's unchanged database with the ECO slice's views and GDS
+     - the database written in OpenROAD's form from the top's release DEF
+     - the top's layout of release 1.1, which the ECO does not change
+
+The top's start is the same layout as its final one in another form. The
+sign-off command refuses a start that is the final file itself, and it
+cannot read the layout tool's own database. ``rse_top_eco`` has a design file
+of its own, which lists the patched slice RTL and bench, so that its bench
+cannot pass on the old slice.
+
+The bench runs ``errors_write`` and ``errors_broadcast`` are added to the ECO
+bench of both levels. ``make eco-bench-old-slice`` runs that bench against
+the unpatched slice RTL and passes only when those runs fail.
