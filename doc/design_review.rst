@@ -8,7 +8,8 @@ concrete case, with the change made to the specification and the test or run tha
 covers it. Rows 1 to 10 come from the first review and rows 11 to 15 from the
 second. Rows 16 to 21 come from a review of the top's power grid after it was
 sized again from the current, with the same inputs and the routed run's drop
-analysis. Row 22 comes from the hold table of the routed top. Bench runs are
+analysis. Row 22 comes from the hold table of the routed top, and rows E1 to
+E5, in section Release 1.2, from the review of release 1.2. Bench runs are
 named by their run name, and the models run with ``make model``.
 
 .. list-table::
@@ -232,3 +233,87 @@ named by their run name, and the models run with ``make model``.
        the clock tree on (Specification, Port budgets). The slice, with a
        240 ps tree, keeps the reference register.
      - hold table and flow check on routed run 23 (4.10%), top-signoff-4
+
+Release 1.2
+-----------
+
+The change of ``ERRORS`` for release 1.2 (Specification, Release 1.2) was
+reviewed by one reviewer, with only its requirements, its first plan and the
+signed-off design of release 1.1 to go on. That plan made ``ERRORS``
+write-one-to-clear on bits 0 and 16. Rows E1 to E5 are its findings, in the
+form of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Events between the read and the clearing write were lost. Software
+       reads slice 2's ``ERRORS``, and about 40 core cycles pass (the
+       register port's four-phase handshake) before its clearing write
+       lands. An uncorrectable record that returns in that window is
+       counted and then cleared unseen. A read of all eight slices followed
+       by a clear at 0xF01 widens slice 0's window to about eight transfers.
+     - serious
+     - A write subtracts its two fields from the counts, each stopping at
+       zero, and the events of its own cycle are added after. Writing back
+       the value read removes exactly what was seen.
+     - errors_write, with injected errors arriving between the read and the
+       write-back and the count checked against the model, and an event in
+       the write's own cycle after a write of 0xFFFF_FFFF
+   * - E2
+     - Writing back the value read did not clear an even count. 0x0002_0004
+       written back has bits 0 and 16 both at 0.
+     - moderate
+     - The subtraction of row E1. The register is documented as a write that
+       subtracts, not as write-one-to-clear (Interface, section Clearing
+       ERRORS).
+     - errors_write, writing back even and odd counts and counts at 0xFFFF
+   * - E3
+     - The ECO's guard had nothing to compare with in a clean checkout,
+       because release 1.1's manifest exists only in ``build/handoff``.
+     - serious
+     - The SHA-256 of release 1.1's slice DEF is committed with the ECO, and
+       the guard compares the rebuilt DEF with it.
+     - ``make signoff`` from a clean checkout with ``build/`` empty;
+       ``make eco-guard-fault``, which must refuse a changed DEF
+   * - E4
+     - The top's ``[frozen]`` check could not run. A start and a final
+       layout that both name the same DEF are refused, the start being
+       taken for the final layout itself.
+     - moderate
+     - The start is the top's routed release layout in another form than
+       the final one, the database written in OpenROAD's form from the
+       top's release DEF.
+     - the whole sign-off run of ``rse_top_eco``, whose ``[frozen]`` check
+       must pass
+   * - E5
+     - The top's ECO run could pass while simulating the old slice. Reusing
+       the release's design file keeps the unpatched ``rse_slice_regs.v`` at
+       the top, and the release bench's register test expects a write to
+       ``ERRORS`` to change nothing.
+     - moderate
+     - ``rse_top_eco`` has a design file of its own, which lists the patched
+       slice RTL and bench.
+     - ``make eco-bench-old-slice``, in which the top's new runs must fail
+       on the unpatched slice RTL
+
+These points were checked and found to close:
+
+* the top forwards writes to slice address 0x01 and to the broadcast 0xF01,
+  through the mid-spine register for slices 2, 3, 6 and 7;
+* a write in the same cycle as an event, and a write to a count at 0xFFFF;
+* the priority of reset over a write;
+* a read after a write;
+* ``scan_en`` still opens the counters' clock gate, and the new enable term
+  adds no cell to the clock tree;
+* the frozen placement check skips fillers, so the refill passes it;
+* a clock gate's enable pin lies outside the frozen clock tree.
+
+Hold at the fast corner on the new paths was not reviewed and is left to the
+ECO's own runs.
