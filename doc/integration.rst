@@ -647,3 +647,44 @@ also times ``scan_out[8:0]``, which the layout holds low, with a worst setup
 slack of +76.4 ps at SS. The reset ports' setup arcs contain the clock
 latency, so the top's own bound on ``rst_n``, which ignores clock latency,
 can't be carried through the model.
+
+Error counters in release 1.2
+-----------------------------
+
+Release 1.2 changes what a write does to each slice's ``ERRORS`` register,
+at register port address 0x101 + 0x100 G for slice G. The register still
+counts rejoin outputs with ``pg_rejoin_error`` in bits 15:0 and corrected
+words in bits 31:16, each count stopping at 0xFFFF, and a read still has no
+side effect. A write, which releases 1.0 and 1.1 acknowledge and ignore, now
+subtracts its bits 15:0 and 31:16 from the two counts, each stopping at
+zero. Events counted in the cycle in which the write lands are added after
+the subtraction, so none is lost. Interface, section Clearing ERRORS, gives
+the cycle-level behaviour.
+
+Software clears a slice's counts in two transfers:
+
+1. read ``ERRORS`` of slice G and take the two counts;
+2. write the value read back to the same address.
+
+The write removes exactly the events that the read returned. Errors that
+arrive between the two transfers stay in the counts and are returned by the
+next read, so traffic need not stop. A count read as 0xFFFF has stopped and
+has missed events since, and software should clear it in this way before it
+can count again.
+
+A write to 0xF01 reaches every slice with the same value, while a read of
+0xF01 returns the OR of the eight slices' values. Writing back a broadcast
+read therefore does not clear what was seen, and the only useful broadcast
+write is 0xFFFF_FFFF, which empties every count and discards the events that
+no read has returned. A write of 0 changes nothing.
+
+On a part of release 1.0 or 1.1 the same two transfers are harmless but
+clear nothing, and only ``rst_n`` clears the counts. Software then takes the
+difference between successive reads, and a count that has stopped at 0xFFFF
+shows no new error until the pipe is reset. The top's registers, ``ID`` and
+``CONFIG`` among them, read the same in every release, so the release
+cannot be read from the block itself.
+
+The change lies inside the slice. Release 1.2 leaves the top's ports, pins,
+floorplan and the arcs of its timing views as they were in release 1.1, and
+the pins of the slice's LEF abstract are unchanged.
