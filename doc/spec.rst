@@ -1209,8 +1209,8 @@ Release 1.2 is signed off by two configurations of the sign-off command:
    * - ``rse_slice_eco``
      - the slice after the ECO, under the slice's limits
      - release 1.1's routed slice DEF
-     - ports, pins, pin order, outline, placement and clock tree; goals
-       bound the cells added, removed and moved and the nets rerouted
+     - ports, pins, pin order, outline, placement and clock tree, with goals
+       that bound the cells added, removed and moved and the nets rerouted
    * - ``rse_top_eco``
      - the top's unchanged database with the ECO slice's views and GDS
      - the database written in OpenROAD's form from the top's release DEF
