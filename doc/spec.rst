@@ -1165,6 +1165,15 @@ term joins the enable of the counters' clock gate ``u_gate_errors``, whose
 test enable is still ``scan_en``. No flip-flop, port, SRAM or clock-tree cell
 is added.
 
+The ECO's gates are synthesized from the changed cone alone
+(``eco/errors_cone.v``), whose inputs are the registers' inverted outputs,
+because the slice's scan flip-flops have no true output. On the approved
+list, with 400 ps of the period left for the registers and wires around it,
+the cone takes 343 cells (34.3 um2). The goals of the slice's ECO
+configuration follow from that count: at most 400 cells added, which leaves
+57 for repair buffers, none removed or moved, and at most 920 nets rerouted,
+twice the cone's 343 new nets and the 115 nets that gain or lose a pin.
+
 Reset keeps priority. The write term includes ``~reset``, and the request
 register that it reads is itself masked by the reset, so no write lands in
 the first cycle after reset. The gate's enable pin is a data pin of a cell
@@ -1190,7 +1199,8 @@ commands. It
    approved cell list, and connects them to the netlist by name;
 2. places them on free sites near their loads, with no cell of the start
    database moved;
-3. removes only the fillers on the sites that they take, and fills again;
+3. lifts the fillers, puts back every one that no new cell covers, and
+   fills the gaps that are left;
 4. routes the changed nets incrementally;
 5. repairs timing only in the changed cone, with approved cells.
 
