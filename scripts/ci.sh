@@ -28,14 +28,20 @@ step() {
 step lock signoff lock
 step cells make check-cells
 
+# release 1.2's patched RTL and bench, which its design files name
+step eco-src make eco-src
+
 # function: testbench, coverage and mutants at each level, four jobs each,
-# beside the flow, which takes four threads of its own
+# beside the flow, which takes four threads of its own; release 1.2's
+# configurations run the bench on the patched RTL
 (
     step function-slice signoff run signoff/rse_slice.toml --only ${CI_FUNCTION:-lock,design,bench,coverage,mutants} --out build/signoff/ci-slice-function -j 4
     step function-top signoff run signoff/rse_top.toml --only ${CI_FUNCTION:-lock,design,bench,coverage,mutants} --out build/signoff/ci-top-function -j 4
+    step function-slice-eco signoff run signoff/rse_slice_eco.toml --only lock,design,bench --out build/signoff/ci-slice-eco-function -j 4
+    step function-top-eco signoff run signoff/rse_top_eco.toml --only lock,design,bench --out build/signoff/ci-top-eco-function -j 4
 ) &
 function_jobs=$!
-steps+=(function-slice function-top)
+steps+=(function-slice function-top function-slice-eco function-top-eco)
 
 # flow at full size, as far as each level goes; the slice's early check runs
 # beside the top's flow
@@ -54,6 +60,11 @@ step flow-results make flow-check
 # the last netlist of the flow against the RTL
 step equiv-slice make equiv-slice
 step equiv-top make equiv-top
+
+# release 1.2: the ECO on the rebuilt slice, and its netlist against the
+# patched RTL
+step eco-layout make eco-views
+step eco-equiv make eco-equiv
 
 wait $function_jobs
 
