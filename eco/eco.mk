@@ -164,7 +164,7 @@ ECO_CHECK_VARIABLES = SLICE_RESULTS=$(abspath $(ECO_RESULTS)) SLICE_VIEWS=$(ECO_
   HANDOFF=$(ECO_DIR)/handoff_check
 ECO_CHECKS := eco-census scan-sim idle-power flat-timing xcheck lef-pins pad-currents model-timing handoff-sdc-check
 
-.PHONY: eco-checks eco-census
+.PHONY: eco-checks eco-census eco-picture
 
 eco-checks: eco-views eco-top
 	$(MAKE) --no-print-directory $(ECO_CHECKS) $(ECO_CHECK_VARIABLES)
@@ -175,3 +175,14 @@ eco-census: $(CELLS_APPROVED) $(ECO_VIEWS)/rse_slice.lef
 	tclsh scripts/census.tcl -cells $(CELLS_DIR) -top rse_slice -out $(ECO_DIR)/census/rse_slice.txt $(ECO_VIEWS)/rse_slice.v
 	tclsh scripts/census.tcl -cells $(CELLS_DIR) -top rse_top -block rse_slice -out $(ECO_DIR)/census/rse_top.txt \
 	  $(ECO_TOP_LEVEL_VIEWS)/rse_top.v
+
+# pictures of the ECO's cells on the slice, for the documents
+eco-picture: $(ECO_FINAL)/rse_slice.gds
+	@mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) PICTURE_LEFS='$(SLICE_LEFS)' \
+	  PICTURE_DEF=$(ECO_FINAL)/rse_slice.def PICTURE_WIDTH=900 PICTURE_FILE=$(ECO_DIR)/eco_slice.png \
+	  PICTURE_CLOSE_FILE=$(ECO_DIR)/eco_close.png openroad -no_init -no_splash -exit eco/picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
+	grep '^picture:' $(ECO_DIR)/picture.log
+	cp $(ECO_DIR)/eco_slice.png doc/images/rse_slice_eco.png
+	cp $(ECO_DIR)/eco_close.png doc/images/rse_slice_eco_close.png
