@@ -77,6 +77,31 @@ files were read there from a folder outside the repository. The timing
 models were written from the common file without its driving cell, one
 corner to a session.
 
+Sign-off extracts each level again from its routed layout, in OpenROAD with
+the kit's rule file and its via resistances, and writes one file that serves
+SS, TT and FF alike. In sign-off runs slice-signoff-5 and top-signoff-5
+(release 1.1 build of commit 4e83d8e) these files hold exactly the nets of
+the flow's SPEF under the routed netlist's names, 58,838 in the slice and
+76,233 at the top, where the slices are blocks whose pins end the nets. They
+use the flow's units (ns, pF, ohm) and the divider ``/``. Read back on the
+routed database in the layout tool and in OpenROAD, they leave no net
+unannotated but the 259 unloaded ``CON`` outputs of the slice's full adders,
+as the flow's SPEF does. Their wire capacitance is 7% below the flow's
+extraction and their resistance 1 to 2% above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flow's SPEF, each corner
+     - Sign-off's SPEF, each corner
+   * - ``rse_slice``
+     - 104.4 MB
+     - 123.0 MB
+   * - ``rse_top``
+     - 241.0 MB
+     - 202.6 MB
+
 The kit's SRAMs are abstract models without layout. The GDS holds them as
 empty cells under their macro names (``fakeram_256x64``,
 ``fakeram7_256x32``, ``fakeram7_64x256``), which the memory views replace at
