@@ -68,11 +68,15 @@ handoff: slice-views top-level-views $(CELLS_APPROVED)
 	cp $(SLICE_RESULTS)/6_final.odb $(HANDOFF)/rse_slice/rse_slice.odb
 	cp $(BUILD)/slice/final/rse_slice.gds $(BUILD)/slice/final/rse_slice.def $(HANDOFF)/rse_slice/
 	cp $(BUILD)/slice/views/rse_slice.lef $(BUILD)/slice/views/rse_slice_*.lib $(HANDOFF)/rse_slice/
-	cp $(BUILD)/slice/views/rse_slice.v $(BUILD)/slice/views/rse_slice_*.spef $(HANDOFF)/rse_slice/
+	cp $(BUILD)/slice/views/rse_slice.v $(HANDOFF)/rse_slice/
+	for corner in ss tt ff; do \
+	  cp $(HANDOFF_SLICE_SIGNOFF)/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(HANDOFF)/rse_slice/rse_slice_$$corner.spef || exit 1; done
 	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/rse_top/rse_top.odb
 	cp $(BUILD)/top/final/rse_top.gds $(BUILD)/top/final/rse_top.def $(HANDOFF)/rse_top/
 	cp $(BUILD)/top/level_views/rse_top.lef $(BUILD)/top/level_views/rse_top_*.lib $(HANDOFF)/rse_top/
-	cp $(BUILD)/top/level_views/rse_top.v $(BUILD)/top/level_views/rse_top_*.spef $(HANDOFF)/rse_top/
+	cp $(BUILD)/top/level_views/rse_top.v $(HANDOFF)/rse_top/
+	for corner in ss tt ff; do \
+	  cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(HANDOFF)/rse_top/rse_top_$$corner.spef || exit 1; done
 	$(MAKE) --no-print-directory handoff-sdc HANDOFF=$(HANDOFF)
 	cp $(CELLS_APPROVED) $(CELLS_DIR)/cells.tsv $(HANDOFF)/cells/
 	tclsh scripts/census.tcl -cells $(CELLS_DIR) -top rse_slice -out $(HANDOFF)/rse_slice/census.txt \

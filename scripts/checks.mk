@@ -322,6 +322,11 @@ pad-currents-fault:
 # a time. The routed databases and views are read as they are, since make
 # handoff builds them first
 
+# the hand-off parasitics are those that sign-off timed, so these must name
+# the sign-off runs of the layouts handed off
+HANDOFF_SLICE_SIGNOFF ?= $(BUILD)/signoff/rse_slice
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/rse_top
+
 HANDOFF_SDC_BUILD := $(BUILD)/handoff_sdc
 HANDOFF_SDC_LEVELS := rse_slice rse_top
 HANDOFF_SDC_MODES := func shift
@@ -341,8 +346,23 @@ handoff_is_slice = $(filter rse_slice,$(handoff_level))
 handoff_session = HANDOFF_DESIGN=$(handoff_level) HANDOFF_MODE=$(handoff_mode) HANDOFF_CORNER=$(handoff_upper) \
   HANDOFF_LIBS="$(call checks_libs,$(handoff_upper)) $(if $(handoff_is_slice),$(POWER_SRAM_LIBS),$(1)/rse_slice_$(handoff_corner).lib)"
 
-HANDOFF_SDC_DATABASE = $(if $(handoff_is_slice),$(abspath $(SLICE_RESULTS)),$(TOP_RESULTS))/6_final.odb
-HANDOFF_SDC_SPEF = $(if $(handoff_is_slice),$(abspath $(SLICE_VIEWS)),$(TOP_LEVEL_VIEWS))/$(handoff_level)_$(handoff_corner).spef
+# a level's sign-off folder and routed results
+handoff_signoff = $(abspath $(if $(filter rse_slice,$(1)),$(HANDOFF_SLICE_SIGNOFF),$(HANDOFF_TOP_SIGNOFF)))
+handoff_results = $(if $(filter rse_slice,$(1)),$(abspath $(SLICE_RESULTS)),$(TOP_RESULTS))
+
+HANDOFF_SDC_DATABASE = $(call handoff_results,$(handoff_level))/6_final.odb
+HANDOFF_SDC_SPEF = $(call handoff_signoff,$(handoff_level))/parasitics/$(handoff_upper).spef
+
+# sign-off's report gives the SHA-256 of the DEF that it read, which must be
+# the layout handed off. $(1) is the level, $(2) that DEF and $(3) the target
+define handoff_signoff_layout
+	@report=$(call handoff_signoff,$(1))/report.json; \
+	  [ -f $$report ] || { echo "$(3): FAIL no $$report"; exit 1; }; \
+	  timed=$$({ grep -o '"\([^"]*/\)\?$(1)\.def": *"[0-9a-f]*"' $$report || true; } | sed 's/.*"\([0-9a-f]*\)"$$/\1/'); \
+	  [ -n "$$timed" ] || { echo "$(3): FAIL $$report names no $(1).def"; exit 1; }; \
+	  [ "$$timed" = "$$(sha256sum < $(2) | cut -d ' ' -f 1)" ] \
+	  || { echo "$(3): FAIL $(call handoff_signoff,$(1)) timed another layout than $(2)"; exit 1; }
+endef
 
 .PHONY: handoff-sdc handoff-sdc-check
 
@@ -359,6 +379,8 @@ $(HANDOFF_SDC_BUILD)/write/%.log:
 	@mv $@.new $@
 
 handoff-sdc:
+	$(call handoff_signoff_layout,rse_slice,$(call handoff_results,rse_slice)/6_final.def,handoff-sdc)
+	$(call handoff_signoff_layout,rse_top,$(call handoff_results,rse_top)/6_final.def,handoff-sdc)
 	@rm -rf $(HANDOFF_SDC_BUILD)/write
 	@rm -f $(foreach session,$(HANDOFF_SDC_SESSIONS),$(HANDOFF)/$(word 1,$(subst ., ,$(session)))/$(session).sdc)
 	@$(MAKE) --no-print-directory -j4 -k -f $(firstword $(MAKEFILE_LIST)) HANDOFF=$(HANDOFF) \
@@ -379,14 +401,16 @@ handoff-sdc:
 # constraints, from the project's root, and with the hand-off ones, from a
 # folder outside the project; both must give every endpoint the same slack
 HANDOFF_CHECK_BUILD := $(HANDOFF_SDC_BUILD)/check
+HANDOFF_CHECK_SPEF = $(abspath $(HANDOFF))/$(handoff_level)/$(handoff_level)_$(handoff_corner).spef
 HANDOFF_CHECK = $(call handoff_session,$(abspath $(HANDOFF))/rse_slice) \
-  HANDOFF_DATABASE=$(abspath $(HANDOFF))/$(handoff_level)/$(handoff_level).odb \
-  HANDOFF_SPEF=$(abspath $(HANDOFF))/$(handoff_level)/$(handoff_level)_$(handoff_corner).spef
+  HANDOFF_DATABASE=$(abspath $(HANDOFF))/$(handoff_level)/$(handoff_level).odb HANDOFF_SPEF=$(HANDOFF_CHECK_SPEF)
 
 .SECONDARY: $(addprefix $(HANDOFF_CHECK_BUILD)/,$(addsuffix .project,$(HANDOFF_SDC_SESSIONS)))
 
 $(HANDOFF_CHECK_BUILD)/%.project:
 	@mkdir -p $(@D)
+	@cmp -s $(HANDOFF_CHECK_SPEF) $(HANDOFF_SDC_SPEF) \
+	  || { echo "handoff-sdc-check: FAIL $(HANDOFF_CHECK_SPEF) is not sign-off's $(HANDOFF_SDC_SPEF)"; exit 1; }
 	@HANDOFF_STEP=time HANDOFF_ROLE=project $(HANDOFF_CHECK) HANDOFF_SDC=constraints/$(handoff_level).$(handoff_mode).sdc \
 	  HANDOFF_RESULT=$@.new $(HANDOFF_SDC_TOOL) > $@.log 2>&1 \
 	  || { tail -20 $@.log; echo "handoff-sdc-check: FAIL $* did not run with the project's constraints"; exit 1; }
@@ -415,6 +439,8 @@ HANDOFF_FAULT := rse_top.func.ss
 # the sessions and the fault each run in a line of their own, so that make -n
 # only prints the rest
 handoff-sdc-check:
+	$(call handoff_signoff_layout,rse_slice,$(HANDOFF)/rse_slice/rse_slice.def,handoff-sdc-check)
+	$(call handoff_signoff_layout,rse_top,$(HANDOFF)/rse_top/rse_top.def,handoff-sdc-check)
 	@rm -rf $(HANDOFF_CHECK_BUILD) && mkdir -p $(HANDOFF_CHECK_BUILD)/fault
 	@$(MAKE) --no-print-directory -j4 -k -f $(firstword $(MAKEFILE_LIST)) HANDOFF=$(HANDOFF) \
 	  $(addprefix $(HANDOFF_CHECK_BUILD)/,$(addsuffix .handoff,$(HANDOFF_SDC_SESSIONS))) || touch $(HANDOFF_CHECK_BUILD)/failed
