@@ -65,7 +65,8 @@ include ``scripts/checks.mk`` after the layout and testbench includes.
      - ``make handoff-sdc-check``
      - the hand-off SDC of each level, mode and corner, read from outside the
        repository, gives every endpoint of the routed layout the worst setup
-       and hold slack of the project's constraints to 0.1 ps
+       and hold slack of the project's constraints to 0.1 ps, on the hand-off
+       SPEF, which must be sign-off's of the same layout
      - built in: a copy of the top's ``func`` SS file with the core clock's
        arrival 10 ps later must give other slack
    * - top's timing models
@@ -235,22 +236,29 @@ Hand-off constraints
 handoff``) writes each level's SDC for each mode and corner into the hand-off
 folder. Each file comes from a session of its own with that corner's cell
 libraries (the SRAMs' for the slice, the slice's timing view for the top),
-the routed database and the hand-off SPEF, in which the project's constraints
-are read as sign-off reads them. The files that they source are written in,
-the sign-off helper and the procedure around it are left out, and each clock
-arrival is set as the session took it, as a number at the top and as the
-reference register's pin at the slice. The target fails when a line that
-sources a file or takes an arrival is left, or when an arrival could not be
-taken. It prints each level's mean arrival per clock and corner and the
-slice's reference register (``build/handoff_sdc/arrivals.txt``).
+the routed database and the parasitics of that corner from the level's
+sign-off run (``HANDOFF_SLICE_SIGNOFF``, ``HANDOFF_TOP_SIGNOFF``), in which
+the project's constraints are read as sign-off reads them. The files that
+they source are written in, the sign-off helper and the procedure around it
+are left out, and each clock arrival is set as the session took it, as a
+number at the top and as the reference register's pin at the slice. The
+target fails when a sign-off run has no report, no parasitics of a corner, or
+a report that gives the level's DEF another SHA-256 than the DEF beside the
+routed database. It also fails when a line that sources a file or takes an
+arrival is left, or when an arrival could not be taken. It prints each
+level's mean arrival per clock and corner and the slice's reference register
+(``build/handoff_sdc/arrivals.txt``).
 
-``make handoff-sdc-check`` times the routed layout of the hand-off folder in
-two sessions for each level, mode and corner, one with the project's
-constraints from the project's root and one with the hand-off file from a
-temporary folder outside the repository, which fails if the sign-off helper's
-procedures are defined after reading it. It compares the worst setup and hold
-slack and the worst slack of every endpoint, and fails on a difference above
-0.1 ps or an endpoint timed in one session only. The table is written to
+``make handoff-sdc-check`` first requires the DEF of each level in the
+hand-off folder to have the SHA-256 that its sign-off report gives, and each
+hand-off SPEF to equal that run's file byte for byte. It then times the
+routed layout of the hand-off folder on that SPEF in two sessions for each
+level, mode and corner, one with the project's constraints from the project's
+root and one with the hand-off file from a temporary folder outside the
+repository, which fails if the sign-off helper's procedures are defined after
+reading it. It compares the worst setup and hold slack and the worst slack of
+every endpoint, and fails on a difference above 0.1 ps or an endpoint timed
+in one session only. The table is written to
 ``build/handoff_sdc/check/report.txt``. The sessions run four at a time.
 
 Timing models
@@ -341,13 +349,15 @@ figures.
      - \-
      - 328 pads a rail, 738.3 mA each, 2.25 mA average; largest 19.23 mA
        (``VDD``, at 140, 220 um) and 25.52 mA (``VSS``, at 530, 300 um)
-   * - hand-off constraints
+   * - hand-off constraints, run again on the same build with the
+       parasitics of slice-signoff-5 and top-signoff-5
      - every endpoint agrees (59,199 in ``func``, 59,215 in ``shift``, largest
-       difference below 0.01 ps); worst setup and hold +23.4 and +19.5 ps at
-       SS, +191.9 and +3.2 ps at FF in ``func``
-     - every endpoint agrees (82,370 and 82,388); worst setup and hold +51.5
-       and +14.0 ps at SS, +255.2 and +5.3 ps at FF in ``func``. The copy with
-       the core arrival 10 ps later moved setup by -6.7 ps and was refused
+       difference below 0.001 ps); worst setup and hold +32.5 and +17.6 ps at
+       SS, +191.8 and +2.7 ps at FF in ``func``
+     - every endpoint agrees (82,370 and 82,388, largest difference
+       0.001 ps); worst setup and hold +50.4 and +13.1 ps at SS, +254.4 and
+       +5.2 ps at FF in ``func``. The copy with the core arrival 10 ps later
+       moved setup by +6.5 ps and was refused
    * - top's timing models
      - \-
      - pass at SS, TT and FF in each mode: worst slack of a group within

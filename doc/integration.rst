@@ -36,8 +36,9 @@ is kept in the repository.
      - routed, with scan stitched
      - routed, with scan stitched, slices as instances
    * - SPEF
-     - SS, TT and FF (the kit has one extraction rule set, so the three agree)
-     - SS, TT and FF
+     - SS, TT and FF, sign-off's extraction (the kit has one rule set, so the
+       three files are the same)
+     - SS, TT and FF, sign-off's extraction, slices as blocks
    * - SDC
      - ``func`` and ``shift`` at SS, TT and FF, standalone, counting from
        the corner's reference register
@@ -52,55 +53,64 @@ the cell table that the census read (``cells/``) and ``MANIFEST.tsv``, which
 gives every file's size, SHA-256, the commit that the build came from and the
 run that made it.
 
-The SDC of each level is handed off once for each mode and corner
-(``rse_top.func.ss.sdc`` and so on). It stands alone: the level's common file
-is written in, and it sources no file and calls no procedure of the sign-off
-command. ``make handoff`` writes it from the project's constraints of that
-mode, read on the routed database with that corner's libraries and SPEF as
-sign-off reads them, and sets each clock arrival that the constraints took
-there in place of the call that took it (section Port budgets). Its first
-line names the database and corner that it comes from, and it must not be
-edited. The top's budgets count from its mean clock arrivals as numbers. The
-slice's count from the register nearest its mean arrival, named by its clock
-pin, because the timer takes that register's early or late arrival, as each
-check needs, and gives each output back the clock path that it shares with
-the register that launches it. No single number does the same. With the
-closest numbers, ten outputs of the slice lose 7.5 ps of setup and hold slack
-at SS, because their launching flops share more of the tree with the
-reference register than the others do.
-
-Timed on the routed layouts in the hand-off folder, the hand-off SDC and the
-project's constraints give every endpoint the same worst setup and hold slack
-to 0.1 ps, for both levels in both modes at SS, TT and FF (``make
-handoff-sdc-check``, release 1.1 build of commit 4e83d8e). The hand-off
-files were read there from a folder outside the repository. The timing
-models were written from the common file without its driving cell, one
-corner to a session.
-
-Sign-off extracts each level again from its routed layout, in OpenROAD with
-the kit's rule file and its via resistances, and writes one file that serves
-SS, TT and FF alike. In sign-off runs slice-signoff-5 and top-signoff-5
-(release 1.1 build of commit 4e83d8e) these files hold exactly the nets of
-the flow's SPEF under the routed netlist's names, 58,838 in the slice and
-76,233 at the top, where the slices are blocks whose pins end the nets. They
-use the flow's units (ns, pF, ohm) and the divider ``/``. Read back on the
-routed database in the layout tool and in OpenROAD, they leave no net
-unannotated but the 259 unloaded ``CON`` outputs of the slice's full adders,
-as the flow's SPEF does. Their wire capacitance is 7% below the flow's
-extraction and their resistance 1 to 2% above it.
+The SPEF of each level is the extraction that sign-off timed, copied from
+the sign-off run that ``HANDOFF_SLICE_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF``
+name (``build/signoff/rse_slice`` and ``build/signoff/rse_top`` unless set).
+Sign-off extracts each level again from the routed layout, in OpenROAD with
+the kit's rule file and via resistances, and writes one file that serves SS,
+TT and FF alike. ``make handoff`` stops when a file is missing, and when the
+report of that run gives the level's DEF another SHA-256 than the routed
+layout's, so parasitics of another layout are never handed off. In
+slice-signoff-5 and top-signoff-5 (release 1.1 build of commit 4e83d8e) the
+files hold exactly the nets of the layout flow's own extraction, which
+release 1.1 handed off, under the routed netlist's names: 58,838 in the slice
+and 76,233 at the top, where the slices are blocks whose pins end the nets.
+They use the flow's units (ns, pF, ohm) and the divider ``/``. Read back in
+the layout tool on the routed database and in OpenROAD on its DEF, they leave
+no net unannotated but the 259 unloaded ``CON`` outputs of the slice's full
+adders, as the flow's extraction does. Their wire capacitance is 7% below the
+flow's and their resistance 1 to 2% above it, and they put the top's ``clk``
+mean 12 to 13 ps later (section Port budgets). The Liberty models are still
+written by the layout flow on its own extraction.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Flow's SPEF, each corner
      - Sign-off's SPEF, each corner
+     - Flow's SPEF of release 1.1, each corner
    * - ``rse_slice``
-     - 104.4 MB
      - 123.0 MB
+     - 104.4 MB
    * - ``rse_top``
-     - 241.0 MB
      - 202.6 MB
+     - 241.0 MB
+
+The SDC of each level is handed off once for each mode and corner
+(``rse_top.func.ss.sdc`` and so on). It stands alone: the level's common file
+is written in, and it sources no file and calls no procedure of the sign-off
+command. ``make handoff`` writes it from the project's constraints of that
+mode, read on the routed database with that corner's libraries and the
+hand-off SPEF as sign-off reads them, and sets each clock arrival that the
+constraints took there in place of the call that took it (section Port
+budgets). Its first line names the database, SPEF and corner that it comes
+from, and it must not be edited. The top's budgets count from its mean clock
+arrivals as numbers. The slice's count from the register nearest its mean
+arrival, named by its clock pin, because the timer takes that register's
+early or late arrival, as each check needs, and gives each output back the
+clock path that it shares with the register that launches it. No single
+number does the same. With the closest numbers, ten outputs of the slice lose
+7.5 ps of setup and hold slack at SS, because their launching flops share
+more of the tree with the reference register than the others do.
+
+Timed on the routed layouts and SPEF in the hand-off folder, the hand-off SDC
+and the project's constraints give every endpoint the same worst setup and
+hold slack to 0.1 ps, for both levels in both modes at SS, TT and FF. The
+largest difference at any endpoint was 0.001 ps (``make handoff-sdc-check``,
+release 1.1 build of commit 4e83d8e with the parasitics of slice-signoff-5
+and top-signoff-5). The hand-off files were read there from a folder outside
+the repository. The timing models were written from the common file without
+its driving cell, one corner to a session.
 
 The kit's SRAMs are abstract models without layout. The GDS holds them as
 empty cells under their macro names (``fakeram_256x64``,
@@ -560,32 +570,75 @@ top takes the mean as a number at each corner (the constraints'
      - 550 ps
      - 3 ns
 
-The hand-off SDC of each corner carries these arrivals, which are the same
-in both modes (release 1.1 build of commit 4e83d8e, ``make handoff-sdc``):
+The hand-off SDC of each corner carries the arrivals below, which are the
+same in both modes. They are taken in the layout tool on sign-off's
+extraction, which the hand-off carries (release 1.1 build of commit 4e83d8e,
+``make handoff-sdc`` with the parasitics of slice-signoff-5 and
+top-signoff-5). The table gives beside them the arrivals that sign-off took
+in its own sessions (top-signoff-5, constraints as read) and those of the
+layout flow's extraction, which release 1.1 handed off.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Clock
+     - Taken
      - SS
      - TT
      - FF
    * - ``rse_top``
      - ``clk``
+     - hand-off SDC
+     - 562.8 ps
+     - 436.8 ps
+     - 365.8 ps
+   * - ``rse_top``
+     - ``clk``
+     - by sign-off
+     - 562.7 ps
+     - 436.7 ps
+     - 365.8 ps
+   * - ``rse_top``
+     - ``clk``
+     - release 1.1 hand-off
      - 549.8 ps
      - 424.1 ps
      - 353.6 ps
    * - ``rse_top``
      - ``reg_clk``
+     - hand-off SDC
+     - 199.8 ps
+     - 148.9 ps
+     - 120.2 ps
+   * - ``rse_top``
+     - ``reg_clk``
+     - by sign-off
+     - 199.8 ps
+     - 148.8 ps
+     - 120.2 ps
+   * - ``rse_top``
+     - ``reg_clk``
+     - release 1.1 hand-off
      - 200.9 ps
      - 149.3 ps
      - 120.4 ps
    * - ``rse_slice``
      - ``clk``
+     - hand-off SDC
+     - 230.5 ps
+     - 171.1 ps
+     - 139.1 ps
+   * - ``rse_slice``
+     - ``clk``
+     - release 1.1 hand-off
      - 231.5 ps
      - 171.4 ps
      - 138.9 ps
+
+Timed with these arrivals on the hand-off SPEF, the top's worst setup and
+hold slack in each mode and corner lies within 0.21 ps of sign-off's figures
+(``make handoff-sdc-check``, same build and runs).
 
 The slice's figures are its mean. Its budgets count from the flop nearest
 that mean at each corner, whose rising edge arrives as below:
@@ -597,28 +650,39 @@ that mean at each corner, whose rising edge arrives as below:
      - Reference flop of ``rse_slice``
      - Early
      - Late
+     - Sign-off's choice
    * - SS
-     - ``u_profile_array.g_bank[22].g_slot[6].stored[0]$_DFFE_PP_``
-     - 212.6 ps
-     - 250.4 ps
+     - ``u_write_buffer.g_entry[0].stored[164]$_DFF_P_``
+     - 211.1 ps
+     - 250.0 ps
+     - ``u_allocator.issued[87]$_SDFF_PP0_``
    * - TT
-     - ``u_write_buffer.g_entry[5].stored[240]$_DFF_P_``
-     - 157.4 ps
-     - 185.3 ps
+     - ``u_regs.g_profile[4].word2[7]$_SDFF_PP0_``
+     - 156.4 ps
+     - 185.8 ps
+     - ``u_write_buffer.g_entry[5].stored[131]$_DFF_P_``
    * - FF
-     - ``u_write_buffer.g_entry[11].stored[243]$_DFF_P_``
+     - ``u_landing.landing_record[213]$_DFF_P_``
      - 128.1 ps
-     - 149.7 ps
+     - 150.1 ps
+     - ``u_write_buffer.g_entry[4].stored[50]$_DFF_P_``
 
-These arrivals are taken on the hand-off SPEF, which the layout flow
-extracts. Sign-off extracts each level itself, and on its own extraction the
-top's ``clk`` mean is 562.7 ps at SS, 436.7 ps at TT and 365.8 ps at FF, 12 to
-13 ps later than above, and ``reg_clk`` lies within 1.1 ps of the table
-(top-signoff-5, constraints as read). The slice's reference flop there is
-another one at each corner. A budget counts from the mean arrival of the
-extraction that times the level, so a chip flow with its own extraction
-should set the arrivals in these files from it, as the mean rising-edge
-clock arrival at the level's own registers.
+At each corner the midpoints of 35 to 44 flops lie within 0.01 ps of the
+slice's mean, sign-off's choices among them, so which one is nearest rests on
+rounding in the timer. The choice still moves the ports, because flops with
+the same midpoint differ in their early and late arrival and in the part of
+the tree that they share with each output. Timed in the layout tool in
+``func`` with sign-off's flops written into copies of the hand-off files,
+single port endpoints of the slice moved by up to 10.2 ps and the worst slack
+of a corner by up to 1.2 ps, to within 0.13 ps of sign-off's figures. With the flops above, the slice's
+worst setup and hold slack lie between 1.1 ps below (TT) and 0.2 ps above
+sign-off's. The hand-off SDC names its flop, so a chip flow that reads it
+chooses none of its own.
+
+A budget counts from the mean arrival of the extraction that times the
+level, so a chip flow with its own extraction should set the arrivals in
+these files from it, as the mean rising-edge clock arrival at the level's own
+registers.
 
 The constraints of both modes hold ``scan_en`` by case analysis (low in
 ``func``, high in ``shift``), so neither mode times a path from it. The timing
