@@ -57,34 +57,38 @@ SIGNOFF_CHECKS := flow-check scan-sim idle-power flat-timing clock-report xcheck
 signoff: signoff-top
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
 
-# hand-off views, the census of each routed netlist with the approved list it
-# was judged against, and a manifest; HANDOFF_RUN names the run in the manifest.
-# A census that misses a bar is handed off with its verdict; one that can't run
-# stops the target
+# hand-off views of release 1.2, the ECO slice in the top's release layout,
+# the census of each routed netlist with the approved list it was judged
+# against, and a manifest with its differences against release 1.1's;
+# HANDOFF_RUN names the run in the manifest. A census that misses a bar is
+# handed off with its verdict; one that can't run stops the target
 HANDOFF := $(BUILD)/handoff
 HANDOFF_RUN ?= build of $(shell git rev-parse --short HEAD)
+HANDOFF_SLICE_SIGNOFF = $(BUILD)/signoff/rse_slice_eco
+HANDOFF_TOP_SIGNOFF = $(BUILD)/signoff/rse_top_eco
 
-handoff: slice-views top-level-views $(CELLS_APPROVED)
+handoff: eco-views eco-top $(CELLS_APPROVED)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rse_slice $(HANDOFF)/rse_top $(HANDOFF)/cells
-	cp $(SLICE_RESULTS)/6_final.odb $(HANDOFF)/rse_slice/rse_slice.odb
-	cp $(BUILD)/slice/final/rse_slice.gds $(BUILD)/slice/final/rse_slice.def $(HANDOFF)/rse_slice/
-	cp $(BUILD)/slice/views/rse_slice.lef $(BUILD)/slice/views/rse_slice_*.lib $(HANDOFF)/rse_slice/
-	cp $(BUILD)/slice/views/rse_slice.v $(HANDOFF)/rse_slice/
+	cp $(ECO_RESULTS)/6_final.odb $(HANDOFF)/rse_slice/rse_slice.odb
+	cp $(ECO_FINAL)/rse_slice.gds $(ECO_FINAL)/rse_slice.def $(HANDOFF)/rse_slice/
+	cp $(ECO_VIEWS)/rse_slice.lef $(ECO_VIEWS)/rse_slice_*.lib $(HANDOFF)/rse_slice/
+	cp $(ECO_VIEWS)/rse_slice.v $(HANDOFF)/rse_slice/
 	for corner in ss tt ff; do \
 	  cp $(HANDOFF_SLICE_SIGNOFF)/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(HANDOFF)/rse_slice/rse_slice_$$corner.spef || exit 1; done
 	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/rse_top/rse_top.odb
-	cp $(BUILD)/top/final/rse_top.gds $(BUILD)/top/final/rse_top.def $(HANDOFF)/rse_top/
-	cp $(BUILD)/top/level_views/rse_top.lef $(BUILD)/top/level_views/rse_top_*.lib $(HANDOFF)/rse_top/
-	cp $(BUILD)/top/level_views/rse_top.v $(HANDOFF)/rse_top/
+	cp $(ECO_TOP)/rse_top.gds $(TOP_FINAL)/rse_top.def $(HANDOFF)/rse_top/
+	cp $(ECO_TOP_LEVEL_VIEWS)/rse_top.lef $(ECO_TOP_LEVEL_VIEWS)/rse_top_*.lib $(HANDOFF)/rse_top/
+	cp $(ECO_TOP_LEVEL_VIEWS)/rse_top.v $(HANDOFF)/rse_top/
 	for corner in ss tt ff; do \
 	  cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(HANDOFF)/rse_top/rse_top_$$corner.spef || exit 1; done
-	$(MAKE) --no-print-directory handoff-sdc HANDOFF=$(HANDOFF)
+	$(MAKE) --no-print-directory handoff-sdc $(ECO_CHECK_VARIABLES) HANDOFF=$(HANDOFF) \
+	  HANDOFF_SLICE_SIGNOFF=$(HANDOFF_SLICE_SIGNOFF) HANDOFF_TOP_SIGNOFF=$(HANDOFF_TOP_SIGNOFF)
 	cp $(CELLS_APPROVED) $(CELLS_DIR)/cells.tsv $(HANDOFF)/cells/
 	tclsh scripts/census.tcl -cells $(CELLS_DIR) -top rse_slice -out $(HANDOFF)/rse_slice/census.txt \
 	  $(HANDOFF)/rse_slice/rse_slice.v || grep -q '^CENSUS FAIL$$' $(HANDOFF)/rse_slice/census.txt
 	tclsh scripts/census.tcl -cells $(CELLS_DIR) -top rse_top -block rse_slice -out $(HANDOFF)/rse_top/census.txt \
 	  $(HANDOFF)/rse_top/rse_top.v || grep -q '^CENSUS FAIL$$' $(HANDOFF)/rse_top/census.txt
-	python3 scripts/manifest.py $(HANDOFF) '$(HANDOFF_RUN)'
+	python3 scripts/manifest.py $(HANDOFF) '$(HANDOFF_RUN)' eco/release_1.1_manifest.tsv 'release 1.1'
 
 # pictures of the routed levels for the documents
 PICTURE_ROUTED = env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) \

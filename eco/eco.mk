@@ -160,14 +160,18 @@ ECO_CHECK_VARIABLES = SLICE_RESULTS=$(abspath $(ECO_RESULTS)) SLICE_VIEWS=$(ECO_
   TOP_SLICE_VIEWS=$(ECO_VIEWS) TOP_LEVEL_VIEWS=$(ECO_TOP_LEVEL_VIEWS) \
   SLICE_STITCH_REPORT=$(abspath $(SLICE_BUILD))/reports/asap7/rse_slice/base/scan_chains.rpt \
   BENCH_RTL='$(ECO_RTL_ALL)' BENCH_SOURCES='$(ECO_SRC)/tb/rse_model_pkg.sv $(ECO_SRC)/tb/rse_tb.sv' \
-  POPPY_RTL='$(ECO_RTL_ALL)' POPPY_DIR=$(ECO_DIR)/poppy PADS_SIGNOFF=$(BUILD)/signoff/rse_top_eco \
-  HANDOFF=$(ECO_DIR)/handoff_check
-ECO_CHECKS := eco-census scan-sim idle-power flat-timing xcheck lef-pins pad-currents model-timing handoff-sdc-check
+  POPPY_RTL='$(ECO_RTL_ALL)' POPPY_DIR=$(ECO_DIR)/poppy PADS_SIGNOFF=$(BUILD)/signoff/rse_top_eco
+ECO_CHECKS := eco-census scan-sim idle-power flat-timing xcheck lef-pins pad-currents model-timing
 
-.PHONY: eco-checks eco-census eco-picture
+.PHONY: eco-checks eco-census eco-picture eco-handoff-check
 
 eco-checks: eco-views eco-top
 	$(MAKE) --no-print-directory $(ECO_CHECKS) $(ECO_CHECK_VARIABLES)
+
+# the hand-off SDC of release 1.2 against the project's constraints, once
+# make handoff has written it
+eco-handoff-check:
+	$(MAKE) --no-print-directory handoff-sdc-check $(ECO_CHECK_VARIABLES)
 
 # census of the ECO's routed netlist and of the top's, which is unchanged
 eco-census: $(CELLS_APPROVED) $(ECO_VIEWS)/rse_slice.lef
