@@ -27,12 +27,12 @@ include model/model.mk
 include eco/eco.mk
 include tools/eco.mk
 
-.PHONY: help ci signoff signoff-slice signoff-top handoff pictures
+.PHONY: help ci signoff signoff-slice signoff-top signoff-release-1.1 handoff pictures
 
 help:
 	@echo "make bench        testbench, every run, in the open-source simulator"
 	@echo "make ci           what CI runs on every landing"
-	@echo "make signoff      every level from a clean checkout to GDS, then sign-off and the project's checks"
+	@echo "make signoff      every level from a clean checkout to GDS, the ECO of release 1.2 included, then sign-off and the project's checks"
 	@echo "make handoff      GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 	@echo "make model        protocol models (outside CI)"
 
@@ -40,7 +40,9 @@ ci:
 	scripts/ci.sh
 
 # whole sign-off, one level at a time, the slice first because the top reads its run;
-# SIGNOFF_ARGS adds options, such as --release or --record
+# SIGNOFF_ARGS adds options, such as --release or --record. make signoff signs
+# off release 1.2 (eco/eco.mk: signoff-slice-eco, signoff-top-eco); release
+# 1.1's configurations sign off the layout that the ECO starts from
 SIGNOFF_ARGS ?=
 
 signoff-slice: slice-views
@@ -50,11 +52,15 @@ signoff-top: signoff-slice top-final
 	signoff run signoff/rse_top.toml -j 8 $(SIGNOFF_ARGS)
 
 # the project's checks read the finished layouts, so they start only once the
-# top's whole run is done, also under make -j
+# top's whole run is done, also under make -j. The flow's own checks judge the
+# release flow that the ECO starts from, the others the ECO layout
 SIGNOFF_CHECKS := flow-check scan-sim idle-power flat-timing clock-report xcheck lef-pins pad-currents \
   model-timing
 
-signoff: signoff-top
+signoff: signoff-top-eco
+	$(MAKE) --no-print-directory flow-check clock-report eco-checks
+
+signoff-release-1.1: signoff-top
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
 
 # hand-off views of release 1.2, the ECO slice in the top's release layout,
