@@ -28,6 +28,7 @@ sdc = ["constraints/rse_top.shift.sdc"]
 
 [[macro]]
 name = "rse_slice"
+report = "build/signoff/rse_slice_eco/report.json"
 lef = "build/eco/slice/views/rse_slice.lef"
 gds = "build/eco/slice/final/rse_slice.gds"
 lib = { slow = "build/eco/slice/views/rse_slice_ss.lib", typical = "build/eco/slice/views/rse_slice_tt.lib", fast = "build/eco/slice/views/rse_slice_ff.lib" }
