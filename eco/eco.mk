@@ -128,7 +128,7 @@ $(ECO_TOP)/start.odb: $(TOP_FINAL)/rse_top.gds eco/top_start.tcl
 	mv $@.new $@
 
 $(ECO_TOP_RESULTS)/6_final.odb: $(TOP_FINAL)/rse_top.gds
-	@mkdir -p $(@D)
+	@mkdir -p $(@D) $(TOP_WORK)/logs/asap7/rse_top/eco $(TOP_WORK)/reports/asap7/rse_top/eco
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $(@D)/
 
 $(ECO_TOP)/rse_top.gds: $(ECO_TOP_RESULTS)/6_final.odb $(ECO_FINAL)/rse_slice.gds
