@@ -25,13 +25,14 @@ include scripts/flow_check.mk
 include scripts/checks.mk
 include model/model.mk
 include eco/eco.mk
+include tools/eco.mk
 
-.PHONY: help ci signoff signoff-slice signoff-top handoff pictures
+.PHONY: help ci signoff signoff-slice signoff-top signoff-release-1.1 handoff pictures
 
 help:
 	@echo "make bench        testbench, every run, in the open-source simulator"
 	@echo "make ci           what CI runs on every landing"
-	@echo "make signoff      every level from a clean checkout to GDS, then sign-off and the project's checks"
+	@echo "make signoff      every level from a clean checkout to GDS, the ECO of release 1.2 included, then sign-off and the project's checks"
 	@echo "make handoff      GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 	@echo "make model        protocol models (outside CI)"
 
@@ -39,7 +40,9 @@ ci:
 	scripts/ci.sh
 
 # whole sign-off, one level at a time, the slice first because the top reads its run;
-# SIGNOFF_ARGS adds options, such as --release or --record
+# SIGNOFF_ARGS adds options, such as --release or --record. make signoff signs
+# off release 1.2 (eco/eco.mk: signoff-slice-eco, signoff-top-eco); release
+# 1.1's configurations sign off the layout that the ECO starts from
 SIGNOFF_ARGS ?=
 
 signoff-slice: slice-views
@@ -49,37 +52,49 @@ signoff-top: signoff-slice top-final
 	signoff run signoff/rse_top.toml -j 8 $(SIGNOFF_ARGS)
 
 # the project's checks read the finished layouts, so they start only once the
-# top's whole run is done, also under make -j
+# top's whole run is done, also under make -j. The flow's own checks judge the
+# release flow that the ECO starts from, the others the ECO layout
 SIGNOFF_CHECKS := flow-check scan-sim idle-power flat-timing clock-report xcheck lef-pins pad-currents \
   model-timing
 
-signoff: signoff-top
+signoff: signoff-top-eco
+	$(MAKE) --no-print-directory flow-check clock-report eco-checks
+
+signoff-release-1.1: signoff-top
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
 
-# hand-off views, the census of each routed netlist with the approved list it
-# was judged against, and a manifest; HANDOFF_RUN names the run in the manifest.
-# A census that misses a bar is handed off with its verdict; one that can't run
-# stops the target
+# hand-off views of release 1.2, the ECO slice in the top's release layout,
+# the census of each routed netlist with the approved list it was judged
+# against, and a manifest with its differences against release 1.1's;
+# HANDOFF_RUN names the run in the manifest. A census that misses a bar is
+# handed off with its verdict; one that can't run stops the target
 HANDOFF := $(BUILD)/handoff
 HANDOFF_RUN ?= build of $(shell git rev-parse --short HEAD)
+HANDOFF_SLICE_SIGNOFF = $(BUILD)/signoff/rse_slice_eco
+HANDOFF_TOP_SIGNOFF = $(BUILD)/signoff/rse_top_eco
 
-handoff: slice-views top-level-views $(CELLS_APPROVED)
+handoff: eco-views eco-top $(CELLS_APPROVED)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rse_slice $(HANDOFF)/rse_top $(HANDOFF)/cells
-	cp $(SLICE_RESULTS)/6_final.odb $(HANDOFF)/rse_slice/rse_slice.odb
-	cp $(BUILD)/slice/final/rse_slice.gds $(BUILD)/slice/final/rse_slice.def $(HANDOFF)/rse_slice/
-	cp $(BUILD)/slice/views/rse_slice.lef $(BUILD)/slice/views/rse_slice_*.lib $(HANDOFF)/rse_slice/
-	cp $(BUILD)/slice/views/rse_slice.v $(BUILD)/slice/views/rse_slice_*.spef $(HANDOFF)/rse_slice/
+	cp $(ECO_RESULTS)/6_final.odb $(HANDOFF)/rse_slice/rse_slice.odb
+	cp $(ECO_FINAL)/rse_slice.gds $(ECO_FINAL)/rse_slice.def $(HANDOFF)/rse_slice/
+	cp $(ECO_VIEWS)/rse_slice.lef $(ECO_VIEWS)/rse_slice_*.lib $(HANDOFF)/rse_slice/
+	cp $(ECO_VIEWS)/rse_slice.v $(HANDOFF)/rse_slice/
+	for corner in ss tt ff; do \
+	  cp $(HANDOFF_SLICE_SIGNOFF)/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(HANDOFF)/rse_slice/rse_slice_$$corner.spef || exit 1; done
 	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/rse_top/rse_top.odb
-	cp $(BUILD)/top/final/rse_top.gds $(BUILD)/top/final/rse_top.def $(HANDOFF)/rse_top/
-	cp $(BUILD)/top/level_views/rse_top.lef $(BUILD)/top/level_views/rse_top_*.lib $(HANDOFF)/rse_top/
-	cp $(BUILD)/top/level_views/rse_top.v $(BUILD)/top/level_views/rse_top_*.spef $(HANDOFF)/rse_top/
-	$(MAKE) --no-print-directory handoff-sdc HANDOFF=$(HANDOFF)
+	cp $(ECO_TOP)/rse_top.gds $(TOP_FINAL)/rse_top.def $(HANDOFF)/rse_top/
+	cp $(ECO_TOP_LEVEL_VIEWS)/rse_top.lef $(ECO_TOP_LEVEL_VIEWS)/rse_top_*.lib $(HANDOFF)/rse_top/
+	cp $(ECO_TOP_LEVEL_VIEWS)/rse_top.v $(HANDOFF)/rse_top/
+	for corner in ss tt ff; do \
+	  cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(HANDOFF)/rse_top/rse_top_$$corner.spef || exit 1; done
+	$(MAKE) --no-print-directory handoff-sdc $(ECO_CHECK_VARIABLES) HANDOFF=$(HANDOFF) \
+	  HANDOFF_SLICE_SIGNOFF=$(HANDOFF_SLICE_SIGNOFF) HANDOFF_TOP_SIGNOFF=$(HANDOFF_TOP_SIGNOFF)
 	cp $(CELLS_APPROVED) $(CELLS_DIR)/cells.tsv $(HANDOFF)/cells/
 	tclsh scripts/census.tcl -cells $(CELLS_DIR) -top rse_slice -out $(HANDOFF)/rse_slice/census.txt \
 	  $(HANDOFF)/rse_slice/rse_slice.v || grep -q '^CENSUS FAIL$$' $(HANDOFF)/rse_slice/census.txt
 	tclsh scripts/census.tcl -cells $(CELLS_DIR) -top rse_top -block rse_slice -out $(HANDOFF)/rse_top/census.txt \
 	  $(HANDOFF)/rse_top/rse_top.v || grep -q '^CENSUS FAIL$$' $(HANDOFF)/rse_top/census.txt
-	python3 scripts/manifest.py $(HANDOFF) '$(HANDOFF_RUN)'
+	python3 scripts/manifest.py $(HANDOFF) '$(HANDOFF_RUN)' eco/release_1.1_manifest.tsv 'release 1.1'
 
 # pictures of the routed levels for the documents
 PICTURE_ROUTED = env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) \
