@@ -190,3 +190,4 @@ eco-picture: $(ECO_FINAL)/rse_slice.gds
 	grep '^picture:' $(ECO_DIR)/picture.log
 	cp $(ECO_DIR)/eco_slice.png doc/images/rse_slice_eco.png
 	cp $(ECO_DIR)/eco_close.png doc/images/rse_slice_eco_close.png
+include eco/bench.mk
