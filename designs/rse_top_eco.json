@@ -78,9 +78,7 @@
       "+test=reserve",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_both",
-      "+test=errors_write",
-      "+test=errors_broadcast"
+      "+test=reset_both"
     ]
   },
   "spec": "doc/spec.rst",

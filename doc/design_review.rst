@@ -263,9 +263,10 @@ form of the table above.
      - A write subtracts its two fields from the counts, each stopping at
        zero, and the events of its own cycle are added after. Writing back
        the value read removes exactly what was seen.
-     - errors_write, with injected errors arriving between the read and the
-       write-back and the count checked against the model, and an event in
-       the write's own cycle after a write of 0xFFFF_FFFF
+     - bench run ``errors`` (its release 1.2 part, also run alone as
+       ``errors_write``), with injected errors arriving between the read and
+       the write-back and the count checked against the model, and an event
+       in the write's own cycle after a write of 0xFFFF_FFFF
    * - E2
      - Writing back the value read did not clear an even count. 0x0002_0004
        written back has bits 0 and 16 both at 0.
@@ -273,7 +274,9 @@ form of the table above.
      - The subtraction of row E1. The register is documented as a write that
        subtracts, not as write-one-to-clear (Interface, section Clearing
        ERRORS).
-     - errors_write, writing back even and odd counts and counts at 0xFFFF
+     - bench run ``errors`` (``errors_write`` and ``errors_broadcast`` when
+       run alone), writing back even and odd counts, and counts at 0xFFFF
+       reached by returns
    * - E3
      - The ECO's guard had nothing to compare with in a clean checkout,
        because release 1.1's manifest exists only in ``build/handoff``.
@@ -300,8 +303,9 @@ form of the table above.
      - moderate
      - ``rse_top_eco`` has a design file of its own, which lists the patched
        slice RTL and bench.
-     - ``make eco-bench-old-slice``, in which the top's new runs must fail
-       on the unpatched slice RTL
+     - ``make eco-bench-old-slice``, in which the runs ``errors``,
+       ``errors_write`` and ``errors_broadcast`` of the top's ECO bench must
+       fail on the unpatched slice RTL
 
 These points were checked and found to close:
 

@@ -1232,6 +1232,14 @@ cannot read the layout tool's own database. ``rse_top_eco`` has a design file
 of its own, which lists the patched slice RTL and bench, so that its bench
 cannot pass on the old slice.
 
-The bench runs ``errors_write`` and ``errors_broadcast`` are added to the ECO
-bench of both levels. ``make eco-bench-old-slice`` runs that bench against
-the unpatched slice RTL and passes only when those runs fail.
+The ECO bench adds two tests, ``errors_write`` (one slice: write-back of
+even, odd and saturated counts, errors between the read and the write-back,
+events in the write's own cycle, writes during and just after ``rst_n``) and
+``errors_broadcast`` (all eight slices, counts stopped at 0xFFFF by returns,
+writes to 0xF01). The sign-off command allows a bench twelve runs, which the
+release's bench already has, so in the ECO bench the run ``errors`` goes on
+with both tests after its own, and the design files of both ECO
+configurations keep the release's twelve runs. ``make eco-bench`` runs every
+run and both tests alone. ``make eco-bench-old-slice`` runs ``errors`` and
+both tests against the unpatched slice RTL and passes only when all three
+fail with a mismatch.

@@ -4,6 +4,7 @@
 ECO_BENCH_DIR := $(ECO_DIR)/tb
 ECO_OLD_SLICE_DIR := $(ECO_DIR)/tb_old_slice
 ECO_NEW_RUNS := errors_write errors_broadcast
+ECO_OLD_SLICE_RUNS := errors $(ECO_NEW_RUNS)
 ECO_BENCH_JOBS ?= 3
 ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_RTL) $(BENCH_SOURCES))
 ECO_OLD_SLICE_FILES = $(patsubst $(ECO_SRC)/rtl/slice/rse_slice_regs.v,rtl/slice/rse_slice_regs.v,$(ECO_BENCH_FILES))
@@ -54,7 +55,7 @@ eco-bench: $(ECO_BENCH_DIR)/verilator/Vrse_tb
 # or a time-out fails this check
 eco-bench-old-slice: $(ECO_OLD_SLICE_DIR)/verilator/Vrse_tb
 	@wrong=""; \
-	for run in $(ECO_NEW_RUNS); do \
+	for run in $(ECO_OLD_SLICE_RUNS); do \
 	  $(call eco_bench_run,$(ECO_OLD_SLICE_DIR)); \
 	  if [ $$passed = 0 ] && grep -q '^MISMATCH' $(ECO_OLD_SLICE_DIR)/$$run.log; then \
 	    printf '%-16s FAIL %6.2f s, as it must\n' $$run $$seconds; \
