@@ -3,8 +3,6 @@
 
 ECO_RTL_COMMON = $(sort $(wildcard $(ECO_SRC)/rtl/common/*.v))
 ECO_RTL_SLICE = $(sort $(wildcard $(ECO_SRC)/rtl/slice/*.v))
-ECO_SYNTH_SLICE := $(ECO_DIR)/synth/rse_slice/synth.v
-ECO_CONE := $(ECO_DIR)/cone/synth.v
 
 .PHONY: eco-synth eco-cone eco-equiv
 
