@@ -4,6 +4,8 @@ ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RELEASE_SOURCES := $(sort $(wildcard rtl/*/*.v) $(wildcard tb/*.sv) $(wildcard tb/*.mk) $(wildcard sim/*.v))
+ECO_SYNTH_SLICE := $(ECO_DIR)/synth/rse_slice/synth.v
+ECO_CONE := $(ECO_DIR)/cone/synth.v
 
 .PHONY: eco-src
 
