@@ -336,6 +336,25 @@ figure. Each run has a record beside this page.
      - \-
      - 0
      - 7,695
+   * - eco-3
+     - slice
+     - ECO on the routed slice, repair sized 53 cone cells for area (record
+       ECO of release 1.2)
+     - +34.5 in the cone, placement estimate
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+   * - eco-4
+     - slice
+     - ECO on the routed slice, no repair needed; routed and extracted
+     - +22.0 (flow), +31.3 (sign-off, partial run)
+     - 0
+     - +2.9 (flow), +2.7 (sign-off)
+     - \-
+     - 0
+     - 9,189
 
 Records
 -------
@@ -351,4 +370,5 @@ Records
    top-route
    top-signoff
    top-hold
+   eco-slice
    release
