@@ -82,6 +82,32 @@ include ``scripts/checks.mk`` after the layout and testbench includes.
      - no control output of the top or of any slice is unknown in reset or in
        the 200 cycles after it
      - ``make xcheck-fault``, the same run with both resets left high
+   * - ECO start
+     - ``make eco-guard``
+     - the rebuilt slice DEF has release 1.1's SHA-256, committed in
+       ``eco/rse_slice.def.sha256``; the ECO stage checks it before it starts
+     - ``make eco-guard-fault``, a copy of the DEF with one filler's
+       orientation changed
+   * - ECO bench on the old slice
+     - ``make eco-bench``
+     - every run of the patched bench passes on the patched RTL, the tests
+       ``errors_write`` and ``errors_broadcast`` alone too
+     - ``make eco-bench-old-slice``: with the release's
+       ``rse_slice_regs.v`` in place of the patched one, the runs
+       ``errors``, ``errors_write`` and ``errors_broadcast`` must each end
+       with a mismatch
+
+Release 1.2's layout is the ECO slice in the top's release layout, so the
+checks are run on it by ``make eco-checks``. It sets the slice's layout,
+views and the top's timing views to the ECO's, the RTL and bench that the
+checks simulate to the patched copies, and the pad currents to the top's
+ECO sign-off run, and runs the census of both netlists, the scan shift
+simulation, idle power, flat timing, the four-state reset run, LEF pins, pad
+currents and the timing models. ``make eco-handoff-check`` runs the hand-off
+constraints check on release 1.2's hand-off once ``make handoff`` has
+written it. ``make signoff`` runs the flow's own results and clock report on
+the release flow that the ECO starts from, and ``make eco-checks`` after the
+sign-off of both ECO configurations.
 
 Scan shift simulation
 ---------------------
