@@ -11,6 +11,7 @@ BENCH_BINARY := $(BENCH_DIR)/verilator/Vrse_tb
 bench-build: $(BENCH_BINARY)
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module rse_tb -Mdir $(BENCH_DIR)/verilator -o Vrse_tb \
 	  $(BENCH_RTL) $(BENCH_SOURCES)
