@@ -31,6 +31,39 @@ rse_slice,setup_slack_ns,0.032597
 rse_slice,synth_cells,41967
 rse_slice,timed_endpoints,59208
 rse_slice,wire_length_um,661995
+rse_slice_eco,bench_burst_issue_cycles,53
+rse_slice_eco,bench_commit_inflight_spills,6
+rse_slice_eco,bench_cycles,5768
+rse_slice_eco,bench_errors_landing_slice2_cycles,9
+rse_slice_eco,bench_fill_buffer_peak,13
+rse_slice_eco,bench_fill_handles_in_use,255
+rse_slice_eco,bench_fill_queue_peak,63
+rse_slice_eco,bench_idle_from_ns,179
+rse_slice_eco,bench_idle_to_ns,3035
+rse_slice_eco,bench_intake_rate_pct,100
+rse_slice_eco,bench_period_plain_grants,250
+rse_slice_eco,bench_plain_grants,79
+rse_slice_eco,bench_rejoin_latency_cycles,5
+rse_slice_eco,bench_rejoins,3380
+rse_slice_eco,bench_reserve_floor_slots,162
+rse_slice_eco,bench_reserve_grants,1431
+rse_slice_eco,bench_slice_rate_pct,100
+rse_slice_eco,bench_spills,3380
+rse_slice_eco,bench_workload_from_ns,308.4
+rse_slice_eco,bench_workload_to_ns,4402
+rse_slice_eco,cell_area_um2,9189.34
+rse_slice_eco,core_area_um2,23408.9
+rse_slice_eco,die_area_um2,24084.6
+rse_slice_eco,excepted_endpoints,4
+rse_slice_eco,exceptions,6
+rse_slice_eco,hold_slack_ns,0.002739
+rse_slice_eco,max_delays_ns,0.4
+rse_slice_eco,period_ns,0.952
+rse_slice_eco,power_mw,54.71
+rse_slice_eco,setup_slack_ns,0.031323
+rse_slice_eco,synth_cells,42443
+rse_slice_eco,timed_endpoints,59208
+rse_slice_eco,wire_length_um,665172
 rse_top,bench_burst_issue_cycles,53
 rse_top,bench_commit_inflight_spills,6
 rse_top,bench_cycles,5768
@@ -63,3 +96,36 @@ rse_top,setup_slack_ns,0.050561
 rse_top,synth_cells,20369
 rse_top,timed_endpoints,82393
 rse_top,wire_length_um,1.85413e+06
+rse_top_eco,bench_burst_issue_cycles,53
+rse_top_eco,bench_commit_inflight_spills,6
+rse_top_eco,bench_cycles,5768
+rse_top_eco,bench_errors_landing_slice2_cycles,9
+rse_top_eco,bench_fill_buffer_peak,13
+rse_top_eco,bench_fill_handles_in_use,255
+rse_top_eco,bench_fill_queue_peak,63
+rse_top_eco,bench_idle_from_ns,179
+rse_top_eco,bench_idle_to_ns,3035
+rse_top_eco,bench_intake_rate_pct,100
+rse_top_eco,bench_period_plain_grants,250
+rse_top_eco,bench_plain_grants,79
+rse_top_eco,bench_rejoin_latency_cycles,5
+rse_top_eco,bench_rejoins,3380
+rse_top_eco,bench_reserve_floor_slots,162
+rse_top_eco,bench_reserve_grants,1431
+rse_top_eco,bench_slice_rate_pct,100
+rse_top_eco,bench_spills,3380
+rse_top_eco,bench_workload_from_ns,308.4
+rse_top_eco,bench_workload_to_ns,4402
+rse_top_eco,cell_area_um2,7695.11
+rse_top_eco,core_area_um2,272209
+rse_top_eco,die_area_um2,272653
+rse_top_eco,excepted_endpoints,1052
+rse_top_eco,exceptions,9
+rse_top_eco,hold_slack_ns,0.005091
+rse_top_eco,max_delays_ns,2.852
+rse_top_eco,period_ns,0.952
+rse_top_eco,power_mw,465.173
+rse_top_eco,setup_slack_ns,0.050354
+rse_top_eco,synth_cells,20369
+rse_top_eco,timed_endpoints,82393
+rse_top_eco,wire_length_um,1.85413e+06
