@@ -325,6 +325,7 @@ pad-currents-fault:
 # the hand-off parasitics are those that sign-off timed, so these must name
 # the sign-off runs of the layouts handed off
 HANDOFF_SLICE_SIGNOFF ?= $(BUILD)/signoff/rse_slice
+HANDOFF_SLICE_VIEWS ?= $(TOP_SLICE_VIEWS)
 HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/rse_top
 
 HANDOFF_SDC_BUILD := $(BUILD)/handoff_sdc
@@ -368,9 +369,9 @@ endef
 
 $(HANDOFF_SDC_BUILD)/write/%.log:
 	@mkdir -p $(@D) $(HANDOFF)/$(handoff_level)
-	@for file in $(HANDOFF_SDC_DATABASE) $(HANDOFF_SDC_SPEF) $(if $(handoff_is_slice),,$(abspath $(TOP_SLICE_VIEWS))/rse_slice_$(handoff_corner).lib); do \
+	@for file in $(HANDOFF_SDC_DATABASE) $(HANDOFF_SDC_SPEF) $(if $(handoff_is_slice),,$(abspath $(HANDOFF_SLICE_VIEWS))/rse_slice_$(handoff_corner).lib); do \
 	  [ -f $$file ] || { echo "handoff-sdc: FAIL $* has no $$file"; exit 1; }; done
-	@HANDOFF_STEP=write $(call handoff_session,$(abspath $(TOP_SLICE_VIEWS))) \
+	@HANDOFF_STEP=write $(call handoff_session,$(abspath $(HANDOFF_SLICE_VIEWS))) \
 	  HANDOFF_DATABASE=$(HANDOFF_SDC_DATABASE) HANDOFF_SPEF=$(HANDOFF_SDC_SPEF) \
 	  HANDOFF_SDC=constraints/$(handoff_level).$(handoff_mode).sdc HANDOFF_OUTPUT=$(HANDOFF)/$(handoff_level)/$*.sdc \
 	  HANDOFF_ARRIVALS=$(@D)/$*.arrivals HANDOFF_RUN='$(HANDOFF_RUN)' $(HANDOFF_SDC_TOOL) > $@.new 2>&1 \
