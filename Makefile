@@ -87,7 +87,7 @@ handoff: eco-views eco-top $(CELLS_APPROVED)
 	cp $(ECO_TOP_LEVEL_VIEWS)/rse_top.v $(HANDOFF)/rse_top/
 	for corner in ss tt ff; do \
 	  cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(HANDOFF)/rse_top/rse_top_$$corner.spef || exit 1; done
-	$(MAKE) --no-print-directory handoff-sdc $(ECO_CHECK_VARIABLES) HANDOFF=$(HANDOFF) \
+	$(MAKE) --no-print-directory $(ECO_CHECK_DONE) handoff-sdc $(ECO_CHECK_VARIABLES) HANDOFF=$(HANDOFF) \
 	  HANDOFF_SLICE_SIGNOFF=$(HANDOFF_SLICE_SIGNOFF) HANDOFF_TOP_SIGNOFF=$(HANDOFF_TOP_SIGNOFF)
 	cp $(CELLS_APPROVED) $(CELLS_DIR)/cells.tsv $(HANDOFF)/cells/
 	tclsh scripts/census.tcl -cells $(CELLS_DIR) -top rse_slice -out $(HANDOFF)/rse_slice/census.txt \

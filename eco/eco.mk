@@ -159,21 +159,28 @@ signoff-top-eco: signoff-slice-eco eco-top top-final
 ECO_RTL_ALL = $(sort $(wildcard $(ECO_SRC)/rtl/common/*.v) $(wildcard $(ECO_SRC)/rtl/slice/*.v) \
   $(wildcard $(ECO_SRC)/rtl/top/*.v)) $(wildcard sim/*.v)
 ECO_CHECK_VARIABLES = SLICE_RESULTS=$(abspath $(ECO_RESULTS)) SLICE_VIEWS=$(ECO_VIEWS) SLICE_FINAL=$(ECO_FINAL) \
-  TOP_SLICE_VIEWS=$(ECO_VIEWS) TOP_LEVEL_VIEWS=$(ECO_TOP_LEVEL_VIEWS) \
+  HANDOFF_SLICE_VIEWS=$(ECO_VIEWS) TOP_LEVEL_VIEWS=$(ECO_TOP_LEVEL_VIEWS) \
   SLICE_STITCH_REPORT=$(abspath $(SLICE_BUILD))/reports/asap7/rse_slice/base/scan_chains.rpt \
   BENCH_RTL='$(ECO_RTL_ALL)' BENCH_SOURCES='$(ECO_SRC)/tb/rse_model_pkg.sv $(ECO_SRC)/tb/rse_tb.sv' \
   POPPY_RTL='$(ECO_RTL_ALL)' POPPY_DIR=$(ECO_DIR)/poppy PADS_SIGNOFF=$(BUILD)/signoff/rse_top_eco
 ECO_CHECKS := eco-census scan-sim idle-power flat-timing xcheck lef-pins pad-currents model-timing
 
+# the layouts are finished before the checks start: with the variables above
+# the release flow's rules name the ECO's files, so make is told that they are
+# up to date rather than let it judge them by those rules. The top's flow must
+# keep reading the release slice's views, which it was built with
+ECO_CHECK_DONE = $(foreach file,$(ECO_VIEWS)/rse_slice.lef $(ECO_FINAL)/rse_slice.gds $(abspath $(ECO_RESULTS))/5_route.odb \
+  $(abspath $(ECO_RESULTS))/6_final.odb $(ECO_TOP_LEVEL_VIEWS)/rse_top.lef $(SLICE_FINAL)/rse_slice.gds $(TOP_FINAL)/rse_top.gds,-o $(file))
+
 .PHONY: eco-checks eco-census eco-picture eco-handoff-check
 
 eco-checks: eco-views eco-top
-	$(MAKE) --no-print-directory $(ECO_CHECKS) $(ECO_CHECK_VARIABLES)
+	$(MAKE) --no-print-directory $(ECO_CHECK_DONE) $(ECO_CHECKS) $(ECO_CHECK_VARIABLES)
 
 # the hand-off SDC of release 1.2 against the project's constraints, once
 # make handoff has written it
 eco-handoff-check:
-	$(MAKE) --no-print-directory handoff-sdc-check $(ECO_CHECK_VARIABLES)
+	$(MAKE) --no-print-directory $(ECO_CHECK_DONE) handoff-sdc-check $(ECO_CHECK_VARIABLES)
 
 # census of the ECO's routed netlist and of the top's, which is unchanged
 eco-census: $(CELLS_APPROVED) $(ECO_VIEWS)/rse_slice.lef
