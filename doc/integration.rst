@@ -51,11 +51,16 @@ is kept in the repository.
 ``make handoff`` puts these in ``build/handoff``, with the approved list and
 the cell table that the census read (``cells/``) and ``MANIFEST.tsv``, which
 gives every file's size, SHA-256, the commit that the build came from and the
-run that made it.
+run that made it. Release 1.2 hands off the ECO slice (section Error counters
+in release 1.2) and the top's release 1.1 layout around it, whose GDS holds
+the ECO slice and whose timing models are written again against the ECO
+slice's. The manifest's first lines list the files that differ from release
+1.1's hand-off, read from its manifest, which the repository keeps as
+``eco/release_1.1_manifest.tsv``.
 
 The SPEF of each level is the extraction that sign-off timed, copied from
 the sign-off run that ``HANDOFF_SLICE_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF``
-name (``build/signoff/rse_slice`` and ``build/signoff/rse_top`` unless set).
+name (for release 1.2 the folders of ``rse_slice_eco`` and ``rse_top_eco``).
 Sign-off extracts each level again from the routed layout, in OpenROAD with
 the kit's rule file and via resistances, and writes one file that serves SS,
 TT and FF alike. ``make handoff`` stops when a file is missing, and when the

@@ -39,6 +39,10 @@ ECO_SETUP_MARGIN ?= 20
 ECO_HOLD_MARGIN ?= 10
 ECO_RELEASE_DEF ?= $(SLICE_FINAL)/rse_slice.def
 
+# release 1.1's routed slice, named apart from SLICE_RESULTS, which the
+# checks on release 1.2 set to the ECO's results
+ECO_BASE_RESULTS := $(SLICE_BUILD)/results/asap7/rse_slice/base
+
 .PHONY: eco-guard eco-guard-fault eco-layout eco-final eco-views eco-top
 
 # the ECO starts only from the slice that release 1.1 signed off
@@ -66,7 +70,7 @@ $(ECO_STAMPS)/layout: $(ECO_CONE) $(SLICE_FINAL)/rse_slice.gds FORCE
 	@mkdir -p $(ECO_STAMPS)
 	$(call slice_stamp,$@,eco/eco.tcl $(ECO_CONE) eco/rse_slice.def.sha256 $(ECO_RELEASE_DEF) \
 	  flow/slice/modes.tcl flow/slice/route_layers.tcl constraints/rse_slice.func.sdc constraints/rse_slice.shift.sdc \
-	  $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef)
+	  $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_RESULTS)/6_final.spef)
 
 $(ECO_STAMPS)/final: $(ECO_STAMPS)/layout FORCE
 	@mkdir -p $(ECO_STAMPS)
@@ -85,10 +89,10 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/layout
 	$(call eco_guard,$(ECO_RELEASE_DEF))
 	@mkdir -p $(ECO_RESULTS)
 	rm -f $@ $(ECO_RESULTS)/6_*
-	cp $(SLICE_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
-	cp $(SLICE_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	cp $(ECO_BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	$(ECO_SLICE_FLOW) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=5_eco \
-	  ECO_CONE=$(abspath $(ECO_CONE)) ECO_SPEF=$(abspath $(SLICE_RESULTS))/6_final.spef \
+	  ECO_CONE=$(abspath $(ECO_CONE)) ECO_SPEF=$(abspath $(ECO_BASE_RESULTS))/6_final.spef \
 	  ECO_MODES=$(abspath flow/slice/modes.tcl) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	@test -s $@ || { echo "eco-layout: FAIL, no database written; see $(ECO_LOGS)/5_eco.log"; exit 1; }
 	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/5_route.sdc
@@ -169,8 +173,11 @@ ECO_CHECKS := eco-census scan-sim idle-power flat-timing xcheck lef-pins pad-cur
 # the release flow's rules name the ECO's files, so make is told that they are
 # up to date rather than let it judge them by those rules. The top's flow must
 # keep reading the release slice's views, which it was built with
-ECO_CHECK_DONE = $(foreach file,$(ECO_VIEWS)/rse_slice.lef $(ECO_FINAL)/rse_slice.gds $(abspath $(ECO_RESULTS))/5_route.odb \
-  $(abspath $(ECO_RESULTS))/6_final.odb $(ECO_TOP_LEVEL_VIEWS)/rse_top.lef $(SLICE_FINAL)/rse_slice.gds $(TOP_FINAL)/rse_top.gds,-o $(file))
+ECO_CHECK_DONE = $(foreach file,$(ECO_STAMPS)/layout $(ECO_STAMPS)/final $(ECO_STAMPS)/views \
+  $(ECO_VIEWS)/rse_slice.lef $(ECO_FINAL)/rse_slice.gds $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.odb \
+  $(abspath $(ECO_RESULTS))/5_route.odb $(abspath $(ECO_RESULTS))/6_final.odb $(ECO_TOP_LEVEL_VIEWS)/rse_top.lef \
+  $(ECO_TOP)/start.odb $(ECO_TOP)/rse_top.gds $(ECO_TOP_RESULTS)/6_final.odb \
+  $(SLICE_FINAL)/rse_slice.gds $(TOP_FINAL)/rse_top.gds,-o $(file))
 
 .PHONY: eco-checks eco-census eco-picture eco-handoff-check
 

@@ -355,6 +355,35 @@ figure. Each run has a record beside this page.
      - \-
      - 0
      - 9,189
+   * - slice-eco-signoff-1
+     - slice
+     - whole sign-off run (PASS) of ``rse_slice_eco`` from a clean checkout
+       under ``make -j4``, release 1.2
+     - +31.3
+     - 0
+     - +2.7
+     - \-
+     - 0
+     - 9,189
+   * - top-eco-signoff-1
+     - top
+     - whole sign-off run (PASS) of ``rse_top_eco``, release 1.1's layout with
+       the ECO slice, release 1.2
+     - +50.4
+     - 0
+     - +5.1
+     - \-
+     - 0
+     - 7,695
+   * - slice-eco-release-1
+     - slice
+     - release run (PASS) on the build of slice-eco-signoff-1
+     - +31.3
+     - 0
+     - +2.7
+     - \-
+     - 0
+     - 9,189
 
 Records
 -------

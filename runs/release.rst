@@ -1,6 +1,236 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 lets software take counted events off the slice's ``ERRORS``
+register by a write (Specification, section Release 1.2), and makes the
+change as an ECO on release 1.1's routed slice. Its layout was built at
+commit a5800b9 by ``make -j4 signoff`` in a fresh clone with ``build/``
+empty and ``SIGNOFF_ARGS=--record``: release 1.1's slice and top were
+rebuilt from the release's unchanged sources (the slice DEF with release
+1.1's SHA-256; the top's DEF, database and netlist byte for byte release
+1.1's), the ECO stage ran on the slice, and both ECO configurations were
+signed off. The records were committed at dd4cab8, and ``signoff run
+--release`` ran at each level from a clone of that commit on the same build.
+The project's checks and ``make handoff`` ran on that build at d64383d,
+which changes no input of the layout.
+
+Changes against 1.1
+~~~~~~~~~~~~~~~~~~~
+
+* A write to ``ERRORS`` subtracts its fields from the two counts (Interface,
+  section Clearing ERRORS). The RTL, reference model and bench change only
+  through patches in ``eco/``, applied to a copy under ``build/eco/src``;
+  ``rtl/``, ``constraints/`` and ``flow/`` are release 1.1's.
+* The slice: 343 cells synthesized from the changed cone, added by
+  ``eco/eco.tcl`` on release 1.1's routed database (record ECO of release
+  1.2 on the routed slice). The top's layout is release 1.1's, merged with
+  the ECO slice's GDS, and its timing views are written again against the
+  ECO slice's.
+* The hand-off SPEF is the extraction that sign-off timed, and the hand-off
+  SDC takes its arrivals from it.
+* The testbench no longer lets one process read on an edge what another
+  writes with blocking stores on the same edge; the simulator reports no
+  race. The windows of the workload moved one cycle earlier (308.4 ns
+  instead of 309.4 ns), every rate and latency is unchanged.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Time
+   * - slice-eco-signoff-1 (``--record``)
+     - SIGNOFF PASS, 29 passed; not applicable: antenna, rebuilt, levels,
+       faults, record
+     - 23 min
+   * - top-eco-signoff-1 (``--record``)
+     - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, faults,
+       record
+     - 78 min
+   * - slice-eco-release-1 (``--release``)
+     - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels,
+       faults
+     - 23 min
+   * - top-eco-release-1 (``--release``)
+     - not ended when this record was written
+     - \-
+
+The lock check passed in every run, and the slice's release run passed its
+record check (35 of 35 figures within 2% of the recorded run's).
+
+.. code-block:: text
+
+   slice-eco-release-1
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 175 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       35 of 35 items passed, 0 s
+   SIGNOFF PASS rse_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   slice-eco-signoff-1
+   PASS  frozen       6 of 6 items passed, 155 s
+   PASS  slack        36 of 36 items passed, 142 s
+   PASS  ir           2 of 2 items passed, 1168 s
+   PASS  mutants      2 of 2 items passed, 1232 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS rse_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   top-eco-signoff-1
+   PASS  frozen       8 of 8 items passed, 272 s
+   PASS  slack        36 of 36 items passed, 342 s
+   PASS  ir           2 of 2 items passed, 1156 s
+   PASS  drc          3 of 3 items passed, 4232 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS rse_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The ``[frozen]`` figures of the slice: 343 cells added (at most 400), none
+removed, moved or resized, 639 nets rerouted (at most 920); ports, pins, pin
+order, outline, placement and clock tree unchanged. At the top every kept
+item is unchanged (ports, netlist, clock tree, placement, base layers, pins,
+pin order, outline), against OpenROAD's database of the top's release DEF.
+
+Against release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - slice setup, SS (sign-off)
+     - +32.6 ps
+     - +31.3 ps
+   * - slice hold, FF (sign-off)
+     - +2.7 ps
+     - +2.7 ps
+   * - slice static IR drop, VDD
+     - 0.74%
+     - 0.74%
+   * - slice power at SS
+     - 54.7 mW
+     - 54.7 mW
+   * - top setup, SS (sign-off)
+     - +50.6 ps
+     - +50.4 ps
+   * - top hold, FF (sign-off)
+     - +5.1 ps
+     - +5.1 ps
+   * - top static IR drop, VDD and VSS
+     - 1.59%, 1.50%
+     - 1.59%, 1.50%
+   * - die power at SS
+     - 465.1 mW
+     - 465.2 mW
+   * - flat timing at SS, setup and hold
+     - +23.4 ps, +14.0 ps
+     - +19.8 ps, +14.0 ps
+   * - flat timing at FF, hold
+     - +3.2 ps
+     - +3.2 ps
+   * - slice coverage, lines and branches
+     - 100%, 98.98%
+     - 100%, 98.06%
+   * - slice mutants, all and control
+     - 93.3%, 100%
+     - 96.7%, 100%
+
+Setup is worse in three places, each by a path of release 1.1 whose cells
+did not change. The slice's worst path at SS, from
+``u_regs.g_reserve[7].quantum[0]`` to ``u_arbiter.g_port[7].credit[7]``,
+lost 1.3 ps, because the gated clock of the reservation registers runs
+beside the new wires and its net took 0.6 fF more (record ECO of release 1.2
+on the routed slice). The top's worst path lost 0.25 ps with the slice's new
+timing models. Flat timing lost 3.6 ps on a path that release 1.1 did not
+have among its worst: from ``u_rejoin.valid4`` to the per-profile counts in
+``u_profile_array``, in slice 6. The cone reads ``valid4`` at its inverted
+output, which gives that net, already heavily loaded, one more pin and a
+longer wire; the flop's output took 134.3 ps there. The script taps the
+release registers' nets directly, because its repair may touch none of
+them. A buffer at each tap would have shielded those nets, and is the first
+change for another ECO. Hold is unchanged at both levels.
+
+Two branches of the slice stay uncovered: the corrected-word count stopping
+at 0xFFFF, in the release's counting and after a write. Reaching 0xFFFF
+needs about 32,000 records with injected errors, each after a write to the
+injection register, which no run of the bench's time budget reaches, so the
+corrected-word field at 0xFFFF is not tested; the rejoin-error field at
+0xFFFF is, reached by returns.
+
+Project checks
+~~~~~~~~~~~~~~
+
+``make eco-checks`` on the build at d64383d (3.7 minutes, pad currents and
+timing models again after the sign-off folder was saved): every check
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - census
+     - slice 55,896 cells (343 more), 9,189.37 um2, 0 removed, SLVT 2.19%,
+       hold buffers 5.08% of cell area, 99.58% of flops gated; top as in 1.1
+   * - scan shift
+     - every chain flushed: slice 8 chains of 1,652 or 1,653 flops, top 73
+       chains
+   * - idle power
+     - slice worst 7.93% (``u_slice0``), top 3.04%; ungated tree of the
+       slice 127 buffers, 1,057.0 uW, 64.97% of idle
+   * - flat timing
+     - SS: setup +19.8 ps, hold +14.0 ps; FF: hold +3.2 ps
+   * - four-state reset, LEF pins
+     - pass
+   * - pad currents (top-eco-signoff-1)
+     - 328 pads a rail, 2.25 mA on average, largest 19.23 mA on ``VDD`` and
+       25.52 mA on ``VSS``
+   * - top's timing models
+     - within 1.2 ps of the layout per port group and 1.8 ps per port
+   * - ECO bench
+     - ``make eco-bench``: 15 runs pass; ``make eco-bench-old-slice``:
+       ``errors``, ``errors_write`` and ``errors_broadcast`` each end with a
+       mismatch on the release slice
+   * - ECO start
+     - ``make eco-guard-fault``: a DEF with one filler flipped was refused
+
+The first ``make eco-checks`` in the release build set the slice views that
+the top's own flow reads to the ECO's, so make started the top's flow again
+from synthesis. It was stopped in its detailed route; the top's final
+database, DEF, GDS and netlist were untouched, and the sign-off runs had
+already read them. The stages from synthesis to global route of both
+release flows in that build hold the outputs of that stopped run. The
+checks now name the ECO's views only where they time the ECO slice, and
+tell make that the finished layouts are up to date.
+
+Hand-off
+~~~~~~~~
+
+HANDOFF_PARAGRAPH
+
+CI (``.ci/run``) in a fresh clone with an empty HOME at 0c30506: 19 passed,
+0 failed in 23 minutes, with the ECO stage, its equivalence proof and the
+bench of both ECO configurations.
+
+Open
+~~~~
+
+* Flat timing at SS lost 3.6 ps on ``valid4``'s net (above); a buffer at
+  each of the cone's taps would win it back.
+* The corrected-word count at 0xFFFF is not reached by the bench.
+* A write that lands in the slice during its reset, or in the cycle that
+  reset ends, can't be made from the top's ports; the bench checks a write
+  cut short by a core reset and one raised as ``rst_n`` rises.
+* As in 1.1: DRC on sampled windows, no LVS deck for ASAP7, typical-only
+  SRAM models, the slice's FF hold of +2.7 ps, and the hold table's slacks
+  from the layout tool's timer.
+
 Release 1.1
 -----------
 
