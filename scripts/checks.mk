@@ -354,13 +354,19 @@ handoff_results = $(if $(filter rse_slice,$(1)),$(abspath $(SLICE_RESULTS)),$(TO
 HANDOFF_SDC_DATABASE = $(call handoff_results,$(handoff_level))/6_final.odb
 HANDOFF_SDC_SPEF = $(call handoff_signoff,$(handoff_level))/parasitics/$(handoff_upper).spef
 
-# sign-off's report gives the SHA-256 of the DEF that it read, which must be
-# the layout handed off. $(1) is the level, $(2) that DEF and $(3) the target
+# sign-off's report gives the SHA-256 of the DEF that it read as its final
+# layout, under the path that its configuration names, which must be the
+# layout handed off. An ECO's report names its start DEF too, under another
+# path. $(1) is the level, $(2) that DEF and $(3) the target
+HANDOFF_SLICE_DEF ?= $(SLICE_FINAL)/rse_slice.def
+HANDOFF_TOP_DEF ?= $(TOP_FINAL)/rse_top.def
+handoff_signoff_def = $(if $(filter rse_slice,$(1)),$(HANDOFF_SLICE_DEF),$(HANDOFF_TOP_DEF))
+
 define handoff_signoff_layout
 	@report=$(call handoff_signoff,$(1))/report.json; \
 	  [ -f $$report ] || { echo "$(3): FAIL no $$report"; exit 1; }; \
-	  timed=$$({ grep -o '"\([^"]*/\)\?$(1)\.def": *"[0-9a-f]*"' $$report || true; } | sed 's/.*"\([0-9a-f]*\)"$$/\1/'); \
-	  [ -n "$$timed" ] || { echo "$(3): FAIL $$report names no $(1).def"; exit 1; }; \
+	  timed=$$({ grep -o '"$(call handoff_signoff_def,$(1))": *"[0-9a-f]*"' $$report || true; } | sed 's/.*"\([0-9a-f]*\)"$$/\1/'); \
+	  [ -n "$$timed" ] || { echo "$(3): FAIL $$report names no $(call handoff_signoff_def,$(1))"; exit 1; }; \
 	  [ "$$timed" = "$$(sha256sum < $(2) | cut -d ' ' -f 1)" ] \
 	  || { echo "$(3): FAIL $(call handoff_signoff,$(1)) timed another layout than $(2)"; exit 1; }
 endef
