@@ -14,8 +14,8 @@ rebuilt from the release's unchanged sources (the slice DEF with release
 1.1's), the ECO stage ran on the slice, and both ECO configurations were
 signed off. The records were committed at dd4cab8, and ``signoff run
 --release`` ran at each level from a clone of that commit on the same build.
-The project's checks and ``make handoff`` ran on that build at d64383d,
-which changes no input of the layout.
+The project's checks ran on that build at d64383d and ``make handoff`` at
+bfaf26a, neither of which changes an input of the layout.
 
 Changes against 1.1
 ~~~~~~~~~~~~~~~~~~~
@@ -208,6 +208,15 @@ already read them. The stages from synthesis to global route of both
 release flows in that build hold the outputs of that stopped run. The
 checks now name the ECO's views only where they time the ECO slice, and
 tell make that the finished layouts are up to date.
+
+The first ``make handoff`` then found the ECO stage's inputs changed, since
+the checks' run had hashed the ECO's results in place of release 1.1's, and
+ran the ECO again, which gave the same routed database byte for byte. Its
+final stage stopped on the run name that the command line gave (a
+semicolon in it), so the flow's final and GDS steps of the ``eco`` variant
+were run again by hand: DEF and netlist came out as the signed-off ones. The
+stage now names release 1.1's results by a path that the checks do not
+move.
 
 Hand-off
 ~~~~~~~~
