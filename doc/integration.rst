@@ -645,6 +645,14 @@ Timed with these arrivals on the hand-off SPEF, the top's worst setup and
 hold slack in each mode and corner lies within 0.21 ps of sign-off's figures
 (``make handoff-sdc-check``, same build and runs).
 
+Release 1.2's hand-off (build of commit a5800b9, parasitics of
+slice-eco-release-1 and top-eco-signoff-1) gives the top the same arrivals
+to 0.01 ps. The ECO slice's mean is 231.0, 171.4 and 139.3 ps at SS, TT
+and FF, and its budgets count from ``u_header_queue.g_side[34].stored[8]``
+(SS), ``u_allocator.issued[6]`` (TT) and ``u_allocator.free[139]`` (FF),
+the flops nearest that mean. Every endpoint of both levels agrees with the
+project's constraints to 0.01 ps there too.
+
 The slice's figures are its mean. Its budgets count from the flop nearest
 that mean at each corner, whose rising edge arrives as below:
 

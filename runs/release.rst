@@ -221,7 +221,32 @@ move.
 Hand-off
 ~~~~~~~~
 
-HANDOFF_PARAGRAPH
+``make handoff`` at 469223c wrote 38 files, 2,091,593,060 bytes, with
+``MANIFEST.tsv``, whose first lines give the differences against release
+1.1's manifest: 8 files the same (the approved list and cell table, the
+slice's LEF, and the top's DEF, database, netlist, LEF and census), 30
+changed, none added or removed. The slice's files change with the ECO, the
+top's GDS with the slice's merged in, the top's Liberty with the slice's
+models, both levels' SPEF because they are now sign-off's extraction
+(slice-eco-release-1, top-eco-signoff-1), and the SDC files with the
+arrivals that this extraction gives.
+
+.. code-block:: text
+
+   level      clock    mode          SS        TT        FF
+   rse_slice  clk      func     230.986   171.401   139.314
+   rse_top    clk      func     562.849   436.751   365.818
+   rse_top    reg_clk  func     199.828   148.856   120.227
+
+``make eco-handoff-check``: every endpoint of both levels, both modes and
+three corners agrees with the project's constraints (largest difference
+below 0.01 ps); the top's ``func`` SS file with the core arrival 10 ps later
+gave other slack and was refused::
+
+   rse_slice func  ff         190.5     190.5   +0.00       2.7       2.7   +0.00     59199     0.00 agree
+   rse_top   func  ss          50.2      50.2   +0.00      13.1      13.1   +0.00     82370     0.00 agree
+   rse_top   func  ss          50.2      58.3   +8.06      13.1      13.1   +0.00     82370    10.00 DIFFER
+   handoff-sdc-check: PASS
 
 CI (``.ci/run``) in a fresh clone with an empty HOME at 0c30506: 19 passed,
 0 failed in 23 minutes, with the ECO stage, its equivalence proof and the

@@ -82,7 +82,7 @@ layout flow's own extracted timing.
 | Scan | 8 chains a slice, 8 top chains on `clk`, 1 on `reg_clk` | every chain flushed: slice 1,652 or 1,653 flops, top 842 or 843, `reg_clk` 90 | scan-sim script |
 | Clock tree | | slice 231.0 ps mean insertion at SS, 27.9 ps skew at sign-off; top 562.7 ps mean (SS) to its registers at sign-off, balanced to the slices' flops, 22.9 ps skew | sign-off |
 | Hand-off pins | on the floorplan's edges and layers | slice 3,469 and top 18,473 signal pins on target | LEF pin script |
-HANDOFF_SDC_ROW
+| Hand-off SDC | the project's slack to 0.1 ps | every endpoint of both levels, both modes, SS, TT and FF, within 0.01 ps, on sign-off's parasitics | hand-off constraints check |
 | Timing models | the layout's slack at the ports to 2 ps | top within 1.2 ps per port group and 1.8 ps per port, scan arcs included | model check |
 | ECO of release 1.2 | goals of its configuration: at most 400 cells added, none removed or moved, 920 nets rerouted | 343 added, 0 removed, 0 moved, 639 rerouted; netlist equal to the patched RTL | slice-eco-signoff-1, equivalence |
 
