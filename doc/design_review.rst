@@ -283,8 +283,10 @@ form of the table above.
      - serious
      - The SHA-256 of release 1.1's slice DEF is committed with the ECO, and
        the guard compares the rebuilt DEF with it.
-     - ``make signoff`` from a clean checkout with ``build/`` empty;
-       ``make eco-guard-fault``, which must refuse a changed DEF
+     - ``make signoff`` from a clean checkout with ``build/`` empty (release
+       1.2 build of commit a5800b9, which rebuilt the DEF with release 1.1's
+       SHA-256); ``make eco-guard-fault``, which refused a DEF with one
+       filler flipped
    * - E4
      - The top's ``[frozen]`` check could not run. A start and a final
        layout that both name the same DEF are refused, the start being
@@ -294,7 +296,7 @@ form of the table above.
        the final one, the database written in OpenROAD's form from the
        top's release DEF.
      - the whole sign-off run of ``rse_top_eco``, whose ``[frozen]`` check
-       must pass
+       passed with all eight kept items unchanged (top-eco-signoff-1)
    * - E5
      - The top's ECO run could pass while simulating the old slice. Reusing
        the release's design file keeps the unpatched ``rse_slice_regs.v`` at

@@ -1226,6 +1226,10 @@ Release 1.2 is signed off by two configurations of the sign-off command:
      - the database written in OpenROAD's form from the top's release DEF
      - the top's layout of release 1.1, which the ECO does not change
 
+Release 1.2 was signed off by whole runs of both configurations from a
+clean checkout (slice-eco-signoff-1 and top-eco-signoff-1, build of commit
+a5800b9) and by release runs on that build (runs, section Release 1.2).
+
 The top's start is the same layout as its final one in another form. The
 sign-off command refuses a start that is the final file itself, and it
 cannot read the layout tool's own database. ``rse_top_eco`` has a design file
