@@ -1228,7 +1228,7 @@ Release 1.2 is signed off by two configurations of the sign-off command:
 
 Release 1.2 was signed off by whole runs of both configurations from a
 clean checkout (slice-eco-signoff-1 and top-eco-signoff-1, build of commit
-a5800b9) and by release runs on that build (runs, section Release 1.2).
+a5800b9) and by release runs on that build (Releases, section Release 1.2).
 
 The top's start is the same layout as its final one in another form. The
 sign-off command refuses a start that is the final file itself, and it
