@@ -384,6 +384,15 @@ figure. Each run has a record beside this page.
      - \-
      - 0
      - 9,189
+   * - top-eco-release-1
+     - top
+     - release run (PASS) on the build of top-eco-signoff-1
+     - +50.4
+     - 0
+     - +5.1
+     - \-
+     - 0
+     - 7,695
 
 Records
 -------

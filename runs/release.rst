@@ -58,11 +58,12 @@ Verdicts
        faults
      - 23 min
    * - top-eco-release-1 (``--release``)
-     - not ended when this record was written
-     - \-
+     - SIGNOFF PASS, 31 passed; not applicable: antenna, rebuilt, faults
+     - 68 min
 
-The lock check passed in every run, and the slice's release run passed its
-record check (35 of 35 figures within 2% of the recorded run's).
+The lock check passed in every run, and both release runs passed their
+record check (35 of 35 figures at each level within 2% of the recorded
+run's).
 
 .. code-block:: text
 
@@ -72,6 +73,12 @@ record check (35 of 35 figures within 2% of the recorded run's).
    PASS  goals        7 of 7 items passed, 0 s
    PASS  record       35 of 35 items passed, 0 s
    SIGNOFF PASS rse_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   top-eco-release-1
+   PASS  frozen       8 of 8 items passed, 286 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       35 of 35 items passed, 0 s
+   SIGNOFF PASS rse_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
    slice-eco-signoff-1
    PASS  frozen       6 of 6 items passed, 155 s
@@ -248,9 +255,9 @@ gave other slack and was refused::
    rse_top   func  ss          50.2      58.3   +8.06      13.1      13.1   +0.00     82370    10.00 DIFFER
    handoff-sdc-check: PASS
 
-CI (``.ci/run``) in a fresh clone with an empty HOME at 0c30506: 19 passed,
-0 failed in 23 minutes, with the ECO stage, its equivalence proof and the
-bench of both ECO configurations.
+CI (``.ci/run``) in a fresh clone with an empty HOME: 19 passed, 0 failed
+at 0c30506 in 23 minutes and at 4420cce in 23 minutes, with the ECO stage,
+its equivalence proof and the bench of both ECO configurations.
 
 Open
 ~~~~

@@ -18,9 +18,8 @@ Release 1.2). One build of commit a5800b9, made by `make -j4 signoff` in a
 fresh clone with `build/` empty, rebuilt release 1.1's layout, ran the ECO
 on its slice and gave SIGNOFF PASS for the ECO slice `rse_slice_eco`
 (slice-eco-signoff-1) and for the top around it `rse_top_eco`
-(top-eco-signoff-1), and then in `signoff run --release` at the slice
-(slice-eco-release-1); the top's release run (top-eco-release-1) had not
-ended when this was written. Every one of the project's own checks
+(top-eco-signoff-1), and then in `signoff run --release` at both levels
+(slice-eco-release-1, top-eco-release-1). Every one of the project's own checks
 passed on that build, and nothing is listed in `signoff/pending`. `make
 handoff` wrote the hand-off views of that build with a manifest that lists
 its differences against release 1.1 (record Release 1.2 in `runs/`). The
@@ -50,7 +49,7 @@ utilization and the floorplan give:
 
 | Release | Layout built at | Sign-off runs | Changes |
 |---|---|---|---|
-| 1.2 | a5800b9, records at dd4cab8, project checks and hand-off at d64383d | slice-eco-signoff-1, top-eco-signoff-1, slice-eco-release-1: SIGNOFF PASS; top-eco-release-1 not ended | a write to `ERRORS` subtracts its fields from the counts, as an ECO of 343 cells on release 1.1's routed slice (none moved or removed); the top's layout unchanged, with the ECO slice's views and GDS; the hand-off SPEF is sign-off's extraction; the testbench race fixed |
+| 1.2 | a5800b9, records at dd4cab8, project checks and hand-off at d64383d | slice-eco-signoff-1, top-eco-signoff-1, slice-eco-release-1, top-eco-release-1: SIGNOFF PASS | a write to `ERRORS` subtracts its fields from the counts, as an ECO of 343 cells on release 1.1's routed slice (none moved or removed); the top's layout unchanged, with the ECO slice's views and GDS; the hand-off SPEF is sign-off's extraction; the testbench race fixed |
 | 1.1 | 4e83d8e, project checks, hand-off and release runs at 446a0d9 | slice-signoff-5, top-signoff-5, slice-release-2, top-release-2: SIGNOFF PASS | hand-off SDC per mode and corner that stands alone; the top's timing models with the scan arcs; pad currents and ungated trees measured again; the top's shared constraints in one file; `make -j` keeps the flow's steps in order. Layout unchanged, byte for byte |
 | 1.0 | 0596fe3, records at a3dfd1f | slice-signoff-4, top-signoff-4, slice-release-1, top-release-1: SIGNOFF PASS | first release |
 
@@ -121,8 +120,8 @@ census, and the equivalence proofs of the routed netlists; for release 1.2
 the patched sources, the ECO stage on the rebuilt slice with its equivalence
 proof, and the lock, design and bench checks of both ECO configurations. It
 ends with a line `ci: N passed, N failed`. In a fresh clone with an empty
-HOME at commit 0c30506 it gave 19 passed, 0 failed in 23 minutes on 15
-cores, beside the release build's sign-off run of the top.
+HOME at commit 4420cce it gave 19 passed, 0 failed in 23 minutes on 15
+cores, beside the release run of the top.
 
 Other targets: `make bench` (all thirteen bench runs), `make eco-bench`
 (the patched bench of release 1.2, every run and both new tests alone),
