@@ -1,8 +1,10 @@
 POPPY ?= poppy
-POPPY_DIR ?= build/tb/poppy
+SIMULATION_DIR ?= build/tb/poppy
+POPPY_DIR ?= $(SIMULATION_DIR)
 POPPY_PERIOD_NS ?= 0.952
 POPPY_RUNS := workload idle random fill burst errors stale registers reserve reset_core reset_reg reset_both
-POPPY_RTL := $(wildcard rtl/common/*.v) $(wildcard rtl/slice/*.v) $(wildcard rtl/top/*.v) $(wildcard sim/*.v)
+SIMULATION_RTL ?= $(wildcard rtl/common/*.v) $(wildcard rtl/slice/*.v) $(wildcard rtl/top/*.v) $(wildcard sim/*.v)
+POPPY_RTL := $(SIMULATION_RTL)
 POPPY_FLAGS := --timescale 1ns/1ps --threads 3 --build-threads 3 --cache $(POPPY_DIR)/cache
 
 .PHONY: bench-poppy xcheck xcheck-fault
