@@ -166,7 +166,7 @@ ECO_CHECK_VARIABLES = SLICE_RESULTS=$(abspath $(ECO_RESULTS)) SLICE_VIEWS=$(ECO_
   HANDOFF_SLICE_VIEWS=$(ECO_VIEWS) TOP_LEVEL_VIEWS=$(ECO_TOP_LEVEL_VIEWS) \
   SLICE_STITCH_REPORT=$(abspath $(SLICE_BUILD))/reports/asap7/rse_slice/base/scan_chains.rpt \
   BENCH_RTL='$(ECO_RTL_ALL)' BENCH_SOURCES='$(ECO_SRC)/tb/rse_model_pkg.sv $(ECO_SRC)/tb/rse_tb.sv' \
-  POPPY_RTL='$(ECO_RTL_ALL)' POPPY_DIR=$(ECO_DIR)/poppy PADS_SIGNOFF=$(BUILD)/signoff/rse_top_eco
+  SIMULATION_RTL='$(ECO_RTL_ALL)' SIMULATION_DIR=$(ECO_DIR)/simulation PADS_SIGNOFF=$(BUILD)/signoff/rse_top_eco
 ECO_CHECKS := eco-census scan-sim idle-power flat-timing xcheck lef-pins pad-currents model-timing
 
 # the layouts are finished before the checks start: with the variables above
