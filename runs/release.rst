@@ -173,9 +173,12 @@ corrected-word field at 0xFFFF is not tested; the rejoin-error field at
 Project checks
 ~~~~~~~~~~~~~~
 
-``make eco-checks`` on the build at d64383d (3.7 minutes, pad currents and
-timing models again after the sign-off folder was saved): every check
-passed.
+``make signoff`` ran the flow's own results check and the clock report on
+the release flows that the ECO starts from, and both passed (every net
+routed, no router violation, no removed cell, no negative slack). ``make
+eco-checks`` ran on the build at d64383d (3.7 minutes, and pad currents and
+timing models again once the top's sign-off folder had been saved), and
+every check passed.
 
 .. list-table::
    :header-rows: 1
