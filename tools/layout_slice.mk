@@ -2,10 +2,13 @@
 
 BUILD ?= build
 SLICE_NETLIST ?= $(BUILD)/synth/rse_slice/synth.v
-SLICE_SDC ?= constraints/rse_slice.sdc
+CONSTRAINTS ?= constraints
+SLICE_SDC ?= $(CONSTRAINTS)/rse_slice.sdc
 SLICE_DONT_USE_FILE ?= $(BUILD)/cells/dont_use.txt
 SLICE_BUILD := $(BUILD)/slice
-SLICE_CONFIG := flow/slice/config.mk
+SLICE_CONFIG ?= flow/slice/config.mk
+SLICE_CONFIG_FILES ?= $(SLICE_CONFIG)
+SLICE_REPORT_SCRIPT ?= flow/slice/report_place.tcl
 SLICE_RESULTS := $(SLICE_BUILD)/results/asap7/rse_slice/base
 SLICE_STAMPS := $(SLICE_BUILD)/stamps
 SLICE_THREADS ?= 4
@@ -28,13 +31,13 @@ SLICE_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(abspath $(SLICE_SDC)) \
   DONT_USE_CELLS='$(SLICE_DONT_USE)'
 
-SLICE_SYNTH_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_CONFIG) tools/layout_slice.mk $(wildcard $(SLICE_DONT_USE_FILE))
+SLICE_SYNTH_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_CONFIG_FILES) tools/layout_slice.mk $(wildcard $(SLICE_DONT_USE_FILE))
 SLICE_FLOORPLAN_INPUTS = flow/slice/floorplan.tcl flow/slice/pins.tcl flow/slice/macros.tcl \
   flow/slice/taps.tcl flow/slice/grid.tcl flow/slice/route_layers.tcl scripts/scan_swap.tcl
 SLICE_PLACE_INPUTS = flow/slice/place.tcl scripts/scan_stitch.tcl
-SLICE_REPORT_INPUTS = flow/slice/report_place.tcl constraints/rse_slice.func.sdc
+SLICE_REPORT_INPUTS = $(SLICE_REPORT_SCRIPT) $(CONSTRAINTS)/rse_slice.func.sdc
 SLICE_CTS_INPUTS = flow/slice/clock.tcl flow/slice/clock_repair.tcl flow/slice/modes.tcl \
-  constraints/rse_slice.func.sdc constraints/rse_slice.shift.sdc
+  $(CONSTRAINTS)/rse_slice.func.sdc $(CONSTRAINTS)/rse_slice.shift.sdc
 SLICE_GRT_INPUTS = flow/slice/route_repair.tcl
 SLICE_ROUTE_INPUTS =
 SLICE_FINAL_INPUTS = flow/slice/report_final.tcl
@@ -133,7 +136,7 @@ $(SLICE_VIEWS)/rse_slice.lef: $(SLICE_STAMPS)/views | $(SLICE_FINAL)/rse_slice.g
 
 # slow-corner timing of the placed slice, and its DEF for the early sign-off run
 $(SLICE_BUILD)/rse_slice_placed.def: $(SLICE_STAMPS)/report | $(SLICE_RESULTS)/3_place.odb
-	$(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/slice/report_place.tcl) RUN_LOG_NAME_STEM=3_report \
+	$(SLICE_FLOW) run RUN_SCRIPT=$(abspath $(SLICE_REPORT_SCRIPT)) RUN_LOG_NAME_STEM=3_report \
 	  PLACED_DEF=$(abspath $@)
 
 # layout picture; openroad draws it, since the router draws none

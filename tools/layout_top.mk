@@ -5,6 +5,8 @@ RTL_TOP ?= $(sort $(wildcard rtl/top/*.v))
 
 TOP_BUILD := $(BUILD)/top
 TOP_FLOW := flow/top
+TOP_CONFIG ?= $(TOP_FLOW)/config.mk
+TOP_CONFIG_FILES ?= $(TOP_CONFIG)
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_WORK := $(abspath $(TOP_BUILD)/work)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/rse_top/base
@@ -15,8 +17,9 @@ TOP_THREADS := 4
 
 # netlist: the synthesis result, made by synthesis.mk
 TOP_NETLIST ?= $(BUILD)/synth/rse_top/synth.v
-TOP_SDC ?= constraints/rse_top.func.sdc
-TOP_SDC_SOURCES := $(TOP_SDC) constraints/rse_top.sdc constraints/rse_top.shared.sdc
+CONSTRAINTS ?= constraints
+TOP_SDC ?= $(CONSTRAINTS)/rse_top.func.sdc
+TOP_SDC_SOURCES := $(TOP_SDC) $(CONSTRAINTS)/rse_top.sdc $(CONSTRAINTS)/rse_top.shared.sdc
 
 # slice views: the routed slice's own hand-off views (abstract, and a timing
 # model for each corner), built by the slice's flow ahead of the top
@@ -34,13 +37,15 @@ TOP_FINAL := $(TOP_BUILD)/final
 # whose budget leaves no margin by design. -j1 keeps the steps of one call in
 # order under make -j, as in the slice's flow
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
+	DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
 	WORK_HOME=$(TOP_WORK) \
 	TOP_VIEWS=$(TOP_VIEWS) \
 	OPENROAD_EXE=/usr/local/bin/laypnr \
 	NUM_CORES=$(TOP_THREADS) \
 	POST_DETAIL_ROUTE_TCL=$(abspath tools/route_eco_top.tcl) \
-	DONT_USE_CELLS="$$(cat $(TOP_DONT_USE_LIST)) *x1p*_ASAP7* *xp*_ASAP7* ICG* *_ASAP7_75t_SL"
+	DONT_USE_CELLS="$$(cat $(TOP_DONT_USE_LIST)) $(TOP_DONT_USE_MORE)"
+
+TOP_DONT_USE_MORE ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* *_ASAP7_75t_SL
 
 TOP_LAYPNR = laypnr -exit -no_init -threads $(TOP_THREADS)
 
@@ -48,7 +53,7 @@ TOP_LAYPNR = laypnr -exit -no_init -threads $(TOP_THREADS)
 # stage reads; the stamp is rewritten only when the hash changes
 define top_stamp
 	@mkdir -p $(TOP_STAMPS)
-	@{ sha256sum /dev/null $(2) | cut -c1-64; grep -E '^export ($(3)) ' $(TOP_FLOW)/config.mk || true; echo '$(4)'; } \
+	@{ sha256sum /dev/null $(2) | cut -c1-64; grep -hE '^export ($(3)) ' $(TOP_CONFIG_FILES) || true; echo '$(4)'; } \
 		| sha256sum > $(TOP_STAMPS)/$(1).new
 	@cmp -s $(TOP_STAMPS)/$(1).new $(TOP_STAMPS)/$(1).hash || mv $(TOP_STAMPS)/$(1).new $(TOP_STAMPS)/$(1).hash
 	@rm -f $(TOP_STAMPS)/$(1).new
@@ -183,12 +188,12 @@ $(TOP_FINAL)/rse_top.gds: $(TOP_STAMPS)/final.hash $(TOP_RESULTS)/5_route.odb
 # of that corner. The model is written from the functional constraints with
 # scan_en free, as the slice's is, so that it holds the shift arcs too
 TOP_LEVEL_VIEWS := $(abspath $(TOP_BUILD)/level_views)
-TOP_VIEW_SDC := constraints/rse_top.sdc
+TOP_VIEW_SDC := $(CONSTRAINTS)/rse_top.sdc
 TOP_SLICE_CORNER_LIBS := SS $(abspath $(TOP_SLICE_VIEWS))/rse_slice_ss.lib \
 	TT $(abspath $(TOP_SLICE_VIEWS))/rse_slice_tt.lib FF $(abspath $(TOP_SLICE_VIEWS))/rse_slice_ff.lib
 
 $(TOP_STAMPS)/level_views.hash: top-stamps-force $(TOP_SLICE_VIEWS)/rse_slice.lef
-	$(call top_stamp,level_views,flow/views.tcl $(TOP_VIEW_SDC) constraints/rse_top.shared.sdc $(TOP_SLICE_VIEWS)/rse_slice_tt.lib,,)
+	$(call top_stamp,level_views,flow/views.tcl $(TOP_VIEW_SDC) $(CONSTRAINTS)/rse_top.shared.sdc $(TOP_SLICE_VIEWS)/rse_slice_tt.lib,,)
 
 $(TOP_LEVEL_VIEWS)/rse_top.lef: $(TOP_STAMPS)/level_views.hash $(TOP_FINAL)/rse_top.gds
 	@mkdir -p $(TOP_LEVEL_VIEWS)
@@ -220,7 +225,7 @@ TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.le
 
 top-check: $(TOP_PLACED_DEF)
 	CHECK_DESIGN=$(TOP_PLACED_DEF) CHECK_LEFS='$(TOP_LEFS)' CHECK_TARGETS=$(TOP_FLOW)/targets.tcl \
-		CHECK_CONFIG=$(TOP_FLOW)/config.mk $(TOP_LAYPNR) scripts/check_floorplan.tcl
+		CHECK_CONFIG=$(TOP_CONFIG) $(TOP_LAYPNR) scripts/check_floorplan.tcl
 
 top-picture: $(TOP_PLACED_DEF)
 	env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) \

@@ -1,3 +1,4 @@
+CONSTRAINTS ?= constraints
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_CONTAINERS ?= 16
 SYNTH_VT ?= RVT LVT SLVT
@@ -23,9 +24,9 @@ define synthesize
 	@grep -qs "^$(1) CONTAINERS=$(SYNTH_CONTAINERS) " $(SYNTH_DIR)/first_cell_counts.txt || cat $(@D)/cell_count.txt >> $(SYNTH_DIR)/first_cell_counts.txt
 endef
 
-$(SYNTH_SLICE): tools/synth.tcl constraints/rse_slice.sdc $(RTL_COMMON) $(RTL_SLICE) $(SYNTH_CELLS)
-	$(call synthesize,rse_slice,,constraints/rse_slice.sdc,$(RTL_COMMON) $(RTL_SLICE))
+$(SYNTH_SLICE): tools/synth.tcl $(CONSTRAINTS)/rse_slice.sdc $(RTL_COMMON) $(RTL_SLICE) $(SYNTH_CELLS)
+	$(call synthesize,rse_slice,,$(CONSTRAINTS)/rse_slice.sdc,$(RTL_COMMON) $(RTL_SLICE))
 
 # the slice is hardened apart, so the top sees it as a black box
-$(SYNTH_TOP): tools/synth.tcl constraints/rse_top.sdc constraints/rse_top.shared.sdc $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) $(SYNTH_CELLS)
-	$(call synthesize,rse_top,rse_slice,constraints/rse_top.sdc,$(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP))
+$(SYNTH_TOP): tools/synth.tcl $(CONSTRAINTS)/rse_top.sdc $(CONSTRAINTS)/rse_top.shared.sdc $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) $(SYNTH_CELLS)
+	$(call synthesize,rse_top,rse_slice,$(CONSTRAINTS)/rse_top.sdc,$(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP))
