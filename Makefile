@@ -3,6 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 BUILD := build
+CONSTRAINTS ?= constraints
 export BUILD
 
 RTL_COMMON := $(sort $(wildcard rtl/common/*.v))
@@ -26,6 +27,7 @@ include scripts/checks.mk
 include model/model.mk
 include eco/eco.mk
 include tools/eco.mk
+include flow/1100/grade.mk
 
 .PHONY: help ci signoff signoff-slice signoff-top signoff-release-1.1 handoff pictures
 

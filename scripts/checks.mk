@@ -95,10 +95,10 @@ POWER_SLICES := $(foreach slice,0 1 2 3 4 5 6 7,u_slice$(slice):sustained_slice$
 # the idle runs also measure each clock's ungated tree, from the clock ports
 # named first
 idle_power_slice = POWER_TREE_CLOCKS='$(1)' $(IDLE_POWER) rse_slice $(2) $(POWER_BENCH) $(POWER_DUT) "$(3)" \
-  "$(SLICE_STAGES)" constraints/rse_slice.func.sdc "$(call checks_libs,SS) $(POWER_SRAM_LIBS)"
+  "$(SLICE_STAGES)" $(CONSTRAINTS)/rse_slice.func.sdc "$(call checks_libs,SS) $(POWER_SRAM_LIBS)"
 IDLE_POWER_SLICE = $(call idle_power_slice,clk,$(POWER_BUILD)/slice,$(POWER_SLICES))
 IDLE_POWER_TOP = POWER_TREE_CLOCKS='clk reg_clk' $(IDLE_POWER) rse_top $(POWER_BUILD)/top $(POWER_BENCH) $(POWER_DUT) rse_top:sustained_top \
-  "$(TOP_STAGES)" constraints/rse_top.func.sdc "$(call checks_libs,SS) $(abspath $(SLICE_VIEWS))/rse_slice_ss.lib"
+  "$(TOP_STAGES)" $(CONSTRAINTS)/rse_top.func.sdc "$(call checks_libs,SS) $(abspath $(SLICE_VIEWS))/rse_slice_ss.lib"
 
 idle-power: $(POWER_BENCH)
 	@status=0; \
@@ -141,8 +141,8 @@ idle-power-tree-fault: $(POWER_BENCH)
 FLAT_BUILD := $(BUILD)/flat
 FLAT_SLICE_FINAL := $(abspath $(SLICE_RESULTS))/6_final
 FLAT_VIEWS := $(abspath $(SLICE_VIEWS))
-FLAT_FUNC_SDC ?= constraints/rse_top.func.sdc
-FLAT_SHIFT_SDC ?= constraints/rse_top.shift.sdc
+FLAT_FUNC_SDC ?= $(CONSTRAINTS)/rse_top.func.sdc
+FLAT_SHIFT_SDC ?= $(CONSTRAINTS)/rse_top.shift.sdc
 FLAT_TIMING = $(LAYOUT_TOOL) -no_init -exit scripts/flat_timing.tcl
 
 # newest layout stage of the top that is not older than the stage before it
@@ -187,7 +187,7 @@ define flat_run
 	      || { tail -20 $(1)/$${corner}_$$mode.views.log; echo "flat_timing: FAIL $$corner $$mode with the slices' views did not run"; exit 1; }; \
 	    FLAT_STEP=time FLAT_OUTPUT=$(1) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs $(POWER_SRAM_LIBS)" \
 	      FLAT_SLICE_NETLIST=$$slice_netlist FLAT_SLICE_SPEF=$$slice_spef FLAT_TOP_SPEF=$$top_spef \
-	      FLAT_CLOCK_TREE=$$clock_tree FLAT_SDC=$$sdc FLAT_SLICE_SDC=constraints/rse_slice.sdc \
+	      FLAT_CLOCK_TREE=$$clock_tree FLAT_SDC=$$sdc FLAT_SLICE_SDC=$(CONSTRAINTS)/rse_slice.sdc \
 	      $(FLAT_TIMING) > $(1)/$${corner}_$$mode.log 2>&1 \
 	      || { tail -20 $(1)/$${corner}_$$mode.log; echo "flat_timing: FAIL $$corner $$mode did not run"; exit 1; }; \
 	    grep -E '^flat_timing: (.* counts from |boundary )' $(1)/$${corner}_$$mode.log | sed "s/^flat_timing: /flat_timing: $$corner $$mode /"; \
@@ -232,7 +232,7 @@ HOLD_SPEF ?= $(BUILD)/signoff/rse_top/parasitics/$(HOLD_CORNER).spef
 HOLD_SLICE_LIB = $(TOP_SLICE_VIEWS)/rse_slice_$(subst F,f,$(subst S,s,$(subst T,t,$(HOLD_CORNER)))).lib
 HOLD_TABLE = HOLD_OUTPUT=$(HOLD_BUILD) HOLD_CORNER=$(HOLD_CORNER) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_CELLS=$(BUILD)/cells/cells.tsv \
   HOLD_LIBS="$(call checks_libs,$(HOLD_CORNER)) $(HOLD_SLICE_LIB)" HOLD_LEFS="$(TOP_LEFS)" \
-  HOLD_DATABASE=$(HOLD_DATABASE) HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=constraints/rse_top.func.sdc \
+  HOLD_DATABASE=$(HOLD_DATABASE) HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=$(CONSTRAINTS)/rse_top.func.sdc \
   $(LAYOUT_TOOL) -no_init -exit scripts/hold_table.tcl
 
 .PHONY: hold-table
@@ -379,7 +379,7 @@ $(HANDOFF_SDC_BUILD)/write/%.log:
 	  [ -f $$file ] || { echo "handoff-sdc: FAIL $* has no $$file"; exit 1; }; done
 	@HANDOFF_STEP=write $(call handoff_session,$(abspath $(HANDOFF_SLICE_VIEWS))) \
 	  HANDOFF_DATABASE=$(HANDOFF_SDC_DATABASE) HANDOFF_SPEF=$(HANDOFF_SDC_SPEF) \
-	  HANDOFF_SDC=constraints/$(handoff_level).$(handoff_mode).sdc HANDOFF_OUTPUT=$(HANDOFF)/$(handoff_level)/$*.sdc \
+	  HANDOFF_SDC=$(CONSTRAINTS)/$(handoff_level).$(handoff_mode).sdc HANDOFF_OUTPUT=$(HANDOFF)/$(handoff_level)/$*.sdc \
 	  HANDOFF_ARRIVALS=$(@D)/$*.arrivals HANDOFF_RUN='$(HANDOFF_RUN)' $(HANDOFF_SDC_TOOL) > $@.new 2>&1 \
 	  || { tail -20 $@.new; echo "handoff-sdc: FAIL $* was not written"; exit 1; }
 	@grep '^handoff_sdc: ' $@.new
@@ -418,7 +418,7 @@ $(HANDOFF_CHECK_BUILD)/%.project:
 	@mkdir -p $(@D)
 	@cmp -s $(HANDOFF_CHECK_SPEF) $(HANDOFF_SDC_SPEF) \
 	  || { echo "handoff-sdc-check: FAIL $(HANDOFF_CHECK_SPEF) is not sign-off's $(HANDOFF_SDC_SPEF)"; exit 1; }
-	@HANDOFF_STEP=time HANDOFF_ROLE=project $(HANDOFF_CHECK) HANDOFF_SDC=constraints/$(handoff_level).$(handoff_mode).sdc \
+	@HANDOFF_STEP=time HANDOFF_ROLE=project $(HANDOFF_CHECK) HANDOFF_SDC=$(CONSTRAINTS)/$(handoff_level).$(handoff_mode).sdc \
 	  HANDOFF_RESULT=$@.new $(HANDOFF_SDC_TOOL) > $@.log 2>&1 \
 	  || { tail -20 $@.log; echo "handoff-sdc-check: FAIL $* did not run with the project's constraints"; exit 1; }
 	@mv $@.new $@
@@ -502,7 +502,7 @@ define model_timing_run
 	for corner in $(MODEL_TIMING_CORNERS); do \
 	  case $$corner in ss) libs="$(call checks_libs,SS)";; tt) libs="$(call checks_libs,TT)";; ff) libs="$(call checks_libs,FF)";; esac; \
 	  for mode in func shift common; do \
-	    sdc=constraints/rse_top.$$mode.sdc; [ $$mode != common ] || sdc=constraints/rse_top.sdc; \
+	    sdc=$(CONSTRAINTS)/rse_top.$$mode.sdc; [ $$mode != common ] || sdc=$(CONSTRAINTS)/rse_top.sdc; \
 	    settings="MODEL_TIMING_OUTPUT=$(1) MODEL_TIMING_CORNER=$$corner MODEL_TIMING_MODE=$$mode MODEL_TIMING_SDC=$$sdc MODEL_TIMING_TOLERANCE=$(MODEL_TIMING_TOLERANCE)"; \
 	    env $$settings MODEL_TIMING_STEP=layout MODEL_TIMING_LIBS="$$libs $(abspath $(SLICE_VIEWS))/rse_slice_$$corner.lib" \
 	      MODEL_TIMING_DATABASE=$(MODEL_TIMING_DATABASE) MODEL_TIMING_SPEF=$(2)/rse_top_$$corner.spef \

@@ -21,7 +21,7 @@ flow-check-slice: $(CELLS_APPROVED)
 	@rm -f $(FLOW_CHECK_DIR)/slice.txt
 	-@FLOW_CHECK_LEVEL=slice FLOW_CHECK_DIR=$(abspath $(FLOW_CHECK_DIR)) FLOW_CHECK_PENDING=$(FLOW_CHECK_PENDING) \
 	  FLOW_CHECK_STAGES='$(FLOW_CHECK_STAGES)' \
-	  FLOW_CHECK_MODES='func constraints/rse_slice.func.sdc shift constraints/rse_slice.shift.sdc' \
+	  FLOW_CHECK_MODES='func $(CONSTRAINTS)/rse_slice.func.sdc shift $(CONSTRAINTS)/rse_slice.shift.sdc' \
 	  FLOW_CHECK_CENSUS='-cells $(CELLS_DIR) -top rse_slice' \
 	  FLOW_CHECK_ROUTE_LOG=$(abspath $(SLICE_BUILD))/logs/asap7/rse_slice/base/5_2_route.log \
 	  $(SLICE_FLOW) NUM_CORES=$(FLOW_CHECK_THREADS) LOG_DIR=$(abspath $(FLOW_CHECK_DIR)) \
@@ -33,7 +33,7 @@ flow-check-top: $(CELLS_APPROVED)
 	@rm -f $(FLOW_CHECK_DIR)/top.txt
 	-@FLOW_CHECK_LEVEL=top FLOW_CHECK_DIR=$(abspath $(FLOW_CHECK_DIR)) FLOW_CHECK_PENDING=$(FLOW_CHECK_PENDING) \
 	  FLOW_CHECK_STAGES='$(FLOW_CHECK_STAGES)' \
-	  FLOW_CHECK_MODES='func constraints/rse_top.func.sdc shift constraints/rse_top.shift.sdc' \
+	  FLOW_CHECK_MODES='func $(CONSTRAINTS)/rse_top.func.sdc shift $(CONSTRAINTS)/rse_top.shift.sdc' \
 	  FLOW_CHECK_CENSUS='-cells $(CELLS_DIR) -top rse_top -block rse_slice' \
 	  FLOW_CHECK_ROUTE_LOG=$(TOP_LOGS)/5_2_route.log \
 	  $(TOP_ORFS) NUM_CORES=$(FLOW_CHECK_THREADS) LOG_DIR=$(abspath $(FLOW_CHECK_DIR)) \
@@ -78,7 +78,7 @@ clock-report-slice:
 	@mkdir -p $(CLOCK_DIR)
 	@rm -f $(CLOCK_DIR)/slice.txt
 	-@CLOCK_LEVEL=slice CLOCK_REPORT=$(abspath $(CLOCK_DIR))/slice.txt CLOCK_STAGES='$(FLOW_CHECK_STAGES)' \
-	  CLOCK_SDC=constraints/rse_slice.func.sdc \
+	  CLOCK_SDC=$(CONSTRAINTS)/rse_slice.func.sdc \
 	  $(SLICE_FLOW) NUM_CORES=$(FLOW_CHECK_THREADS) LOG_DIR=$(abspath $(CLOCK_DIR)) \
 	  run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=slice > /dev/null 2>&1
 	$(call clock_report_verdict,slice)
@@ -87,7 +87,7 @@ clock-report-top:
 	@mkdir -p $(CLOCK_DIR)
 	@rm -f $(CLOCK_DIR)/top.txt
 	-@CLOCK_LEVEL=top CLOCK_REPORT=$(abspath $(CLOCK_DIR))/top.txt CLOCK_STAGES='$(FLOW_CHECK_STAGES)' \
-	  CLOCK_SDC=constraints/rse_top.func.sdc \
+	  CLOCK_SDC=$(CONSTRAINTS)/rse_top.func.sdc \
 	  $(TOP_ORFS) NUM_CORES=$(FLOW_CHECK_THREADS) LOG_DIR=$(abspath $(CLOCK_DIR)) \
 	  run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=top > /dev/null 2>&1
 	$(call clock_report_verdict,top)
