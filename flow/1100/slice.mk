@@ -1,0 +1,6 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../slice/config.mk
+GRADE_DIR := $(PROJECT_DIR)/flow/1100
+
+# both modes from the grade's constraints
+export SLICE_MODES = func $(PROJECT_DIR)/constraints/1100/rse_slice.func.sdc \
+  shift $(PROJECT_DIR)/constraints/1100/rse_slice.shift.sdc
