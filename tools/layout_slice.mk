@@ -150,7 +150,7 @@ SLICE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.
   fakeram_256x64.lef fakeram7_256x32.lef fakeram7_64x256.lef)
 
 SLICE_CHECK = CHECK_DESIGN=$(SLICE_BUILD)/rse_slice_placed.def CHECK_LEFS='$(SLICE_LEFS)' \
-  CHECK_CONFIG=$(SLICE_CONFIG) $(LAYPNR) -no_init -exit scripts/check_floorplan.tcl
+  CHECK_CONFIG='$(SLICE_CONFIG_FILES)' $(LAYPNR) -no_init -exit scripts/check_floorplan.tcl
 
 slice-check: $(SLICE_BUILD)/rse_slice_placed.def
 	CHECK_TARGETS=flow/slice/targets.tcl $(SLICE_CHECK)

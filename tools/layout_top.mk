@@ -47,6 +47,9 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_DONT_USE_MORE ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* *_ASAP7_75t_SL
 
+# settings of the layout tool's timer for the project's own timing checks
+TIMER_SETTINGS := $(abspath tools/timer_settings.tcl)
+
 TOP_LAYPNR = laypnr -exit -no_init -threads $(TOP_THREADS)
 
 # stage hash: inputs by content and the variables of config.mk that the
@@ -225,7 +228,7 @@ TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.le
 
 top-check: $(TOP_PLACED_DEF)
 	CHECK_DESIGN=$(TOP_PLACED_DEF) CHECK_LEFS='$(TOP_LEFS)' CHECK_TARGETS=$(TOP_FLOW)/targets.tcl \
-		CHECK_CONFIG=$(TOP_CONFIG) $(TOP_LAYPNR) scripts/check_floorplan.tcl
+		CHECK_CONFIG='$(TOP_CONFIG_FILES)' $(TOP_LAYPNR) scripts/check_floorplan.tcl
 
 top-picture: $(TOP_PLACED_DEF)
 	env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) \
