@@ -9,9 +9,15 @@ proc pass { message } {
 }
 
 foreach name {CHECK_DESIGN CHECK_TARGETS CHECK_CONFIG} {
-  if { ![info exists ::env($name)] || ![file readable $::env($name)] } {
-    puts "check_floorplan: FAIL $name is not set or not readable"
+  if { ![info exists ::env($name)] } {
+    puts "check_floorplan: FAIL $name is not set"
     exit 1
+  }
+  foreach path $::env($name) {
+    if { ![file readable $path] } {
+      puts "check_floorplan: FAIL $name: $path is not readable"
+      exit 1
+    }
   }
 }
 source $::env(CHECK_TARGETS)
@@ -189,12 +195,15 @@ if { $supply_layers ne [list $target(supply_pin_layer)] } {
 }
 
 # routing layers: the flow's setting, and no pin or wire above it
-set config [open $::env(CHECK_CONFIG)]
+# settings files in the order that the flow includes them, the last one winning
 set max_layer ""
-foreach line [split [read $config] "\n"] {
-  regexp {^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $line -> max_layer
+foreach path $::env(CHECK_CONFIG) {
+  set config [open $path]
+  foreach line [split [read $config] "\n"] {
+    regexp {^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $line -> max_layer
+  }
+  close $config
 }
-close $config
 set tech [[ord::get_db] getTech]
 set top_level [[$tech findLayer $target(top_routing_layer)] getRoutingLevel]
 if { $max_layer ne $target(top_routing_layer) } {

@@ -143,7 +143,7 @@ FLAT_SLICE_FINAL := $(abspath $(SLICE_RESULTS))/6_final
 FLAT_VIEWS := $(abspath $(SLICE_VIEWS))
 FLAT_FUNC_SDC ?= $(CONSTRAINTS)/rse_top.func.sdc
 FLAT_SHIFT_SDC ?= $(CONSTRAINTS)/rse_top.shift.sdc
-FLAT_TIMING = $(LAYOUT_TOOL) -no_init -exit scripts/flat_timing.tcl
+FLAT_TIMING = FLAT_TIMER_SETTINGS=$(TIMER_SETTINGS) $(LAYOUT_TOOL) -no_init -exit scripts/flat_timing.tcl
 
 # newest layout stage of the top that is not older than the stage before it
 define flat_top_stage

@@ -46,6 +46,7 @@ if { $::env(FLAT_STEP) eq "views" } {
   }
   read_verilog $output/rse_top.v
   link_design rse_top
+  source $::env(FLAT_TIMER_SETTINGS)
   if { $::env(FLAT_TOP_SPEF) ne "" } {
     read_spef $::env(FLAT_TOP_SPEF)
   } else {
@@ -112,6 +113,7 @@ foreach library $::env(FLAT_LIBS) {
 read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $output/rse_top.v
 link_design rse_top
+source $::env(FLAT_TIMER_SETTINGS)
 
 # parasitics: the top's own, then each slice copy's under its instance
 set slices [lsort [lmap cell [get_cells u_slice*] { get_full_name $cell }]]
