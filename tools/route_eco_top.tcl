@@ -58,7 +58,10 @@ foreach { instance pin } $over {
   [$buffer findITerm Y] connect $wire
   $buffer setLocation [expr { ([lindex $from 0] + [lindex $to 0]) / 2 }] [expr { ([lindex $from 1] + [lindex $to 1]) / 2 }]
   $buffer setPlacementStatus PLACED
-  odb::dbWire_destroy [$net getWire]
+  # a second pin over the limit on one net finds its wires gone already
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
   lappend changed $net $wire
   puts "slew: $name halfway on [$net getName] to $instance/$pin"
 }
