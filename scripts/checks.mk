@@ -83,7 +83,7 @@ $(POWER_BENCH): $(BENCH_RTL) $(BENCH_SOURCES) scripts/idle_power_trace.sv
 	  $(BENCH_RTL) $(BENCH_SOURCES) scripts/idle_power_trace.sv > $(POWER_BUILD)/activity/build.log 2>&1 \
 	  || { tail -30 $(POWER_BUILD)/activity/build.log; exit 1; }
 
-IDLE_POWER = LAYOUT_TOOL='$(LAYOUT_TOOL)' SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl CELLS_DIR=$(BUILD)/cells \
+IDLE_POWER = POWER_BENCH_ARGS=+period_ns=$(BENCH_PERIOD_NS) LAYOUT_TOOL='$(LAYOUT_TOOL)' SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl CELLS_DIR=$(BUILD)/cells \
   scripts/idle_power.sh
 
 # every slice is judged over a window of its own in which it takes a spill, or

@@ -46,7 +46,7 @@ passed() {
 for run in sustained idle; do
     log=$activity_dir/$run.log
     if [ ! -f "$log" ] || [ "$bench" -nt "$log" ] || ! passed "$log"; then
-        "$bench" +test=$run > "$log" 2>&1 || true
+        "$bench" +test=$run ${POWER_BENCH_ARGS:-} > "$log" 2>&1 || true
     fi
     if ! passed "$log"; then
         echo "idle_power: FAIL the $run run does not pass"; tail -5 "$log"; exit 1
@@ -64,7 +64,7 @@ trace() {
         echo "the $run run gives no window $window" > "$saif.failed"
         return
     fi
-    if "$bench" +test=$run +power_saif="$saif" +power_from_ns="$from" +power_to_ns="$to" > "$saif.log" 2>&1 \
+    if "$bench" +test=$run ${POWER_BENCH_ARGS:-} +power_saif="$saif" +power_from_ns="$from" +power_to_ns="$to" > "$saif.log" 2>&1 \
         && grep -qx "FIGURE ${window}_from_ns $from" "$saif.log"; then
         echo "$from $to" > "$saif.window"
     else
