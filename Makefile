@@ -29,13 +29,14 @@ include eco/eco.mk
 include tools/eco.mk
 include flow/1100/grade.mk
 
-.PHONY: help ci signoff signoff-slice signoff-top signoff-release-1.1 handoff pictures
+.PHONY: help ci signoff signoff-slice signoff-top signoff-release-1.1 signoff-release-1.2 handoff handoff-release-1.2 pictures
 
 help:
 	@echo "make bench        testbench, every run, in the open-source simulator"
 	@echo "make ci           what CI runs on every landing"
-	@echo "make signoff      every level from a clean checkout to GDS, the ECO of release 1.2 included, then sign-off and the project's checks"
-	@echo "make handoff      GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "make signoff      release 2.0: both levels at 1,100 MHz from a clean checkout to GDS, then sign-off and the project's checks"
+	@echo "make handoff      GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of release 2.0 in build/handoff"
+	@echo "make signoff-release-1.2, make handoff-release-1.2   the same for release 1.2 at 1,050 MHz"
 	@echo "make model        protocol models (outside CI)"
 
 ci:
@@ -43,8 +44,10 @@ ci:
 
 # whole sign-off, one level at a time, the slice first because the top reads its run;
 # SIGNOFF_ARGS adds options, such as --release or --record. make signoff signs
-# off release 1.2 (eco/eco.mk: signoff-slice-eco, signoff-top-eco); release
-# 1.1's configurations sign off the layout that the ECO starts from
+# off release 2.0, the 1,100 MHz grade (flow/1100/grade.mk); make
+# signoff-release-1.2 signs off release 1.2 (eco/eco.mk: signoff-slice-eco,
+# signoff-top-eco), and release 1.1's configurations sign off the layout that
+# its ECO starts from
 SIGNOFF_ARGS ?=
 
 signoff-slice: slice-views
@@ -59,13 +62,16 @@ signoff-top: signoff-slice top-final
 SIGNOFF_CHECKS := flow-check scan-sim idle-power flat-timing clock-report xcheck lef-pins pad-currents \
   model-timing
 
-signoff: signoff-top-eco
+signoff: signoff-top-1100
+	$(MAKE) --no-print-directory grade-checks
+
+signoff-release-1.2: signoff-top-eco release-top-guard
 	$(MAKE) --no-print-directory flow-check clock-report eco-checks
 
 signoff-release-1.1: signoff-top
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
 
-# hand-off views of release 1.2, the ECO slice in the top's release layout,
+# hand-off views of release 2.0 (flow/1100/grade.mk), and of release 1.2, the ECO slice in the top's release layout,
 # the census of each routed netlist with the approved list it was judged
 # against, and a manifest with its differences against release 1.1's;
 # HANDOFF_RUN names the run in the manifest. A census that misses a bar is
@@ -75,7 +81,9 @@ HANDOFF_RUN ?= build of $(shell git rev-parse --short HEAD)
 HANDOFF_SLICE_SIGNOFF = $(BUILD)/signoff/rse_slice_eco
 HANDOFF_TOP_SIGNOFF = $(BUILD)/signoff/rse_top_eco
 
-handoff: eco-views eco-top $(CELLS_APPROVED)
+handoff: grade-handoff
+
+handoff-release-1.2: eco-views eco-top $(CELLS_APPROVED)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rse_slice $(HANDOFF)/rse_top $(HANDOFF)/cells
 	cp $(ECO_RESULTS)/6_final.odb $(HANDOFF)/rse_slice/rse_slice.odb
 	cp $(ECO_FINAL)/rse_slice.gds $(ECO_FINAL)/rse_slice.def $(HANDOFF)/rse_slice/

@@ -31,40 +31,40 @@ step cells make check-cells
 # release 1.2's patched RTL and bench, which its design files name
 step eco-src make eco-src
 
-# function: testbench, coverage and mutants at each level, four jobs each,
-# beside the flow, which takes four threads of its own; release 1.2's
-# configurations run the bench on the patched RTL
+# function: testbench, coverage and mutants of the 1,100 MHz grade, which
+# simulates release 1.2's patched RTL at 0.909 ns, and the testbench alone
+# for the other configurations, four jobs each, beside the flow, which takes
+# four threads of its own
 (
-    step function-slice signoff run signoff/rse_slice.toml --only ${CI_FUNCTION:-lock,design,bench,coverage,mutants} --out build/signoff/ci-slice-function -j 4
-    step function-top signoff run signoff/rse_top.toml --only ${CI_FUNCTION:-lock,design,bench,coverage,mutants} --out build/signoff/ci-top-function -j 4
+    step function-slice-1100 signoff run signoff/rse_slice_1100.toml --only ${CI_FUNCTION:-lock,design,bench,coverage,mutants} --out build/signoff/ci-slice-1100-function -j 4
+    step function-top-1100 signoff run signoff/rse_top_1100.toml --only ${CI_FUNCTION:-lock,design,bench,coverage,mutants} --out build/signoff/ci-top-1100-function -j 4
+    step function-slice signoff run signoff/rse_slice.toml --only lock,design,bench --out build/signoff/ci-slice-function -j 4
+    step function-top signoff run signoff/rse_top.toml --only lock,design,bench --out build/signoff/ci-top-function -j 4
     step function-slice-eco signoff run signoff/rse_slice_eco.toml --only lock,design,bench --out build/signoff/ci-slice-eco-function -j 4
     step function-top-eco signoff run signoff/rse_top_eco.toml --only lock,design,bench --out build/signoff/ci-top-eco-function -j 4
 ) &
 function_jobs=$!
-steps+=(function-slice function-top function-slice-eco function-top-eco)
+steps+=(function-slice-1100 function-top-1100 function-slice function-top function-slice-eco function-top-eco)
 
-# flow at full size, as far as each level goes; the slice's early check runs
-# beside the top's flow
-step synth make synth
-step flow-slice make ${CI_SLICE_FLOW:-slice-final slice-views slice-report}
-step floorplan-slice make slice-check
-step early-slice signoff run signoff/rse_slice.toml --early ${CI_SLICE_EARLY:-build/slice/rse_slice_placed.def} --out build/signoff/ci-slice-early -j 4 &
+# the 1,100 MHz grade's flow at full size, as far as each level goes; the
+# slice's early check runs beside the top's flow. Release 1.2's flows and
+# its ECO stage are left to make signoff-release-1.2, since both grades do
+# not fit in CI's time
+step synth make grade-synth
+step flow-slice make ${CI_SLICE_FLOW:-grade-slice-final grade-slice-views grade-slice-report}
+step floorplan-slice make grade-slice-check
+step early-slice signoff run signoff/rse_slice_1100.toml --early ${CI_SLICE_EARLY:-build/1100/slice/rse_slice_placed.def} --out build/signoff/ci-slice-1100-early -j 4 &
 early_job=$!
 steps+=(early-slice)
-step flow-top make ${CI_TOP_FLOW:-top-place top-final}
-step floorplan-top make top-check
+step flow-top make ${CI_TOP_FLOW:-grade-top-place grade-top-final}
+step floorplan-top make grade-top-check
 wait $early_job
-step early-top signoff run signoff/rse_top.toml --early ${CI_TOP_EARLY:-build/top/rse_top_placed.def} --out build/signoff/ci-top-early -j 4
-step flow-results make flow-check
+step early-top signoff run signoff/rse_top_1100.toml --early ${CI_TOP_EARLY:-build/1100/top/rse_top_placed.def} --out build/signoff/ci-top-1100-early -j 4
+step flow-results make grade-flow-check
 
-# the last netlist of the flow against the RTL
-step equiv-slice make equiv-slice
-step equiv-top make equiv-top
-
-# release 1.2: the ECO on the rebuilt slice, and its netlist against the
-# patched RTL
-step eco-layout make eco-views
-step eco-equiv make eco-equiv
+# the last netlist of each level's flow against release 1.2's patched RTL
+step equiv-slice make grade-equiv-slice
+step equiv-top make grade-equiv-top
 
 wait $function_jobs
 

@@ -44,3 +44,62 @@ release-top-guard-fault: $(TOP_FINAL)/rse_top.gds
 	  echo "release-top-guard-fault: a changed DEF was accepted"; exit 1; fi
 	@grep 'release-top-guard: FAIL' $(GRADE_BUILD)/guard_fault/guard.log
 	@echo "release-top-guard-fault: refused as expected"
+
+# the grade's sign-off runs read the project's checks' paths in the grade's
+# folder, and sign-off's own folders in the 1,050 MHz build's
+GRADE_MAKE += PADS_SIGNOFF=$(BUILD)/signoff/rse_top_1100 HOLD_SPEF=$(BUILD)/signoff/rse_top_1100/parasitics/SS.spef \
+  HANDOFF=$(BUILD)/handoff HANDOFF_SLICE_SIGNOFF=$(BUILD)/signoff/rse_slice_1100 \
+  HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/rse_top_1100
+
+.PHONY: grade-slice-ready grade-top-ready grade-checks grade-handoff
+
+# each level's layout and views; the top's flow runs beside the slice's
+# sign-off under make -j
+grade-slice-ready: eco-src
+	$(GRADE_MAKE) slice-views slice-report
+
+grade-top-ready: grade-slice-ready
+	$(GRADE_MAKE) top-final top-level-views top-report
+
+signoff-slice-1100: grade-slice-ready
+	signoff run signoff/rse_slice_1100.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-top-1100: signoff-slice-1100 grade-top-ready release-top-guard
+	signoff run signoff/rse_top_1100.toml -j 8 $(SIGNOFF_ARGS)
+
+# the project's checks on the grade's layout, once both levels are signed off
+GRADE_CHECKS := flow-check clock-report scan-sim idle-power flat-timing xcheck lef-pins pad-currents model-timing
+
+grade-checks: eco-src
+	$(GRADE_MAKE) $(GRADE_CHECKS)
+
+# hand-off of release 2.0, with its differences against release 1.2's
+GRADE_SLICE_RESULTS := $(GRADE_BUILD)/slice/results/asap7/rse_slice/base
+GRADE_TOP_RESULTS := $(abspath $(GRADE_BUILD))/top/work/results/asap7/rse_top/base
+GRADE_LEVEL_VIEWS := $(abspath $(GRADE_BUILD))/top/level_views
+GRADE_HANDOFF_RUN ?= build of $(shell git rev-parse --short HEAD)
+
+grade-handoff: grade-top-ready
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rse_slice $(HANDOFF)/rse_top $(HANDOFF)/cells
+	cp $(GRADE_SLICE_RESULTS)/6_final.odb $(HANDOFF)/rse_slice/rse_slice.odb
+	cp $(GRADE_BUILD)/slice/final/rse_slice.gds $(GRADE_BUILD)/slice/final/rse_slice.def $(HANDOFF)/rse_slice/
+	cp $(GRADE_BUILD)/slice/views/rse_slice.lef $(GRADE_BUILD)/slice/views/rse_slice_*.lib $(GRADE_BUILD)/slice/views/rse_slice.v \
+	  $(HANDOFF)/rse_slice/
+	for corner in ss tt ff; do \
+	  cp $(BUILD)/signoff/rse_slice_1100/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(HANDOFF)/rse_slice/rse_slice_$$corner.spef || exit 1; done
+	cp $(GRADE_TOP_RESULTS)/6_final.odb $(HANDOFF)/rse_top/rse_top.odb
+	cp $(GRADE_BUILD)/top/final/rse_top.gds $(GRADE_BUILD)/top/final/rse_top.def $(HANDOFF)/rse_top/
+	cp $(GRADE_LEVEL_VIEWS)/rse_top.lef $(GRADE_LEVEL_VIEWS)/rse_top_*.lib $(GRADE_LEVEL_VIEWS)/rse_top.v $(HANDOFF)/rse_top/
+	for corner in ss tt ff; do \
+	  cp $(BUILD)/signoff/rse_top_1100/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(HANDOFF)/rse_top/rse_top_$$corner.spef || exit 1; done
+	$(GRADE_MAKE) handoff-sdc
+	cp $(GRADE_BUILD)/cells/approved.txt $(GRADE_BUILD)/cells/cells.tsv $(HANDOFF)/cells/
+	tclsh scripts/census.tcl -cells $(GRADE_BUILD)/cells -top rse_slice -out $(HANDOFF)/rse_slice/census.txt \
+	  $(HANDOFF)/rse_slice/rse_slice.v || grep -q '^CENSUS FAIL$$' $(HANDOFF)/rse_slice/census.txt
+	tclsh scripts/census.tcl -cells $(GRADE_BUILD)/cells -top rse_top -block rse_slice -out $(HANDOFF)/rse_top/census.txt \
+	  $(HANDOFF)/rse_top/rse_top.v || grep -q '^CENSUS FAIL$$' $(HANDOFF)/rse_top/census.txt
+	python3 scripts/manifest.py $(HANDOFF) '$(GRADE_HANDOFF_RUN)' flow/1100/release_1.2_manifest.tsv 'release 1.2'
+
+# the hand-off SDC of the grade against its constraints, once written
+grade-handoff-check: eco-src
+	$(GRADE_MAKE) handoff-sdc-check
