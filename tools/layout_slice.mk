@@ -9,7 +9,7 @@ SLICE_BUILD := $(BUILD)/slice
 SLICE_CONFIG ?= flow/slice/config.mk
 SLICE_CONFIG_FILES ?= $(SLICE_CONFIG)
 SLICE_REPORT_SCRIPT ?= flow/slice/report_place.tcl
-SLICE_GRADE_FLOORPLAN ?=
+SLICE_GRADE_INPUTS ?=
 SLICE_RESULTS := $(SLICE_BUILD)/results/asap7/rse_slice/base
 SLICE_STAMPS := $(SLICE_BUILD)/stamps
 SLICE_THREADS ?= 4
@@ -32,9 +32,10 @@ SLICE_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(abspath $(SLICE_SDC)) \
   DONT_USE_CELLS='$(SLICE_DONT_USE)'
 
-SLICE_SYNTH_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_CONFIG_FILES) tools/layout_slice.mk $(wildcard $(SLICE_DONT_USE_FILE))
+SLICE_SYNTH_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_CONFIG_FILES) tools/layout_slice.mk $(wildcard $(SLICE_DONT_USE_FILE)) \
+  $(SLICE_GRADE_INPUTS)
 SLICE_FLOORPLAN_INPUTS = flow/slice/floorplan.tcl flow/slice/pins.tcl flow/slice/macros.tcl \
-  flow/slice/taps.tcl flow/slice/grid.tcl flow/slice/route_layers.tcl scripts/scan_swap.tcl $(SLICE_GRADE_FLOORPLAN)
+  flow/slice/taps.tcl flow/slice/grid.tcl flow/slice/route_layers.tcl scripts/scan_swap.tcl
 SLICE_PLACE_INPUTS = flow/slice/place.tcl scripts/scan_stitch.tcl
 SLICE_REPORT_INPUTS = $(SLICE_REPORT_SCRIPT) $(CONSTRAINTS)/rse_slice.func.sdc
 SLICE_CTS_INPUTS = flow/slice/clock.tcl flow/slice/clock_repair.tcl flow/slice/modes.tcl \
