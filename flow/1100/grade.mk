@@ -9,7 +9,7 @@ GRADE_RTL_ALL = $(ECO_RTL_COMMON) $(ECO_RTL_SLICE) $(GRADE_RTL_TOP) $(wildcard s
 # constraints, flow settings and the patched RTL
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) CONSTRAINTS=constraints/1100 \
   SLICE_CONFIG=flow/1100/slice.mk SLICE_CONFIG_FILES='flow/slice/config.mk flow/1100/slice.mk' \
-  SLICE_REPORT_SCRIPT=flow/1100/slice_report.tcl SLICE_GRADE_FLOORPLAN=flow/1100/slice_floorplan.tcl \
+  SLICE_REPORT_SCRIPT=flow/1100/slice_report.tcl SLICE_GRADE_INPUTS='flow/1100/slice_floorplan.tcl tools/route_eco_slice.tcl' \
   TOP_CONFIG=flow/1100/top.mk TOP_CONFIG_FILES='flow/top/config.mk flow/1100/top.mk' \
   RTL_COMMON='$(ECO_RTL_COMMON)' RTL_SLICE='$(ECO_RTL_SLICE)' RTL_TOP='$(GRADE_RTL_TOP)' \
   BENCH_RTL='$(GRADE_RTL_ALL)' BENCH_SOURCES='$(ECO_SRC)/tb/rse_model_pkg.sv $(ECO_SRC)/tb/rse_tb.sv' \
