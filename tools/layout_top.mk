@@ -32,9 +32,9 @@ TOP_DONT_USE_LIST := $(BUILD)/cells/dont_use.txt
 TOP_PLACED_DEF := $(abspath $(TOP_BUILD)/rse_top_placed.def)
 TOP_FINAL := $(TOP_BUILD)/final
 
-# the approved list, and no SLVT in any repair: the top's paths meet without
-# it, and the placement repair otherwise spends it on the parser group paths,
-# whose budget leaves no margin by design. -j1 keeps the steps of one call in
+# the approved list, and no SLVT in any repair at 1,050 MHz: the top's paths
+# meet without it, and the placement repair otherwise spends it on the parser
+# group paths, whose budget leaves no margin by design. -j1 keeps the steps of one call in
 # order under make -j, as in the slice's flow
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
@@ -71,7 +71,7 @@ $(TOP_STAMPS)/views.hash: top-stamps-force $(TOP_SLICE_VIEWS)/rse_slice.lef
 	$(call top_stamp,views,$(TOP_SLICE_SOURCES),,$(TOP_SLICE_SOURCES))
 
 $(TOP_STAMPS)/synth.hash: top-stamps-force $(TOP_NETLIST)
-	$(call top_stamp,synth,$(TOP_NETLIST) $(TOP_SDC_SOURCES) $(TOP_CELLS) $(TOP_DONT_USE_LIST),DESIGN_NAME|CORNER|CORNERS|SLOW_LIB_FILES|FAST_LIB_FILES|ASAP7_USE_VT|ADDITIONAL_LEFS|ADDITIONAL_LIBS,$(TOP_NETLIST))
+	$(call top_stamp,synth,$(TOP_NETLIST) $(TOP_SDC_SOURCES) $(TOP_CELLS) $(TOP_DONT_USE_LIST),DESIGN_NAME|CORNER|CORNERS|SLOW_LIB_FILES|FAST_LIB_FILES|ASAP7_USE_VT|ADDITIONAL_LEFS|ADDITIONAL_LIBS,$(TOP_NETLIST) $(TOP_DONT_USE_MORE))
 
 $(TOP_STAMPS)/floorplan.hash: top-stamps-force
 	$(call top_stamp,floorplan,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/route_layers.tcl scripts/scan_swap.tcl,PRE_FLOORPLAN_TCL|POST_FLOORPLAN_TCL|FASTROUTE_TCL|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|MIN_CLK_ROUTING_LAYER,)
