@@ -2,6 +2,11 @@
 # folder of its own, so that no file or variable of the 1,050 MHz build changes
 
 GRADE_BUILD := $(BUILD)/1100
+# the top may take SLVT in its repairs: its spine segments from the launch to
+# the mid-spine registers missed by up to 10.2 ps without it (grade-4), with
+# a chain of BUFx2 repeaters of 97 to 109 ps each
+GRADE_TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG*
+
 GRADE_RTL_TOP = $(sort $(wildcard $(ECO_SRC)/rtl/top/*.v))
 GRADE_RTL_ALL = $(ECO_RTL_COMMON) $(ECO_RTL_SLICE) $(GRADE_RTL_TOP) $(wildcard sim/*.v)
 
@@ -11,6 +16,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) CONSTRAINTS=const
   SLICE_CONFIG=flow/1100/slice.mk SLICE_CONFIG_FILES='flow/slice/config.mk flow/1100/slice.mk' \
   SLICE_REPORT_SCRIPT=flow/1100/slice_report.tcl SLICE_GRADE_INPUTS='flow/1100/slice_floorplan.tcl tools/route_eco_slice.tcl' \
   TOP_CONFIG=flow/1100/top.mk TOP_CONFIG_FILES='flow/top/config.mk flow/1100/top.mk' \
+  TOP_DONT_USE_MORE='$(GRADE_TOP_DONT_USE)' \
   RTL_COMMON='$(ECO_RTL_COMMON)' RTL_SLICE='$(ECO_RTL_SLICE)' RTL_TOP='$(GRADE_RTL_TOP)' \
   BENCH_RTL='$(GRADE_RTL_ALL)' BENCH_SOURCES='$(ECO_SRC)/tb/rse_model_pkg.sv $(ECO_SRC)/tb/rse_tb.sv' \
   SIMULATION_RTL='$(GRADE_RTL_ALL)' BENCH_PERIOD_NS=0.909 POPPY_PERIOD_NS=0.909
