@@ -107,7 +107,7 @@ $(TOP_STAMPS)/grt.hash: top-stamps-force
 	$(call top_stamp,grt,$(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_FLOW)/clock_report.tcl,PRE_GLOBAL_ROUTE_TCL|GLOBAL_ROUTE_ARGS|SKIP_INCREMENTAL_REPAIR|POST_GLOBAL_ROUTE_TCL,)
 
 $(TOP_STAMPS)/route.hash: top-stamps-force
-	$(call top_stamp,route,tools/route_eco_top.tcl,PRE_DETAIL_ROUTE_TCL|POST_DETAIL_ROUTE_TCL|DETAILED_ROUTE_[A-Z_]+|FILL_CELLS,)
+	$(call top_stamp,route,tools/route_eco_top.tcl,PRE_DETAIL_ROUTE_TCL|POST_DETAIL_ROUTE_TCL|DETAILED_ROUTE_[A-Z_]+|FILL_CELLS|ROUTE_SETUP_MARGIN,)
 
 $(TOP_STAMPS)/final.hash: top-stamps-force $(TOP_SLICE_GDS)
 	$(call top_stamp,final,$(TOP_FLOW)/final_rc.tcl $(TOP_FLOW)/report_final.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_SLICE_GDS),PRE_FINAL_REPORT_TCL|POST_FINAL_REPORT_TCL|ADDITIONAL_GDS|USE_FILL,)

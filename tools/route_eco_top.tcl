@@ -84,8 +84,15 @@ if { [llength $changed] } {
 }
 
 # slew, capacitance and hold repair, routed and extracted again after each
-# round; setup is left as the route gives it
+# round. A round may give setup slack for limits down to ROUTE_SETUP_MARGIN
+# (0 unless set); the repair's own parasitics read 5 ps better than the
+# final extraction on the grade's spine, where a round that left 0.3 ps
+# ended at -4.7 ps
+set setup_margin {}
+if { [info exists ::env(ROUTE_SETUP_MARGIN)] } {
+  set setup_margin [list -setup_margin $::env(ROUTE_SETUP_MARGIN)]
+}
 extract_parasitics -for_timing {*}$extraction
-repair_routed_timing -rounds 3 -hold_margin 5 \
+repair_routed_timing -rounds 3 {*}$setup_margin -hold_margin 5 \
   -extract_args $extraction \
   -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
