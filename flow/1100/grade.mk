@@ -61,12 +61,14 @@ GRADE_MAKE += PADS_SIGNOFF=$(BUILD)/signoff/rse_top_1100 HOLD_SPEF=$(BUILD)/sign
 .PHONY: grade-slice-ready grade-top-ready grade-checks grade-handoff
 
 # each level's layout and views; the top's flow runs beside the slice's
-# sign-off under make -j
+# sign-off under make -j. The placement repair for the early report comes
+# first, since the checks take a level's newest stage in flow order and a
+# repaired placement written after the route would stand for it
 grade-slice-ready: eco-src
 	$(GRADE_MAKE) slice-views slice-report
 
 grade-top-ready: grade-slice-ready
-	$(GRADE_MAKE) top-final top-level-views top-report
+	$(GRADE_MAKE) top-report top-final top-level-views
 
 signoff-slice-1100: grade-slice-ready
 	signoff run signoff/rse_slice_1100.toml -j 8 $(SIGNOFF_ARGS)
