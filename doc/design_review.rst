@@ -9,7 +9,8 @@ covers it. Rows 1 to 10 come from the first review and rows 11 to 15 from the
 second. Rows 16 to 21 come from a review of the top's power grid after it was
 sized again from the current, with the same inputs and the routed run's drop
 analysis. Row 22 comes from the hold table of the routed top, and rows E1 to
-E5, in section Release 1.2, from the review of release 1.2. Bench runs are
+E5, in section Release 1.2, from the review of release 1.2, and rows G1 and G2,
+in section Release 2.0, from the review of the 1,100 MHz grade. Bench runs are
 named by their run name, and the models run with ``make model``.
 
 .. list-table::
@@ -323,3 +324,73 @@ These points were checked and found to close:
 
 Hold at the fast corner on the new paths was not reviewed and is left to the
 ECO's own runs.
+
+Release 2.0
+-----------
+
+The 1,100 MHz grade (Specification, The 1,100 MHz grade) was reviewed by one
+reviewer, with only its requirements, its first plan, the grade's limits and
+the figures of the signed-off release 1.2 to go on. The reviewer worked
+through the port budgets and their split, the memory paths with their
+typical-only derate, SLVT against leakage and the idle target, IR drop with
+the scaled memory powers, hold at FF, mode changes, the testbench and the
+limits. Rows G1 and G2 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The plan took 43 ps as the need at every level. The layout of
+       release 1.2 at 0.909 ns reads about -12 ps in the slice's own run,
+       +7 ps at the top and -23 ps flat, and the flat worst path
+       (``u_rejoin.valid4`` to ``u_profile_array``) lies inside one slice,
+       which the slice's own run reads 11.5 ps better. Both levels could
+       pass sign-off while flat timing failed, and the plan sent flat
+       misses to the spine and the port buffers, which are not on that
+       path.
+     - serious
+     - The need is stated per level and flat timing binds. The gap was
+       found before any SLVT was spent: 9.2 ps of it is the flow's
+       extraction against sign-off's, which every view of the slice
+       carries, and the rest a delay term of the layout tool's timer that
+       sign-off does not have, now left out of the project's timing checks.
+       The slice is closed with the extraction gap as its margin. Every step
+       is judged with the flat check as well.
+     - the record Flat timing against the slice's own run; flat timing at
+       SS and FF at 0.909 ns at global route and on the routed grade
+       (Release record, Release 2.0)
+   * - G2
+     - Nothing tied the rebuilt release top to the one shipped. Only the
+       slice's DEF had a committed digest, so a grade variable that reached
+       the release top through make would have changed it unseen, and both
+       ``rse_top_eco``'s ``[frozen]`` check and the grade's drop-in check
+       would still pass against the moved top. The power pads that the
+       integration notes promise were not in the keep list.
+     - serious
+     - The SHA-256 of release 1.1's top DEF is committed beside the slice's,
+       and make refuses a rebuilt top that differs. The grade builds in a
+       folder of its own with its own settings files, so no variable of the
+       1,050 MHz build changes. The grade's top ``[frozen]`` table keeps M9
+       (straps and pads) besides ports, pins, pin order and outline.
+     - ``make release-top-guard-fault``, which refused a top DEF with one
+       filler flipped; the whole sign-off run of ``rse_top_1100`` with its
+       ``[frozen]`` check passed
+
+These points were checked and found to close: the intake and bus budgets at
+0.909 ns (529 ps and 479 ps inside the block, 499 ps and 449 ps after
+uncertainty); memory read paths with 240 ps clock-to-output and 55 ps setup
+after the derate, about 500 ps of the 879 ps; SLVT bounded by the 35% cap
+before leakage; IR drop at about 0.78% in the slice and 1.67% at the top
+with the scaled memory powers; the grade's limits differ from the 1,050 MHz
+ones only in period and memory powers; the bench takes its period from the
+design file, so the locked testbench needs no change; the mutant draw is the
+same for the same RTL; ``reg_clk``, scan shift and their budgets are
+unchanged, and rates and latency are counted in cycles; hold does not depend
+on the period. Clock-gating slack at 0.909 ns and CI time with a second
+grade could not be judged without a layout.

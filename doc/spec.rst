@@ -1247,3 +1247,191 @@ configurations keep the release's twelve runs. ``make eco-bench`` runs every
 run and both tests alone. ``make eco-bench-old-slice`` runs ``errors`` and
 both tests against the unpatched slice RTL and passes only when all three
 fail with a mismatch.
+
+The 1,100 MHz grade
+-------------------
+
+Release 2.0 is release 1.2's design closed at a core clock period of
+0.909 ns (1.10 GHz), for the switch's faster part. The RTL is release 1.2's,
+``rtl/`` with the ``ERRORS`` patch applied to a copy as release 1.2 builds
+it, and the function is unchanged. Both levels are laid out again from RTL in
+the same outline, and the top keeps release 1.2's ports, pin places and
+supply pads, so chip integration takes the grade as a drop-in with new
+timing views. Release 1.2 stays buildable and is signed off by ``make
+signoff-release-1.2``.
+
+Every target of the 1,050 MHz grade stands. The port budgets stay in
+picoseconds, ``reg_clk`` stays at 200 MHz and scan shift at 100 MHz, the
+uncertainties and derates are unchanged, and rates and rejoin latency are
+counted in cycles. The memory powers for IR drop scale with the clock to
+2.62 mW per 256x64, 1.58 mW per 256x32 and 3.15 mW per 64x256. The grade's
+limits and configurations are ``rse_slice_1100`` and ``rse_top_1100``.
+
+Need per level
+~~~~~~~~~~~~~~
+
+Taking 43 ps off the period takes 43 ps off every register path of a layout.
+On release 1.2's layout that leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - At 0.952 ns
+     - Same layout at 0.909 ns
+   * - slice, sign-off (slice-eco-signoff-1)
+     - +31.3 ps
+     - -11.7 ps
+   * - slice, the flow's extraction
+     - +22.0 ps
+     - -21.0 ps
+   * - top, sign-off (top-eco-signoff-1)
+     - +50.4 ps
+     - +7.4 ps
+   * - flat, top and eight slices
+     - +22.1 ps
+     - -20.9 ps
+
+Flat timing binds, and its worst paths lie inside a slice. It reads the
+slice at the flow's own extraction, which is 9.2 ps more pessimistic than
+sign-off's on the slice's worst path; every view of the slice (timing
+model, flat check, the top's runs) carries the same extraction. The slice is
+therefore closed on its own flow's timing, with the extraction gap as its
+margin, and not on its sign-off figure alone. The flat figure above is the
+one read with the layout tool's joint-input delay term left out, which
+sign-off's timer does not have (record Flat timing against the slice's own
+run); with the term the release read +19.8 ps.
+
+Port paths at 0.909 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Inside the block
+     - After 30 ps uncertainty
+   * - intake ``dp_*``
+     - 380 ps
+     - 529 ps
+     - 499 ps
+   * - top ``pg*``
+     - 430 ps
+     - 479 ps
+     - 449 ps
+   * - slice ``pg_*``
+     - 465 ps
+     - 444 ps
+     - 414 ps
+   * - slice ``bc_*``, ``cfg_*``
+     - 550 ps
+     - 359 ps
+     - 329 ps
+   * - ``rp_*``
+     - 2.5 ns on ``reg_clk``
+     - 2.5 ns
+     - 2.47 ns
+
+The slice's budgets are derived again from the top's. On the ``pg`` ports
+the slice takes the top's 430 ps and 35 ps for the top's port buffer and its
+wire, which do not change with the clock, so 465 ps stays. On ``bc_`` and
+``cfg_`` the budget is the spine segment's: clock-to-output of the launch or
+mid-spine register, fan-out and about 400 ps of buffered wire, which do not
+shrink with the period either, so 550 ps stays and the slice's side loses
+the 43 ps. The slice's side of those pins goes straight into registers,
+except ``bc_valid``, whose few gates reach the arbiter's decision, so
+329 ps suffices.
+
+SLVT budget
+~~~~~~~~~~~
+
+At SS a small cell leaks about 1 nW in RVT, 4 to 13 nW in LVT and 23 to
+81 nW in SLVT (NAND2x1, INVx2, AND2x2, BUFx4f in the kit's SS libraries), so
+a swap from LVT to SLVT adds 20 to 68 nW, about 40 nW for the slice's mix.
+Every swap adds its leakage to idle and sustained power alike. With idle
+power ``I`` and sustained power ``S`` of the standard cells, ``n`` swaps of
+``d`` each keep the idle target while (I + n d) / (S + n d) <= 0.15, so
+n <= (0.15 S - I) / (0.85 d).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - S at 1.10 GHz
+     - I at 1.10 GHz
+     - Swaps allowed by idle
+     - 35% of instances
+   * - slice
+     - 21.5 mW
+     - 1.70 mW
+     - about 45,000
+     - about 19,600
+   * - top
+     - 53.1 mW
+     - 1.6 mW
+     - about 190,000
+     - about 10,000
+
+S and I are release 1.2's idle-power figures (20.5 and 1.63 mW for a slice,
+50.7 and 1.54 mW for the top) with their dynamic part scaled by 1.10/1.05.
+The 35% cap binds at both levels before leakage does, so the SLVT budget of
+each level is the cap. Spent in full in the slice, it would raise the idle
+ratio from about 8% to about 11%. The idle ratio and IR drop are measured
+again on the grade's layout.
+
+The slice's repairs took SLVT at 1,050 MHz already, and keep doing so. The
+top's repairs were barred from it at 1,050 MHz, where its paths met without
+it. At 0.909 ns the top's spine segments from the launch registers to the
+mid-spine registers missed by up to 10.2 ps: a segment's 390 um of wire
+runs through a chain of repeaters, and the 5% derates on a tree of about
+610 ps leave only 23 ps of common path to credit back. The grade's top may
+therefore take SLVT in every repair, the plan's first step.
+
+Hold
+~~~~
+
+Hold does not depend on the period, and the approved list has no hold
+buffers, so hold is repaired with full-drive buffers and the clock tree.
+The slice's flow repairs hold with 5 ps in hand from the tree on, as at
+1,050 MHz, and then once more on the routed database's own extraction with
+4 ps in hand, as the detailed route's last step. The first routed layout at
+0.909 ns left a scan hop between two gated branches 1.3 ps short at FF in
+sign-off, and the flow's extraction reads such hops about 3 ps better than
+sign-off's. A margin of 10 ps from global routing on mended it too, but took
+hold buffering to the 7% limit. SLVT is kept off the short paths that set
+hold: the repair swaps threshold only on paths that miss setup, and hold is
+mended with buffers. The census counts the hold-buffer share of each level.
+
+IR drop
+~~~~~~~
+
+A slice's memories draw 24.66 mW at 1.10 GHz against 23.5 mW, and its cells
+about 4.8% more as well, so its drop scales from 4.7 mV (0.74%) to about
+4.9 mV (0.78%), against 1.0%. The top's worst point scales from 10.0 mV
+(1.59%) to about 10.5 mV (1.67%), against 2.0%. The grid is unchanged.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The grade builds in ``build/1100`` with its own constraints
+(``constraints/1100``) and flow settings (``flow/1100``), which include the
+1,050 MHz settings and change only what the grade needs: the constraints'
+period and the clock-domain bounds of 0.909 ns, the slice's outline given
+as release 1.2's (184.302 x 130.680 um), since the grade's netlist came out
+0.5% larger and would have moved the die and every top pin, and the slice's
+hold margin. ``make grade-TARGET`` runs any target of the 1,050 MHz build in
+the grade's folder, so that no variable reaches the release's targets. The
+SHA-256 of release 1.1's top DEF is committed in ``eco/rse_top.def.sha256``
+beside the slice's, and ``make release-top-guard`` refuses a rebuilt release
+top that differs (``make release-top-guard-fault`` shows the refusal once).
+
+The top's ``[frozen]`` check starts at release 1.2's top as ``make`` rebuilds
+it and keeps ports, pins, pin order and outline, with the M9 straps and
+their pads as kept layers. The slice's keeps ports, pins, pin order and
+outline against release 1.2's slice.
+
+Chip integration takes again every timing view (Liberty at SS, TT and FF of
+both levels), the parasitics, the hand-off SDC with its new arrivals, the
+netlists, databases, DEF and GDS. The outline, pin places, LEF pins and
+supply pads stay (Integration notes, section The 1,100 MHz grade).

@@ -393,6 +393,60 @@ figure. Each run has a record beside this page.
      - \-
      - 0
      - 7,695
+   * - grade-1
+     - both, 0.909 ns
+     - routed, sign-off timing of the slice
+     - slice +36.4 (sign-off), top +36.8; flat +35.5
+     - 0
+     - slice +1.3 (sign-off), top +6.0; flat +2.2
+     - 0
+     - 0
+     - slice synthesis 16,183
+   * - grade-2
+     - slice, 0.909 ns
+     - routed, sign-off timing
+     - +36.7 (sign-off)
+     - 0
+     - -1.3 (sign-off, scan hop)
+     - 0
+     - 0
+     - \-
+   * - grade-3
+     - slice, 0.909 ns
+     - routed
+     - +32.0
+     - 0
+     - +4.9, hold buffers 7.00% (not kept)
+     - 0
+     - 0
+     - \-
+   * - grade-4
+     - both, 0.909 ns
+     - routed, sign-off timing of the slice
+     - slice +36.7 (sign-off), top -10.2
+     - top -33.5
+     - slice +1.1 (sign-off), top +5.2
+     - 0
+     - 0
+     - \-
+   * - grade-5
+     - top, 0.909 ns
+     - routed
+     - -4.7
+     - -10.8
+     - +5.3
+     - 0
+     - 0
+     - 7,924
+   * - grade-6
+     - top, 0.909 ns
+     - routed, project checks
+     - +56.9; flat +31.5
+     - 0
+     - +5.3; flat +4.1
+     - 0
+     - 0
+     - 7,922
 
 Records
 -------
@@ -409,4 +463,6 @@ Records
    top-signoff
    top-hold
    eco-slice
+   grade-1100-gap
+   grade-1100
    release
