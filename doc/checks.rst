@@ -109,6 +109,15 @@ written it. ``make signoff`` runs the flow's own results and clock report on
 the release flow that the ECO starts from, and ``make eco-checks`` after the
 sign-off of both ECO configurations.
 
+Release 2.0, the 1,100 MHz grade, builds in ``build/1100`` and runs every
+check there with ``make grade-CHECK`` (``grade-flow-check``,
+``grade-scan-sim`` and so on), which calls the check with the grade's
+constraints, settings, patched RTL and bench, and the period of 0.909 ns for
+the idle-power bench. ``make grade-checks`` runs them all, and ``make
+signoff`` runs it after the grade's two sign-off runs. ``make
+grade-handoff-check`` runs the hand-off constraints check on the grade's
+hand-off. The fault targets are the same checks on the same bad inputs.
+
 Scan shift simulation
 ---------------------
 
@@ -221,7 +230,11 @@ in one session for each corner and mode: SS and FF, each in ``func`` and
 ``shift`` from the top's sign-off constraints. The kit has one extraction rule
 set, so the top's one extraction serves both corners, and the slice's views of
 each corner carry the same parasitics. The slice's macro derates from its own
-constraints are applied as well. Clocks are propagated once the top has a
+constraints are applied as well. Every session reads ``tools/timer_settings.tcl``,
+which turns off the layout tool's delay term for inputs that switch
+together. Sign-off's timer has no such term, and the tool put it on other
+gates in each flat copy of the slice than in the slice alone (record Flat
+timing against the slice's own run). Clocks are propagated once the top has a
 clock tree and ideal before.
 
 The top's port budgets count from the mean clock arrival at the top's own
