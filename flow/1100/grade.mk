@@ -112,3 +112,16 @@ grade-handoff: grade-top-ready
 # the hand-off SDC of the grade against its constraints, once written
 grade-handoff-check: eco-src
 	$(GRADE_MAKE) handoff-sdc-check
+
+# pictures of the grade's routed levels for the documents
+.PHONY: grade-pictures
+
+grade-pictures:
+	@mkdir -p doc/images
+	PICTURE_LEFS='$(SLICE_LEFS)' PICTURE_DEF=$(GRADE_BUILD)/slice/final/rse_slice.def PICTURE_LAYERS='M6' \
+		PICTURE_WIDTH=900 PICTURE_FILE=$(GRADE_BUILD)/slice/rse_slice_routed.ppm $(PICTURE_ROUTED) > $(GRADE_BUILD)/slice/picture.log 2>&1
+	python3 flow/slice/image_palette.py $(GRADE_BUILD)/slice/rse_slice_routed.ppm doc/images/rse_slice_1100_routed.png
+	PICTURE_LEFS='$(subst $(TOP_VIEWS),$(abspath $(GRADE_BUILD))/top/views,$(TOP_LEFS))' PICTURE_DEF=$(GRADE_BUILD)/top/final/rse_top.def \
+		PICTURE_LAYERS='M6 M7' PICTURE_WIDTH=1200 PICTURE_FILE=$(GRADE_BUILD)/top/rse_top_routed.ppm $(PICTURE_ROUTED) \
+		> $(GRADE_BUILD)/top/picture.log 2>&1
+	python3 flow/slice/image_palette.py $(GRADE_BUILD)/top/rse_top_routed.ppm doc/images/rse_top_1100_routed.png
