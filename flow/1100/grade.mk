@@ -52,11 +52,12 @@ release-top-guard-fault: $(TOP_FINAL)/rse_top.gds
 	@grep 'release-top-guard: FAIL' $(GRADE_BUILD)/guard_fault/guard.log
 	@echo "release-top-guard-fault: refused as expected"
 
-# the grade's sign-off runs read the project's checks' paths in the grade's
-# folder, and sign-off's own folders in the 1,050 MHz build's
-GRADE_MAKE += PADS_SIGNOFF=$(BUILD)/signoff/rse_top_1100 HOLD_SPEF=$(BUILD)/signoff/rse_top_1100/parasitics/SS.spef \
-  HANDOFF=$(BUILD)/handoff HANDOFF_SLICE_SIGNOFF=$(BUILD)/signoff/rse_slice_1100 \
-  HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/rse_top_1100
+# the checks and the hand-off read the grade's sign-off runs, whose folders
+# lie in the 1,050 MHz build's; a copy of a run's folder can stand for it
+GRADE_SLICE_SIGNOFF ?= $(BUILD)/signoff/rse_slice_1100
+GRADE_TOP_SIGNOFF ?= $(BUILD)/signoff/rse_top_1100
+GRADE_MAKE += PADS_SIGNOFF=$(GRADE_TOP_SIGNOFF) HOLD_SPEF=$(GRADE_TOP_SIGNOFF)/parasitics/SS.spef \
+  HANDOFF=$(BUILD)/handoff HANDOFF_SLICE_SIGNOFF=$(GRADE_SLICE_SIGNOFF) HANDOFF_TOP_SIGNOFF=$(GRADE_TOP_SIGNOFF)
 
 .PHONY: grade-slice-ready grade-top-ready grade-checks grade-handoff
 
@@ -95,12 +96,12 @@ grade-handoff: grade-top-ready
 	cp $(GRADE_BUILD)/slice/views/rse_slice.lef $(GRADE_BUILD)/slice/views/rse_slice_*.lib $(GRADE_BUILD)/slice/views/rse_slice.v \
 	  $(HANDOFF)/rse_slice/
 	for corner in ss tt ff; do \
-	  cp $(BUILD)/signoff/rse_slice_1100/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(HANDOFF)/rse_slice/rse_slice_$$corner.spef || exit 1; done
+	  cp $(GRADE_SLICE_SIGNOFF)/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(HANDOFF)/rse_slice/rse_slice_$$corner.spef || exit 1; done
 	cp $(GRADE_TOP_RESULTS)/6_final.odb $(HANDOFF)/rse_top/rse_top.odb
 	cp $(GRADE_BUILD)/top/final/rse_top.gds $(GRADE_BUILD)/top/final/rse_top.def $(HANDOFF)/rse_top/
 	cp $(GRADE_LEVEL_VIEWS)/rse_top.lef $(GRADE_LEVEL_VIEWS)/rse_top_*.lib $(GRADE_LEVEL_VIEWS)/rse_top.v $(HANDOFF)/rse_top/
 	for corner in ss tt ff; do \
-	  cp $(BUILD)/signoff/rse_top_1100/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(HANDOFF)/rse_top/rse_top_$$corner.spef || exit 1; done
+	  cp $(GRADE_TOP_SIGNOFF)/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(HANDOFF)/rse_top/rse_top_$$corner.spef || exit 1; done
 	$(GRADE_MAKE) handoff-sdc
 	cp $(GRADE_BUILD)/cells/approved.txt $(GRADE_BUILD)/cells/cells.tsv $(HANDOFF)/cells/
 	tclsh scripts/census.tcl -cells $(GRADE_BUILD)/cells -top rse_slice -out $(HANDOFF)/rse_slice/census.txt \

@@ -8,27 +8,36 @@ traffic, and restores the record into the parser's metadata vector when the
 handle returns. The top, `rse_top`, holds intake, gather, dispatch along the
 spine and the register port. The slice, `rse_slice`, is a hardened partition
 with nine SRAMs, placed eight times (`u_slice0` to `u_slice7`), one per
-parser group. Both levels are built on ASAP7 at 1.05 GHz against a
-yield-approved cell list derived from the installed libraries.
+parser group. Both levels are built on ASAP7 against a yield-approved cell
+list derived from the installed libraries, at 1.10 GHz (release 2.0) and at
+1.05 GHz (release 1.2).
 
-**Both levels are signed off, as release 1.2.** Release 1.2 lets software
-take counted events off the slice's `ERRORS` register by a write, made as
-an ECO of 343 cells on release 1.1's routed slice (Specification, section
-Release 1.2). One build of commit a5800b9, made by `make -j4 signoff` in a
-fresh clone with `build/` empty, rebuilt release 1.1's layout, ran the ECO
-on its slice and gave SIGNOFF PASS for the ECO slice `rse_slice_eco`
-(slice-eco-signoff-1) and for the top around it `rse_top_eco`
-(top-eco-signoff-1), and then in `signoff run --release` at both levels
-(slice-eco-release-1, top-eco-release-1). Every one of the project's own checks
-passed on that build, and nothing is listed in `signoff/pending`. `make
-handoff` wrote the hand-off views of that build with a manifest that lists
-its differences against release 1.1 (record Release 1.2 in `runs/`). The
-sign-off's own limits stand as it states them: its DRC deck ran on a sample
-of windows (54 of 266 at the top), ASAP7 has no LVS deck (metal and vias are
-traced to the cell pins), and the SRAMs' timing and power are the kit's
-typical-only models, so every figure through them is an estimate.
+**Both levels are signed off at 1.10 GHz, as release 2.0.** Release 2.0 is
+release 1.2's design, with its RTL and function unchanged, laid out again
+from RTL at a core clock period of 0.909 ns in the same outline, with the
+top's ports, pin places and supply pads those of release 1.2 (Specification,
+section The 1,100 MHz grade). One build of commit @BUILD@, made by `make -j4
+signoff` in a fresh clone with `build/` empty, gave SIGNOFF PASS for
+`rse_slice_1100` (slice-1100-signoff-1) and `rse_top_1100`
+(top-1100-signoff-1), and then in `signoff run --release` at both levels
+(slice-1100-release-1, top-1100-release-1). Every one of the project's own
+checks passed on that build, and nothing is listed in `signoff/pending`.
+`make handoff` wrote the hand-off views of that build with a manifest that
+lists its differences against release 1.2 (record Release 2.0 in `runs/`).
+The sign-off's own limits stand as it states them: its DRC deck ran on a
+sample of windows, ASAP7 has no LVS deck (metal and vias are traced to the
+cell pins), and the SRAMs' timing and power are the kit's typical-only
+models, so every figure through them is an estimate.
 
-![The routed top: eight slices in two rows, the spine's M6 and M7 signal wiring between them, the west strip](doc/images/rse_top_routed.png)
+Release 1.2 at 1.05 GHz stays buildable from the same checkout: `make
+signoff-release-1.2` rebuilds release 1.1's layout, guarded by the SHA-256
+of its slice and top DEFs in `eco/`, runs release 1.2's ECO on the slice and
+signs off `rse_slice_eco` and `rse_top_eco` with the project's checks, and
+`make handoff-release-1.2` writes its hand-off. Those flows and the ECO stage
+left CI with this release; their configurations still run their lock,
+design and bench checks there.
+
+![The routed top of release 2.0: eight slices in two rows, the spine's M6 and M7 signal wiring between them, the west strip](doc/images/rse_top_1100_routed.png)
 
 ## RTL freeze
 
@@ -37,8 +46,9 @@ syndrome stage"), the last change to `rtl/` and `sim/`. From here on an RTL
 change needs a reason from a report, a review or a failing test, written in
 its commit. Release 1.2 changes the slice's register block by a patch in
 `eco/`, which make applies to a copy under `build/`, so `rtl/` stays as
-frozen and still builds release 1.1. The outline that the 62% slice
-utilization and the floorplan give:
+frozen and still builds release 1.1. Release 2.0 builds that patched copy
+at 0.909 ns and changes no RTL. The outline that the 62% slice utilization
+and the floorplan give, which release 2.0 keeps as given:
 
 | Item | Width | Height | Area |
 |---|---|---|---|
