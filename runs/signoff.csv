@@ -31,6 +31,39 @@ rse_slice,setup_slack_ns,0.032597
 rse_slice,synth_cells,41967
 rse_slice,timed_endpoints,59208
 rse_slice,wire_length_um,661995
+rse_slice_1100,bench_burst_issue_cycles,53
+rse_slice_1100,bench_commit_inflight_spills,7
+rse_slice_1100,bench_cycles,5826
+rse_slice_1100,bench_errors_landing_slice2_cycles,8
+rse_slice_1100,bench_fill_buffer_peak,13
+rse_slice_1100,bench_fill_handles_in_use,255
+rse_slice_1100,bench_fill_queue_peak,63
+rse_slice_1100,bench_idle_from_ns,176.5
+rse_slice_1100,bench_idle_to_ns,2906.5
+rse_slice_1100,bench_intake_rate_pct,100
+rse_slice_1100,bench_period_plain_grants,250
+rse_slice_1100,bench_plain_grants,82
+rse_slice_1100,bench_rejoin_latency_cycles,5
+rse_slice_1100,bench_rejoins,3380
+rse_slice_1100,bench_reserve_floor_slots,162
+rse_slice_1100,bench_reserve_grants,1427
+rse_slice_1100,bench_slice_rate_pct,100
+rse_slice_1100,bench_spills,3380
+rse_slice_1100,bench_workload_from_ns,300.3
+rse_slice_1100,bench_workload_to_ns,4213.3
+rse_slice_1100,cell_area_um2,9174.51
+rse_slice_1100,core_area_um2,23408.9
+rse_slice_1100,die_area_um2,24084.6
+rse_slice_1100,excepted_endpoints,4
+rse_slice_1100,exceptions,6
+rse_slice_1100,hold_slack_ns,0.001087
+rse_slice_1100,max_delays_ns,0.4
+rse_slice_1100,period_ns,0.909
+rse_slice_1100,power_mw,57.3121
+rse_slice_1100,setup_slack_ns,0.036709
+rse_slice_1100,synth_cells,42601
+rse_slice_1100,timed_endpoints,59208
+rse_slice_1100,wire_length_um,650813
 rse_slice_eco,bench_burst_issue_cycles,53
 rse_slice_eco,bench_commit_inflight_spills,6
 rse_slice_eco,bench_cycles,5768
@@ -96,6 +129,39 @@ rse_top,setup_slack_ns,0.050561
 rse_top,synth_cells,20369
 rse_top,timed_endpoints,82393
 rse_top,wire_length_um,1.85413e+06
+rse_top_1100,bench_burst_issue_cycles,53
+rse_top_1100,bench_commit_inflight_spills,7
+rse_top_1100,bench_cycles,5826
+rse_top_1100,bench_errors_landing_slice2_cycles,8
+rse_top_1100,bench_fill_buffer_peak,13
+rse_top_1100,bench_fill_handles_in_use,255
+rse_top_1100,bench_fill_queue_peak,63
+rse_top_1100,bench_idle_from_ns,176.5
+rse_top_1100,bench_idle_to_ns,2906.5
+rse_top_1100,bench_intake_rate_pct,100
+rse_top_1100,bench_period_plain_grants,250
+rse_top_1100,bench_plain_grants,82
+rse_top_1100,bench_rejoin_latency_cycles,5
+rse_top_1100,bench_rejoins,3380
+rse_top_1100,bench_reserve_floor_slots,162
+rse_top_1100,bench_reserve_grants,1427
+rse_top_1100,bench_slice_rate_pct,100
+rse_top_1100,bench_spills,3380
+rse_top_1100,bench_workload_from_ns,300.3
+rse_top_1100,bench_workload_to_ns,4213.3
+rse_top_1100,cell_area_um2,7922.47
+rse_top_1100,core_area_um2,272209
+rse_top_1100,die_area_um2,272653
+rse_top_1100,excepted_endpoints,1052
+rse_top_1100,exceptions,9
+rse_top_1100,hold_slack_ns,0.003646
+rse_top_1100,max_delays_ns,2.809
+rse_top_1100,period_ns,0.909
+rse_top_1100,power_mw,490.973
+rse_top_1100,setup_slack_ns,0.055523
+rse_top_1100,synth_cells,20447
+rse_top_1100,timed_endpoints,82393
+rse_top_1100,wire_length_um,1.88512e+06
 rse_top_eco,bench_burst_issue_cycles,53
 rse_top_eco,bench_commit_inflight_spills,6
 rse_top_eco,bench_cycles,5768
