@@ -363,8 +363,10 @@ limits. Rows G1 and G2 are its findings.
        The slice is closed with the extraction gap as its margin. Every step
        is judged with the flat check as well.
      - the record Flat timing against the slice's own run; flat timing at
-       SS and FF at 0.909 ns at global route and on the routed grade
-       (Release record, Release 2.0)
+       SS and FF at 0.909 ns on the routed grade (grade-1, grade-6 and the
+       release 2.0 build: +31.5 ps setup, +4.1 ps hold at FF). It was not
+       run with the top at global route, since the slice routes in minutes
+       and each level was judged there by its own timing
    * - G2
      - Nothing tied the rebuilt release top to the one shipped. Only the
        slice's DEF had a committed digest, so a grade variable that reached

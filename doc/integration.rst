@@ -48,10 +48,11 @@ is kept in the repository.
      - yes, against the approved list of the same build
      - yes, against the approved list of the same build
 
-``make handoff`` puts these in ``build/handoff``, with the approved list and
-the cell table that the census read (``cells/``) and ``MANIFEST.tsv``, which
-gives every file's size, SHA-256, the commit that the build came from and the
-run that made it. Release 1.2 hands off the ECO slice (section Error counters
+``make handoff`` puts these in ``build/handoff`` for release 2.0 (section
+The 1,100 MHz grade), and ``make handoff-release-1.2`` for release 1.2, each
+with the approved list and the cell table that the census read (``cells/``)
+and ``MANIFEST.tsv``, which gives every file's size, SHA-256, the commit that
+the build came from and the run that made it. Release 1.2 hands off the ECO slice (section Error counters
 in release 1.2) and the top's release 1.1 layout around it, whose GDS holds
 the ECO slice and whose timing models are written again against the ECO
 slice's. The manifest's first lines list the files that differ from release
@@ -790,3 +791,74 @@ cannot be read from the block itself.
 The change lies inside the slice. Release 1.2 leaves the top's ports, pins,
 floorplan and the arcs of its timing views as they were in release 1.1, and
 the pins of the slice's LEF abstract are unchanged.
+
+The 1,100 MHz grade
+-------------------
+
+Release 2.0 runs the engine at 1.10 GHz, a core clock period of 0.909 ns,
+with release 1.2's function. It takes release 1.2's place as a drop-in: the
+outline, the pins and their order, the LEF pins and the supply pads on M9 are
+release 1.2's, which the top's sign-off run checked against release 1.2's
+layout (top-1100-signoff-1, ``[frozen]``: no change in ports, pins, pin
+order, outline or M9). ``reg_clk`` stays at 200 MHz and scan shift at
+100 MHz, and every port budget stays the same number of picoseconds (section
+Port budgets).
+
+Chip integration takes again:
+
+* the timing models of both levels at SS, TT and FF;
+* sign-off's parasitics of both levels;
+* the hand-off SDC of both levels, whose clock period and arrivals change;
+* the netlists, routed databases, DEF and GDS, since both levels were laid
+  out again from RTL;
+* the census of both levels.
+
+The arrivals from which the budgets count, on sign-off's parasitics (release
+2.0 build of commit 51712a4, ``make handoff`` with the parasitics of
+slice-1100-signoff-1 and top-1100-signoff-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - ``rse_top``
+     - ``clk``
+     - 622.8 ps
+     - 476.6 ps
+     - 393.9 ps
+   * - ``rse_top``
+     - ``reg_clk``
+     - 187.0 ps
+     - 140.0 ps
+     - 113.0 ps
+   * - ``rse_slice``
+     - ``clk``, mean
+     - 241.5 ps
+     - 179.1 ps
+     - 144.8 ps
+
+The top's clock arrives about 60 ps later than in release 1.2 (562.8 ps at
+SS), because its tree is balanced to the slice's flops, whose own latency
+grew, and because the grade's tree is longer. The slice's budgets count from
+``u_write_buffer.g_entry[0].stored[77]`` (SS, 222.0 ps early and 261.1 ps
+late), ``u_regs.g_profile[1].word2[5]`` (TT) and
+``u_write_buffer.g_entry[3].stored[34]`` (FF).
+
+Port slack of the new views, from the top's sign-off run at SS: the worst
+input path has 55.5 ps (``pg3_return_valid`` into slice 3, against its
+430 ps budget), the worst output path 65.2 ps (``pg1_header_data[129]``).
+Hold at the ports is at least 15.4 ps at SS (an intake input into the skid
+buffer) and 3.6 ps at FF over the whole top. The top's models agree with its
+layout at the ports within 1.1 ps for every port group and 1.4 ps for every
+port (``make grade-model-timing``).
+
+The supply currents rise with the clock: the die draws 491.0 mW at SS
+(465.2 mW in release 1.2), the supply pads carry 2.38 mA each on average and
+at most 20.15 mA on ``VDD`` and 26.74 mA on ``VSS``, and the top's static IR
+drop is 1.67% on ``VDD`` and 1.57% on ``VSS`` against its 2.0%. The SRAM
+figures are the kit's typical-only models scaled to 1.10 GHz, so these are
+estimates.

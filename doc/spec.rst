@@ -1410,6 +1410,10 @@ A slice's memories draw 24.66 mW at 1.10 GHz against 23.5 mW, and its cells
 about 4.8% more as well, so its drop scales from 4.7 mV (0.74%) to about
 4.9 mV (0.78%), against 1.0%. The top's worst point scales from 10.0 mV
 (1.59%) to about 10.5 mV (1.67%), against 2.0%. The grid is unchanged.
+Sign-off on the grade's layout read 1.67% and 1.57% at the top, as
+estimated, and 0.54% and 0.45% in the slice, whose worst point is again a
+leaf clock buffer in its middle, with less current around it than in
+release 1.2's tree (slice-1100-signoff-1, top-1100-signoff-1).
 
 Implementation
 ~~~~~~~~~~~~~~

@@ -1,6 +1,200 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.2's design closed at 1.10 GHz, a core clock period
+of 0.909 ns (Specification, section The 1,100 MHz grade). Its layout was
+built at commit 51712a4 by ``make -j4 signoff`` in a fresh clone with
+``build/`` empty and ``SIGNOFF_ARGS=--record``, in 104 minutes from the
+start to the end of the project's checks: release 1.1's slice and top were
+rebuilt for the top's ``[frozen]`` start (the top's DEF with its committed
+SHA-256, ``release-top-guard``), both levels of the grade were laid out from
+release 1.2's RTL in ``build/1100``, both grade configurations were signed
+off, and the project's checks ran on the grade's layout. The records were
+committed at c78d929, and ``signoff run --release`` ran at each level from a
+clone of that commit on the same build.
+
+Changes against 1.2
+~~~~~~~~~~~~~~~~~~~
+
+* No RTL, testbench or function change: the design is ``rtl/`` with release
+  1.2's patch, the bench is release 1.2's patched bench at
+  ``+period_ns=0.909``.
+* Constraints at 0.909 ns (``constraints/1100``): the core clock and the
+  one-period bounds between the clock domains. The port budgets stay in
+  picoseconds, the slice's own budgets stay 465 and 550 ps.
+* Both levels laid out again from synthesis at 0.909 ns in the same outline,
+  the slice's outline given rather than derived; the top's repairs may take
+  SLVT, the top's post-route repair keeps 15 ps of setup, and the slice is
+  repaired once more for hold on its routed extraction (records Layout of
+  the 1,100 MHz grade and Flat timing against the slice's own run).
+* The project's timing checks leave out the layout tool's joint-input delay
+  term, which sign-off's timer does not have; release 1.2's flat setup slack
+  reads +22.1 ps with it left out (+19.8 ps before).
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Time
+   * - slice-1100-signoff-1 (``--record``)
+     - SIGNOFF PASS, 29 passed; not applicable: antenna, rebuilt, levels,
+       faults, record
+     - 33 min, beside CI
+   * - top-1100-signoff-1 (``--record``)
+     - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, faults,
+       record
+     - 72 min
+   * - slice-1100-release-1 (``--release``)
+     - @SLICE_RELEASE@
+     - @SLICE_RELEASE_TIME@
+   * - top-1100-release-1 (``--release``)
+     - @TOP_RELEASE@
+     - @TOP_RELEASE_TIME@
+
+.. code-block:: text
+
+   slice-1100-signoff-1
+   PASS  slack        36 of 36 items passed, 145 s
+   PASS  frozen       4 of 4 items passed, 148 s
+   PASS  ir           2 of 2 items passed, 1333 s
+   PASS  mutants      2 of 2 items passed, 1376 s
+   SIGNOFF PASS rse_slice_1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   top-1100-signoff-1
+   PASS  frozen       5 of 5 items passed, 171 s
+   PASS  slack        36 of 36 items passed, 480 s
+   PASS  ir           2 of 2 items passed, 973 s
+   PASS  drc          3 of 3 items passed, 4029 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS rse_top_1100: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The ``[frozen]`` check of the top found no change against release 1.2's top
+in ports, pins, pin order, outline or the M9 layer (straps, vias and the
+supply pads' pins); the slice's found none in ports, pins, pin order or
+outline against release 1.2's slice.
+
+Release 1.2 against release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off figures of slice-eco-release-1 and top-eco-release-1 against
+slice-1100-signoff-1 and top-1100-signoff-1; flat timing, census and idle
+power from the project's checks on each build (release 1.2's flat setup
+with the timer setting above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2, 0.952 ns
+     - Release 2.0, 0.909 ns
+   * - slice setup at SS / hold at FF (sign-off)
+     - +31.3 / +2.7 ps
+     - +36.7 / +1.1 ps
+   * - top setup at SS / hold at FF (sign-off)
+     - +50.4 / +5.1 ps
+     - +55.5 / +3.6 ps
+   * - flat setup at SS / hold at SS / hold at FF
+     - +22.1 / +14.0 / +3.2 ps
+     - +31.5 / +15.0 / +4.1 ps
+   * - SLVT share of instances, slice / top
+     - 2.19% / 0%
+     - 4.87% / 19.49%
+   * - leakage at SS, slice / top's own cells (sign-off)
+     - 1.50 / 0.47 mW
+     - 1.63 / 1.76 mW
+   * - idle / sustained power, slice (worst) / top
+     - 7.93% / 3.04%
+     - 8.76% / 6.11%
+   * - total power at SS, slice / die (sign-off)
+     - 54.7 / 465.2 mW
+     - 57.3 / 491.0 mW
+   * - static IR drop, slice VDD / VSS
+     - 0.74% / 0.59%
+     - 0.54% / 0.45%
+   * - static IR drop, top VDD / VSS
+     - 1.59% / 1.50%
+     - 1.67% / 1.57%
+   * - cells and cell area, slice
+     - 42,434, 9,189 um2
+     - 42,592, 9,175 um2
+   * - cells and cell area, top
+     - 20,359, 7,695 um2
+     - 20,437, 7,922 um2
+   * - hold buffers, share of cell area, slice / top
+     - 5.08% / 4.10%
+     - 4.95% / 3.68%
+   * - clock insertion at SS and skew, slice (sign-off)
+     - 231.0 ps, 27.9 ps
+     - 241.6 ps, 40.4 ps
+   * - clock insertion at SS and skew, top (sign-off)
+     - 562.7 ps, 22.9 ps
+     - 622.6 ps, 22.1 ps
+   * - flow run time in CI, slice / top (four threads)
+     - 219 to 253 s / 571 to 686 s
+     - 310 s / 1,070 s, beside the release build
+
+The slice's worst setup paths are the arbiter's reservation paths, as at
+1,050 MHz (``u_regs.g_reserve[0].quantum[0]`` to
+``u_arbiter.g_port[0].credit[7]``), and its worst hold path a scan hop in
+the write buffer. The top's worst setup path is now a parser group input
+into its slice (``pg3_return_valid`` to ``u_slice3/pg_return_valid``, its
+budget), the spine segments having gained from SLVT. The slice's IR drop
+fell although its power rose. Its worst point is again a leaf clock buffer
+in the middle of the slice (``clkbuf_leaf_8_clk`` against
+``clkbuf_leaf_12_clk``), where the drop follows the current of the tree's
+last stage nearby, which the new tree spreads differently; this was not
+analysed further. The specification's estimate of 0.78% scaled release
+1.2's worst point with the power. The top's leakage
+rose with its SLVT share, and so did its idle ratio.
+
+Project checks
+~~~~~~~~~~~~~~
+
+On the release 2.0 build (``make grade-checks`` inside ``make signoff``),
+every check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flow results and census
+     - both levels pass: no removed cell, slice SLVT 4.87%, hold buffers
+       4.95%, gated 99.58%; top SLVT 19.49%, hold buffers 3.68%, gated
+       99.43%; every constraint matched, no unconstrained endpoint, no
+       negative slack, every net routed, no router violation
+   * - scan shift
+     - all 73 chains (64 in the slices, 9 at the top) shift with their
+       length and polarity
+   * - idle power at 1.10 GHz
+     - slice worst 8.76% (``u_slice0``, 1.894 of 21.614 mW), top 6.11%
+       (3.618 of 59.231 mW)
+   * - four-state reset
+     - no control output unknown after reset
+   * - flat timing at 0.909 ns
+     - +31.5 ps setup and +15.0 ps hold at SS, +4.1 ps hold at FF; through
+       the slices' pins 1.8 ps below the views at SS
+   * - LEF pins
+     - slice 3,469 and top 18,473 signal pins, each on its edge and layer
+   * - pad currents
+     - 328 pads a rail, 2.38 mA on average, largest 20.15 mA on VDD and
+       26.74 mA on VSS
+   * - timing models
+     - every port group of the top within 1.1 ps of its layout, every port
+       within 1.4 ps (bound 2 ps)
+   * - clock report
+     - slice 242.1 ps mean at SS, 74.9 ps spread over all sinks; top
+       607.8 ps mean at SS, 20.0 ps spread
+
+@HANDOFF@
+
 Release 1.2
 -----------
 

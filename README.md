@@ -16,7 +16,7 @@ list derived from the installed libraries, at 1.10 GHz (release 2.0) and at
 release 1.2's design, with its RTL and function unchanged, laid out again
 from RTL at a core clock period of 0.909 ns in the same outline, with the
 top's ports, pin places and supply pads those of release 1.2 (Specification,
-section The 1,100 MHz grade). One build of commit @BUILD@, made by `make -j4
+section The 1,100 MHz grade). One build of commit 51712a4, made by `make -j4
 signoff` in a fresh clone with `build/` empty, gave SIGNOFF PASS for
 `rse_slice_1100` (slice-1100-signoff-1) and `rse_top_1100`
 (top-1100-signoff-1), and then in `signoff run --release` at both levels
@@ -59,41 +59,45 @@ and the floorplan give, which release 2.0 keeps as given:
 
 | Release | Layout built at | Sign-off runs | Changes |
 |---|---|---|---|
+| 2.0 | 51712a4, records at c78d929, hand-off at @HANDOFF_COMMIT@ | slice-1100-signoff-1, top-1100-signoff-1, slice-1100-release-1, top-1100-release-1: @REL20_VERDICT@ | release 1.2's design at 1.10 GHz (0.909 ns), both levels laid out again from RTL in the same outline and pins; the top's repairs may take SLVT; the slice's routed hold repair; the project's timing checks without the layout tool's joint-input term |
 | 1.2 | a5800b9, records at dd4cab8, project checks at d64383d, hand-off at 469223c | slice-eco-signoff-1, top-eco-signoff-1, slice-eco-release-1, top-eco-release-1: SIGNOFF PASS | a write to `ERRORS` subtracts its fields from the counts, as an ECO of 343 cells on release 1.1's routed slice (none moved or removed); the top's layout unchanged, with the ECO slice's views and GDS; the hand-off SPEF is sign-off's extraction; the testbench race fixed |
 | 1.1 | 4e83d8e, project checks, hand-off and release runs at 446a0d9 | slice-signoff-5, top-signoff-5, slice-release-2, top-release-2: SIGNOFF PASS | hand-off SDC per mode and corner that stands alone; the top's timing models with the scan arcs; pad currents and ungated trees measured again; the top's shared constraints in one file; `make -j` keeps the flow's steps in order. Layout unchanged, byte for byte |
 | 1.0 | 0596fe3, records at a3dfd1f | slice-signoff-4, top-signoff-4, slice-release-1, top-release-1: SIGNOFF PASS | first release |
 
 ## Targets
 
-Figures are from the runs named, on the release 1.2 build of commit
-a5800b9, made by `make -j4 signoff` from a fresh clone with `build/` empty,
-and the project's checks on that build at commit d64383d; the records are in
-`runs/`. Sign-off means the whole run of the sign-off command, flow means the
-layout flow's own extracted timing.
+Figures are from the runs named, on the release 2.0 build of commit 51712a4,
+made by `make -j4 signoff` from a fresh clone with `build/` empty, whose
+project checks ran inside it; the records are in `runs/` (Release 2.0 in
+`runs/release.rst` compares them with release 1.2's). Sign-off means the
+whole run of the sign-off command.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.952 ns at SS, 5% OCV, 30 ps setup uncertainty, hold at FF | slice: setup +31.3 ps, hold +2.7 ps; top: setup +50.4 ps, hold +5.1 ps; flat across both levels: setup +19.8 ps, hold +14.0 ps at SS and +3.2 ps at FF | slice-eco-signoff-1, top-eco-signoff-1, flat timing |
-| Port budgets | dp 380 ps, pg 430 ps, rp 2.5 ns (slice pg 465 ps, bc and cfg 550 ps), from the mean clock arrival, minimum 0 ps | met in every mode at every corner | slice-eco-signoff-1, top-eco-signoff-1 |
-| Intake rate | 100% | 100% | bench `workload` |
+| Clock | 0.909 ns at SS, 5% OCV, 30 ps setup uncertainty, hold at FF | slice: setup +36.7 ps, hold +1.1 ps; top: setup +55.5 ps, hold +3.6 ps; flat across both levels: setup +31.5 ps, hold +15.0 ps at SS and +4.1 ps at FF | slice-1100-signoff-1, top-1100-signoff-1, flat timing |
+| Port budgets | dp 380 ps, pg 430 ps, rp 2.5 ns (slice pg 465 ps, bc and cfg 550 ps), from the mean clock arrival, minimum 0 ps | met in every mode at every corner | slice-1100-signoff-1, top-1100-signoff-1 |
+| Intake rate | 100% | 100% | bench `workload` at 0.909 ns |
 | Slice rate | 100% | 100% | bench `workload` |
 | Rejoin latency | at most 6 cycles | 5 | bench `workload` |
 | Removed cells | 0 per level | 0 at both levels, routed, clock tree and hold repair included | census |
-| SLVT share | at most 35% | slice 2.19%, top 0% | census |
-| Hold buffering | at most 7% of cell area | slice 5.08%, top 4.10% | census |
+| SLVT share | at most 35% | slice 4.87%, top 19.49% | census |
+| Hold buffering | at most 7% of cell area | slice 4.95%, top 3.68% | census |
 | Gated flops | at least 95% | slice 99.58%, top 99.43% | census |
-| Idle power | at most 15% of sustained, SS | slice 7.93% (worst of `u_slice0` to `u_slice7`), top 3.04% | idle-power script |
-| Static IR drop | 1.0% slice, 2.0% top, at SS | slice 0.74% VDD, 0.59% VSS; top 1.59% VDD, 1.50% VSS (fed from 2 x 8 um pads every 40 um on each M9 strap) | slice-eco-signoff-1, top-eco-signoff-1 |
-| Power at SS | | slice 54.7 mW (50.2 mW in its memories, typical-only models), die 465.2 mW | slice-eco-signoff-1, top-eco-signoff-1 |
-| Coverage | 90% of lines and branches | slice 100% and 98.06%, top 99.22% and 98.31% | slice-eco-signoff-1, top-eco-signoff-1 |
-| Mutants | 85% of 30, 70% of 20 in control | slice 96.7% and 100%, top 93.3% and 100% | slice-eco-signoff-1, top-eco-signoff-1 |
-| DRC, LVS | no error beyond a stock block's | both levels pass (DRC on sampled windows; ASAP7 LVS by tracing to cell pins) | slice-eco-signoff-1, top-eco-signoff-1 |
-| Scan | 8 chains a slice, 8 top chains on `clk`, 1 on `reg_clk` | every chain flushed: slice 1,652 or 1,653 flops, top 842 or 843, `reg_clk` 90 | scan-sim script |
-| Clock tree | | slice 231.0 ps mean insertion at SS, 27.9 ps skew at sign-off; top 562.7 ps mean (SS) to its registers at sign-off, balanced to the slices' flops, 22.9 ps skew | sign-off |
+| Idle power | at most 15% of sustained, SS, both at 1.10 GHz | slice 8.76% (worst of `u_slice0` to `u_slice7`), top 6.11% | idle-power script |
+| Static IR drop | 1.0% slice, 2.0% top, at SS, memory powers at 1.10 GHz | slice 0.54% VDD, 0.45% VSS; top 1.67% VDD, 1.57% VSS (fed from 2 x 8 um pads every 40 um on each M9 strap) | slice-1100-signoff-1, top-1100-signoff-1 |
+| Power at SS | | slice 57.3 mW (52.6 mW in its memories, typical-only models), die 491.0 mW | slice-1100-signoff-1, top-1100-signoff-1 |
+| Coverage | 90% of lines and branches | slice 100% and 98.06%, top 99.22% and 98.31% | slice-1100-signoff-1, top-1100-signoff-1 |
+| Mutants | 85% of 30, 70% of 20 in control | slice 96.7% and 100%, top 93.3% and 100% | slice-1100-signoff-1, top-1100-signoff-1 |
+| DRC, LVS | no error beyond a stock block's | both levels pass (DRC on sampled windows; ASAP7 LVS by tracing to cell pins) | slice-1100-signoff-1, top-1100-signoff-1 |
+| Scan | 8 chains a slice, 8 top chains on `clk`, 1 on `reg_clk` | every chain flushed: 64 slice chains and 9 top chains | scan-sim script |
+| Clock tree | | slice 241.6 ps mean insertion at SS, 40.4 ps skew; top 622.6 ps mean (SS) to its registers, balanced to the slices' flops, 22.1 ps skew | slice-1100-signoff-1, top-1100-signoff-1 |
+| Drop-in | release 1.2's ports, pins, pin order, outline and M9 | no change at the top; slice ports, pins, pin order and outline unchanged | `[frozen]` in both runs |
 | Hand-off pins | on the floorplan's edges and layers | slice 3,469 and top 18,473 signal pins on target | LEF pin script |
-| Hand-off SDC | the project's slack to 0.1 ps | every endpoint of both levels, both modes, SS, TT and FF, within 0.01 ps, on sign-off's parasitics | hand-off constraints check |
-| Timing models | the layout's slack at the ports to 2 ps | top within 1.2 ps per port group and 1.8 ps per port, scan arcs included | model check |
-| ECO of release 1.2 | goals of its configuration: at most 400 cells added, none removed or moved, 920 nets rerouted | 343 added, 0 removed, 0 moved, 639 rerouted; netlist equal to the patched RTL | slice-eco-signoff-1, equivalence |
+| Hand-off SDC | the project's slack to 0.1 ps | @HCHECK@ | hand-off constraints check |
+| Timing models | the layout's slack at the ports to 2 ps | top within 1.1 ps per port group and 1.4 ps per port, scan arcs included | model check |
+
+Release 1.2's figures at 1.05 GHz are in `runs/release.rst`, section
+Release 1.2.
 
 ## Layout of the repository
 
@@ -103,10 +107,10 @@ layout flow's own extracted timing.
 | `rtl/` | RTL: `common/` wrappers, `slice/`, `top/` |
 | `sim/` | behavioural models of the SRAMs and the clock gate, for simulation |
 | `tb/` | reference model and self-checking testbench (thirteen runs) |
-| `eco/` | release 1.2: the RTL and bench patches, the ECO's cone, script and make stages, release 1.1's slice DEF digest and manifest |
+| `eco/` | release 1.2: the RTL and bench patches, the ECO's cone, script and make stages, release 1.1's slice and top DEF digests and manifest |
 | `model/` | protocol models of the handle lifecycle and the slice pipeline |
-| `constraints/` | SDC by level and mode |
-| `flow/` | layout hooks and settings per level |
+| `constraints/` | SDC by level and mode; `constraints/1100/` for the 1,100 MHz grade |
+| `flow/` | layout hooks and settings per level; `flow/1100/` the grade's settings, make include and release 1.2's manifest |
 | `scripts/` | cell list, census, scan, floorplan and flow checks, CI driver |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
 | `runs/` | run table and records |
@@ -122,45 +126,51 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels, synthesis, each level's layout flow through detailed
-routing and the post-route repair, the floorplan and scan check, the early
-sign-off run on each placed design, the flow-result check with the cell
-census, and the equivalence proofs of the routed netlists; for release 1.2
-the patched sources, the ECO stage on the rebuilt slice with its equivalence
-proof, and the lock, design and bench checks of both ECO configurations. It
-ends with a line `ci: N passed, N failed`. In a fresh clone with an empty
-HOME at commit 4420cce it gave 19 passed, 0 failed in 23 minutes on 15
-cores, beside the release run of the top.
+It runs the sign-off command's lock, design and bench checks on every
+configuration, with coverage and mutants on the 1,100 MHz grade's two;
+synthesis, each level's layout flow of the grade through detailed routing
+and the post-route repair, the floorplan and scan check, the early sign-off
+run on each placed design, the flow-result check with the cell census, and
+the equivalence proofs of the grade's routed netlists with release 1.2's
+patched RTL. It ends with a line `ci: N passed, N failed`. In a fresh clone
+with an empty HOME at commit f466eb1 it gave 19 passed, 0 failed in 29
+minutes on 15 cores, beside the release build. Release 1.2's flows and its
+ECO stage no longer run in CI, since both grades do not fit in its time;
+they stay in `make signoff-release-1.2`.
 
-Other targets: `make bench` (all thirteen bench runs), `make eco-bench`
-(the patched bench of release 1.2, every run and both new tests alone),
-`make eco-bench-old-slice` (the new tests must fail on the release slice),
-`make model` (protocol models, outside CI), `make signoff` (every level from
-a clean checkout to GDS, the ECO of release 1.2 included, then the whole
-sign-off of both ECO configurations and the project's own checks, which
-Project checks describes; 107 minutes from an empty build to the end of
-both sign-off runs under `make -j4`, whose jobs keep the flows' steps in
-order; `SIGNOFF_ARGS=--record` or
-`--release` is passed to the sign-off command), `make signoff-release-1.1`
-(release 1.1's configurations on the layout that the ECO starts from),
-`make eco-layout`, `make eco-final`, `make eco-views` and `make eco-top` (the
-ECO's stages), `make eco-equiv` (the ECO's netlist against the patched RTL),
-`make eco-guard-fault` (a changed start DEF must be refused), `make
-eco-checks` (the project's checks on release 1.2), `make eco-picture` (the
-ECO's cells on the slice, in `doc/images`),
-`make lef-pins` (the hand-off LEFs against the floorplan's pin sides),
-`make hold-table` (the top's hold buffers by interface), `make handoff`
-(release 1.2's routed databases, GDS, LEF, Liberty at SS, TT and FF,
-netlist, sign-off's SPEF, and a standalone SDC for each mode and corner of
-both levels, the cell census with the approved list it was judged against,
-and `MANIFEST.tsv` with every file's size, SHA-256, commit and run and the
-files changed against release 1.1, in `build/handoff`), `make
-eco-handoff-check` (the hand-off SDC against the project's constraints on
-the hand-off layouts), `make model-timing` (the top's timing models against its layout),
-`make pad-currents` (each supply pad's current in the top's sign-off run),
-`make pictures` (the routed pictures in `doc/images`, generated files kept in
-the repository).
+Other targets:
+
+* `make signoff`: release 2.0 from a clean checkout: release 1.1's layout,
+  which the top's drop-in check starts from, and both levels of the grade to
+  GDS in `build/1100`, then the whole sign-off of `rse_slice_1100` and
+  `rse_top_1100` and the project's own checks (`make grade-checks`, which
+  Project checks describes); 104 minutes from an empty build under `make
+  -j4`. `SIGNOFF_ARGS=--record` or `--release` is passed to the sign-off
+  command.
+* `make handoff`: release 2.0's routed databases, GDS, LEF, Liberty at SS,
+  TT and FF, netlist, sign-off's SPEF, a standalone SDC for each mode and
+  corner of both levels, the census with its approved list, and
+  `MANIFEST.tsv` with every file's size, SHA-256, commit and run and the
+  files changed against release 1.2, in `build/handoff`; `make
+  grade-handoff-check` checks its SDC against the project's constraints.
+* `make grade-TARGET` runs any target of the 1,050 MHz build in the grade's
+  folder with its constraints and settings (`grade-slice-final`,
+  `grade-top-final`, `grade-flat-timing` and so on); `make grade-pictures`
+  draws the grade's routed levels into `doc/images`.
+* `make release-top-guard` and `make release-top-guard-fault`: the rebuilt
+  release top against release 1.1's committed SHA-256, and a changed DEF
+  that must be refused.
+* Release 1.2: `make signoff-release-1.2` (release 1.1's layout rebuilt,
+  the ECO on its slice, the whole sign-off of `rse_slice_eco` and
+  `rse_top_eco` and the project's checks on release 1.2), `make
+  handoff-release-1.2`, `make eco-layout`, `make eco-final`, `make
+  eco-views`, `make eco-top`, `make eco-equiv`, `make eco-guard-fault`,
+  `make eco-checks`, `make eco-handoff-check`, `make eco-bench`, `make
+  eco-bench-old-slice`, `make eco-picture`; `make signoff-release-1.1`
+  signs off the layout that the ECO starts from.
+* `make bench` (all thirteen bench runs), `make model` (protocol models,
+  outside CI), `make lef-pins`, `make hold-table`, `make model-timing`,
+  `make pad-currents`, `make pictures` (release 1.2's routed pictures).
 
 The sign-off command is the project's sign-off, and only its SIGNOFF PASS
 signs a level off. Its verdict and the failing items of each whole run are
