@@ -1386,7 +1386,12 @@ it. At 0.909 ns the top's spine segments from the launch registers to the
 mid-spine registers missed by up to 10.2 ps: a segment's 390 um of wire
 runs through a chain of repeaters, and the 5% derates on a tree of about
 610 ps leave only 23 ps of common path to credit back. The grade's top may
-therefore take SLVT in every repair, the plan's first step.
+therefore take SLVT in every repair, the plan's first step. The repairs
+spent it wherever a swap was their cheapest fix, not only on the spine: the
+routed top holds 19.49% SLVT and its idle ratio rose from 3.04% to 6.11%,
+both within their bounds, and the slice holds 4.87% (release 2.0 build). No
+SLVT was spent by hand, and useful skew, placement bounds and the spine's
+repeaters were not needed once the plan's first step had closed the top.
 
 Hold
 ~~~~
