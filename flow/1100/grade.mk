@@ -42,10 +42,13 @@ endef
 release-top-guard: $(TOP_FINAL)/rse_top.gds
 	$(call release_top_guard,$(RELEASE_TOP_DEF))
 
-# one changed component must be refused
+# one changed component, the first filler turned over, must be refused
 release-top-guard-fault: $(TOP_FINAL)/rse_top.gds
 	@mkdir -p $(GRADE_BUILD)/guard_fault
-	sed '0,/^    - FILLER_/s/ N ;$$/ FN ;/' $(RELEASE_TOP_DEF) > $(GRADE_BUILD)/guard_fault/rse_top.def
+	awk '!done && /^    - FILLER_/ { $$(NF - 1) = ($$(NF - 1) == "N") ? "FS" : "N"; $$0 = "    " $$0; done = 1 } { print }' \
+	  $(RELEASE_TOP_DEF) > $(GRADE_BUILD)/guard_fault/rse_top.def
+	@if cmp -s $(RELEASE_TOP_DEF) $(GRADE_BUILD)/guard_fault/rse_top.def; then \
+	  echo "release-top-guard-fault: the changed DEF came out the same"; exit 1; fi
 	@if $(MAKE) --no-print-directory release-top-guard RELEASE_TOP_DEF=$(GRADE_BUILD)/guard_fault/rse_top.def \
 	  > $(GRADE_BUILD)/guard_fault/guard.log 2>&1; then \
 	  echo "release-top-guard-fault: a changed DEF was accepted"; exit 1; fi
