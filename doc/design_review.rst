@@ -380,9 +380,12 @@ limits. Rows G1 and G2 are its findings.
        folder of its own with its own settings files, so no variable of the
        1,050 MHz build changes. The grade's top ``[frozen]`` table keeps M9
        (straps and pads) besides ports, pins, pin order and outline.
-     - ``make release-top-guard-fault``, which refused a top DEF with one
-       filler flipped; the whole sign-off run of ``rse_top_1100`` with its
-       ``[frozen]`` check passed
+     - ``make release-top-guard-fault``, which refused a top DEF with its
+       first filler turned over (its first version turned only an N filler,
+       left the top's DEF unchanged and was accepted; it now fails on an
+       unchanged copy); ``make release-top-guard`` on the rebuilt release top
+       at the grade's commits; the whole sign-off run of ``rse_top_1100``
+       with its ``[frozen]`` check passed (top-1100-signoff-1)
 
 These points were checked and found to close: the intake and bus budgets at
 0.909 ns (529 ps and 479 ps inside the block, 499 ps and 449 ps after

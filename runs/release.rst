@@ -52,8 +52,9 @@ Verdicts
        record
      - 72 min
    * - slice-1100-release-1 (``--release``)
-     - @SLICE_RELEASE@
-     - @SLICE_RELEASE_TIME@
+     - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels,
+       faults
+     - 23 min
    * - top-1100-release-1 (``--release``)
      - @TOP_RELEASE@
      - @TOP_RELEASE_TIME@
