@@ -447,6 +447,43 @@ figure. Each run has a record beside this page.
      - 0
      - 0
      - 7,922
+   * - slice-1100-signoff-1
+     - slice
+     - whole sign-off run (PASS) of ``rse_slice_1100`` from a clean
+       checkout under ``make -j4``, release 2.0
+     - +36.7
+     - 0
+     - +1.1
+     - \-
+     - 0
+     - 9,175
+   * - top-1100-signoff-1
+     - top
+     - whole sign-off run (PASS) of ``rse_top_1100``, release 2.0
+     - +55.5
+     - 0
+     - +3.6
+     - \-
+     - 0
+     - 7,922
+   * - slice-1100-release-1
+     - slice
+     - release run (PASS) on the build of slice-1100-signoff-1
+     - +36.7
+     - 0
+     - +1.1
+     - \-
+     - 0
+     - 9,175
+   * - top-1100-release-1
+     - top
+     - release run (@TOP_REL_IDX@) on the build of top-1100-signoff-1
+     - +55.5
+     - 0
+     - +3.6
+     - \-
+     - 0
+     - 7,922
 
 Records
 -------

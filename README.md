@@ -133,8 +133,9 @@ and the post-route repair, the floorplan and scan check, the early sign-off
 run on each placed design, the flow-result check with the cell census, and
 the equivalence proofs of the grade's routed netlists with release 1.2's
 patched RTL. It ends with a line `ci: N passed, N failed`. In a fresh clone
-with an empty HOME at commit f466eb1 it gave 19 passed, 0 failed in 29
-minutes on 15 cores, beside the release build. Release 1.2's flows and its
+with an empty HOME it gave 19 passed, 0 failed in 29 minutes on 15 cores at
+commit f466eb1, beside the release build's sign-off runs, and again at
+1c0a8cc (29 minutes). Release 1.2's flows and its
 ECO stage no longer run in CI, since both grades do not fit in its time;
 they stay in `make signoff-release-1.2`.
 
