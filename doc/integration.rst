@@ -813,6 +813,9 @@ Chip integration takes again:
   out again from RTL;
 * the census of both levels.
 
+Both LEF abstracts of release 2.0 are byte for byte release 1.2's, as are
+the approved cell list and its table (hand-off manifest).
+
 The arrivals from which the budgets count, on sign-off's parasitics (release
 2.0 build of commit 51712a4, ``make handoff`` with the parasitics of
 slice-1100-signoff-1 and top-1100-signoff-1):

@@ -477,7 +477,7 @@ figure. Each run has a record beside this page.
      - 9,175
    * - top-1100-release-1
      - top
-     - release run (@TOP_REL_IDX@) on the build of top-1100-signoff-1
+     - release run (PASS) on the build of top-1100-signoff-1
      - +55.5
      - 0
      - +3.6

@@ -14,7 +14,10 @@ SHA-256, ``release-top-guard``), both levels of the grade were laid out from
 release 1.2's RTL in ``build/1100``, both grade configurations were signed
 off, and the project's checks ran on the grade's layout. The records were
 committed at c78d929, and ``signoff run --release`` ran at each level from a
-clone of that commit on the same build.
+clone of that commit on the same build. The hand-off and its check ran at
+1c0a8cc, which changes no input of the layout. Both release runs passed
+their lock, ``[frozen]`` and record checks (35 of 35 figures at each level
+within 2% of the recorded run's).
 
 Changes against 1.2
 ~~~~~~~~~~~~~~~~~~~
@@ -56,8 +59,8 @@ Verdicts
        faults
      - 23 min
    * - top-1100-release-1 (``--release``)
-     - @TOP_RELEASE@
-     - @TOP_RELEASE_TIME@
+     - SIGNOFF PASS, 31 passed; not applicable: antenna, rebuilt, faults
+     - 73 min
 
 .. code-block:: text
 
@@ -194,7 +197,33 @@ every check passed:
      - slice 242.1 ps mean at SS, 74.9 ps spread over all sinks; top
        607.8 ps mean at SS, 20.0 ps spread
 
-@HANDOFF@
+Hand-off
+~~~~~~~~
+
+``make handoff`` on the release build (commit 1c0a8cc, with the parasitics
+of slice-1100-signoff-1 and top-1100-signoff-1) wrote 38 files and the
+manifest, 2,124,976,559 bytes. Against release 1.2's manifest 34 files
+changed and 4 are the same: both LEF abstracts, which are byte for byte
+release 1.2's, and the approved cell list with its cell table. Both
+censuses pass. ``make grade-handoff-check`` found every endpoint of both
+levels in both modes at SS, TT and FF within 0.01 ps of the project's
+constraints, and refused the top's copy with its core arrival 10 ps later
+(-10.0 ps setup). The arrivals are in Integration notes, section The
+1,100 MHz grade. ``make grade-pictures`` on that build drew
+``doc/images/rse_top_1100_routed.png`` and ``rse_slice_1100_routed.png``.
+
+The guard of G2 was shown in the working build at a442107: ``make
+release-top-guard`` passed on the release top rebuilt at the grade's
+commits, and ``make release-top-guard-fault`` refused the DEF with its first
+filler turned over (SHA-256 b96b514a... against 5ab1d3eb...). Its first
+version turned only an N filler, and since the top's first filler is FS it
+left the DEF unchanged and the copy was accepted; the target now fails on a
+copy that comes out unchanged.
+
+Not run in this release: ``make signoff-release-1.2`` whole (release 1.2's
+configurations ran their lock, design and bench checks in CI, and its
+layout was rebuilt at the grade's commits with release 1.1's DEF digests);
+flat timing with the top at global route.
 
 Release 1.2
 -----------

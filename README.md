@@ -59,7 +59,7 @@ and the floorplan give, which release 2.0 keeps as given:
 
 | Release | Layout built at | Sign-off runs | Changes |
 |---|---|---|---|
-| 2.0 | 51712a4, records at c78d929, hand-off at @HANDOFF_COMMIT@ | slice-1100-signoff-1, top-1100-signoff-1, slice-1100-release-1, top-1100-release-1: @REL20_VERDICT@ | release 1.2's design at 1.10 GHz (0.909 ns), both levels laid out again from RTL in the same outline and pins; the top's repairs may take SLVT; the slice's routed hold repair; the project's timing checks without the layout tool's joint-input term |
+| 2.0 | 51712a4, records at c78d929, release runs, hand-off and its check at 1c0a8cc | slice-1100-signoff-1, top-1100-signoff-1, slice-1100-release-1, top-1100-release-1: SIGNOFF PASS | release 1.2's design at 1.10 GHz (0.909 ns), both levels laid out again from RTL in the same outline and pins; the top's repairs may take SLVT; the slice's routed hold repair; the project's timing checks without the layout tool's joint-input term |
 | 1.2 | a5800b9, records at dd4cab8, project checks at d64383d, hand-off at 469223c | slice-eco-signoff-1, top-eco-signoff-1, slice-eco-release-1, top-eco-release-1: SIGNOFF PASS | a write to `ERRORS` subtracts its fields from the counts, as an ECO of 343 cells on release 1.1's routed slice (none moved or removed); the top's layout unchanged, with the ECO slice's views and GDS; the hand-off SPEF is sign-off's extraction; the testbench race fixed |
 | 1.1 | 4e83d8e, project checks, hand-off and release runs at 446a0d9 | slice-signoff-5, top-signoff-5, slice-release-2, top-release-2: SIGNOFF PASS | hand-off SDC per mode and corner that stands alone; the top's timing models with the scan arcs; pad currents and ungated trees measured again; the top's shared constraints in one file; `make -j` keeps the flow's steps in order. Layout unchanged, byte for byte |
 | 1.0 | 0596fe3, records at a3dfd1f | slice-signoff-4, top-signoff-4, slice-release-1, top-release-1: SIGNOFF PASS | first release |
@@ -93,7 +93,7 @@ whole run of the sign-off command.
 | Clock tree | | slice 241.6 ps mean insertion at SS, 40.4 ps skew; top 622.6 ps mean (SS) to its registers, balanced to the slices' flops, 22.1 ps skew | slice-1100-signoff-1, top-1100-signoff-1 |
 | Drop-in | release 1.2's ports, pins, pin order, outline and M9 | no change at the top; slice ports, pins, pin order and outline unchanged | `[frozen]` in both runs |
 | Hand-off pins | on the floorplan's edges and layers | slice 3,469 and top 18,473 signal pins on target | LEF pin script |
-| Hand-off SDC | the project's slack to 0.1 ps | @HCHECK@ | hand-off constraints check |
+| Hand-off SDC | the project's slack to 0.1 ps | every endpoint of both levels, both modes, SS, TT and FF, within 0.01 ps, on sign-off's parasitics; the top's copy with its core arrival 10 ps later was refused | hand-off constraints check |
 | Timing models | the layout's slack at the ports to 2 ps | top within 1.1 ps per port group and 1.4 ps per port, scan arcs included | model check |
 
 Release 1.2's figures at 1.05 GHz are in `runs/release.rst`, section
