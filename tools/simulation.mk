@@ -1,7 +1,7 @@
 POPPY ?= poppy
 SIMULATION_DIR ?= build/tb/poppy
 POPPY_DIR ?= $(SIMULATION_DIR)
-POPPY_PERIOD_NS ?= 0.952
+SIMULATION_PERIOD_NS ?= 0.952
 POPPY_RUNS := workload idle random fill burst errors stale registers reserve reset_core reset_reg reset_both
 SIMULATION_RTL ?= $(wildcard rtl/common/*.v) $(wildcard rtl/slice/*.v) $(wildcard rtl/top/*.v) $(wildcard sim/*.v)
 POPPY_RTL := $(SIMULATION_RTL)
@@ -18,7 +18,7 @@ bench-poppy: $(POPPY_DIR)/rtl.f
 	for run in $(POPPY_RUNS); do \
 	  start=$$(date +%s.%N); \
 	  $(POPPY) sim -f $(POPPY_DIR)/rtl.f tb/rse_model_pkg.sv tb/rse_tb.sv --top rse_tb $(POPPY_FLAGS) \
-	    +test=$$run +period_ns=$(POPPY_PERIOD_NS) > $(POPPY_DIR)/$$run.log 2>&1; \
+	    +test=$$run +period_ns=$(SIMULATION_PERIOD_NS) > $(POPPY_DIR)/$$run.log 2>&1; \
 	  status=$$?; \
 	  end=$$(date +%s.%N); \
 	  last=$$(grep -v '^poppy: warning' $(POPPY_DIR)/$$run.log | tail -n 1); \
