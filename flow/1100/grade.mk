@@ -20,7 +20,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) CONSTRAINTS=const
   RTL_COMMON='$(ECO_RTL_COMMON)' RTL_SLICE='$(ECO_RTL_SLICE)' RTL_TOP='$(GRADE_RTL_TOP)' \
   BENCH_RTL='$(GRADE_RTL_ALL)' BENCH_SOURCES='$(ECO_SRC)/tb/rse_model_pkg.sv $(ECO_SRC)/tb/rse_tb.sv' \
   SIMULATION_RTL='$(GRADE_RTL_ALL)' SIMULATION_DIR=$(GRADE_BUILD)/simulation BENCH_DIR=$(GRADE_BUILD)/tb \
-  BENCH_PERIOD_NS=0.909 POPPY_PERIOD_NS=0.909
+  BENCH_PERIOD_NS=0.909 SIMULATION_PERIOD_NS=0.909
 
 .PHONY: release-top-guard release-top-guard-fault signoff-slice-1100 signoff-top-1100
 
