@@ -24,6 +24,11 @@ step() {
     fi
 }
 
+# free space first: CI's build folder reached 7.4 GB at its largest (CI at
+# 18c89e5), and a full disk would otherwise end a flow or a sign-off run
+# midway
+step disk scripts/disk_free.sh build ${CI_DISK_GB:-15}
+
 # specification's limits and the cell list
 step lock signoff lock
 step cells make check-cells
