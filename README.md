@@ -132,10 +132,14 @@ synthesis, each level's layout flow of the grade through detailed routing
 and the post-route repair, the floorplan and scan check, the early sign-off
 run on each placed design, the flow-result check with the cell census, and
 the equivalence proofs of the grade's routed netlists with release 1.2's
-patched RTL. It ends with a line `ci: N passed, N failed`. In a fresh clone
-with an empty HOME it gave 19 passed, 0 failed in 29 minutes on 15 cores at
-commit f466eb1, beside the release build's sign-off runs, and again at
-1c0a8cc (29 minutes). Release 1.2's flows and its
+patched RTL. It ends with a line `ci: N passed, N failed`. It first checks
+that `build/` has 15 GB free (`scripts/disk_free.sh`), since its build
+folder reached 7.4 GB and a CI run on a full disk had ended midway. In a
+fresh clone with an empty HOME it gave 19 passed, 0 failed in 29 minutes on
+15 cores at commit f466eb1, beside the release build's sign-off runs, and
+again at 1c0a8cc and 18c89e5 (28 to 29 minutes); with the free-space step,
+20 passed, 0 failed in 30 minutes at c2c498e, beside the sign-off of release
+1.2. Release 1.2's flows and its
 ECO stage no longer run in CI, since both grades do not fit in its time;
 they stay in `make signoff-release-1.2`.
 
