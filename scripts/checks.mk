@@ -536,3 +536,37 @@ model-timing-fault: $(if $(filter $(TOP_LEVEL_VIEWS),$(abspath $(MODEL_TIMING_VI
 	@grep -q '^model_timing: ss_shift scan_out setup .*(scan_out\[4\]).* FAIL$$' $(MODEL_TIMING_BUILD)/fault.log || \
 	  { echo "model-timing-fault: failed for another reason"; exit 1; }
 	@echo "model-timing-fault: refused as expected"
+
+# probe, not a check: how much of the top's SLVT its routed timing needs
+# (scripts/vt_probe.tcl); run on the grade with make grade-vt-probe. It judges
+# nothing and fails only when a step does not run or reports no figure
+VT_PROBE_BUILD := $(BUILD)/vt_probe
+VT_PROBE_MARGINS ?= 20 40
+VT_PROBE = VT_PROBE_DB=$(TOP_RESULTS)/6_final.odb VT_PROBE_SPEF=$(TOP_RESULTS)/6_final.spef \
+  VT_PROBE_SDC=$(CONSTRAINTS)/rse_top.func.sdc VT_PROBE_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+  VT_PROBE_FINAL_RC=flow/top/final_rc.tcl $(LAYOUT_TOOL) -no_init -exit -threads 2 scripts/vt_probe.tcl
+
+.PHONY: vt-probe
+vt-probe:
+	@mkdir -p $(VT_PROBE_BUILD)
+	@VT_PROBE_STEP=hold VT_PROBE_MASTERS= VT_PROBE_OUT=$(VT_PROBE_BUILD)/ff_routed \
+	  VT_PROBE_LIBS="$(call checks_libs,FF) $(TOP_VIEWS)/rse_slice_fast.lib" $(VT_PROBE) > $(VT_PROBE_BUILD)/ff_routed.log 2>&1 \
+	  || { tail -20 $(VT_PROBE_BUILD)/ff_routed.log; echo "vt_probe: FAIL the routed top at FF did not run"; exit 1; }
+	@grep '^vt_probe: FF' $(VT_PROBE_BUILD)/ff_routed.log | sed 's/^vt_probe: /vt_probe: as routed: /' \
+	  || { echo "vt_probe: FAIL the routed top at FF gave no figure"; exit 1; }
+	@for margin in $(VT_PROBE_MARGINS); do \
+	  VT_PROBE_STEP=swap VT_PROBE_MARGIN=$$margin VT_PROBE_OUT=$(VT_PROBE_BUILD)/ss_$$margin \
+	    VT_PROBE_LIBS="$(call checks_libs,SS) $(TOP_VIEWS)/rse_slice_slow.lib" $(VT_PROBE) > $(VT_PROBE_BUILD)/ss_$$margin.log 2>&1 \
+	    || { tail -20 $(VT_PROBE_BUILD)/ss_$$margin.log; echo "vt_probe: FAIL margin $$margin at SS did not run"; exit 1; }; \
+	  grep '^vt_probe: ' $(VT_PROBE_BUILD)/ss_$$margin.log | grep -q 'turned to LVT' \
+	    || { echo "vt_probe: FAIL margin $$margin at SS gave no figure"; exit 1; }; \
+	  grep '^vt_probe: ' $(VT_PROBE_BUILD)/ss_$$margin.log; \
+	  grep -E '^Group' $(VT_PROBE_BUILD)/ss_$$margin.power_before.rpt | sed 's/^/vt_probe: power (W) at SS  /'; \
+	  grep -E '^Total' $(VT_PROBE_BUILD)/ss_$$margin.power_before.rpt | sed 's/^/vt_probe: as routed       /'; \
+	  grep -E '^Total' $(VT_PROBE_BUILD)/ss_$$margin.power_after.rpt | sed "s/^/vt_probe: margin $$margin ps   /"; \
+	  VT_PROBE_STEP=hold VT_PROBE_MASTERS=$(VT_PROBE_BUILD)/ss_$$margin.masters VT_PROBE_OUT=$(VT_PROBE_BUILD)/ff_$$margin \
+	    VT_PROBE_LIBS="$(call checks_libs,FF) $(TOP_VIEWS)/rse_slice_fast.lib" $(VT_PROBE) > $(VT_PROBE_BUILD)/ff_$$margin.log 2>&1 \
+	    || { tail -20 $(VT_PROBE_BUILD)/ff_$$margin.log; echo "vt_probe: FAIL margin $$margin at FF did not run"; exit 1; }; \
+	  grep '^vt_probe: FF' $(VT_PROBE_BUILD)/ff_$$margin.log \
+	    || { echo "vt_probe: FAIL margin $$margin at FF gave no figure"; exit 1; }; \
+	done
