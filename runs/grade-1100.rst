@@ -217,3 +217,69 @@ Not measured on these working runs: the idle ratio, and the SLVT and
 hold-buffer shares of grade-1 and grade-2; the release build's figures are
 in the release record. The SLVT share rose from 2.19% to 4.87% without any
 SLVT budget being spent by hand, from the repair's own threshold swaps.
+
+grade-7: how much of the top's SLVT the routed top needs (probe)
+-----------------------------------------------------------------
+
+A probe on the release build's routed top, not a layout run: ``make
+grade-vt-probe`` (``scripts/vt_probe.tcl``) at commit b9397a7, on the top
+of release 2.0 (build of 51712a4, its own flow extraction), read without
+writing the database back. It turns each SLVT cell of the top back to its
+LVT twin, from the most setup slack down, and keeps the LVT cell only while
+the cell's own output and the whole top keep the given margin at SS; the
+twins share footprint and pins, so no wire changes. Hold is then timed at FF
+in a session of its own with the FF libraries and the slice's FF view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top (flow extraction)
+     - as routed
+     - margin 40 ps
+     - margin 20 ps
+   * - SLVT cells (share of 57,448 logic cells)
+     - 11,199 (19.49%)
+     - 7 (0.01%)
+     - 0
+   * - setup at SS
+     - +56.9 ps
+     - +40.1 ps
+     - +27.0 ps
+   * - hold at SS / FF
+     - +15.8 / +5.3 ps
+     - +16.4 / +5.6 ps
+     - +16.4 / +5.6 ps
+   * - slew and load violations
+     - 0
+     - 0
+     - 0
+   * - leakage of the top's cells at SS
+     - 1.54 mW
+     - 0.48 mW
+     - 0.48 mW
+   * - top's cell power at SS (the layout tool's default activity)
+     - 109 mW
+     - 102 mW
+     - 102 mW
+
+After the probe the worst setup path runs from the input port
+``dp_profile[1]`` into the top's own ``u_gather.head_select[7]`` (+27.0 ps
+with no SLVT left). The seven cells kept SLVT at a margin of 40 ps are
+repair buffers and remapped gates (``rebuffer32581``, ``load_slew33763``,
+``load_slew33765``, ``remap40745``, ``remap40748``, ``remap40751``,
+``rebuffer41427``); ``remap40748`` and ``rebuffer41427`` lie on that path,
+and the others were not traced. The
+spine segments that grade-4 missed by 10.2 ps keep more than 27 ps with
+every cell LVT: once allowed SLVT, the repairs also sized and buffered those
+segments differently, and that change, not the SLVT, closed them.
+
+So the top's 19.49% SLVT (idle ratio 6.11% against release 1.2's 3.04%)
+buys 17 ps of setup margin above +40 ps, for about 1.1 mW of leakage and
+7 mW of cell power at SS. Release 2.0 keeps its layout as signed off: the
+share is within the 35% cap and the idle ratio within 15%, and the change
+would need the top signed off and released again. A threshold-recovery
+stage on the routed top, after the post-route repair and keeping 40 ps,
+is the proposed next step; the figures above are the flow's, and sign-off
+read the routed top 1.4 ps below the flow (+55.5 against +56.9 ps).
+Not run: the probe on the slice (4.87% SLVT), the idle-power check and
+sign-off on a probed top.

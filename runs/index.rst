@@ -447,6 +447,15 @@ figure. Each run has a record beside this page.
      - 0
      - 0
      - 7,922
+   * - grade-7 (probe)
+     - top, 0.909 ns
+     - routed, SLVT turned to LVT by slack
+     - +40.1 with 7 SLVT cells, +27.0 with none (as routed +56.9, 11,199)
+     - \-
+     - +5.6
+     - \-
+     - \-
+     - \-
    * - slice-1100-signoff-1
      - slice
      - whole sign-off run (PASS) of ``rse_slice_1100`` from a clean
