@@ -493,6 +493,27 @@ figure. Each run has a record beside this page.
      - \-
      - 0
      - 7,922
+   * - slice-eco-signoff-2
+     - slice
+     - whole sign-off run (PASS) of ``rse_slice_eco`` by ``make -j4
+       signoff-release-1.2`` from 18c89e5 on the working build, release
+       1.2 again
+     - +31.3
+     - 0
+     - +2.7
+     - \-
+     - 0
+     - 9,189
+   * - top-eco-signoff-2
+     - top
+     - whole sign-off run (PASS) of ``rse_top_eco`` in the same make call,
+       release 1.2 again
+     - +50.4
+     - 0
+     - +5.1
+     - \-
+     - 0
+     - 7,695
 
 Records
 -------

@@ -220,10 +220,49 @@ version turned only an N filler, and since the top's first filler is FS it
 left the DEF unchanged and the copy was accepted; the target now fails on a
 copy that comes out unchanged.
 
-Not run in this release: ``make signoff-release-1.2`` whole (release 1.2's
-configurations ran their lock, design and bench checks in CI, and its
-layout was rebuilt at the grade's commits with release 1.1's DEF digests);
-flat timing with the top at global route.
+Release 1.2 signed off again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j4 signoff-release-1.2`` ran whole on the working build that had
+laid out the grade, started at commit 18c89e5, in 97 minutes, its largest
+process at most 23.8 GB resident. The commits that landed during the run
+(to c624e3e) change CI, records and the SLVT probe's target in
+``scripts/checks.mk``, and no input of release 1.2's layout or checks. It
+rebuilt the stages whose inputs were older
+than their sources (the ECO's cone and slice synthesis, the top's start and
+the slice's last stages), and ``release-top-guard`` found the rebuilt top's
+DEF equal to release 1.1's digest. Both ECO configurations passed, and every
+figure of both runs equals that of release 1.2's release runs
+(slice-eco-release-1, top-eco-release-1), the simulator's run time aside;
+the record check passed 35 of 35 at each level.
+
+.. code-block:: text
+
+   slice-eco-signoff-2
+   PASS  slack        36 of 36 items passed, 164 s
+   PASS  frozen       6 of 6 items passed, 192 s
+   PASS  record       35 of 35 items passed, 0 s
+   SIGNOFF PASS rse_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   top-eco-signoff-2
+   PASS  frozen       8 of 8 items passed, 259 s
+   PASS  slack        36 of 36 items passed, 552 s
+   PASS  drc          3 of 3 items passed, 4215 s
+   PASS  record       35 of 35 items passed, 0 s
+   SIGNOFF PASS rse_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The project's checks in the same call passed as in release 1.2: flow check
+and census (top SLVT 0.00%, hold buffers 4.10%, gated 99.43%; slice SLVT
+2.21%, hold 5.10%, gated 99.58%), scan shift through every chain, idle
+power (slice worst 7.93%, top 3.04%), flat timing (+22.1 ps setup, +14.0 ps
+hold at SS, +3.2 ps at FF), LEF pins, pad currents and the timing models
+(every port group within 2 ps).
+
+Not run in this release: flat timing with the top at global route. The
+SLVT that the top's repairs took was probed afterwards on the routed top
+(record Layout of the 1,100 MHz grade, grade-7): 7 of its 11,199 SLVT
+cells hold +40.1 ps of setup on the flow's extraction; release 2.0 keeps
+its signed-off layout.
 
 Release 1.2
 -----------

@@ -33,9 +33,18 @@ Release 1.2 at 1.05 GHz stays buildable from the same checkout: `make
 signoff-release-1.2` rebuilds release 1.1's layout, guarded by the SHA-256
 of its slice and top DEFs in `eco/`, runs release 1.2's ECO on the slice and
 signs off `rse_slice_eco` and `rse_top_eco` with the project's checks, and
-`make handoff-release-1.2` writes its hand-off. Those flows and the ECO stage
-left CI with this release; their configurations still run their lock,
-design and bench checks there.
+`make handoff-release-1.2` writes its hand-off. Run whole after release
+2.0's build (slice-eco-signoff-2, top-eco-signoff-2), it gave SIGNOFF PASS
+at both levels with every sign-off figure equal to release 1.2's release
+runs. Those flows and the ECO stage left CI with this release; their
+configurations still run their lock, design and bench checks there.
+
+The top of release 2.0 holds more SLVT than its timing needs: a probe on
+its routed database (record grade-7, `make grade-vt-probe`) turned all but
+7 of its 11,199 SLVT cells back to LVT with +40.1 ps of setup left on the
+flow's extraction (+56.9 as signed off) and the top's cell leakage at SS
+from 1.54 to 0.48 mW. The signed-off layout is kept; a threshold-recovery
+stage is the proposed next step.
 
 ![The routed top of release 2.0: eight slices in two rows, the spine's M6 and M7 signal wiring between them, the west strip](doc/images/rse_top_1100_routed.png)
 
@@ -80,7 +89,7 @@ whole run of the sign-off command.
 | Slice rate | 100% | 100% | bench `workload` |
 | Rejoin latency | at most 6 cycles | 5 | bench `workload` |
 | Removed cells | 0 per level | 0 at both levels, routed, clock tree and hold repair included | census |
-| SLVT share | at most 35% | slice 4.87%, top 19.49% | census |
+| SLVT share | at most 35% | slice 4.87%, top 19.49% (7 cells needed for +40 ps, probe grade-7) | census |
 | Hold buffering | at most 7% of cell area | slice 4.95%, top 3.68% | census |
 | Gated flops | at least 95% | slice 99.58%, top 99.43% | census |
 | Idle power | at most 15% of sustained, SS, both at 1.10 GHz | slice 8.76% (worst of `u_slice0` to `u_slice7`), top 6.11% | idle-power script |
