@@ -148,7 +148,7 @@ fresh clone with an empty HOME it gave 19 passed, 0 failed in 29 minutes on
 15 cores at commit f466eb1, beside the release build's sign-off runs, and
 again at 1c0a8cc and 18c89e5 (28 to 29 minutes); with the free-space step,
 20 passed, 0 failed in 30 minutes at c2c498e, beside the sign-off of release
-1.2. Release 1.2's flows and its
+1.2, and in 29 minutes at 260d82a. Release 1.2's flows and its
 ECO stage no longer run in CI, since both grades do not fit in its time;
 they stay in `make signoff-release-1.2`.
 
