@@ -10,6 +10,14 @@ proc worst_through { pins delay } {
   return $worst
 }
 
+# FLAT_ENDPOINTS (setup, hold or both) also lists the slack of every endpoint
+# in the views and flat sessions
+set endpoint_checks {}
+if { [info exists ::env(FLAT_ENDPOINTS)] } {
+  set endpoint_checks $::env(FLAT_ENDPOINTS)
+  source [file dirname [info script]]/endpoint_list.tcl
+}
+
 # top netlist and, until the top is routed, parasitics estimated from its
 # placement; the slices are black boxes in this session
 if { $::env(FLAT_STEP) eq "prepare" } {
@@ -71,6 +79,9 @@ if { $::env(FLAT_STEP) eq "views" } {
     puts $channel "$clock [mean_clock_arrival $clock]"
   }
   close $channel
+  foreach check $endpoint_checks {
+    write_endpoint_slacks $output/${corner}_${mode}.views.$check $check
+  }
   exit
 }
 
@@ -170,3 +181,7 @@ foreach {name value} [list setup_wns $setup_wns setup_tns $setup_tns hold_wns $h
   puts $summary "$name [format %.1f $value]"
 }
 close $summary
+
+foreach check $endpoint_checks {
+  write_endpoint_slacks $output/${corner}_${mode}.$check $check
+}
