@@ -143,6 +143,11 @@ FLAT_SLICE_FINAL := $(abspath $(SLICE_RESULTS))/6_final
 FLAT_VIEWS := $(abspath $(SLICE_VIEWS))
 FLAT_FUNC_SDC ?= $(CONSTRAINTS)/rse_top.func.sdc
 FLAT_SHIFT_SDC ?= $(CONSTRAINTS)/rse_top.shift.sdc
+# floors in ps that slack must keep beside its sign; a stage that trades
+# slack for leakage sets them
+FLAT_SETUP_FLOOR ?= 0
+FLAT_HOLD_FLOOR_SS ?= 0
+FLAT_HOLD_FLOOR_FF ?= 0
 FLAT_TIMING = FLAT_TIMER_SETTINGS=$(TIMER_SETTINGS) $(LAYOUT_TOOL) -no_init -exit scripts/flat_timing.tcl
 
 # newest layout stage of the top that is not older than the stage before it
@@ -195,6 +200,10 @@ define flat_run
 	    echo "flat_timing: $$corner $$mode $$line"; \
 	    if echo "$$line" | awk '{ for (i = 2; i <= NF; i += 2) if ($$i + 0 < 0) bad = 1 } END { exit !bad }'; then \
 	      echo "flat_timing: FAIL negative slack at $$corner $$mode (paths in $(1)/$${corner}_$$mode.rpt)"; status=1; fi; \
+	    case $$corner in ss) hold_floor=$(FLAT_HOLD_FLOOR_SS);; ff) hold_floor=$(FLAT_HOLD_FLOOR_FF);; esac; \
+	    if ! echo "$$line" | awk -v setup=$(FLAT_SETUP_FLOOR) -v hold=$$hold_floor \
+	        '$$1 == "setup_wns" && $$3 == "setup_tns" && $$5 == "hold_wns" { exit !($$2 + 0 >= setup && $$6 + 0 >= hold) } { exit 1 }'; then \
+	      echo "flat_timing: FAIL $$corner $$mode below the floors of $(FLAT_SETUP_FLOOR) ps setup and $$hold_floor ps hold"; status=1; fi; \
 	  done; \
 	done; \
 	clock_note=$$([ $$clock_tree = 1 ] && echo propagated || echo "ideal, the top having no tree yet"); \
