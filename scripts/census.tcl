@@ -372,8 +372,12 @@ foreach start $clock_starts {
     }
 }
 set clock_area 0.0
+set clock_slvt 0
 foreach instance [array names clock_cells] {
     set clock_area [expr {$clock_area + $clock_cells($instance)}]
+    if {[lindex $library($masters($instance)) 0] eq "SLVT"} {
+        incr clock_slvt
+    }
 }
 
 # bars
@@ -416,6 +420,8 @@ lappend lines [format "%-34s %8d" "flip-flops" [llength $flops]]
 lappend lines [format "%-34s %8d" "  behind a clock gate" $gated]
 lappend lines [format "%-34s %8d  area %.2f um2" "hold repair buffers ($hold_prefix*)" $hold_count $hold_area]
 lappend lines [format "%-34s %8d  area %.2f um2" "clock tree buffers and inverters" [array size clock_cells] $clock_area]
+lappend lines [format "%-34s %8d" "  SLVT among them" $clock_slvt]
+lappend lines [format "%-34s %8d" "SLVT outside the clock tree" [expr {$vt_count(SLVT) - $clock_slvt}]]
 foreach {kind label} {filler_one_site "one-site fillers (apart)" physical "taps, decaps, other fillers" macro "macros" block "hardened blocks"} {
     lappend lines [format "%-34s %8d" $label [expr {[info exists per_kind($kind)] ? $per_kind($kind) : 0}]]
 }
