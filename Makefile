@@ -24,18 +24,22 @@ include tb/bench.mk
 include scripts/cells.mk
 include scripts/flow_check.mk
 include scripts/checks.mk
+include scripts/endpoints.mk
 include model/model.mk
 include eco/eco.mk
 include tools/eco.mk
 include flow/1100/grade.mk
+include flow/1100/recover.mk
 
-.PHONY: help ci signoff signoff-slice signoff-top signoff-release-1.1 signoff-release-1.2 handoff handoff-release-1.2 pictures
+.PHONY: help ci signoff signoff-slice signoff-top signoff-release-1.1 signoff-release-1.2 signoff-release-2.0 handoff \
+  handoff-release-1.2 handoff-release-2.0 pictures
 
 help:
 	@echo "make bench        testbench, every run, in the open-source simulator"
 	@echo "make ci           what CI runs on every landing"
-	@echo "make signoff      release 2.0: both levels at 1,100 MHz from a clean checkout to GDS, then sign-off and the project's checks"
-	@echo "make handoff      GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of release 2.0 in build/handoff"
+	@echo "make signoff      release 2.1: release 2.0's layouts, their leakage recovery, sign-off and the project's checks"
+	@echo "make handoff      GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of release 2.1 in build/handoff"
+	@echo "make signoff-release-2.0, make handoff-release-2.0   the same for release 2.0 (1,100 MHz, before recovery)"
 	@echo "make signoff-release-1.2, make handoff-release-1.2   the same for release 1.2 at 1,050 MHz"
 	@echo "make model        protocol models (outside CI)"
 
@@ -44,7 +48,9 @@ ci:
 
 # whole sign-off, one level at a time, the slice first because the top reads its run;
 # SIGNOFF_ARGS adds options, such as --release or --record. make signoff signs
-# off release 2.0, the 1,100 MHz grade (flow/1100/grade.mk); make
+# off release 2.1, the leakage recovery of release 2.0 (flow/1100/recover.mk);
+# make signoff-release-2.0 signs off release 2.0, the 1,100 MHz grade
+# (flow/1100/grade.mk); make
 # signoff-release-1.2 signs off release 1.2 (eco/eco.mk: signoff-slice-eco,
 # signoff-top-eco), and release 1.1's configurations sign off the layout that
 # its ECO starts from
@@ -62,7 +68,11 @@ signoff-top: signoff-slice top-final
 SIGNOFF_CHECKS := flow-check scan-sim idle-power flat-timing clock-report xcheck lef-pins pad-currents \
   model-timing
 
-signoff: signoff-top-1100
+signoff: signoff-top-1100-recovered recover-flat-top-ready
+	$(MAKE) --no-print-directory grade-recover-checks
+	$(MAKE) --no-print-directory grade-recover-leakage
+
+signoff-release-2.0: signoff-top-1100
 	$(MAKE) --no-print-directory grade-checks
 
 signoff-release-1.2: signoff-top-eco release-top-guard
@@ -71,7 +81,7 @@ signoff-release-1.2: signoff-top-eco release-top-guard
 signoff-release-1.1: signoff-top
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
 
-# hand-off views of release 2.0 (flow/1100/grade.mk), and of release 1.2, the ECO slice in the top's release layout,
+# hand-off views of release 2.1 (flow/1100/recover.mk), of release 2.0 (flow/1100/grade.mk), and of release 1.2, the ECO slice in the top's release layout,
 # the census of each routed netlist with the approved list it was judged
 # against, and a manifest with its differences against release 1.1's;
 # HANDOFF_RUN names the run in the manifest. A census that misses a bar is
@@ -81,7 +91,9 @@ HANDOFF_RUN ?= build of $(shell git rev-parse --short HEAD)
 HANDOFF_SLICE_SIGNOFF = $(BUILD)/signoff/rse_slice_eco
 HANDOFF_TOP_SIGNOFF = $(BUILD)/signoff/rse_top_eco
 
-handoff: grade-handoff
+handoff: handoff-release-2.1
+
+handoff-release-2.0: grade-handoff
 
 handoff-release-1.2: eco-views eco-top $(CELLS_APPROVED)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rse_slice $(HANDOFF)/rse_top $(HANDOFF)/cells
