@@ -47,9 +47,12 @@ step eco-src make eco-src
     step function-top signoff run signoff/rse_top.toml --only lock,design,bench --out build/signoff/ci-top-function -j 4
     step function-slice-eco signoff run signoff/rse_slice_eco.toml --only lock,design,bench --out build/signoff/ci-slice-eco-function -j 4
     step function-top-eco signoff run signoff/rse_top_eco.toml --only lock,design,bench --out build/signoff/ci-top-eco-function -j 4
+    step function-slice-recovered signoff run signoff/rse_slice_1100_recovered.toml --only lock,design,bench --out build/signoff/ci-slice-recovered-function -j 4
+    step function-top-recovered signoff run signoff/rse_top_1100_recovered.toml --only lock,design,bench --out build/signoff/ci-top-recovered-function -j 4
 ) &
 function_jobs=$!
-steps+=(function-slice-1100 function-top-1100 function-slice function-top function-slice-eco function-top-eco)
+steps+=(function-slice-1100 function-top-1100 function-slice function-top function-slice-eco function-top-eco
+    function-slice-recovered function-top-recovered)
 
 # the 1,100 MHz grade's flow at full size, as far as each level goes; the
 # slice's early check runs beside the top's flow. Release 1.2's flows and
@@ -61,15 +64,29 @@ step floorplan-slice make grade-slice-check
 step early-slice signoff run signoff/rse_slice_1100.toml --early ${CI_SLICE_EARLY:-build/1100/slice/rse_slice_placed.def} --out build/signoff/ci-slice-1100-early -j 4 &
 early_job=$!
 steps+=(early-slice)
+# leakage recovery of the slice and its views beside the top's flow; only
+# the slice's finished GDS is taken as given there, so that the two makes
+# share no stage
+step recover-slice make recover-slice-alone &
+recover_job=$!
+steps+=(recover-slice)
 step flow-top make ${CI_TOP_FLOW:-grade-top-place grade-top-final}
 step floorplan-top make grade-top-check
 wait $early_job
+wait $recover_job
 step early-top signoff run signoff/rse_top_1100.toml --early ${CI_TOP_EARLY:-build/1100/top/rse_top_placed.def} --out build/signoff/ci-top-1100-early -j 4
 step flow-results make grade-flow-check
 
-# the last netlist of each level's flow against release 1.2's patched RTL
+# the top's recovery on its routed database with the recovered slice's
+# views; the flat-timing gate between the stages is left to the release
+step recover-top make grade-recover-top RECOVER_FLAT_GATE=no
+
+# the last netlist of each level's flow, and each recovered one, against
+# release 1.2's patched RTL
 step equiv-slice make grade-equiv-slice
 step equiv-top make grade-equiv-top
+step equiv-recovered-slice make grade-recover-equiv-slice
+step equiv-recovered-top make grade-recover-equiv-top RECOVER_FLAT_GATE=no
 
 wait $function_jobs
 
