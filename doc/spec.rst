@@ -1444,3 +1444,182 @@ Chip integration takes again every timing view (Liberty at SS, TT and FF of
 both levels), the parasitics, the hand-off SDC with its new arrivals, the
 netlists, databases, DEF and GDS. The outline, pin places, LEF pins and
 supply pads stay (Integration notes, section The 1,100 MHz grade).
+
+Leakage recovery
+----------------
+
+Release 2.1 is release 2.0's routed layout with the threshold flavor of
+some cells raised. Release 2.0's repairs spent low-threshold cells wherever
+a swap was their cheapest fix, far beyond what its paths need: the routed
+top held 19.49% SLVT (11,199 cells), the leakage of its own cells at SS rose
+from 0.47 to 1.76 mW against release 1.2, and its idle ratio from 3.04% to
+6.11%. Release 2.1 moves each cell outside the clock trees to the highest
+threshold that its paths allow, at both levels, and changes nothing else:
+function, RTL, outline, pins, placement, wires, clock trees and supply
+network are release 2.0's.
+
+Flavors
+~~~~~~~
+
+The kit's RVT, LVT and SLVT cells of one function and drive share one
+footprint, pin shapes and obstructions, and differ only in their implant
+layers, so a swap on a routed database needs no placement or routing step,
+only new timing, views and GDS. Leakage per flavor, the mean over the input
+states that the Liberty lists (``scripts/flavor_leakage.py``):
+
+.. list-table:: Leakage of reference cells, nW
+   :header-rows: 1
+
+   * - Cell
+     - Corner
+     - RVT
+     - LVT
+     - SLVT
+   * - INVx1
+     - SS / TT / FF
+     - 0.707 / 0.051 / 0.033
+     - 4.83 / 0.503 / 0.274
+     - 30.7 / 5.10 / 3.30
+   * - NAND2xp5
+     - SS / TT / FF
+     - 0.590 / 0.050 / 0.038
+     - 4.13 / 0.467 / 0.266
+     - 26.4 / 4.69 / 3.11
+   * - DFFHQNx1
+     - SS / TT / FF
+     - 3.15 / 0.230 / 0.151
+     - 21.5 / 2.22 / 1.21
+     - 137 / 22.5 / 14.5
+   * - SDFHx1
+     - SS / TT / FF
+     - 3.71 / 0.271 / 0.177
+     - 25.3 / 2.61 / 1.41
+     - 162 / 26.4 / 16.9
+
+Each step up divides a cell's leakage by about seven at SS. The SS corner is
+characterized at 100 C and FF at 0 C, so FF reads below TT. Leakage targets
+are set at SS, and TT and FF are reported beside them.
+
+Margin
+~~~~~~
+
+The stage keeps setup at SS, on the flow's extraction, at or above a
+margin ``M`` on every path it slows. ``M`` is what sign-off and flat timing
+can read worse than the stage, added to the +10 ps that sign-off must keep
+at each level and flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Register to register
+     - Slice ports
+   * - Sign-off setup kept at SS
+     - 10 ps
+     - 10 ps
+   * - Largest difference, level's own run minus flat, over every endpoint
+     - 0.02 ps (slice), 0.00 ps (top)
+     - 57.5 ps
+   * - Timing views and models at the ports
+     - 2 ps
+     - 2 ps
+   * - Extraction, the flow's against sign-off's
+     - 8 ps
+     - (within the above)
+   * - ``M``
+     - 20 ps
+     - 70 ps
+
+The differences were measured on release 2.0 by ``make grade-endpoint-diff``
+over all 28,313 endpoints of the slice in each of its eight copies and all
+26,201 of the top. Inside the slice, alone and flat timing agree within
+0.022 ps on every endpoint that a slice register launches, since the top's
+clock insertion is common to both ends. On paths from the slice's ports the
+slice alone counts from its port budgets, which the top's real paths can
+exceed: ``u_slice3/u_landing.landing_header[805]`` reads 145.2 ps alone and
+87.7 ps flat, the largest difference (57.5 ps). The slice's paths from its
+inputs and to its outputs therefore keep 70 ps. The top timed with the
+slices' views reads no endpoint worse than flat at SS. The models are held
+to 2 ps at the ports (measured 1.4 ps). The flow's extraction read the
+slice's worst path 9.2 ps worse than sign-off's at 1,050 MHz, and the top's
+1.4 ps better at 1,100 MHz (top-1100-signoff-1: +55.5 ps against the flow's
++56.9 ps), so 8 ps is kept for it rather than counted as gain.
+
+Hold
+~~~~
+
+A slower data path only helps hold, but a swap still moves hold in two
+ways. A register's hold time grows at a higher threshold (a scan flop's SI
+at FF needs 11.6 ps in RVT against 7.7 ps in LVT), and a cell at a higher
+threshold has lighter input pins, so a driver shared with other paths and
+clock leaves gets a little faster. After every batch the stage times hold
+at FF and SS in functional and scan shift mode on every endpoint, scan
+enable asserted in shift. Its floor on the flow's extraction is release
+2.0's sign-off worst hold of the level plus 3 ps, by which the flow's
+extraction reads a scan hop better than sign-off's, plus 0.5 ps of drift:
+4.6 ps in the slice (sign-off +1.1 ps) and 7.1 ps at the top (+3.6 ps),
+and never below the level's worst hold as routed. A swap is undone where a
+path falls below the floor, or below its own slack as routed where that was
+already under the floor. Only the registers of a hold path are blamed, since
+a slower data path helps hold. A loss of up to 0.5 ps on a path through no
+swapped cell is the drift of lighter clock pins and is taken, but never
+below the level's worst hold as routed.
+
+The stage
+~~~~~~~~~
+
+``flow/1100/recover.tcl`` runs on each level's routed database after the
+post-route repair, in a flow variant of its own (``recovered``). It reads
+release 2.0's database and its extraction as SPEF and never extracts, since
+extraction drops the router's patches and the database and DEF that this
+session writes would then fail the routing check and the frozen layers.
+Every corner of every mode is a mode of its own, because the top's
+constraints hold one mean clock arrival per mode.
+
+1. Cells that drive a clock net (buffers, inverters and clock gates) keep
+   their flavor, so that insertion delay and skew stay release 2.0's apart
+   from the lighter clock pins. Every other cell with an approved twin is a
+   candidate.
+2. The step to RVT takes the LVT and SLVT cells in order of their worst
+   setup slack, most first, in batches of 400. A batch is swapped whole and
+   timed, and the swapped cells on each path that falls below its floor are
+   put back until none fails, since two swaps on one path can each pass
+   alone. A cell below ``M`` before its batch is not tried. Cells put back
+   are tried again one at a time, most slack first.
+3. The step to LVT takes the SLVT cells left in the same way.
+4. Each SLVT cell still left is tried alone at LVT once more. The report
+   gives, for each one that stays, the slack that LVT and RVT would leave on
+   its paths and the check that fails.
+
+The slew, capacitance and fanout limits are checked after each batch with
+the timer's violation counts (fanout does not change). ``make
+grade-recover-ready`` runs the slice's stage, its GDS and views, flat timing
+with the recovered slices in release 2.0's top, then the top's stage with
+the recovered slice's views, its GDS and views. Each stage reruns when the
+content of its inputs or its settings change.
+
+Acceptance
+~~~~~~~~~~
+
+A level's stage is taken only when flat timing across the top and the eight
+slices, with the project's timer settings, keeps setup at SS of at least
++10 ps and hold at or above release 2.0's flat figures (SS +15.0 ps, FF
++4.1 ps). The slice's flat check runs before the top's stage starts, the
+top's beside the top's sign-off run. Sign-off must keep +10 ps of setup at
+SS at each level, and hold at FF at or above release 2.0's worst (slice
++1.1 ps, top +3.6 ps, flat +4.1 ps).
+
+Release 2.0's layouts are what ``make`` rebuilds under the SHA-256 of their
+DEFs in ``flow/1100/release_2.0.sha256`` (taken from the release build of
+51712a4), and the stage refuses any other. The configurations
+``rse_slice_1100_recovered`` and ``rse_top_1100_recovered`` include the
+grade's locked limits and keep ports, pins, pin order, outline, placement,
+logic, clock tree and every routing and via layer of the level against
+release 2.0's DEF (M1 to M6 in the slice, M1 to M9 at the top). Cells
+added, removed and moved and nets rerouted must be zero, and cells resized
+equal the number of cells whose type differs from release 2.0's.
+
+Chip integration takes again the netlists, GDS, Liberty views, SPEF,
+databases, DEF and the hand-off SDC with its derived figures. The LEF
+abstracts, outline, pins and the clock trees' cells are release 2.0's
+(Integration notes, section Release 2.1).
