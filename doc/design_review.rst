@@ -10,7 +10,8 @@ second. Rows 16 to 21 come from a review of the top's power grid after it was
 sized again from the current, with the same inputs and the routed run's drop
 analysis. Row 22 comes from the hold table of the routed top, and rows E1 to
 E5, in section Release 1.2, from the review of release 1.2, and rows G1 and G2,
-in section Release 2.0, from the review of the 1,100 MHz grade. Bench runs are
+in section Release 2.0, from the review of the 1,100 MHz grade, and rows H1 to
+H7, in section Release 2.1, from the review of the leakage recovery. Bench runs are
 named by their run name, and the models run with ``make model``.
 
 .. list-table::
@@ -399,3 +400,113 @@ same for the same RTL; ``reg_clk``, scan shift and their budgets are
 unchanged, and rates and latency are counted in cycles; hold does not depend
 on the period. Clock-gating slack at 0.909 ns and CI time with a second
 grade could not be judged without a layout.
+
+Release 2.1
+-----------
+
+The leakage recovery (Specification, Leakage recovery) was reviewed by one
+reviewer, with only the requirements and the plan to go on, against the
+kit's LEF and Liberty: the footprints of the three flavors, the hold
+constraints of the scan flops, pin capacitances, the sign-off command's
+rules on routed databases and frozen layouts, the leakage and idle
+arithmetic, and CI time. Rows H1 to H7 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The slice's stage judged only the slice's own timing. It fills many
+       endpoints up to ``M``, and at 1,050 MHz flat timing read a slice path
+       11.5 ps worse than the slice's own run. The two agreed within 0.1 ps
+       on the slice's 20 worst paths, but the largest difference over all
+       endpoints was never measured, and flat timing ran only after the
+       stage.
+     - serious
+     - The difference was measured on release 2.0 over every endpoint
+       (``make grade-endpoint-diff``): at most 0.022 ps on paths that a slice
+       register launches, but 57.5 ps on paths from the slice's ports, which
+       the slice alone times against its budgets. ``M`` is 20 ps on register
+       paths and 70 ps on the slice's port paths. Each level's stage is
+       taken only when flat timing keeps +10 ps of setup and hold at or
+       above release 2.0's, and the top's stage starts only after the
+       slice's flat check.
+     - ``make grade-endpoint-diff`` on release 2.0; the flat checks after
+       each stage (``recover-flat-slice``, ``recover-flat-top``) in the
+       release build of release 2.1
+   * - H2
+     - A stage that extracts the routed database and then writes it loses
+       the router's patches, because extraction drops them. The written
+       layout then fails the router's check and the frozen routing layers.
+     - serious
+     - The stage times from release 2.0's extraction read as SPEF and never
+       extracts in the session that writes the database and the DEF.
+     - ``[frozen]`` with every routing and via layer kept, and the routing
+       check, in the whole sign-off run of each level
+   * - H3
+     - A register swap could break hold. At FF a scan flop's SI needs
+       11.6 ps of hold in RVT against 7.7 ps in LVT, so a hop with +1.1 to
+       +5 ps falls to about -1 to -4 ps in scan shift. The plan gated
+       register swaps on the flow's hold margin in one mode only.
+     - serious
+     - After each batch hold is timed at FF and SS in functional and scan
+       shift mode on every endpoint, scan enable asserted in shift, against
+       a floor of release 2.0's sign-off worst plus 3.5 ps; the registers of
+       a failing path are put back.
+     - the stage's report of hold per mode and corner before and after;
+       sign-off hold at both levels; flat hold
+   * - H4
+     - CI had no room: it ran 29 to 30 minutes at release 2.0, and the
+       recovered top needs the recovered slice's views, so the stages add
+       to the chain.
+     - moderate
+     - The slice's stage and views run beside the top's flow, the top's
+       stage after it without the flat gate, and both recovered netlists'
+       proofs join CI. The unrecovered netlists' proofs stay while time
+       allows.
+     - CI time recorded in the README
+   * - H5
+     - Lighter pins move clock arrivals: an RVT flop's clock pin is 0.520 fF
+       against 0.560 fF in SLVT, so a leaf buffer with 24 swapped flops
+       clocks them about 0.5 ps earlier, while the plan said that clock
+       arrivals stay release 2.0's.
+     - minor
+     - Clock arrivals and skew are measured again and given in the
+       integration notes; the hold gate of H3 covers the effect, and drift
+       of up to 0.5 ps on paths through no swapped cell is taken only above
+       the level's worst hold.
+     - clock report and hand-off constraints check on the recovered layout
+   * - H6
+     - Two swaps on one path each pass alone and together take it below
+       ``M``. A cell stepped from SLVT to LVT and then RVT is two swaps and
+       one resized cell.
+     - minor
+     - Timing after each batch, and the batch's cells on a path below ``M``
+       put back; cells_resized counts cells whose type differs from release
+       2.0's.
+     - the stage's report; the ``[frozen]`` figures
+   * - H7
+     - SLVT clock cells keep their flavor by rule, so they cannot stand on a
+       data path below ``M`` as the SLVT target asked.
+     - minor
+     - The target counts cells outside the clock trees; clock-tree SLVT
+       cells are counted apart.
+     - census on the recovered layout
+
+These points were checked and found to close: the 212 cells of the three
+flavors share size, pins and obstructions apart from their implant layers,
+and their area and maximum capacitance; the kit's DRC has one rule on
+threshold layers, which cells abutting in different flavors keep; a swap
+never brings in a removed cell, and the SLVT share, hold-buffer share and
+gated share can only fall or stay; RVT is no faster than LVT at FF for input
+slews up to 80 ps; the top's 1.29 mW rise over 11,199 SLVT cells is about
+115 nW a cell, so the 0.60 mW target needs some RVT; the idle ratio returns
+to about 3.4% at 0.60 mW; IR drop and pad currents only fall; the frozen
+keep list leaves out netlist and base layers, and its logic rule allows
+same-function swaps; leakage at FF reads below TT in this kit (FF is
+characterized at 0 C), so those figures are reports only.
