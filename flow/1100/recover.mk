@@ -246,7 +246,9 @@ recover-equiv-top: $(RECOVER_TOP_RESULTS)/6_final.odb
 recover-slice-ready: grade-slice-ready
 	$(MAKE) --no-print-directory recover-slice-alone
 
-recover-slice-alone: eco-src
+# no eco-src here: the make that calls this has made it, and a second make
+# beside it must not write its stamp at the same time
+recover-slice-alone:
 	$(GRADE_MAKE) -o $(GRADE_BUILD)/slice/final/rse_slice.gds recover-slice-views
 
 recover-top-ready: recover-slice-ready grade-top-ready
@@ -333,3 +335,18 @@ handoff-release-2.1: recover-top-ready
 	tclsh scripts/census.tcl -cells $(GRADE_BUILD)/cells -top rse_top -block rse_slice -out $(HANDOFF)/rse_top/census.txt \
 	  $(HANDOFF)/rse_top/rse_top.v || grep -q '^CENSUS FAIL$$' $(HANDOFF)/rse_top/census.txt
 	python3 scripts/manifest.py $(HANDOFF) '$(GRADE_HANDOFF_RUN)' flow/1100/release_2.0_manifest.tsv 'release 2.0'
+
+# release 2.0 beside release 2.1, logic cells by threshold, for the documents
+.PHONY: recover-pictures
+RECOVER_PICTURE_LEFS = $(subst $(space),$(comma),$(strip $(filter-out %tech_1x_201209.lef,$(SLICE_LEFS))))
+space := $(subst ,, )
+comma := ,
+
+recover-pictures:
+	@mkdir -p doc/images $(RECOVER_GRADE)
+	python3 scripts/threshold_map.py $(RECOVER_GRADE)/slice_vt.ppm 600 '$(RECOVER_PICTURE_LEFS)' \
+	  $(GRADE_BUILD)/slice/final/rse_slice.def $(RECOVER_GRADE)/slice/rse_slice.def
+	python3 flow/slice/image_palette.py $(RECOVER_GRADE)/slice_vt.ppm doc/images/rse_slice_1100_recovered_vt.png
+	python3 scripts/threshold_map.py $(RECOVER_GRADE)/top_vt.ppm 600 '$(RECOVER_PICTURE_LEFS),$(GRADE_BUILD)/slice/views/rse_slice.lef' \
+	  $(GRADE_BUILD)/top/final/rse_top.def $(RECOVER_GRADE)/top/rse_top.def
+	python3 flow/slice/image_palette.py $(RECOVER_GRADE)/top_vt.ppm doc/images/rse_top_1100_recovered_vt.png
