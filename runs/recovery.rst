@@ -1,0 +1,203 @@
+Leakage recovery of the 1,100 MHz grade
+=======================================
+
+Runs recovery-1 to recovery-4 ran the threshold-recovery stage
+(``flow/1100/recover.tcl``) on release 2.0's routed slice and top, read
+from the release build of 51712a4 or from the working build, whose release
+2.0 DEFs have the same SHA-256. Each run reads the level's routed database
+and its flow extraction, times at SS and FF in functional and scan shift
+mode, and writes a new database in a folder of its own. recovery-1 to
+recovery-3 were started by hand with the script as it then stood, with
+release 2.0's slice views at the top. recovery-4 is ``make
+grade-recover-ready`` and the checks after it, with the script and settings
+of commit 00b0820, from which the release build was made, and the recovered
+slice's views at the top.
+Figures are the stage's own, on the flow's extraction, with four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slice: cells changed, SLVT left
+     - Top: cells changed, SLVT left
+     - What it decided
+   * - recovery-1
+     - 5,318, 904
+     - 18,111, 712
+     - whole batches fell back to single tries on losses of a few
+       hundredths of a picosecond through no swapped cell
+   * - recovery-2
+     - 4,961, 962
+     - 17,677, 1,031 (866 for hold)
+     - margin of 70 ps on the slice's port paths, drift of 0.5 ps taken
+   * - recovery-3
+     - 4,961, 962
+     - 17,677, 1,031 (866 for hold)
+     - a hold path blames only its registers; the same result
+   * - recovery-4
+     - 4,969, 963
+     - 18,755, 218 (42 for hold)
+     - hold floors from release 2.0's sign-off worst: the release's settings
+
+recovery-1: the stage as first written
+--------------------------------------
+
+With a margin of 20 ps everywhere and a hold floor of the level's worst as
+routed plus 3 ps, a batch whose failing path held no cell of the batch went
+back whole and its cells were tried one at a time. On the top that happened
+in 17 of 48 batches of the step to RVT, 15,174 single tries, 207 s of the
+step. The failures were port paths into ``u_arbiter``'s credit registers
+and scan hops such as ``u_regs.g_profile[0].word2[14]``'s SI, which lost
+0.01 to 0.1 ps through the lighter input pins of swapped cells elsewhere on
+their driver or clock leaf::
+
+  recover: no cell of the batch on hold 6.989929 func_ff,u_regs.g_profile[0].word2[14]$_SDFF_PP0_/SI
+
+The stage now takes a loss of up to 0.5 ps on a path through no swapped
+cell as drift, never below the level's worst hold as routed.
+
+recovery-2: the margin from the endpoint measurement
+----------------------------------------------------
+
+``make grade-endpoint-diff`` on release 2.0 (Specification, section Leakage
+recovery) found the slice alone and flat within 0.022 ps on every path that a
+slice register launches, but up to 57.5 ps apart on paths from the slice's
+ports. The slice's paths from its inputs and to its outputs keep 70 ps
+since this run; 69 endpoints of the slice were already below 70 ps as
+routed and may not lose slack. The clock port is not one of those inputs.
+
+On the top, 866 SLVT cells stayed for hold, 862 of them SDFHx1 scan flops:
+at RVT or LVT their own SI hold time grows, and their hops fell to 5 to
+8 ps, below the floor of 8.3 ps (5.3 ps worst as routed plus 3 ps). The top
+held 0.325 mW at SS against 1.54 mW as routed.
+
+recovery-3: hold blames registers only
+--------------------------------------
+
+A slower data path only helps hold, so a failing hold path now puts back
+only its own registers, or failing that the swapped registers on their clock
+nets. The result was the same cell for cell: the hold failures of
+recovery-2 were all on the capture registers.
+
+recovery-4: the release's settings
+----------------------------------
+
+The hold floor is now release 2.0's sign-off worst hold of the level plus
+3 ps (the flow's extraction reads a scan hop up to 3 ps better than
+sign-off's) plus 0.5 ps of drift: 4.6 ps in the slice and 7.1 ps at the top,
+never below the level's worst as routed. The top's floor fell from 8.3 to
+7.1 ps, and 813 more SLVT cells went up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - recovery-4
+     - Slice
+     - Top
+   * - logic cells RVT / LVT / SLVT as routed
+     - 47,924 / 4,620 / 2,574
+     - 37,713 / 8,034 / 11,199
+   * - recovered
+     - 52,482 / 1,673 / 963
+     - 56,069 / 659 / 218
+   * - clock-tree cells (kept), RVT / LVT / SLVT
+     - 0 / 656 / 150
+     - 28 / 474 / 0
+   * - step to RVT: candidates, swapped, put back, below ``M``
+     - 7,194, 4,558, 1,038, 1,598
+     - 19,233, 18,356, 683, 194
+   * - step to LVT: candidates, swapped, put back, below ``M``
+     - 1,374, 368, 311, 695
+     - 617, 393, 141, 83
+   * - SLVT left, and why LVT fails alone
+     - 963: setup
+     - 218: 176 setup, 42 hold
+   * - setup at SS, as routed / recovered
+     - +31.53 / +20.01 ps
+     - +56.94 / +19.99 ps
+   * - hold at FF, as routed / recovered
+     - +4.08 / +4.08 ps
+     - +5.30 / +5.74 ps
+   * - hold at SS, as routed / recovered
+     - +14.97 / +17.11 ps
+     - +15.81 / +16.38 ps
+   * - slew and load violations
+     - 0
+     - 0
+   * - run time of the stage
+     - 2.5 min
+     - 4 min
+
+The worst setup paths after the stage end at
+``u_allocator.free[198]`` (slice) and ``u_dispatch.launch_record[244]``
+(top). Hold at FF is set by the same scan hop in the slice as before
+(``u_rejoin.vector3[349]`` SI), and at the top by
+``u_gather.head_meta[415]`` SI, since the old worst hop's launch flop went up
+to RVT. ``recover_slvt.txt`` in each level's results lists every SLVT cell
+left, with the slack that LVT and RVT would leave on its paths.
+
+Flat timing across the top and the eight slices, with the project's timer
+settings, after each level's stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat, recovery-4
+     - release 2.0
+     - recovered slices, release 2.0's top
+     - both recovered
+     - floor
+   * - setup at SS, func
+     - +31.5 ps
+     - +20.0 ps
+     - +18.7 ps
+     - +10 ps
+   * - hold at SS
+     - +15.0 ps
+     - +15.8 ps
+     - +16.2 ps
+     - +15.0 ps
+   * - hold at FF
+     - +4.1 ps
+     - +4.1 ps
+     - +4.1 ps
+     - +4.1 ps
+
+The top's stage left +19.99 ps with the slices' views and flat timing read
++18.7 ps, 1.3 ps apart, within the 2 ps held for the views in ``M``.
+
+Standard-cell leakage (``make grade-recover-leakage``, the timer's power
+report on each level's database at each corner, memories apart):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Slice
+     - Top
+     - Die (top and eight slices)
+   * - SS
+     - 0.395 to 0.274 mW (-30.6%)
+     - 1.540 to 0.188 mW (-87.8%)
+     - 4.700 to 2.380 mW (-49.4%)
+   * - TT
+     - 0.052 to 0.033 mW (-37.2%)
+     - 0.233 to 0.017 mW (-92.9%)
+     - 0.649 to 0.277 mW (-57.2%)
+   * - FF
+     - 0.033 to 0.021 mW (-36.8%)
+     - 0.148 to 0.010 mW (-93.1%)
+     - 0.411 to 0.177 mW (-57.0%)
+
+Both recovered netlists are equivalent to release 1.2's patched RTL
+(``make grade-recover-equiv-slice``, ``grade-recover-equiv-top``: slice
+13 s, top 5 s). ``signoff run --only frozen,placement,routing`` on
+recovery-2's slice passed with cells_added, cells_removed, cells_moved and
+nets_rerouted at 0 and cells_resized 4,961, the stage's count, and
+``--only frozen,placement`` on its top with cells_resized 17,677.
+
+What the runs left open: the order of the batches decides which of two
+cells on one path goes up, so the stage finds a good set, not the best one.
+The slice's 963 SLVT cells stand on paths that would fall below ``M``, of
+which 1,598 cells were not tried at RVT at all because their paths were
+already under 20 ps as routed.
