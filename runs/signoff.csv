@@ -64,6 +64,39 @@ rse_slice_1100,setup_slack_ns,0.036709
 rse_slice_1100,synth_cells,42601
 rse_slice_1100,timed_endpoints,59208
 rse_slice_1100,wire_length_um,650813
+rse_slice_1100_recovered,bench_burst_issue_cycles,53
+rse_slice_1100_recovered,bench_commit_inflight_spills,7
+rse_slice_1100_recovered,bench_cycles,5826
+rse_slice_1100_recovered,bench_errors_landing_slice2_cycles,8
+rse_slice_1100_recovered,bench_fill_buffer_peak,13
+rse_slice_1100_recovered,bench_fill_handles_in_use,255
+rse_slice_1100_recovered,bench_fill_queue_peak,63
+rse_slice_1100_recovered,bench_idle_from_ns,176.5
+rse_slice_1100_recovered,bench_idle_to_ns,2906.5
+rse_slice_1100_recovered,bench_intake_rate_pct,100
+rse_slice_1100_recovered,bench_period_plain_grants,250
+rse_slice_1100_recovered,bench_plain_grants,82
+rse_slice_1100_recovered,bench_rejoin_latency_cycles,5
+rse_slice_1100_recovered,bench_rejoins,3380
+rse_slice_1100_recovered,bench_reserve_floor_slots,162
+rse_slice_1100_recovered,bench_reserve_grants,1427
+rse_slice_1100_recovered,bench_slice_rate_pct,100
+rse_slice_1100_recovered,bench_spills,3380
+rse_slice_1100_recovered,bench_workload_from_ns,300.3
+rse_slice_1100_recovered,bench_workload_to_ns,4213.3
+rse_slice_1100_recovered,cell_area_um2,9174.51
+rse_slice_1100_recovered,core_area_um2,23408.9
+rse_slice_1100_recovered,die_area_um2,24084.6
+rse_slice_1100_recovered,excepted_endpoints,4
+rse_slice_1100_recovered,exceptions,6
+rse_slice_1100_recovered,hold_slack_ns,0.001087
+rse_slice_1100_recovered,max_delays_ns,0.4
+rse_slice_1100_recovered,period_ns,0.909
+rse_slice_1100_recovered,power_mw,57.1513
+rse_slice_1100_recovered,setup_slack_ns,0.022063
+rse_slice_1100_recovered,synth_cells,42601
+rse_slice_1100_recovered,timed_endpoints,59208
+rse_slice_1100_recovered,wire_length_um,650813
 rse_slice_eco,bench_burst_issue_cycles,53
 rse_slice_eco,bench_commit_inflight_spills,6
 rse_slice_eco,bench_cycles,5768
