@@ -347,6 +347,6 @@ recover-pictures:
 	python3 scripts/threshold_map.py $(RECOVER_GRADE)/slice_vt.ppm 600 '$(RECOVER_PICTURE_LEFS)' \
 	  $(GRADE_BUILD)/slice/final/rse_slice.def $(RECOVER_GRADE)/slice/rse_slice.def
 	python3 flow/slice/image_palette.py $(RECOVER_GRADE)/slice_vt.ppm doc/images/rse_slice_1100_recovered_vt.png
-	python3 scripts/threshold_map.py $(RECOVER_GRADE)/top_vt.ppm 600 '$(RECOVER_PICTURE_LEFS),$(GRADE_BUILD)/slice/views/rse_slice.lef' \
+	python3 scripts/threshold_map.py $(RECOVER_GRADE)/top_vt.ppm 900 '$(RECOVER_PICTURE_LEFS),$(GRADE_BUILD)/slice/views/rse_slice.lef' \
 	  $(GRADE_BUILD)/top/final/rse_top.def $(RECOVER_GRADE)/top/rse_top.def
 	python3 flow/slice/image_palette.py $(RECOVER_GRADE)/top_vt.ppm doc/images/rse_top_1100_recovered_vt.png
