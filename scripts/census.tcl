@@ -349,6 +349,7 @@ foreach key [array names pin_net] {
     }
 }
 array set clock_cells {}
+array set clock_gates {}
 foreach start $clock_starts {
     lassign $start instance pin
     if {![info exists pin_net($instance,$pin)]} continue
@@ -363,6 +364,7 @@ foreach start $clock_starts {
             set clock_cells($instance) $area
             set input [lindex $inputs 0]
         } elseif {$role eq "clock_gate"} {
+            set clock_gates($instance) 1
             set input $clock_pin
         } else {
             break
@@ -377,6 +379,17 @@ foreach instance [array names clock_cells] {
     set clock_area [expr {$clock_area + $clock_cells($instance)}]
     if {[lindex $library($masters($instance)) 0] eq "SLVT"} {
         incr clock_slvt
+    }
+}
+foreach gate [array names masters] {
+    if {[info exists library($masters($gate))] && [lindex $library($masters($gate)) 2] eq "clock_gate"} {
+        set clock_gates($gate) 1
+    }
+}
+set gate_slvt 0
+foreach instance [array names clock_gates] {
+    if {[lindex $library($masters($instance)) 0] eq "SLVT"} {
+        incr gate_slvt
     }
 }
 
@@ -421,7 +434,9 @@ lappend lines [format "%-34s %8d" "  behind a clock gate" $gated]
 lappend lines [format "%-34s %8d  area %.2f um2" "hold repair buffers ($hold_prefix*)" $hold_count $hold_area]
 lappend lines [format "%-34s %8d  area %.2f um2" "clock tree buffers and inverters" [array size clock_cells] $clock_area]
 lappend lines [format "%-34s %8d" "  SLVT among them" $clock_slvt]
-lappend lines [format "%-34s %8d" "SLVT outside the clock tree" [expr {$vt_count(SLVT) - $clock_slvt}]]
+lappend lines [format "%-34s %8d" "clock gates" [array size clock_gates]]
+lappend lines [format "%-34s %8d" "  SLVT among them" $gate_slvt]
+lappend lines [format "%-34s %8d" "SLVT outside the clock tree" [expr {$vt_count(SLVT) - $clock_slvt - $gate_slvt}]]
 foreach {kind label} {filler_one_site "one-site fillers (apart)" physical "taps, decaps, other fillers" macro "macros" block "hardened blocks"} {
     lappend lines [format "%-34s %8d" $label [expr {[info exists per_kind($kind)] ? $per_kind($kind) : 0}]]
 }
