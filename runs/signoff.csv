@@ -195,6 +195,39 @@ rse_top_1100,setup_slack_ns,0.055523
 rse_top_1100,synth_cells,20447
 rse_top_1100,timed_endpoints,82393
 rse_top_1100,wire_length_um,1.88512e+06
+rse_top_1100_recovered,bench_burst_issue_cycles,53
+rse_top_1100_recovered,bench_commit_inflight_spills,7
+rse_top_1100_recovered,bench_cycles,5826
+rse_top_1100_recovered,bench_errors_landing_slice2_cycles,8
+rse_top_1100_recovered,bench_fill_buffer_peak,13
+rse_top_1100_recovered,bench_fill_handles_in_use,255
+rse_top_1100_recovered,bench_fill_queue_peak,63
+rse_top_1100_recovered,bench_idle_from_ns,176.5
+rse_top_1100_recovered,bench_idle_to_ns,2906.5
+rse_top_1100_recovered,bench_intake_rate_pct,100
+rse_top_1100_recovered,bench_period_plain_grants,250
+rse_top_1100_recovered,bench_plain_grants,82
+rse_top_1100_recovered,bench_rejoin_latency_cycles,5
+rse_top_1100_recovered,bench_rejoins,3380
+rse_top_1100_recovered,bench_reserve_floor_slots,162
+rse_top_1100_recovered,bench_reserve_grants,1427
+rse_top_1100_recovered,bench_slice_rate_pct,100
+rse_top_1100_recovered,bench_spills,3380
+rse_top_1100_recovered,bench_workload_from_ns,300.3
+rse_top_1100_recovered,bench_workload_to_ns,4213.3
+rse_top_1100_recovered,cell_area_um2,7922.47
+rse_top_1100_recovered,core_area_um2,272209
+rse_top_1100_recovered,die_area_um2,272653
+rse_top_1100_recovered,excepted_endpoints,1052
+rse_top_1100_recovered,exceptions,9
+rse_top_1100_recovered,hold_slack_ns,0.003549
+rse_top_1100_recovered,max_delays_ns,2.809
+rse_top_1100_recovered,period_ns,0.909
+rse_top_1100_recovered,power_mw,485.568
+rse_top_1100_recovered,setup_slack_ns,0.017147
+rse_top_1100_recovered,synth_cells,20447
+rse_top_1100_recovered,timed_endpoints,82393
+rse_top_1100_recovered,wire_length_um,1.88512e+06
 rse_top_eco,bench_burst_issue_cycles,53
 rse_top_eco,bench_commit_inflight_spills,6
 rse_top_eco,bench_cycles,5768
