@@ -437,8 +437,10 @@ arithmetic, and CI time. Rows H1 to H7 are its findings.
        above release 2.0's, and the top's stage starts only after the
        slice's flat check.
      - ``make grade-endpoint-diff`` on release 2.0; the flat checks after
-       each stage (``recover-flat-slice``, ``recover-flat-top``) in the
-       release build of release 2.1
+       each stage in the release build of 00b0820: with the recovered
+       slices in release 2.0's top +20.0 ps setup, +15.8 and +4.1 ps hold;
+       with both levels recovered +18.7 ps, +16.2 and +4.1 ps (floors 10,
+       15.0 and 4.1 ps)
    * - H2
      - A stage that extracts the routed database and then writes it loses
        the router's patches, because extraction drops them. The written
@@ -448,6 +450,8 @@ arithmetic, and CI time. Rows H1 to H7 are its findings.
        extracts in the session that writes the database and the DEF.
      - ``[frozen]`` with every routing and via layer kept, and the routing
        check, in the whole sign-off run of each level
+       (slice-recovered-signoff-1, top-recovered-signoff-1: no net
+       rerouted, routing passed)
    * - H3
      - A register swap could break hold. At FF a scan flop's SI needs
        11.6 ps of hold in RVT against 7.7 ps in LVT, so a hop with +1.1 to
@@ -458,8 +462,11 @@ arithmetic, and CI time. Rows H1 to H7 are its findings.
        shift mode on every endpoint, scan enable asserted in shift, against
        a floor of release 2.0's sign-off worst plus 3.5 ps; the registers of
        a failing path are put back.
-     - the stage's report of hold per mode and corner before and after;
-       sign-off hold at both levels; flat hold
+     - the stage's report of hold per mode and corner before and after
+       (record Leakage recovery, recovery-4); sign-off hold at FF +1.087 ps
+       in the slice, equal to release 2.0's, and +3.55 ps at the top, whose
+       worst path is an input path that the stage left alone (listed in
+       ``signoff/pending``); flat hold +4.1 ps
    * - H4
      - CI had no room: it ran 29 to 30 minutes at release 2.0, and the
        recovered top needs the recovered slice's views, so the stages add
@@ -469,7 +476,10 @@ arithmetic, and CI time. Rows H1 to H7 are its findings.
        stage after it without the flat gate, and both recovered netlists'
        proofs join CI. The unrecovered netlists' proofs stay while time
        allows.
-     - CI time recorded in the README
+     - CI time recorded in the README (26 passed in 42 minutes at 475da34
+       beside the release build's runs, 39 minutes at d2f39bd beside the top's
+       sign-off run; the top's recovery and the recovered proofs add about
+       3 minutes to the longest chain)
    * - H5
      - Lighter pins move clock arrivals: an RVT flop's clock pin is 0.520 fF
        against 0.560 fF in SLVT, so a leaf buffer with 24 swapped flops
@@ -480,7 +490,10 @@ arithmetic, and CI time. Rows H1 to H7 are its findings.
        integration notes; the hold gate of H3 covers the effect, and drift
        of up to 0.5 ps on paths through no swapped cell is taken only above
        the level's worst hold.
-     - clock report and hand-off constraints check on the recovered layout
+     - clock report and hand-off constraints check on the recovered layout:
+       the top's registers 0.2 ps earlier at SS and 0.1 ps at FF on
+       average, the slice's unchanged to 0.1 ps (Integration notes, section
+       Release 2.1)
    * - H6
      - Two swaps on one path each pass alone and together take it below
        ``M``. A cell stepped from SLVT to LVT and then RVT is two swaps and
@@ -489,14 +502,18 @@ arithmetic, and CI time. Rows H1 to H7 are its findings.
      - Timing after each batch, and the batch's cells on a path below ``M``
        put back; cells_resized counts cells whose type differs from release
        2.0's.
-     - the stage's report; the ``[frozen]`` figures
+     - the stage's report; the ``[frozen]`` figures: cells_resized 4,969
+       in the slice and 18,755 at the top, the stage's counts of changed
+       cells, and nothing added, removed, moved or rerouted
    * - H7
      - SLVT clock cells keep their flavor by rule, so they cannot stand on a
        data path below ``M`` as the SLVT target asked.
      - minor
      - The target counts cells outside the clock trees; clock-tree SLVT
        cells are counted apart.
-     - census on the recovered layout
+     - census on the recovered layout, which counts clock gates with the
+       tree: the slice's 150 SLVT clock gates apart, 963 SLVT cells outside
+       the tree; the top 0 and 218
 
 These points were checked and found to close: the 212 cells of the three
 flavors share size, pins and obstructions apart from their implant layers,

@@ -865,3 +865,83 @@ at most 20.15 mA on ``VDD`` and 26.74 mA on ``VSS``, and the top's static IR
 drop is 1.67% on ``VDD`` and 1.57% on ``VSS`` against its 2.0%. The SRAM
 figures are the kit's typical-only models scaled to 1.10 GHz, so these are
 estimates.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's routed layout with the threshold flavor of
+4,969 cells of the slice and 18,755 of the top raised, to take back the
+leakage that release 2.0's repairs spent (Specification, section Leakage
+recovery). No cell was added, removed or moved and no wire changed, which
+both sign-off runs checked against release 2.0's layout
+(slice-recovered-signoff-1, top-recovered-signoff-1, ``[frozen]``). The
+function, ports, pins and their order, the outline, the supply pads, the
+clock trees' cells and both LEF abstracts are release 2.0's, the LEF files
+byte for byte.
+
+Chip integration takes again:
+
+* the timing models of both levels at SS, TT and FF;
+* sign-off's parasitics of both levels (the wires are release 2.0's, the
+  pin loads follow the new cells);
+* the hand-off SDC of both levels, whose derived arrivals move slightly;
+* the netlists, routed databases, DEF and GDS, whose cell types changed;
+* the census of both levels.
+
+A cell at a higher threshold has lighter input pins, so the swapped flops'
+clock pins load the tree a little less and the registers are clocked a
+little earlier. The arrivals from which the budgets count, on sign-off's
+parasitics (release 2.1 build of commit 00b0820, ``make handoff`` with the
+parasitics of slice-recovered-signoff-1 and top-recovered-signoff-1), with
+release 2.0's in parentheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - ``rse_top``
+     - ``clk``
+     - 622.7 ps (622.8)
+     - 476.4 ps (476.6)
+     - 393.8 ps (393.9)
+   * - ``rse_top``
+     - ``reg_clk``
+     - 187.0 ps (187.0)
+     - 140.0 ps (140.0)
+     - 112.9 ps (113.0)
+   * - ``rse_slice``
+     - ``clk``, mean
+     - 241.5 ps (241.5)
+     - 179.1 ps (179.1)
+     - 144.8 ps (144.8)
+
+The slice's budgets count from ``u_write_buffer.g_entry[12].stored[276]``
+(SS), ``u_rejoin.data3[15]`` (TT) and ``u_regs.g_profile[2].word0[17]``
+(FF), the registers nearest the mean at each corner.
+
+The change at the top is the one that the flow's clock report shows too:
+the top's registers are clocked 0.2 ps earlier on average at SS and 0.1 ps
+at FF, with the same skew (20.0 and 14.2 ps), and the slice's tree is
+unchanged to 0.1 ps. Because a budget counts from the mean arrival, an input
+path that the recovery did not touch reads that much less hold: the worst
+hold at the top's ports, ``dp_header[148]`` into the intake's skid buffer at
+FF, is +3.55 ps against release 2.0's +3.65 ps.
+
+Port slack of the new views at SS: the worst input path has +17.1 ps in
+the top's sign-off run (``dp_valid`` into the intake's clock gate, against
+its 380 ps budget; release 2.0: +55.5 ps on ``pg3_return_valid``), and the
+worst output group, ``pg_out``, has +56.4 ps in the model check's layout
+timing.
+The top's models agree with its layout at the ports within 1.8 ps
+for every port group and every port, at most on ``scan_out`` in shift
+mode (``make grade-recover-checks``, model check).
+
+Leakage and power: the standard cells of the die leak 2.38 mW at SS against
+4.70 mW in release 2.0 (the flow's timer, memories apart), and the die draws
+485.6 mW at SS in sign-off. The supply pads carry 2.35 mA each on average and at most 20.10 mA on ``VDD`` and 26.66 mA on ``VSS`` (release 2.0: 2.38, 20.15 and 26.74 mA), and the
+top's static IR drop is 1.66% VDD, 1.57% VSS. The SRAM figures are the kit's
+typical-only models scaled to 1.10 GHz, so these are estimates.

@@ -9,44 +9,54 @@ handle returns. The top, `rse_top`, holds intake, gather, dispatch along the
 spine and the register port. The slice, `rse_slice`, is a hardened partition
 with nine SRAMs, placed eight times (`u_slice0` to `u_slice7`), one per
 parser group. Both levels are built on ASAP7 against a yield-approved cell
-list derived from the installed libraries, at 1.10 GHz (release 2.0) and at
-1.05 GHz (release 1.2).
+list derived from the installed libraries, at 1.10 GHz (releases 2.1 and
+2.0) and at 1.05 GHz (release 1.2).
 
-**Both levels are signed off at 1.10 GHz, as release 2.0.** Release 2.0 is
-release 1.2's design, with its RTL and function unchanged, laid out again
-from RTL at a core clock period of 0.909 ns in the same outline, with the
-top's ports, pin places and supply pads those of release 1.2 (Specification,
-section The 1,100 MHz grade). One build of commit 51712a4, made by `make -j4
-signoff` in a fresh clone with `build/` empty, gave SIGNOFF PASS for
-`rse_slice_1100` (slice-1100-signoff-1) and `rse_top_1100`
-(top-1100-signoff-1), and then in `signoff run --release` at both levels
-(slice-1100-release-1, top-1100-release-1). Every one of the project's own
-checks passed on that build, and nothing is listed in `signoff/pending`.
-`make handoff` wrote the hand-off views of that build with a manifest that
-lists its differences against release 1.2 (record Release 2.0 in `runs/`).
-The sign-off's own limits stand as it states them: its DRC deck ran on a
-sample of windows, ASAP7 has no LVS deck (metal and vias are traced to the
-cell pins), and the SRAMs' timing and power are the kit's typical-only
-models, so every figure through them is an estimate.
+**Both levels are signed off at 1.10 GHz with their leakage recovered, as
+release 2.1.** Release 2.1 is release 2.0's routed layout with the threshold
+flavor of 4,969 cells of the slice and 18,755 of the top raised, and nothing
+else changed: every cell in its place, every wire as routed, the clock trees,
+outline, pins and supply network those of release 2.0 (Specification,
+section Leakage recovery). One build of commit 00b0820, made by `make -j4
+signoff` in a fresh clone with `build/` empty, rebuilt release 2.0's
+layouts under the SHA-256 of their DEFs, ran the recovery stage on each
+level and gave SIGNOFF PASS for `rse_slice_1100_recovered`
+(slice-recovered-signoff-1) and `rse_top_1100_recovered`
+(top-recovered-signoff-1; the make call's own run of the top was killed by
+the machine's out-of-memory killer beside other runs, and was started again
+by hand with the same command on the same build), and then in `signoff run --release` at both
+levels (slice-recovered-release-1, top-recovered-release-1). The
+standard-cell leakage of the die at SS fell by 49.4% (4.70 to 2.38 mW), the
+top's own cells from 1.54 to 0.19 mW, with sign-off setup +17.1 ps at the
+top and +22.1 ps in the slice. Every one of the project's own checks passed
+on that build. Two targets of the release are missed and listed in
+`signoff/pending`: hold at FF at the top reads +3.55 ps against release
+2.0's +3.65 ps, on an input path whose reference, the top registers' mean
+clock arrival, moved 0.2 ps earlier with the swapped flops' lighter clock
+pins; and 42 scan flops of the top stay SLVT for hold, not for setup
+(record Release 2.1 in `runs/`). The sign-off's own limits stand as it
+states them: its DRC deck ran on a sample of windows, ASAP7 has no LVS deck
+(metal and vias are traced to the cell pins), and the SRAMs' timing and
+power are the kit's typical-only models, so every figure through them is an
+estimate.
 
-Release 1.2 at 1.05 GHz stays buildable from the same checkout: `make
+Release 2.0 stays buildable from the same checkout: `make
+signoff-release-2.0` lays out the 1,100 MHz grade from RTL and signs off
+`rse_slice_1100` and `rse_top_1100` with the project's checks (as the
+release build of 51712a4 did), and `make handoff-release-2.0` writes its
+hand-off. Release 1.2 at 1.05 GHz stays buildable too: `make
 signoff-release-1.2` rebuilds release 1.1's layout, guarded by the SHA-256
 of its slice and top DEFs in `eco/`, runs release 1.2's ECO on the slice and
 signs off `rse_slice_eco` and `rse_top_eco` with the project's checks, and
 `make handoff-release-1.2` writes its hand-off. Run whole after release
 2.0's build (slice-eco-signoff-2, top-eco-signoff-2), it gave SIGNOFF PASS
 at both levels with every sign-off figure equal to release 1.2's release
-runs. Those flows and the ECO stage left CI with this release; their
+runs. Release 1.2's flows and ECO stage left CI with release 2.0; their
 configurations still run their lock, design and bench checks there.
 
-The top of release 2.0 holds more SLVT than its timing needs: a probe on
-its routed database (record grade-7, `make grade-vt-probe`) turned all but
-7 of its 11,199 SLVT cells back to LVT with +40.1 ps of setup left on the
-flow's extraction (+56.9 as signed off) and the top's cell leakage at SS
-from 1.54 to 0.48 mW. The signed-off layout is kept; a threshold-recovery
-stage is the proposed next step.
+![Logic cells of the routed top by threshold, release 2.0 on the left and release 2.1 on the right: RVT grey, LVT blue, SLVT red, the eight slices outlined](doc/images/rse_top_1100_recovered_vt.png)
 
-![The routed top of release 2.0: eight slices in two rows, the spine's M6 and M7 signal wiring between them, the west strip](doc/images/rse_top_1100_routed.png)
+![The routed top of releases 2.0 and 2.1, whose wires are the same: eight slices in two rows, the spine's M6 and M7 signal wiring between them, the west strip](doc/images/rse_top_1100_routed.png)
 
 ## RTL freeze
 
@@ -56,8 +66,10 @@ change needs a reason from a report, a review or a failing test, written in
 its commit. Release 1.2 changes the slice's register block by a patch in
 `eco/`, which make applies to a copy under `build/`, so `rtl/` stays as
 frozen and still builds release 1.1. Release 2.0 builds that patched copy
-at 0.909 ns and changes no RTL. The outline that the 62% slice utilization
-and the floorplan give, which release 2.0 keeps as given:
+at 0.909 ns and changes no RTL, and release 2.1 changes only the threshold
+flavor of cells on release 2.0's routed layout. The outline that the 62%
+slice utilization and the floorplan give, which releases 2.0 and 2.1 keep as
+given:
 
 | Item | Width | Height | Area |
 |---|---|---|---|
@@ -68,6 +80,7 @@ and the floorplan give, which release 2.0 keeps as given:
 
 | Release | Layout built at | Sign-off runs | Changes |
 |---|---|---|---|
+| 2.1 | 00b0820, records at 94fed49, release runs and hand-off at 94fed49 | slice-recovered-signoff-1, top-recovered-signoff-1, slice-recovered-release-1, top-recovered-release-1: SIGNOFF PASS | leakage recovery of release 2.0: each logic cell outside the clock trees raised to the highest threshold that keeps 20 ps of setup (70 ps on the slice's port paths) and the hold floors, on release 2.0's routed databases; 4,969 cells of the slice and 18,755 of the top changed, none added, removed or moved, no wire changed; die standard-cell leakage at SS -49.4% |
 | 2.0 | 51712a4, records at c78d929, release runs, hand-off and its check at 1c0a8cc | slice-1100-signoff-1, top-1100-signoff-1, slice-1100-release-1, top-1100-release-1: SIGNOFF PASS | release 1.2's design at 1.10 GHz (0.909 ns), both levels laid out again from RTL in the same outline and pins; the top's repairs may take SLVT; the slice's routed hold repair; the project's timing checks without the layout tool's joint-input term |
 | 1.2 | a5800b9, records at dd4cab8, project checks at d64383d, hand-off at 469223c | slice-eco-signoff-1, top-eco-signoff-1, slice-eco-release-1, top-eco-release-1: SIGNOFF PASS | a write to `ERRORS` subtracts its fields from the counts, as an ECO of 343 cells on release 1.1's routed slice (none moved or removed); the top's layout unchanged, with the ECO slice's views and GDS; the hand-off SPEF is sign-off's extraction; the testbench race fixed |
 | 1.1 | 4e83d8e, project checks, hand-off and release runs at 446a0d9 | slice-signoff-5, top-signoff-5, slice-release-2, top-release-2: SIGNOFF PASS | hand-off SDC per mode and corner that stands alone; the top's timing models with the scan arcs; pad currents and ungated trees measured again; the top's shared constraints in one file; `make -j` keeps the flow's steps in order. Layout unchanged, byte for byte |
@@ -75,38 +88,41 @@ and the floorplan give, which release 2.0 keeps as given:
 
 ## Targets
 
-Figures are from the runs named, on the release 2.0 build of commit 51712a4,
+Figures are from the runs named, on the release 2.1 build of commit 00b0820,
 made by `make -j4 signoff` from a fresh clone with `build/` empty, whose
-project checks ran inside it; the records are in `runs/` (Release 2.0 in
-`runs/release.rst` compares them with release 1.2's). Sign-off means the
-whole run of the sign-off command.
+project checks ran inside it; the records are in `runs/` (Release 2.1 in
+`runs/release.rst` compares them with release 2.0's, and `runs/recovery.rst`
+holds the stage's runs). Sign-off means the whole run of the sign-off
+command.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.909 ns at SS, 5% OCV, 30 ps setup uncertainty, hold at FF | slice: setup +36.7 ps, hold +1.1 ps; top: setup +55.5 ps, hold +3.6 ps; flat across both levels: setup +31.5 ps, hold +15.0 ps at SS and +4.1 ps at FF | slice-1100-signoff-1, top-1100-signoff-1, flat timing |
-| Port budgets | dp 380 ps, pg 430 ps, rp 2.5 ns (slice pg 465 ps, bc and cfg 550 ps), from the mean clock arrival, minimum 0 ps | met in every mode at every corner | slice-1100-signoff-1, top-1100-signoff-1 |
+| Clock | 0.909 ns at SS, 5% OCV, 30 ps setup uncertainty, hold at FF; release 2.1: setup at least +10 ps at each level and flat, hold at FF at or above release 2.0's (slice +1.1 ps, top +3.6 ps, flat +4.1 ps) | slice: setup +22.1 ps, hold +1.1 ps; top: setup +17.1 ps, hold +3.55 ps (missed, pending); flat across both levels: setup +18.7 ps, hold +16.2 ps at SS and +4.1 ps at FF | slice-recovered-signoff-1, top-recovered-signoff-1, flat timing |
+| Leakage | standard cells of the die at SS at least 25% below release 2.0's, the top's own at most 0.60 mW | die 4.70 to 2.38 mW (-49.4%), top 1.54 to 0.19 mW, slice 0.395 to 0.274 mW; at TT die -57.2%, at FF -57.0% | leakage report |
+| SLVT left | outside the clock trees, only where a path would fall below `M` | slice 963, all for setup; top 218, 176 for setup and 42 scan flops for hold (pending); SLVT clock gates of the slice (150) kept apart | recovery stage, census |
+| Frozen | release 2.0's ports, pins, pin order, outline, placement, logic, clock tree and every routing and via layer | nothing added, removed, moved or rerouted; resized slice 4,969, top 18,755, the cells whose type changed | `[frozen]` in both runs |
+| Port budgets | dp 380 ps, pg 430 ps, rp 2.5 ns (slice pg 465 ps, bc and cfg 550 ps), from the mean clock arrival, minimum 0 ps | met in every mode at every corner | slice-recovered-signoff-1, top-recovered-signoff-1 |
 | Intake rate | 100% | 100% | bench `workload` at 0.909 ns |
 | Slice rate | 100% | 100% | bench `workload` |
 | Rejoin latency | at most 6 cycles | 5 | bench `workload` |
-| Removed cells | 0 per level | 0 at both levels, routed, clock tree and hold repair included | census |
-| SLVT share | at most 35% | slice 4.87%, top 19.49% (7 cells needed for +40 ps, probe grade-7) | census |
+| Removed cells | 0 per level | 0 at both levels | census |
+| SLVT share | at most 35% | slice 1.99%, top 0.38% | census |
 | Hold buffering | at most 7% of cell area | slice 4.95%, top 3.68% | census |
 | Gated flops | at least 95% | slice 99.58%, top 99.43% | census |
-| Idle power | at most 15% of sustained, SS, both at 1.10 GHz | slice 8.76% (worst of `u_slice0` to `u_slice7`), top 6.11% | idle-power script |
-| Static IR drop | 1.0% slice, 2.0% top, at SS, memory powers at 1.10 GHz | slice 0.54% VDD, 0.45% VSS; top 1.67% VDD, 1.57% VSS (fed from 2 x 8 um pads every 40 um on each M9 strap) | slice-1100-signoff-1, top-1100-signoff-1 |
-| Power at SS | | slice 57.3 mW (52.6 mW in its memories, typical-only models), die 491.0 mW | slice-1100-signoff-1, top-1100-signoff-1 |
-| Coverage | 90% of lines and branches | slice 100% and 98.06%, top 99.22% and 98.31% | slice-1100-signoff-1, top-1100-signoff-1 |
-| Mutants | 85% of 30, 70% of 20 in control | slice 96.7% and 100%, top 93.3% and 100% | slice-1100-signoff-1, top-1100-signoff-1 |
-| DRC, LVS | no error beyond a stock block's | both levels pass (DRC on sampled windows; ASAP7 LVS by tracing to cell pins) | slice-1100-signoff-1, top-1100-signoff-1 |
+| Idle power | at most 15% of sustained, SS, both at 1.10 GHz | slice 8.09% (worst of `u_slice0` to `u_slice7`), top 2.03% | idle-power script |
+| Static IR drop | 1.0% slice, 2.0% top, at SS, memory powers at 1.10 GHz | slice 0.54% VDD, 0.45% VSS; top 1.66% VDD, 1.57% VSS | slice-recovered-signoff-1, top-recovered-signoff-1 |
+| Power at SS | | slice 57.2 mW (52.6 mW in its memories, typical-only models), die 485.6 mW | slice-recovered-signoff-1, top-recovered-signoff-1 |
+| Coverage | 90% of lines and branches | slice 100% and 98.06%, top 99.22% and 98.31% | slice-recovered-signoff-1, top-recovered-signoff-1 |
+| Mutants | 85% of 30, 70% of 20 in control | slice 96.7% and 100%, top 93.3% and 100% | slice-recovered-signoff-1, top-recovered-signoff-1 |
+| DRC, LVS | no error beyond a stock block's | both levels pass (DRC on sampled windows; ASAP7 LVS by tracing to cell pins) | slice-recovered-signoff-1, top-recovered-signoff-1 |
 | Scan | 8 chains a slice, 8 top chains on `clk`, 1 on `reg_clk` | every chain flushed: 64 slice chains and 9 top chains | scan-sim script |
-| Clock tree | | slice 241.6 ps mean insertion at SS, 40.4 ps skew; top 622.6 ps mean (SS) to its registers, balanced to the slices' flops, 22.1 ps skew | slice-1100-signoff-1, top-1100-signoff-1 |
-| Drop-in | release 1.2's ports, pins, pin order, outline and M9 | no change at the top; slice ports, pins, pin order and outline unchanged | `[frozen]` in both runs |
-| Hand-off pins | on the floorplan's edges and layers | slice 3,469 and top 18,473 signal pins on target | LEF pin script |
+| Clock tree | | slice 241.6 ps mean insertion at SS, 40.3 ps skew (release 2.0 the same to 0.1 ps); top 622.5 ps mean (SS) to its registers, 22.0 ps skew (release 2.0: 622.6 and 22.1 ps) | slice-recovered-signoff-1, top-recovered-signoff-1 |
+| Hand-off pins | on the floorplan's edges and layers | slice 3,469 and top 18,473 signal pins on target; both LEF abstracts byte for byte release 2.0's | LEF pin script, hand-off manifest |
 | Hand-off SDC | the project's slack to 0.1 ps | every endpoint of both levels, both modes, SS, TT and FF, within 0.01 ps, on sign-off's parasitics; the top's copy with its core arrival 10 ps later was refused | hand-off constraints check |
-| Timing models | the layout's slack at the ports to 2 ps | top within 1.1 ps per port group and 1.4 ps per port, scan arcs included | model check |
+| Timing models | the layout's slack at the ports to 2 ps | top within 1.8 ps per port group and per port, scan arcs included (release 2.0: 1.1 and 1.4 ps) | model check |
 
-Release 1.2's figures at 1.05 GHz are in `runs/release.rst`, section
-Release 1.2.
+Release 2.0's and release 1.2's figures are in `runs/release.rst`, sections
+Release 2.0 and Release 1.2.
 
 ## Layout of the repository
 
@@ -119,7 +135,7 @@ Release 1.2.
 | `eco/` | release 1.2: the RTL and bench patches, the ECO's cone, script and make stages, release 1.1's slice and top DEF digests and manifest |
 | `model/` | protocol models of the handle lifecycle and the slice pipeline |
 | `constraints/` | SDC by level and mode; `constraints/1100/` for the 1,100 MHz grade |
-| `flow/` | layout hooks and settings per level; `flow/1100/` the grade's settings, make include and release 1.2's manifest |
+| `flow/` | layout hooks and settings per level; `flow/1100/` the grade's settings and make include, the leakage recovery stage of release 2.1 (`recover.tcl`, `recover.mk`), release 2.0's DEF digests and the manifests of releases 1.2 and 2.0 |
 | `scripts/` | cell list, census, scan, floorplan and flow checks, CI driver |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
 | `runs/` | run table and records |
@@ -139,34 +155,55 @@ It runs the sign-off command's lock, design and bench checks on every
 configuration, with coverage and mutants on the 1,100 MHz grade's two;
 synthesis, each level's layout flow of the grade through detailed routing
 and the post-route repair, the floorplan and scan check, the early sign-off
-run on each placed design, the flow-result check with the cell census, and
-the equivalence proofs of the grade's routed netlists with release 1.2's
-patched RTL. It ends with a line `ci: N passed, N failed`. It first checks
+run on each placed design, the flow-result check with the cell census, the
+leakage recovery of both levels (the slice's beside the top's flow, the
+top's after it, without the flat-timing gate between them, which the
+release runs), and the equivalence proofs of the grade's routed netlists
+and of both recovered netlists with release 1.2's patched RTL. It ends with
+a line `ci: N passed, N failed`. It first checks
 that `build/` has 15 GB free (`scripts/disk_free.sh`), since its build
 folder reached 7.4 GB and a CI run on a full disk had ended midway. In a
 fresh clone with an empty HOME it gave 19 passed, 0 failed in 29 minutes on
 15 cores at commit f466eb1, beside the release build's sign-off runs, and
 again at 1c0a8cc and 18c89e5 (28 to 29 minutes); with the free-space step,
 20 passed, 0 failed in 30 minutes at c2c498e, beside the sign-off of release
-1.2, and in 29 minutes at 260d82a. Release 1.2's flows and its
-ECO stage no longer run in CI, since both grades do not fit in its time;
+1.2, and in 29 minutes at 260d82a. With the recovery stages it gave 26
+passed, 0 failed in 42 minutes at 475da34, beside the release 2.1 build's
+sign-off runs and other runs on the same cores, and 26 passed, 0 failed in
+39 minutes at d2f39bd beside the top's whole sign-off run. Its longest chain
+is the top's flow (18 to 22 minutes); the top's recovery and the recovered
+netlists' proofs add about 3 minutes to it, and the slice's recovery runs
+beside the top's flow. The proofs of the unrecovered netlists take under a
+minute and stay. Release 1.2's flows
+and its ECO stage no longer run in CI, since both grades do not fit in its time;
 they stay in `make signoff-release-1.2`.
 
 Other targets:
 
-* `make signoff`: release 2.0 from a clean checkout: release 1.1's layout,
-  which the top's drop-in check starts from, and both levels of the grade to
-  GDS in `build/1100`, then the whole sign-off of `rse_slice_1100` and
-  `rse_top_1100` and the project's own checks (`make grade-checks`, which
-  Project checks describes); 104 minutes from an empty build under `make
-  -j4`. `SIGNOFF_ARGS=--record` or `--release` is passed to the sign-off
-  command.
-* `make handoff`: release 2.0's routed databases, GDS, LEF, Liberty at SS,
+* `make signoff`: release 2.1 from a clean checkout: both levels of the
+  grade to GDS in `build/1100` as release 2.0 built them, checked against
+  release 2.0's DEF digests (`flow/1100/release_2.0.sha256`), the recovery
+  stage on each level in the flow variant `recovered`
+  (`build/1100/recovered`), flat timing after each, the whole sign-off of
+  `rse_slice_1100_recovered` and `rse_top_1100_recovered`, the project's own
+  checks on the recovered layout (`make grade-recover-checks`) and the
+  leakage report (`make grade-recover-leakage`). Under `make -j4` the release
+  build took 38 minutes from an empty build to the start of the top's
+  sign-off run, which took 79 minutes, and about 10 more for the checks.
+  `SIGNOFF_ARGS=--record` or `--release` is
+  passed to the sign-off command.
+* `make handoff`: release 2.1's routed databases, GDS, LEF, Liberty at SS,
   TT and FF, netlist, sign-off's SPEF, a standalone SDC for each mode and
   corner of both levels, the census with its approved list, and
   `MANIFEST.tsv` with every file's size, SHA-256, commit and run and the
-  files changed against release 1.2, in `build/handoff`; `make
-  grade-handoff-check` checks its SDC against the project's constraints.
+  files changed against release 2.0, in `build/handoff`; `make
+  grade-recover-handoff-check` checks its SDC against the project's
+  constraints.
+* Release 2.0: `make signoff-release-2.0`, `make handoff-release-2.0`, `make
+  grade-handoff-check`; `make grade-recover-guard-fault` shows a changed
+  release 2.0 DEF refused; `make grade-endpoint-diff` compares every
+  endpoint of the slice alone and of the top with the slices' views against
+  flat timing; `make recover-pictures` draws both releases by threshold.
 * `make grade-TARGET` runs any target of the 1,050 MHz build in the grade's
   folder with its constraints and settings (`grade-slice-final`,
   `grade-top-final`, `grade-flat-timing` and so on); `make grade-pictures`
