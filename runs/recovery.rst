@@ -38,6 +38,14 @@ Figures are the stage's own, on the flow's extraction, with four threads.
      - 4,969, 963
      - 18,755, 218 (42 for hold)
      - hold floors from release 2.0's sign-off worst: the release's settings
+   * - recovery-5 (probe)
+     - \-
+     - 18,915, 176 (none for hold)
+     - the top's floor at its worst as routed: sign-off hold at FF +3.534 ps
+   * - recovery-6 (probe)
+     - \-
+     - 16,824, 1,666 (1,524 flops kept)
+     - the top's registers kept at their flavor: sign-off hold +3.646 ps
 
 recovery-1: the stage as first written
 --------------------------------------
@@ -195,6 +203,51 @@ Both recovered netlists are equivalent to release 1.2's patched RTL
 recovery-2's slice passed with cells_added, cells_removed, cells_moved and
 nets_rerouted at 0 and cells_resized 4,961, the stage's count, and
 ``--only frozen,placement`` on its top with cells_resized 17,677.
+
+recovery-5 and recovery-6: the top's hold at FF in sign-off
+-----------------------------------------------------------
+
+``signoff run --only slack`` on recovery-4's top (the release's layout)
+read setup at SS +17.1 ps and hold at FF +3.549 ps, against release 2.0's
++3.646 ps. The worst hold path is the same in both, ``dp_header[148]`` into
+``u_intake.skid_header[148]``, whose cells (an RVT input buffer and an RVT
+flop) and capture clock (418.7 ps) did not change. Its input delay counts
+from the mean clock arrival at the top's registers, which sign-off takes
+from the layout: 393.85 ps in release 2.0 and 393.76 ps after the stage, as
+the swapped flops' lighter clock pins let the leaf buffers switch a little
+sooner. Two probes on the top, each written to a folder of its own and
+judged by the same slack check with a copy of the configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - recovery-4 (release)
+     - recovery-5
+     - recovery-6
+   * - hold floor, registers
+     - 7.1 ps, swapped
+     - 5.3 ps (worst as routed), swapped
+     - 7.1 ps, kept at their flavor
+   * - SLVT left, of which for hold
+     - 218, 42
+     - 176, 0
+     - 1,666, 1,524 flops kept by rule
+   * - leakage at SS (stage's report)
+     - 0.188 mW
+     - 0.172 mW
+     - 0.435 mW
+   * - sign-off setup at SS / hold at FF
+     - +17.1 / +3.549 ps
+     - +17.2 / +3.534 ps
+     - +19.2 / +3.646 ps
+
+No layout meets both the hold figure of release 2.0 and the rule that SLVT
+stays only for setup: any swapped flop moves the mean arrival, and the
+path's own cells are RVT already. The release keeps recovery-4, which holds
+1.8 ps more of the flow's margin on the scan hops than recovery-5 for 42
+flops' leakage (about 6 uW at SS), and lists both misses in
+``signoff/pending``.
 
 What the runs left open: the order of the batches decides which of two
 cells on one path goes up, so the stage finds a good set, not the best one.

@@ -32,7 +32,7 @@ top and +22.1 ps in the slice. Every one of the project's own checks passed
 on that build. Two targets of the release are missed and listed in
 `signoff/pending`: hold at FF at the top reads +3.55 ps against release
 2.0's +3.65 ps, on an input path whose reference, the top registers' mean
-clock arrival, moved 0.2 ps earlier with the swapped flops' lighter clock
+clock arrival, moved 0.1 ps earlier at FF with the swapped flops' lighter clock
 pins; and 42 scan flops of the top stay SLVT for hold, not for setup
 (record Release 2.1 in `runs/`). The sign-off's own limits stand as it
 states them: its DRC deck ran on a sample of windows, ASAP7 has no LVS deck
