@@ -48,8 +48,9 @@ is kept in the repository.
      - yes, against the approved list of the same build
      - yes, against the approved list of the same build
 
-``make handoff`` puts these in ``build/handoff`` for release 2.0 (section
-The 1,100 MHz grade), and ``make handoff-release-1.2`` for release 1.2, each
+``make handoff`` puts these in ``build/handoff`` for release 2.1 (section
+Release 2.1), ``make handoff-release-2.0`` for release 2.0 (section The
+1,100 MHz grade) and ``make handoff-release-1.2`` for release 1.2, each
 with the approved list and the cell table that the census read (``cells/``)
 and ``MANIFEST.tsv``, which gives every file's size, SHA-256, the commit that
 the build came from and the run that made it. Release 1.2 hands off the ECO slice (section Error counters
@@ -935,13 +936,14 @@ Port slack of the new views at SS: the worst input path has +17.1 ps in
 the top's sign-off run (``dp_valid`` into the intake's clock gate, against
 its 380 ps budget; release 2.0: +55.5 ps on ``pg3_return_valid``), and the
 worst output group, ``pg_out``, has +56.4 ps in the model check's layout
-timing.
-The top's models agree with its layout at the ports within 1.8 ps
-for every port group and every port, at most on ``scan_out`` in shift
-mode (``make grade-recover-checks``, model check).
+timing. The top's models agree with its layout at the ports within 1.8 ps
+for every port group and every port, at most on ``scan_out`` in shift mode
+(``make grade-recover-checks``, model check).
 
 Leakage and power: the standard cells of the die leak 2.38 mW at SS against
 4.70 mW in release 2.0 (the flow's timer, memories apart), and the die draws
-485.6 mW at SS in sign-off. The supply pads carry 2.35 mA each on average and at most 20.10 mA on ``VDD`` and 26.66 mA on ``VSS`` (release 2.0: 2.38, 20.15 and 26.74 mA), and the
-top's static IR drop is 1.66% VDD, 1.57% VSS. The SRAM figures are the kit's
-typical-only models scaled to 1.10 GHz, so these are estimates.
+485.6 mW at SS in sign-off (491.0 mW). The supply pads carry 2.35 mA each on
+average and at most 20.10 mA on ``VDD`` and 26.66 mA on ``VSS`` (2.38, 20.15
+and 26.74 mA), and the top's static IR drop is 1.66% on ``VDD`` and 1.57% on
+``VSS``. The SRAM figures are the kit's typical-only models scaled to
+1.10 GHz, so these are estimates.

@@ -80,7 +80,7 @@ given:
 
 | Release | Layout built at | Sign-off runs | Changes |
 |---|---|---|---|
-| 2.1 | 00b0820, records at 94fed49, release runs and hand-off at 94fed49 | slice-recovered-signoff-1, top-recovered-signoff-1, slice-recovered-release-1, top-recovered-release-1: SIGNOFF PASS | leakage recovery of release 2.0: each logic cell outside the clock trees raised to the highest threshold that keeps 20 ps of setup (70 ps on the slice's port paths) and the hold floors, on release 2.0's routed databases; 4,969 cells of the slice and 18,755 of the top changed, none added, removed or moved, no wire changed; die standard-cell leakage at SS -49.4% |
+| 2.1 | 00b0820, records at 67097e6 (slice) and 94fed49 (top), release runs from those, hand-off at 94fed49 | slice-recovered-signoff-1, top-recovered-signoff-1, slice-recovered-release-1, top-recovered-release-1: SIGNOFF PASS | leakage recovery of release 2.0: each logic cell outside the clock trees raised to the highest threshold that keeps 20 ps of setup (70 ps on the slice's port paths) and the hold floors, on release 2.0's routed databases; 4,969 cells of the slice and 18,755 of the top changed, none added, removed or moved, no wire changed; die standard-cell leakage at SS -49.4% |
 | 2.0 | 51712a4, records at c78d929, release runs, hand-off and its check at 1c0a8cc | slice-1100-signoff-1, top-1100-signoff-1, slice-1100-release-1, top-1100-release-1: SIGNOFF PASS | release 1.2's design at 1.10 GHz (0.909 ns), both levels laid out again from RTL in the same outline and pins; the top's repairs may take SLVT; the slice's routed hold repair; the project's timing checks without the layout tool's joint-input term |
 | 1.2 | a5800b9, records at dd4cab8, project checks at d64383d, hand-off at 469223c | slice-eco-signoff-1, top-eco-signoff-1, slice-eco-release-1, top-eco-release-1: SIGNOFF PASS | a write to `ERRORS` subtracts its fields from the counts, as an ECO of 343 cells on release 1.1's routed slice (none moved or removed); the top's layout unchanged, with the ECO slice's views and GDS; the hand-off SPEF is sign-off's extraction; the testbench race fixed |
 | 1.1 | 4e83d8e, project checks, hand-off and release runs at 446a0d9 | slice-signoff-5, top-signoff-5, slice-release-2, top-release-2: SIGNOFF PASS | hand-off SDC per mode and corner that stands alone; the top's timing models with the scan arcs; pad currents and ungated trees measured again; the top's shared constraints in one file; `make -j` keeps the flow's steps in order. Layout unchanged, byte for byte |
