@@ -514,6 +514,104 @@ figure. Each run has a record beside this page.
      - \-
      - 0
      - 7,695
+   * - recovery-1
+     - both
+     - threshold recovery on release 2.0's routed levels, first form
+       (margin 20 ps, whole batches tried singly on drift)
+     - slice +20.0, top +20.0 (flow)
+     - 0
+     - slice +4.1, top +5.3
+     - \-
+     - \-
+     - slice 9,175, top 7,922
+   * - recovery-2
+     - both
+     - the stage with a 70 ps margin on the slice's port paths and drift
+       taken; 866 SLVT scan flops of the top kept for hold
+     - slice +20.0, top +20.0 (flow)
+     - 0
+     - slice +4.1, top +5.3
+     - \-
+     - \-
+     - slice 9,175, top 7,922
+   * - recovery-3
+     - top
+     - hold paths blame only their registers; the same result
+     - +20.0 (flow)
+     - 0
+     - +5.3
+     - \-
+     - \-
+     - 7,922
+   * - recovery-4
+     - both
+     - the release's settings (hold floors 4.6 and 7.1 ps) by ``make
+       grade-recover-ready`` on the working build; flat +18.7 ps setup,
+       +16.2 and +4.1 ps hold
+     - slice +20.0, top +20.0 (flow)
+     - 0
+     - slice +4.1, top +5.7
+     - \-
+     - \-
+     - slice 9,175, top 7,922
+   * - recovery-5
+     - top
+     - probe: the stage with the top's hold floor at its worst as routed,
+       then ``signoff run --only slack``
+     - +17.2 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - \-
+     - \-
+     - 7,922
+   * - recovery-6
+     - top
+     - probe: the stage with the top's registers kept at their flavor,
+       then ``signoff run --only slack``
+     - +19.2 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - \-
+     - \-
+     - 7,922
+   * - slice-recovered-signoff-1
+     - slice
+     - whole sign-off run (PASS) of ``rse_slice_1100_recovered`` from a
+       clean checkout of 00b0820 under ``make -j4``, release 2.1
+     - +22.1
+     - 0
+     - +1.1
+     - \-
+     - 0
+     - 9,175
+   * - top-recovered-signoff-1
+     - top
+     - whole sign-off run (PASS) of ``rse_top_1100_recovered``, release 2.1
+     - +17.1
+     - 0
+     - +3.5
+     - \-
+     - 0
+     - 7,922
+   * - slice-recovered-release-1
+     - slice
+     - release run (PASS) on the build of slice-recovered-signoff-1, into
+       a folder of its own beside the top's whole run
+     - +22.1
+     - 0
+     - +1.1
+     - \-
+     - 0
+     - 9,175
+   * - top-recovered-release-1
+     - top
+     - release run (PASS) on the build of top-recovered-signoff-1
+     - +17.1
+     - 0
+     - +3.5
+     - \-
+     - 0
+     - 7,922
 
 Records
 -------
@@ -532,4 +630,5 @@ Records
    eco-slice
    grade-1100-gap
    grade-1100
+   recovery
    release

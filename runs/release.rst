@@ -1,6 +1,242 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's routed layout with the threshold flavor of
+4,969 cells of the slice and 18,755 of the top raised (Specification,
+section Leakage recovery). Its layout was built at commit 00b0820 by ``make
+-j4 signoff`` in a fresh clone with ``build/`` empty and
+``SIGNOFF_ARGS=--record``: release 2.0's slice and top were laid out again
+from RTL and matched their committed SHA-256 (``release-2.0-guard`` before
+each stage), the slice's stage ran beside the top's flow, flat timing
+accepted the recovered slices, the top's stage ran with the recovered
+slice's views, flat timing accepted both levels, and the slice's whole run
+passed (slice-recovered-signoff-1, 33 min). The top's whole run in that
+make call was killed by the machine's out-of-memory killer after 9 minutes
+(``Out of memory: Killed process (python3)``, 7.7 GB), beside the slice's
+release run, CI and two probes of the stage on the same machine; nothing
+of the build was touched. It was started again by hand with the same
+command in the same clone on the same build (top-recovered-signoff-1,
+79 min). ``make grade-recover-leakage`` ran there at 00b0820 and
+``make grade-recover-checks`` at 94fed49, the two steps that ``make
+signoff`` ends with. The commits between change no input of the layout
+or the stage, only the make ordering of ``eco-src`` in CI, the census's
+count of clock gates, pictures, records and documents. The records were
+committed at 67097e6 (slice) and 94fed49 (top), and ``signoff run
+--release`` ran at each level from a clone at its
+records commit on the same build, each into a folder of its own (``--out``),
+so that the top's whole run, the checks and the hand-off kept reading the
+whole runs' folders. The hand-off ran at 94fed49. The recovered DEFs of
+the release build have the SHA-256 of those of the working build's
+recovery-4 (slice 9ac52eb6..., top 3004b007...), so the stage repeats
+exactly at four threads.
+
+Changes against 2.0
+~~~~~~~~~~~~~~~~~~~
+
+* No RTL, constraint, testbench or function change, and no change to
+  release 2.0's flow: the stage (``flow/1100/recover.tcl``,
+  ``flow/1100/recover.mk``) runs on release 2.0's routed database of each
+  level in a flow variant of its own.
+* The cell types of 4,969 slice cells and 18,755 top cells, within their
+  function and drive; placement, wires, vias, clock trees and supply
+  network unchanged.
+* The timing views, netlists, GDS, SPEF and hand-off SDC of both levels,
+  written again from the recovered databases; both LEF abstracts are byte
+  for byte release 2.0's.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Time
+   * - slice-recovered-signoff-1 (``--record``)
+     - SIGNOFF PASS, 29 passed; not applicable: antenna, rebuilt, levels,
+       faults, record
+     - 33 min, beside the top's flow and stage
+   * - top-recovered-signoff-1 (``--record``)
+     - SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, faults,
+       record
+     - 79 min
+   * - slice-recovered-release-1 (``--release``)
+     - SIGNOFF PASS, 30 passed, record 35 of 35; not applicable: antenna,
+       rebuilt, levels, faults
+     - 33 min, beside the top's whole run
+   * - top-recovered-release-1 (``--release``)
+     - SIGNOFF PASS, 31 passed, record 35 of 35; not applicable: antenna,
+       rebuilt, faults
+     - 77 min
+
+.. code-block:: text
+
+   slice-recovered-signoff-1
+   PASS  slack        36 of 36 items passed, 174 s
+   PASS  frozen       18 of 18 items passed, 202 s
+   PASS  routing      6 of 6 items passed, 685 s
+   PASS  ir           2 of 2 items passed, 1487 s
+   SIGNOFF PASS rse_slice_1100_recovered: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   top-recovered-signoff-1
+   PASS  frozen       24 of 24 items passed, 409 s
+   PASS  slack        36 of 36 items passed, 442 s
+   PASS  ir           2 of 2 items passed, 1587 s
+   PASS  routing      6 of 6 items passed, 2028 s
+   PASS  drc          3 of 3 items passed, 4744 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS rse_top_1100_recovered: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+   slice-recovered-release-1
+   PASS  frozen       18 of 18 items passed, 323 s
+   PASS  record       35 of 35 items passed, 0 s
+   SIGNOFF PASS rse_slice_1100_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   top-recovered-release-1
+   PASS  record       35 of 35 items passed, 0 s
+   SIGNOFF PASS rse_top_1100_recovered: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ``[frozen]`` checks found nothing added, removed or moved and no net
+rerouted at either level, with cells_resized 4,969 in the slice and 18,755
+at the top, the stage's own counts of changed cells, and every routing and
+via layer, the clock tree, ports, pins, pin order and outline unchanged
+against release 2.0's DEF.
+
+Project checks and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade-recover-checks`` on the release build passed every check: the
+census of both recovered netlists (no removed cell, SLVT 1.99% and 0.38%,
+hold buffers 4.95% and 3.68%, gated flops 99.58% and 99.43%), scan shift
+through all 73 chains, idle power (worst slice 8.09%, top 2.03%), the
+four-state reset, flat timing with the release's floors (+18.7 ps setup,
++16.2 and +4.1 ps hold), the LEF pins, the pad currents (2.35 mA a pad on
+average, at most 26.66 mA), the timing models (within 1.8 ps per port group
+and per port) and the clock report. ``make handoff`` at 94fed49 wrote 38
+files and the manifest, 2,124,638,971 bytes: 34 changed against release
+2.0's and 4 the same, both LEF abstracts, the approved list and the cell
+table. ``make grade-recover-handoff-check`` found every endpoint of both
+levels, both modes and three corners within 0.01 ps of the project's
+constraints, and refused the top's copy with its core arrival 10 ps later.
+``make grade-recover-guard-fault`` on the working build refused release
+2.0's slice DEF with its first filler turned over (``release-2.0-guard:
+FAIL ... has SHA-256 385b62e2...``).
+
+Release 2.0 against release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off figures of the whole runs (slice-1100-signoff-1 and
+top-1100-signoff-1 against slice-recovered-signoff-1 and
+top-recovered-signoff-1), the recovery stage's figures on the flow's
+extraction, the leakage report (the flow's timer, memories apart), the
+census, the clock report and the project's checks on each build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice, 2.0 / 2.1
+     - Top, 2.0 / 2.1
+     - Die or flat, 2.0 / 2.1
+   * - standard-cell leakage at SS (leakage report)
+     - 0.395 / 0.274 mW (-30.6%)
+     - 1.540 / 0.188 mW (-87.8%)
+     - 4.700 / 2.380 mW (-49.4%)
+   * - at TT
+     - 0.052 / 0.033 mW
+     - 0.233 / 0.017 mW
+     - 0.649 / 0.277 mW (-57.2%)
+   * - at FF
+     - 0.033 / 0.021 mW
+     - 0.148 / 0.010 mW
+     - 0.411 / 0.177 mW (-57.0%)
+   * - leakage in sign-off's power check (SS, memories in)
+     - 1.626 / 1.481 mW
+     - 1.758 / 0.199 mW
+     - \-
+   * - logic cells RVT / LVT / SLVT (census, clock trees apart)
+     - 47,924 / 4,620 / 2,574 to 52,482 / 1,673 / 963
+     - 37,713 / 8,034 / 11,199 to 56,069 / 659 / 218
+     - \-
+   * - clock trees, unchanged
+     - 636 buffers LVT, 170 gates (20 LVT, 150 SLVT)
+     - 474 buffers LVT, 28 gates RVT
+     - \-
+   * - SLVT share of instances
+     - 4.87% / 1.99%
+     - 19.49% / 0.38%
+     - \-
+   * - setup, func, SS / TT / FF
+     - +36.7 / +122.7 / +165.0 to +22.1 / +121.7 / +164.1 ps
+     - +55.5 / +167.8 / +222.9 to +17.1 / +147.7 / +216.9 ps
+     - flat SS +31.5 / +18.7 ps
+   * - setup, shift, SS
+     - +327.4 / +327.4 ps
+     - +192.3 / +38.6 ps
+     - flat +179.8 / +21.5 ps
+   * - hold, func and shift, SS / TT / FF
+     - +14.5 / +10.3 / +1.087 to +16.4 / +11.2 / +1.087 ps
+     - +15.4 / +8.7 / +3.646 to +15.2 / +9.5 / +3.549 ps
+     - flat SS +15.0 / +16.2, FF +4.1 / +4.1 ps
+   * - idle ratio at 1.10 GHz (worst slice)
+     - 8.76% / 8.09%
+     - 6.11% / 2.03%
+     - \-
+   * - total power at SS (sign-off)
+     - 57.31 / 57.15 mW
+     - \-
+     - die 491.0 / 485.6 mW
+   * - static IR drop, VDD / VSS
+     - 0.537 / 0.451% to 0.537 / 0.449%
+     - 1.667 / 1.571% to 1.663 / 1.567%
+     - \-
+   * - clock insertion at SS, skew (sign-off)
+     - 241.6 ps, 40.4 ps to 241.6 ps, 40.3 ps
+     - 622.6 ps, 22.1 ps to 622.5 ps, 22.0 ps
+     - \-
+   * - cells changed by the stage (steps to RVT, to LVT, last pass)
+     - 4,969 (4,558, 368, 43)
+     - 18,755 (18,356, 393, 6)
+     - \-
+   * - stage run time, four threads (release build)
+     - 2.5 min, then GDS and views 1 min
+     - 4.5 min, then GDS and views 2 min
+     - flat check 4 min after each
+
+
+Open items
+~~~~~~~~~~
+
+Two targets of the release are missed and listed in ``signoff/pending``
+under keys of the project's own, each after three attempts (record Leakage
+recovery, and the probes below):
+
+* Hold at FF at the top: +3.55 ps in sign-off against release 2.0's
+  +3.65 ps. The path, ``dp_header[148]`` into
+  ``u_intake.skid_header[148]``, is one that the stage left as it was; its
+  input delay counts from the top registers' mean clock arrival, which moved
+  0.1 ps earlier at FF as the swapped flops' clock pins got lighter (H5).
+  Probes on the working build with ``signoff run --only slack``: hold floor
+  7.1 ps (the release's layout) +3.55 ps, floor at the worst as routed
+  (5.3 ps) +3.53 ps, and every register of the top kept at its flavor
+  +3.65 ps, but with 1,666 SLVT cells left at the top (1,524 of them flops)
+  and 0.435 mW at SS. The release keeps the first, since the others keep
+  the hold figure only by keeping SLVT that no setup path needs.
+* 42 SDFHx1 scan flops of the top stay SLVT for hold, not for setup: at
+  LVT their own SI hold time takes a hop below the floor of 7.1 ps. With
+  the floor at the worst as routed none stays, at +3.53 ps hold in
+  sign-off, and with floors of 8.3 ps 866 stayed.
+
+Other limits: DRC on sampled windows, no ASAP7 LVS deck, typical-only SRAM
+models, as in release 2.0. The stage finds a good set of swaps, not the
+best: the order of its batches decides which of two cells on one path goes
+up. The leakage figures are the flow's timer on the kit's Liberty, and
+sign-off's own power figure is reported beside them.
+
 Release 2.0
 -----------
 
