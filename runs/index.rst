@@ -574,6 +574,17 @@ figure. Each run has a record beside this page.
      - \-
      - \-
      - 7,922
+   * - recovery-7
+     - both
+     - probe: a second pass of the stage on recovery-4's layouts (84 and
+       379 more cells, SLVT 961 and 206, leakage at SS -0.001 and
+       -0.010 mW); not signed off
+     - slice +20.0, top +20.0 (flow)
+     - 0
+     - slice +4.1, top +5.7
+     - \-
+     - \-
+     - slice 9,175, top 7,922
    * - slice-recovered-signoff-1
      - slice
      - whole sign-off run (PASS) of ``rse_slice_1100_recovered`` from a

@@ -46,6 +46,11 @@ Figures are the stage's own, on the flow's extraction, with four threads.
      - \-
      - 16,824, 1,666 (1,524 flops kept)
      - the top's registers kept at their flavor: sign-off hold +3.646 ps
+   * - recovery-7 (probe)
+     - 84 more, 961
+     - 379 more, 206
+     - a second pass on recovery-4's layouts: the batch order leaves less
+       than 1% of the die's leakage
 
 recovery-1: the stage as first written
 --------------------------------------
@@ -254,3 +259,42 @@ cells on one path goes up, so the stage finds a good set, not the best one.
 The slice's 963 SLVT cells stand on paths that would fall below ``M``, of
 which 1,598 cells were not tried at RVT at all because their paths were
 already under 20 ps as routed.
+
+recovery-7: a second pass on the recovered layouts
+--------------------------------------------------
+
+A probe of how much the greedy order leaves: the stage with the release's
+settings, started on recovery-4's recovered database of each level (the
+working build's, whose DEFs have the release build's SHA-256) in place of
+release 2.0's, with release 2.0's extraction and the recovered slice's
+views at the top as in recovery-4, written to a scratch folder. Each cell
+that the first pass left at a lower threshold is tried again against the
+slacks that the first pass left. ``scripts/leakage.tcl`` then read both
+databases at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Second pass
+     - Slice
+     - Top
+   * - cells changed
+     - 84 (82 to RVT, 2 to LVT)
+     - 379 (367 to RVT, 12 to LVT)
+   * - SLVT logic cells left
+     - 963 to 961
+     - 218 to 206
+   * - standard-cell leakage at SS (the flow's timer)
+     - 0.274 to 0.273 mW
+     - 0.188 to 0.178 mW
+   * - setup at SS, hold at FF (the flow's extraction)
+     - +20.0 and +4.1 ps, as before
+     - +20.0 and +5.7 ps, as before
+
+The die's leakage would fall by about 0.018 mW, 0.8% of release 2.1's
+2.38 mW: the batch order of the stage costs little, and the cells that
+stay at a low threshold stand on paths that the margin binds. Neither
+layout was signed off (the top's 379 cells include flops, which move the
+mean clock arrival that the top's worst hold path at FF counts from, as in
+recovery-5), and the release keeps recovery-4's.
+
