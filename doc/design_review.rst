@@ -478,8 +478,9 @@ arithmetic, and CI time. Rows H1 to H7 are its findings.
        allows.
      - CI time recorded in the README (26 passed in 42 minutes at 475da34
        beside the release build's runs, 39 minutes at d2f39bd beside the top's
-       sign-off run; the top's recovery and the recovered proofs add about
-       3 minutes to the longest chain)
+       sign-off run, 35 minutes at aa43642 beside ``make -j4 signoff``; the
+       top's recovery and the recovered proofs add about 3 minutes to the
+       longest chain)
    * - H5
      - Lighter pins move clock arrivals: an RVT flop's clock pin is 0.520 fF
        against 0.560 fF in SLVT, so a leaf buffer with 24 swapped flops

@@ -574,17 +574,6 @@ figure. Each run has a record beside this page.
      - \-
      - \-
      - 7,922
-   * - recovery-7
-     - both
-     - probe: a second pass of the stage on recovery-4's layouts (84 and
-       379 more cells, SLVT 961 and 206, leakage at SS -0.001 and
-       -0.010 mW); not signed off
-     - slice +20.0, top +20.0 (flow)
-     - 0
-     - slice +4.1, top +5.7
-     - \-
-     - \-
-     - slice 9,175, top 7,922
    * - slice-recovered-signoff-1
      - slice
      - whole sign-off run (PASS) of ``rse_slice_1100_recovered`` from a
@@ -617,6 +606,40 @@ figure. Each run has a record beside this page.
    * - top-recovered-release-1
      - top
      - release run (PASS) on the build of top-recovered-signoff-1
+     - +17.1
+     - 0
+     - +3.5
+     - \-
+     - 0
+     - 7,922
+   * - recovery-7
+     - both
+     - probe: a second pass of the stage on recovery-4's layouts (84 and
+       379 more cells, SLVT 961 and 206, leakage at SS -0.001 and
+       -0.010 mW); not signed off
+     - slice +20.0, top +20.0 (flow)
+     - 0
+     - slice +4.1, top +5.7
+     - \-
+     - \-
+     - slice 9,175, top 7,922
+   * - slice-recovered-signoff-2
+     - slice
+     - whole sign-off run (PASS) of ``rse_slice_1100_recovered`` in ``make
+       -j4 signoff`` from a clean checkout of aa43642 with ``build/``
+       empty, which ran to its end uninterrupted; figures and records
+       those of slice-recovered-signoff-1
+     - +22.1
+     - 0
+     - +1.1
+     - \-
+     - 0
+     - 9,175
+   * - top-recovered-signoff-2
+     - top
+     - whole sign-off run (PASS) of ``rse_top_1100_recovered`` in the same
+       make call (77 min); figures and records those of
+       top-recovered-signoff-1
      - +17.1
      - 0
      - +3.5

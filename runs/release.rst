@@ -106,6 +106,37 @@ at the top, the stage's own counts of changed cells, and every routing and
 via layer, the clock tree, ports, pins, pin order and outline unchanged
 against release 2.0's DEF.
 
+Built again end to end
+~~~~~~~~~~~~~~~~~~~~~~
+
+Since the top's whole run in the release build was started again by hand,
+``make -j4 signoff SIGNOFF_ARGS=--record`` ran once more in a fresh clone
+of aa43642 with ``build/`` empty, beside CI in its first 35 minutes and
+the two passes of recovery-7 (four threads, 10 minutes) at the start of
+the top's whole run. Between 00b0820 and aa43642 no input of the
+layouts or of the stage changed; the census's count of clock gates, the
+pictures' target, records and documents did. The make call ran to its end
+uninterrupted in 115 minutes (exit 0): release 2.0's DEFs matched their
+SHA-256 again (slice d557ade3..., top a6764ed3...), both recovery stages
+passed, flat timing accepted each level (after the slice's stage +20.0 ps
+setup at SS and +15.8 and +4.1 ps hold at SS and FF, after the top's
++18.7, +16.2 and +4.1 ps), and
+
+* slice-recovered-signoff-2: SIGNOFF PASS, 29 passed; not applicable:
+  antenna, rebuilt, levels, faults, record (27 min, beside the top's flow);
+* top-recovered-signoff-2: SIGNOFF PASS, 30 passed; not applicable:
+  antenna, rebuilt, faults, record (77 min);
+* ``make grade-recover-checks`` and ``make grade-recover-leakage`` passed
+  with the figures above (census, 73 and 8 chains shifted, idle 8.09% and
+  2.03%, LEF pins, pad currents 2.35 mA on average and 26.66 mA at most,
+  models within 2 ps, clock report, four-state reset), and the die's
+  leakage at SS fell from 4.700 to 2.380 mW again.
+
+Both recovered DEFs have the SHA-256 of release 2.1's (slice 9ac52eb6...,
+top 3004b007...), each sign-off report has every figure of
+slice-recovered-signoff-1 and top-recovered-signoff-1 but the simulator's
+run time, and ``--record`` left ``runs/signoff.csv`` unchanged.
+
 Project checks and hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -234,7 +265,9 @@ recovery, and the probes below):
 Other limits: DRC on sampled windows, no ASAP7 LVS deck, typical-only SRAM
 models, as in release 2.0. The stage finds a good set of swaps, not the
 best: the order of its batches decides which of two cells on one path goes
-up. The leakage figures are the flow's timer on the kit's Liberty, and
+up. A second pass on the recovered layouts (recovery-7, a probe) changed 84
+slice and 379 top cells for 0.018 mW of the die's 2.38 mW at SS, so that
+order costs under 1%. The leakage figures are the flow's timer on the kit's Liberty, and
 sign-off's own power figure is reported beside them.
 
 Release 2.0

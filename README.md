@@ -22,10 +22,13 @@ signoff` in a fresh clone with `build/` empty, rebuilt release 2.0's
 layouts under the SHA-256 of their DEFs, ran the recovery stage on each
 level and gave SIGNOFF PASS for `rse_slice_1100_recovered`
 (slice-recovered-signoff-1) and `rse_top_1100_recovered`
-(top-recovered-signoff-1; the make call's own run of the top was killed by
-the machine's out-of-memory killer beside other runs, and was started again
-by hand with the same command on the same build), and then in `signoff run --release` at both
-levels (slice-recovered-release-1, top-recovered-release-1). The
+(top-recovered-signoff-1, started again by hand with the same command after
+the machine's out-of-memory killer had stopped the make call's own run
+beside other runs), and then in `signoff run --release` at both levels
+(slice-recovered-release-1, top-recovered-release-1). A second build, of
+commit aa43642, ran `make -j4 signoff` from an empty `build/` to its end
+uninterrupted in 115 minutes, with the same DEFs and every sign-off figure
+the same (slice-recovered-signoff-2, top-recovered-signoff-2). The
 standard-cell leakage of the die at SS fell by 49.4% (4.70 to 2.38 mW), the
 top's own cells from 1.54 to 0.19 mW, with sign-off setup +17.1 ps at the
 top and +22.1 ps in the slice. Every one of the project's own checks passed
@@ -162,15 +165,20 @@ release runs), and the equivalence proofs of the grade's routed netlists
 and of both recovered netlists with release 1.2's patched RTL. It ends with
 a line `ci: N passed, N failed`. It first checks
 that `build/` has 15 GB free (`scripts/disk_free.sh`), since its build
-folder reached 7.4 GB and a CI run on a full disk had ended midway. In a
+folder reaches 9.1 GB with the recovery stages and a CI run on a full disk
+had ended midway; one run at aa43642 found 7 GB free, failed that step and
+ran out of space in later steps, while earlier release builds filled the
+disk. In a
 fresh clone with an empty HOME it gave 19 passed, 0 failed in 29 minutes on
 15 cores at commit f466eb1, beside the release build's sign-off runs, and
 again at 1c0a8cc and 18c89e5 (28 to 29 minutes); with the free-space step,
 20 passed, 0 failed in 30 minutes at c2c498e, beside the sign-off of release
 1.2, and in 29 minutes at 260d82a. With the recovery stages it gave 26
 passed, 0 failed in 42 minutes at 475da34, beside the release 2.1 build's
-sign-off runs and other runs on the same cores, and 26 passed, 0 failed in
-39 minutes at d2f39bd beside the top's whole sign-off run. Its longest chain
+sign-off runs and other runs on the same cores, 26 passed, 0 failed in
+39 minutes at d2f39bd beside the top's whole sign-off run, and 26 passed,
+0 failed in 35 minutes at aa43642 beside the first 35 minutes of `make -j4
+signoff`. Its longest chain
 is the top's flow (18 to 22 minutes); the top's recovery and the recovered
 netlists' proofs add about 3 minutes to it, and the slice's recovery runs
 beside the top's flow. The proofs of the unrecovered netlists take under a
@@ -187,9 +195,10 @@ Other targets:
   (`build/1100/recovered`), flat timing after each, the whole sign-off of
   `rse_slice_1100_recovered` and `rse_top_1100_recovered`, the project's own
   checks on the recovered layout (`make grade-recover-checks`) and the
-  leakage report (`make grade-recover-leakage`). Under `make -j4` the release
-  build took 38 minutes from an empty build to the start of the top's
-  sign-off run, which took 79 minutes, and about 10 more for the checks.
+  leakage report (`make grade-recover-leakage`). Under `make -j4` it took
+  115 minutes from an empty build at aa43642: 36 to the start of the top's
+  sign-off run, 77 for that run and 2 for the checks and the leakage
+  report, which run side by side.
   `SIGNOFF_ARGS=--record` or `--release` is
   passed to the sign-off command.
 * `make handoff`: release 2.1's routed databases, GDS, LEF, Liberty at SS,
