@@ -646,6 +646,26 @@ figure. Each run has a record beside this page.
      - \-
      - 0
      - 7,922
+   * - slice-recovered-release-2
+     - slice
+     - release run (PASS, record 35 of 35) on the build of
+       slice-recovered-signoff-2
+     - +22.1
+     - 0
+     - +1.1
+     - \-
+     - 0
+     - 9,175
+   * - top-recovered-release-2
+     - top
+     - release run (PASS, record 35 of 35) on the build of
+       top-recovered-signoff-2
+     - +17.1
+     - 0
+     - +3.5
+     - \-
+     - 0
+     - 7,922
 
 Records
 -------

@@ -137,6 +137,24 @@ top 3004b007...), each sign-off report has every figure of
 slice-recovered-signoff-1 and top-recovered-signoff-1 but the simulator's
 run time, and ``--record`` left ``runs/signoff.csv`` unchanged.
 
+``signoff run --release`` then ran at each level in the same clone, one
+after the other, each with ``--out`` into a folder of its own:
+
+* slice-recovered-release-2: SIGNOFF PASS, 30 passed, record 35 of 35;
+  not applicable: antenna, rebuilt, levels, faults (25 min);
+* top-recovered-release-2: SIGNOFF PASS, 31 passed, ``[frozen]`` 24 of 24,
+  levels PASS, record 35 of 35; not applicable: antenna, rebuilt, faults
+  (70 min).
+
+``make handoff`` (1 min) wrote the 38 files and the manifest, with 34
+changed against release 2.0 and 4 the same, and ``make
+grade-recover-handoff-check`` passed and refused the top's copy with its
+core arrival 10 ps later. Against the hand-off of 94fed49, 18 files are
+byte for byte the same; the others differ only in what names the run: the
+build's commit in each SDC's first line, the date in each SPEF's header,
+and the time stamps of the GDS libraries and structures (a record-by-record
+comparison found no other difference in either GDS).
+
 Project checks and hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

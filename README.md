@@ -28,7 +28,10 @@ beside other runs), and then in `signoff run --release` at both levels
 (slice-recovered-release-1, top-recovered-release-1). A second build, of
 commit aa43642, ran `make -j4 signoff` from an empty `build/` to its end
 uninterrupted in 115 minutes, with the same DEFs and every sign-off figure
-the same (slice-recovered-signoff-2, top-recovered-signoff-2). The
+the same (slice-recovered-signoff-2, top-recovered-signoff-2), and then
+passed `signoff run --release` at both levels (slice-recovered-release-2,
+top-recovered-release-2) and wrote the same hand-off but for its time
+stamps. The
 standard-cell leakage of the die at SS fell by 49.4% (4.70 to 2.38 mW), the
 top's own cells from 1.54 to 0.19 mW, with sign-off setup +17.1 ps at the
 top and +22.1 ps in the slice. Every one of the project's own checks passed
