@@ -181,7 +181,7 @@ passed, 0 failed in 42 minutes at 475da34, beside the release 2.1 build's
 sign-off runs and other runs on the same cores, 26 passed, 0 failed in
 39 minutes at d2f39bd beside the top's whole sign-off run, and 26 passed,
 0 failed in 35 minutes at aa43642 beside the first 35 minutes of `make -j4
-signoff`. Its longest chain
+signoff`, and again in 35 minutes at a781fb1 with nothing else running. Its longest chain
 is the top's flow (18 to 22 minutes); the top's recovery and the recovered
 netlists' proofs add about 3 minutes to it, and the slice's recovery runs
 beside the top's flow. The proofs of the unrecovered netlists take under a
