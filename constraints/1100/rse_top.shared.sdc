@@ -47,10 +47,10 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # rst_n and reg_rst_n are asynchronous and feed only reset synchronizers, here and in each
 # slice, so they get a delay bound in place of a clocked budget and no hold check. rst_n runs
-# the spine's length to all eight slices; 1.9 ns (two core cycles) keeps the levels' release
-# within the cycle or two that the reset rules allow, and is met unregistered. The 0 ps input
-# delays only keep the layout tool from counting the synchronizers' first stages as
-# unconstrained; the bounds still replace their setup checks.
+# the spine's length to all eight slices. With the slice's own 400 ps, 1.9 ns lets the levels'
+# synchronizers release up to three cycles apart, as the reset rules allow, and is met
+# unregistered. The 0 ps input delays only keep the layout tool from counting the
+# synchronizers' first stages as unconstrained; the bounds still replace their setup checks.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay 1900 -ignore_clock_latency -from [get_ports rst_n]
