@@ -339,21 +339,23 @@ issuable from the cycle after its landing cycle.
 
 Decision in cycle d, first match:
 
-1. If a header is issuable and the queue has been passed over three times in a
-   row (below), the header issues.
+1. If a header is issuable and the pass-over count (below) is three, the
+   header issues.
 2. If some port with credit above zero requests, the slot goes to one of them,
    chosen in round robin from the one after the last port granted in this
-   tier, and its credit falls by one. If a header was issuable, the queue has
-   been passed over once more.
+   tier, and its credit falls by one. If a header was issuable, the pass-over
+   count rises by one.
 3. If a header is issuable, it issues.
 4. If some port requests, the slot goes to one of them in round robin from
    the one after the last port granted in this tier.
 5. Otherwise the slot is idle.
 
-The pass-over count returns to zero whenever a header issues or no header is
-issuable. So while headers wait and can issue, they get at least one slot in
-every four, whatever the credits, and the ports can be promised at most three
-quarters of the slots in total.
+The pass-over count returns to zero whenever a header issues or the queue
+holds no header that has not been chosen. A decision in which a header waits
+but ``bc_valid`` is high leaves it as it is. So while headers wait, at least
+one of every four decisions in which a header is issuable goes to a header,
+whatever the credits, and the ports can be promised at most three quarters of
+those decisions.
 
 Headers issue in the order in which they landed. An issued header appears with
 its handle and port in cycle d+3. The handle counts as issued from cycle d+1,
@@ -516,7 +518,7 @@ profile.
        sel[15], in the same way
    * - 0x008
      - ``COMMIT``
-     - WO
+     - WO, reads 0
      - 2:0 profile P; a write runs the commit below and is acknowledged when
        it ends
    * - 0x009
@@ -731,25 +733,32 @@ let the register port's ``reg_clk`` side see the core reset: it samples
 ``rst_n`` through a synchronizer of its own, which takes up to three
 ``reg_clk`` cycles (15 ns) from any phase. Both are rounded up to 20 ns.
 
-While ``rst_n`` is low, and until its synchronized release: ``dp_ready``,
+From the third rising edge of ``clk`` after ``rst_n`` falls at a level's
+synchronizer until the third after it rises there (a slice and the top can
+leave reset up to three cycles apart, in either order), ``dp_ready``,
 ``bc_ready``, every ``pg*_slot_grant``, ``pg*_header_valid``,
-``pg*_rejoin_valid`` and ``cfg_rvalid`` are low, returns are dropped and give
-no rejoin output, and ``rp_ack`` does not rise. A core reset alone returns
-every handle to free, empties every queue, buffer and pipeline, and clears
-every count, profile table, credit and register, and the staged profile. The
-parser group is reset by the same ``rst_n`` and forgets every handle it holds,
-so no handle issued before a reset returns after it. The top and each slice
-synchronize ``rst_n`` apart, so they can leave reset a cycle or two apart, in
-either order. This is harmless: a slice raises ``bc_ready`` only after it has
-left reset, and the top's copy of it is reset, so the top sends it no spill
-before; and the first configuration transfer after a core reset follows a new
-request, which takes several ``reg_clk`` cycles to arrive.
+``pg*_rejoin_valid`` and ``cfg_rvalid`` are low, and returns are dropped and
+give no rejoin output. ``rp_ack`` does not rise from the time the ``reg_clk``
+side has seen the core reset, up to three ``reg_clk`` cycles after ``rst_n``
+falls, until it has seen the release. An acknowledge that rises before then
+ends a transfer that the core finished before its reset, as in the row for
+``rst_n`` after ``rp_ack`` has risen.
+
+A core reset alone returns every handle to free, empties every queue, buffer
+and pipeline, and clears every count, profile table, credit and register, and
+the staged profile. The parser group is reset by the same ``rst_n`` and
+forgets every handle it holds, so no handle issued before a reset returns
+after it. The order in which the top and the slices leave reset is harmless.
+A slice raises ``bc_ready`` only after it has left reset, and the top's copy
+of it is reset, so the top sends it no spill before. The first configuration
+transfer after a core reset follows a new request, which takes several
+``reg_clk`` cycles to arrive.
 
 A ``reg_rst_n`` alone resets only the ``reg_clk`` side: ``rp_ack`` falls and
 the internal request is withdrawn. No configuration changes. The core side
 finishes any access that it had started and then sees the withdrawn request.
 
-Register transfer cut by a reset:
+Register transfer cut by a reset or begun during one:
 
 .. list-table::
    :header-rows: 1
@@ -763,6 +772,11 @@ Register transfer cut by a reset:
        ``rp_rdata`` 0.
    * - ``rst_n`` after ``rp_ack`` has risen
      - The transfer is complete; ``rp_ack`` falls when ``rp_req`` does.
+   * - ``rst_n`` low when ``rp_req`` rises
+     - As the first row if the ``reg_clk`` side has not yet seen the core
+       reset (up to three ``reg_clk`` cycles after ``rst_n`` falls).
+       Otherwise the request waits and is performed once, after the core is
+       out of reset.
    * - ``reg_rst_n`` at any point
      - The write may or may not have been performed, at most once. After the
        reset the port takes no request until the core side is idle, with its

@@ -209,11 +209,9 @@ corner as a single stage. Handle reuse is described under Handle reuse.
 ``bc_ready`` is a register computed from the registered counts of free
 handles, free queue entries and free write-buffer entries and from the
 synchronized reset. The threshold is a parameter of the slice equal to the
-ready loop (five stages, see Sizes and margins). Note that the rule keeps
-some handles free: ready falls at six free handles and at most five spills
-follow, so at least one handle stays free and no more than 255 are ever in use
-(the bench's fill run reaches 254). The header queue and the write buffer, by
-contrast, fill exactly, because their spills can all be in flight together.
+ready loop (five stages, see Sizes and margins). The rule lets the handles,
+the header queue and the write buffer each fill exactly, so all 256 handles
+can be in use.
 
 Write buffer and context store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -253,9 +251,10 @@ short. Grant and header reach the outputs together three cycles after the
 decision (decision register, macro read or grant delay register, output
 register). Each port holds a 4-bit quantum, an 8-bit cap, a 16-bit period,
 a 16-bit period counter and an 8-bit credit. A 2-bit count of pass-overs
-enforces the queue floor, by which queued headers get at least one slot in
-four. The decision list is in Interface, section Slice: header issue and the
-parser slot.
+enforces the queue floor, by which queued headers get at least one of every
+four decisions in which a header is issuable. The decision list and the rule
+for the count are in Interface, section Slice: header issue and the parser
+slot.
 
 Rejoin
 ~~~~~~
@@ -524,12 +523,12 @@ write after the reset. The core reset's minimum is therefore set by the
 ``reg_clk`` side. Both minimums are rounded up to 20 ns, which leaves one ``reg_clk``
 period for the synchronizers' resolution time.
 
-The top and each slice release their reset through separate synchronizers and
-may leave reset a cycle apart. The order is harmless. A slice raises
-``bc_ready`` only once it is out of reset, so the top sends it nothing
-before, and the core side of the register port takes its first request only
-after it has seen the request low through its synchronizer, which takes
-longer than any slice needs.
+The top and each slice release their reset through separate synchronizers, so
+they can leave reset apart, in either order, by as many cycles as Interface,
+section Resets, gives. The order is harmless. A slice raises ``bc_ready`` only
+once it is out of reset, so the top sends it nothing before, and the first
+configuration transfer after a core reset follows a new request at the
+register port, which takes several ``reg_clk`` cycles to arrive.
 
 Clock gating
 ------------
