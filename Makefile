@@ -30,6 +30,8 @@ include eco/eco.mk
 include tools/eco.mk
 include flow/1100/grade.mk
 include flow/1100/recover.mk
+include eco/floor/floor.mk
+include tools/floor.mk
 
 .PHONY: help ci signoff signoff-slice signoff-top signoff-release-1.1 signoff-release-1.2 signoff-release-2.0 handoff \
   handoff-release-1.2 handoff-release-2.0 pictures
