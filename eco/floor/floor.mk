@@ -47,8 +47,9 @@ FLOOR_TOP_LEVEL_VIEWS := $(FLOOR_TOP)/level_views
 FLOOR_TOP_ORFS = $(TOP_ORFS) FLOW_VARIANT=floor TOP_VIEWS=$(FLOOR_TOP_VIEWS) \
   ADDITIONAL_GDS=$(abspath $(FLOOR_SLICE_FINAL))/rse_slice.gds
 
-# release 2.1's recovered slice as make rebuilds it must be the one signed off
+# release 2.1's layouts as make rebuilds them must be those signed off
 RELEASE_21_SLICE_DEF ?= $(RECOVER_SLICE_FINAL)/rse_slice.def
+RELEASE_21_TOP_DEF ?= $(RECOVER_TOP_FINAL)/rse_top.def
 
 define release_21_guard
 	@actual=$$(sha256sum < $(1) | cut -d' ' -f1); expected=$$(grep ' $(2)$$' eco/floor/release_2.1.sha256 | cut -d' ' -f1); \
@@ -59,11 +60,12 @@ endef
 
 .PHONY: floor-guard floor-guard-fault floor-slice floor-slice-final floor-slice-views floor-top floor-ready
 
-floor-guard: $(RECOVER_SLICE_FINAL)/rse_slice.gds
+floor-guard: $(RECOVER_SLICE_FINAL)/rse_slice.gds $(RECOVER_TOP_FINAL)/rse_top.gds
 	$(call release_21_guard,$(RELEASE_21_SLICE_DEF),rse_slice.def)
+	$(call release_21_guard,$(RELEASE_21_TOP_DEF),rse_top.def)
 
 # the recovered slice's DEF with its first filler turned over must be refused
-floor-guard-fault: $(RECOVER_SLICE_FINAL)/rse_slice.gds
+floor-guard-fault: $(RECOVER_SLICE_FINAL)/rse_slice.gds $(RECOVER_TOP_FINAL)/rse_top.gds
 	@mkdir -p $(FLOOR_WORK)/guard_fault
 	awk '!done && /^    - FILLER_/ { $$(NF - 1) = ($$(NF - 1) == "N") ? "FS" : "N"; $$0 = "    " $$0; done = 1 } { print }' \
 	  $(RELEASE_21_SLICE_DEF) > $(FLOOR_WORK)/guard_fault/rse_slice.def
@@ -121,6 +123,8 @@ $(FLOOR_SLICE_FINAL)/rse_slice.gds: $(FLOOR_STAMPS)/final $(FLOOR_SLICE_RESULTS)
 	cp $(FLOOR_SLICE_RESULTS)/6_final.def $(FLOOR_SLICE_FINAL)/rse_slice.def
 	cp $(FLOOR_SLICE_RESULTS)/6_final.gds $@
 
+$(FLOOR_SLICE_RESULTS)/6_final.odb: $(FLOOR_SLICE_FINAL)/rse_slice.gds
+
 $(FLOOR_SLICE_VIEWS)/rse_slice.lef: $(FLOOR_STAMPS)/views $(FLOOR_SLICE_FINAL)/rse_slice.gds
 	@mkdir -p $(FLOOR_SLICE_VIEWS)
 	for corner in SS TT FF; do \
@@ -139,6 +143,7 @@ $(FLOOR_TOP_VIEWS)/rse_slice.lef: $(FLOOR_SLICE_VIEWS)/rse_slice.lef
 	cp $(FLOOR_SLICE_VIEWS)/rse_slice_ff.lib $(FLOOR_TOP_VIEWS)/rse_slice_fast.lib
 
 $(FLOOR_TOP_RESULTS)/6_final.odb: $(FLOOR_STAMPS)/top
+	$(call release_21_guard,$(RELEASE_21_TOP_DEF),rse_top.def)
 	@mkdir -p $(@D) $(TOP_WORK)/logs/asap7/rse_top/floor $(TOP_WORK)/reports/asap7/rse_top/floor
 	rm -f $(FLOOR_TOP_RESULTS)/6_*
 	cp $(RECOVER_TOP_RESULTS)/6_final.odb $(RECOVER_TOP_RESULTS)/6_final.def $(RECOVER_TOP_RESULTS)/6_final.v \
@@ -231,8 +236,10 @@ floor-handoff-check:
 
 FLOOR_MAKE = $(GRADE_MAKE) FLOOR_SRC=$(FLOOR_SRC)
 
+# the new slice's netlist is proved equal to the mended RTL before anything
+# reads its views
 floor-slice-ready: recover-slice-ready floor-src
-	$(FLOOR_MAKE) -o $(GRADE_BUILD)/slice/final/rse_slice.gds floor-synth floor-slice-views
+	$(FLOOR_MAKE) -o $(GRADE_BUILD)/slice/final/rse_slice.gds floor-synth floor-slice-views floor-equiv
 
 floor-top-ready: floor-slice-ready recover-top-ready
 	$(FLOOR_MAKE) floor-top
@@ -245,3 +252,35 @@ signoff-slice-1100-floor: floor-slice-ready
 
 signoff-top-1100-floor: signoff-slice-1100-floor floor-top-ready
 	signoff run signoff/rse_top_1100_floor.toml -j 8 $(SIGNOFF_ARGS)
+
+# hand-off of release 2.2, with its differences against release 2.0's
+# manifest, the last one committed (flow/1100/release_2.0_manifest.tsv)
+FLOOR_GRADE := $(GRADE_BUILD)/floor
+FLOOR_GRADE_SLICE_RESULTS := $(GRADE_BUILD)/slice/results/asap7/rse_slice/floor
+FLOOR_GRADE_TOP_RESULTS := $(abspath $(GRADE_BUILD))/top/work/results/asap7/rse_top/floor
+
+.PHONY: handoff-release-2.2
+
+handoff-release-2.2: floor-top-ready
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rse_slice $(HANDOFF)/rse_top $(HANDOFF)/cells
+	cp $(FLOOR_GRADE_SLICE_RESULTS)/6_final.odb $(HANDOFF)/rse_slice/rse_slice.odb
+	cp $(FLOOR_GRADE)/slice/rse_slice.gds $(FLOOR_GRADE)/slice/rse_slice.def $(HANDOFF)/rse_slice/
+	cp $(FLOOR_GRADE)/slice/views/rse_slice.lef $(FLOOR_GRADE)/slice/views/rse_slice_*.lib \
+	  $(FLOOR_GRADE)/slice/views/rse_slice.v $(HANDOFF)/rse_slice/
+	for corner in ss tt ff; do \
+	  cp $(FLOOR_SLICE_SIGNOFF)/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(HANDOFF)/rse_slice/rse_slice_$$corner.spef \
+	  || exit 1; done
+	cp $(FLOOR_GRADE_TOP_RESULTS)/6_final.odb $(HANDOFF)/rse_top/rse_top.odb
+	cp $(FLOOR_GRADE)/top/rse_top.gds $(FLOOR_GRADE)/top/rse_top.def $(HANDOFF)/rse_top/
+	cp $(FLOOR_GRADE)/top/level_views/rse_top.lef $(FLOOR_GRADE)/top/level_views/rse_top_*.lib \
+	  $(FLOOR_GRADE)/top/level_views/rse_top.v $(HANDOFF)/rse_top/
+	for corner in ss tt ff; do \
+	  cp $(FLOOR_TOP_SIGNOFF)/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(HANDOFF)/rse_top/rse_top_$$corner.spef \
+	  || exit 1; done
+	$(FLOOR_MAKE) floor-handoff-sdc
+	cp $(GRADE_BUILD)/cells/approved.txt $(GRADE_BUILD)/cells/cells.tsv $(HANDOFF)/cells/
+	tclsh scripts/census.tcl -cells $(GRADE_BUILD)/cells -top rse_slice -out $(HANDOFF)/rse_slice/census.txt \
+	  $(HANDOFF)/rse_slice/rse_slice.v || grep -q '^CENSUS FAIL$$' $(HANDOFF)/rse_slice/census.txt
+	tclsh scripts/census.tcl -cells $(GRADE_BUILD)/cells -top rse_top -block rse_slice -out $(HANDOFF)/rse_top/census.txt \
+	  $(HANDOFF)/rse_top/rse_top.v || grep -q '^CENSUS FAIL$$' $(HANDOFF)/rse_top/census.txt
+	python3 scripts/manifest.py $(HANDOFF) '$(GRADE_HANDOFF_RUN)' flow/1100/release_2.0_manifest.tsv 'release 2.0'

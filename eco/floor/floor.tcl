@@ -29,9 +29,10 @@ proc pin_net { inst pin } {
   return [$iterm getNet]
 }
 
-# registers that the cone reads, at their inverted outputs
+# registers that the cone reads, at their inverted outputs; the reset
+# synchronizer's is the reset itself
 set registers {
-  reset_n {u_reset_sync.stage2$_DFF_P_}
+  reset {u_reset_sync.stage2$_DFF_P_}
 }
 for { set bit 0 } { $bit < 7 } { incr bit } {
   lappend registers "write_pointer_n\[$bit\]" "u_header_queue.write_pointer\[$bit\]\$_SDFFE_PP0P_"
@@ -110,8 +111,40 @@ proc report_endpoints { file } {
   set_mode [lindex [dict keys $::mode_scenes] 0]
   close $channel
 }
+# the cone loads the registers' outputs and the port buffer, so every path
+# through them may slow; their worst setup slack is reported before and after
+proc read_pins {} {
+  set pins {}
+  dict for { port name } $::registers {
+    lappend pins [get_pins "[string map {[ \\[ ] \\]} $name]/QN"]
+  }
+  foreach iterm [$::port_buffer getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend pins [get_pins "[string map {[ \\[ ] \\]} [$::port_buffer getName]]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+proc read_slack {} {
+  set worst 1e9
+  dict for { mode scenes } $::mode_scenes {
+    set_mode $mode
+    foreach scene $scenes {
+      foreach path [find_timing_paths -path_delay max -through [read_pins] -scenes $scene -group_path_count 1] {
+        set worst [expr { min($worst, [get_property $path slack]) }]
+      }
+    }
+  }
+  set_mode [lindex [dict keys $::mode_scenes] 0]
+  return $worst
+}
+
 read_spef $::env(FLOOR_SPEF)
 report_endpoints $reports/floor_before.rpt
+set read_slack_extracted [read_slack]
+estimate_parasitics -placement
+set read_slack_before [read_slack]
 
 # the cone's gates, named after the synthesized netlist with a prefix
 set channel [open $::env(FLOOR_CONE) r]
@@ -293,6 +326,9 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 report_endpoints $reports/floor_repaired.rpt
+puts "floor: paths through the registers and the port buffer that the cone reads, worst setup slack\
+  [format %.1f $read_slack_extracted] ps before on the extraction,\
+  [format %.1f $read_slack_before] ps before and [format %.1f [read_slack]] ps placed on estimates"
 
 set added {}
 set starting [dict create]

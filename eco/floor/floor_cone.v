@@ -1,6 +1,6 @@
 module rse_floor_cone (
     input  wire       bc_valid,
-    input  wire       reset_n,
+    input  wire       reset,
     input  wire [6:0] write_pointer_n,
     input  wire [6:0] read_pointer_n,
     input  wire [1:0] passed_n,
@@ -9,10 +9,11 @@ module rse_floor_cone (
 );
 
     // the registers are read at their inverted outputs, as the slice's
-    // flip-flops have no true output; the pointers differ exactly when the
+    // flip-flops have no true output. The reset synchronizer's inverted
+    // output is the reset itself. The pointers differ exactly when the
     // queue holds a header that has not been chosen
     wire waiting = |(write_pointer_n ^ read_pointer_n);
-    wire hold = bc_valid & waiting & reset_n;
+    wire hold = bc_valid & waiting & ~reset;
 
     // the release's next state is zero in every cycle with a spill, so the
     // held count is added to it
