@@ -33,14 +33,15 @@ include flow/1100/recover.mk
 include eco/floor/floor.mk
 include tools/floor.mk
 
-.PHONY: help ci signoff signoff-slice signoff-top signoff-release-1.1 signoff-release-1.2 signoff-release-2.0 handoff \
-  handoff-release-1.2 handoff-release-2.0 pictures
+.PHONY: help ci signoff signoff-slice signoff-top signoff-release-1.1 signoff-release-1.2 signoff-release-2.0 \
+  signoff-release-2.1 handoff handoff-release-1.2 handoff-release-2.0 pictures
 
 help:
 	@echo "make bench        testbench, every run, in the open-source simulator"
 	@echo "make ci           what CI runs on every landing"
-	@echo "make signoff      release 2.1: release 2.0's layouts, their leakage recovery, sign-off and the project's checks"
-	@echo "make handoff      GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of release 2.1 in build/handoff"
+	@echo "make signoff      release 2.2: release 2.1's layouts, the queue floor's ECO on the slice, sign-off and the project's checks"
+	@echo "make handoff      GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of release 2.2 in build/handoff"
+	@echo "make signoff-release-2.1, make handoff-release-2.1   the same for release 2.1 (leakage recovery of release 2.0)"
 	@echo "make signoff-release-2.0, make handoff-release-2.0   the same for release 2.0 (1,100 MHz, before recovery)"
 	@echo "make signoff-release-1.2, make handoff-release-1.2   the same for release 1.2 at 1,050 MHz"
 	@echo "make model        protocol models (outside CI)"
@@ -50,8 +51,10 @@ ci:
 
 # whole sign-off, one level at a time, the slice first because the top reads its run;
 # SIGNOFF_ARGS adds options, such as --release or --record. make signoff signs
-# off release 2.1, the leakage recovery of release 2.0 (flow/1100/recover.mk);
-# make signoff-release-2.0 signs off release 2.0, the 1,100 MHz grade
+# off release 2.2, the queue floor's ECO on release 2.1 (eco/floor/floor.mk);
+# make signoff-release-2.1 signs off release 2.1, the leakage recovery of
+# release 2.0 (flow/1100/recover.mk); make signoff-release-2.0 signs off
+# release 2.0, the 1,100 MHz grade
 # (flow/1100/grade.mk); make
 # signoff-release-1.2 signs off release 1.2 (eco/eco.mk: signoff-slice-eco,
 # signoff-top-eco), and release 1.1's configurations sign off the layout that
@@ -70,7 +73,10 @@ signoff-top: signoff-slice top-final
 SIGNOFF_CHECKS := flow-check scan-sim idle-power flat-timing clock-report xcheck lef-pins pad-currents \
   model-timing
 
-signoff: signoff-top-1100-recovered recover-flat-top-ready
+signoff: signoff-top-1100-floor floor-flat-ready
+	$(MAKE) --no-print-directory grade-floor-checks
+
+signoff-release-2.1: signoff-top-1100-recovered recover-flat-top-ready
 	$(MAKE) --no-print-directory grade-recover-checks
 	$(MAKE) --no-print-directory grade-recover-leakage
 
@@ -83,7 +89,7 @@ signoff-release-1.2: signoff-top-eco release-top-guard
 signoff-release-1.1: signoff-top
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
 
-# hand-off views of release 2.1 (flow/1100/recover.mk), of release 2.0 (flow/1100/grade.mk), and of release 1.2, the ECO slice in the top's release layout,
+# hand-off views of release 2.2 (eco/floor/floor.mk), of release 2.1 (flow/1100/recover.mk), of release 2.0 (flow/1100/grade.mk), and of release 1.2, the ECO slice in the top's release layout,
 # the census of each routed netlist with the approved list it was judged
 # against, and a manifest with its differences against release 1.1's;
 # HANDOFF_RUN names the run in the manifest. A census that misses a bar is
@@ -93,7 +99,7 @@ HANDOFF_RUN ?= build of $(shell git rev-parse --short HEAD)
 HANDOFF_SLICE_SIGNOFF = $(BUILD)/signoff/rse_slice_eco
 HANDOFF_TOP_SIGNOFF = $(BUILD)/signoff/rse_top_eco
 
-handoff: handoff-release-2.1
+handoff: handoff-release-2.2
 
 handoff-release-2.0: grade-handoff
 

@@ -33,16 +33,20 @@ step disk scripts/disk_free.sh build ${CI_DISK_GB:-15}
 step lock signoff lock
 step cells make check-cells
 
-# release 1.2's patched RTL and bench, which its design files name
+# release 1.2's patched RTL and bench, which its design files name, and
+# release 2.2's mended copy of them
 step eco-src make eco-src
+step floor-src make floor-src
 
-# function: testbench, coverage and mutants of the 1,100 MHz grade, which
-# simulates release 1.2's patched RTL at 0.909 ns, and the testbench alone
-# for the other configurations, four jobs each, beside the flow, which takes
-# four threads of its own
+# function: testbench, coverage and mutants of release 2.2, which simulates
+# the mended RTL at 0.909 ns, and the testbench alone for the other
+# configurations, four jobs each, beside the flow, which takes four threads
+# of its own
 (
-    step function-slice-1100 signoff run signoff/rse_slice_1100.toml --only ${CI_FUNCTION:-lock,design,bench,coverage,mutants} --out build/signoff/ci-slice-1100-function -j 4
-    step function-top-1100 signoff run signoff/rse_top_1100.toml --only ${CI_FUNCTION:-lock,design,bench,coverage,mutants} --out build/signoff/ci-top-1100-function -j 4
+    step function-slice-floor signoff run signoff/rse_slice_1100_floor.toml --only ${CI_FUNCTION:-lock,design,bench,coverage,mutants} --out build/signoff/ci-slice-floor-function -j 4
+    step function-top-floor signoff run signoff/rse_top_1100_floor.toml --only ${CI_FUNCTION:-lock,design,bench,coverage,mutants} --out build/signoff/ci-top-floor-function -j 4
+    step function-slice-1100 signoff run signoff/rse_slice_1100.toml --only lock,design,bench --out build/signoff/ci-slice-1100-function -j 4
+    step function-top-1100 signoff run signoff/rse_top_1100.toml --only lock,design,bench --out build/signoff/ci-top-1100-function -j 4
     step function-slice signoff run signoff/rse_slice.toml --only lock,design,bench --out build/signoff/ci-slice-function -j 4
     step function-top signoff run signoff/rse_top.toml --only lock,design,bench --out build/signoff/ci-top-function -j 4
     step function-slice-eco signoff run signoff/rse_slice_eco.toml --only lock,design,bench --out build/signoff/ci-slice-eco-function -j 4
@@ -51,8 +55,8 @@ step eco-src make eco-src
     step function-top-recovered signoff run signoff/rse_top_1100_recovered.toml --only lock,design,bench --out build/signoff/ci-top-recovered-function -j 4
 ) &
 function_jobs=$!
-steps+=(function-slice-1100 function-top-1100 function-slice function-top function-slice-eco function-top-eco
-    function-slice-recovered function-top-recovered)
+steps+=(function-slice-floor function-top-floor function-slice-1100 function-top-1100 function-slice function-top
+    function-slice-eco function-top-eco function-slice-recovered function-top-recovered)
 
 # the 1,100 MHz grade's flow at full size, as far as each level goes; the
 # slice's early check runs beside the top's flow. Release 1.2's flows and
@@ -80,6 +84,12 @@ step flow-results make grade-flow-check
 # the top's recovery on its routed database with the recovered slice's
 # views; the flat-timing gate between the stages is left to the release
 step recover-top make grade-recover-top RECOVER_FLAT_GATE=no
+
+# release 2.2's ECO on the recovered slice, with the new netlist proved
+# equal to the mended RTL, and the top's layout with the new slice's GDS and
+# views
+step floor-slice make floor-slice-ready
+step floor-top make floor-top-ready RECOVER_FLAT_GATE=no
 
 # the last netlist of each level's flow, and each recovered one, against
 # release 1.2's patched RTL
