@@ -6,12 +6,16 @@ read_def $::env(PICTURE_DEF)
 # the ECO's cells in the highlight colour over the slice's cells and macros,
 # and a close view of the region that holds them
 set block [ord::get_db_block]
+set cells eco_*
+if { [info exists ::env(PICTURE_CELLS)] } {
+  set cells $::env(PICTURE_CELLS)
+}
 set x_min 1e12
 set y_min 1e12
 set x_max 0
 set y_max 0
 foreach inst [$block getInsts] {
-  if { ![string match eco_* [$inst getName]] } {
+  if { ![string match $cells [$inst getName]] } {
     continue
   }
   set box [$inst getBBox]
@@ -31,7 +35,7 @@ set draw {
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  select -type Inst -name eco_* -highlight 0
+  select -type Inst -name $::cells -highlight 0
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
   save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_CLOSE_FILE)
 }
