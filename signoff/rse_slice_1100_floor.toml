@@ -13,13 +13,13 @@ start = "build/1100/recovered/slice/rse_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the pass-over count of release 2.2 adds gates to the routed slice of release 2.1; the netlist and logic change with the function, so they are not kept"
 
-# bounds from the cone: 15 gates synthesized, up to 15 repair buffers on top,
-# no start cell moved, removed or resized, and the cone's 15 new nets and 21
+# bounds from the cone: 4 gates synthesized, up to 6 repair buffers on top,
+# no start cell moved, removed or resized, and the cone's 4 new nets and 6
 # nets that gain a pin rerouted, with as many again for neighbours that the
 # router moves
 [[goal]]
 figure = "cells_added"
-max = 30
+max = 10
 
 [[goal]]
 figure = "cells_removed"
@@ -35,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 72
+max = 20
 
 [[mode]]
 name = "func"

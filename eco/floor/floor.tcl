@@ -34,10 +34,6 @@ proc pin_net { inst pin } {
 set registers {
   reset {u_reset_sync.stage2$_DFF_P_}
 }
-for { set bit 0 } { $bit < 7 } { incr bit } {
-  lappend registers "write_pointer_n\[$bit\]" "u_header_queue.write_pointer\[$bit\]\$_SDFFE_PP0P_"
-  lappend registers "read_pointer_n\[$bit\]" "u_header_queue.read_pointer\[$bit\]\$_SDFFE_PP0P_"
-}
 for { set bit 0 } { $bit < 2 } { incr bit } {
   lappend registers "passed_n\[$bit\]" "u_arbiter.passed\[$bit\]\$_SDFF_PP0_"
 }

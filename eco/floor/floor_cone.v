@@ -1,19 +1,15 @@
 module rse_floor_cone (
     input  wire       bc_valid,
     input  wire       reset,
-    input  wire [6:0] write_pointer_n,
-    input  wire [6:0] read_pointer_n,
     input  wire [1:0] passed_n,
     input  wire [1:0] passed_next,
     output wire [1:0] passed_d
 );
 
     // the registers are read at their inverted outputs, as the slice's
-    // flip-flops have no true output. The reset synchronizer's inverted
-    // output is the reset itself. The pointers differ exactly when the
-    // queue holds a header that has not been chosen
-    wire waiting = |(write_pointer_n ^ read_pointer_n);
-    wire hold = bc_valid & waiting & ~reset;
+    // flip-flops have no true output; the reset synchronizer's inverted
+    // output is the reset itself
+    wire hold = bc_valid & ~reset;
 
     // the release's next state is zero in every cycle with a spill, so the
     // held count is added to it
