@@ -284,3 +284,18 @@ handoff-release-2.2: floor-top-ready
 	tclsh scripts/census.tcl -cells $(GRADE_BUILD)/cells -top rse_top -block rse_slice -out $(HANDOFF)/rse_top/census.txt \
 	  $(HANDOFF)/rse_top/rse_top.v || grep -q '^CENSUS FAIL$$' $(HANDOFF)/rse_top/census.txt
 	python3 scripts/manifest.py $(HANDOFF) '$(GRADE_HANDOFF_RUN)' flow/1100/release_2.0_manifest.tsv 'release 2.0'
+
+# pictures of the ECO's cells on the slice, for the documents
+.PHONY: floor-picture
+
+floor-picture:
+	@mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) PICTURE_LEFS='$(SLICE_LEFS)' PICTURE_CELLS='floor_*' \
+	  PICTURE_DEF=$(FLOOR_GRADE)/slice/rse_slice.def PICTURE_WIDTH=900 PICTURE_FILE=$(FLOOR_GRADE)/floor_slice.png \
+	  PICTURE_CLOSE_FILE=$(FLOOR_GRADE)/floor_close.png openroad -no_init -no_splash -exit eco/picture.tcl \
+	  > $(FLOOR_GRADE)/picture.log 2>&1 || { tail -20 $(FLOOR_GRADE)/picture.log; exit 1; }
+	grep '^picture:' $(FLOOR_GRADE)/picture.log
+	cp $(FLOOR_GRADE)/floor_slice.png doc/images/rse_slice_1100_floor.png
+	cp $(FLOOR_GRADE)/floor_close.png doc/images/rse_slice_1100_floor_close.png
+
+include eco/floor/bench.mk
