@@ -161,7 +161,14 @@ named by their run name, and the models run with ``make model``.
      - Queue floor: while a header can issue, the queue is passed over at
        most three times in a row, so headers get at least one slot in four
        and the ports can be promised at most three quarters of the slots.
-     - reserve, with that setting
+       Since release 2.2 a decision in which only ``bc_valid`` keeps a
+       waiting header back leaves the pass-over count as it is, so spills
+       to the slice in every second or third cycle no longer clear it.
+     - reserve, with that setting; floor_slice (slice 0 with a spill every
+       third and every second cycle) and floor_top (east-half slice 2 with
+       a spill every second and every third cycle and the intake busy for
+       slices 5 and 6 in between), both also at the end of reserve, each
+       failing on release 2.1's arbiter (``make floor-bench-old-arbiter``)
    * - 16
      - The drop table's M7 and V6 rows were under their own inputs (6.7 mV,
        not 3.3 mV, for a pin 5 um from an M8 strap; 28 V6 cuts, not 16), and
@@ -528,3 +535,95 @@ to about 3.4% at 0.60 mW; IR drop and pad currents only fall; the frozen
 keep list leaves out netlist and base layers, and its logic rule allows
 same-function swaps; leakage at FF reads below TT in this kit (FF is
 characterized at 0 C), so those figures are reports only.
+
+Release 2.2
+-----------
+
+The queue floor ECO (Specification, Queue floor ECO) was reviewed by one
+reviewer, with the requirements, the plan, the arbiter's RTL and patch, the
+cone, the ECO script, its make rules and the two sign-off configurations,
+after the first ECO run. Rows Q1 to Q5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 32 25
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Q1
+     - The cone read the reset synchronizer's inverted output as an
+       active-low reset. That output is the reset itself (``reset =
+       ~stage2``), so the held term acted only in reset and the function
+       stayed release 2.1's. With port 0 credited every cycle, headers
+       queued and a spill every second cycle, the count went 1, 0, 1, 0 and
+       no header issued until ``bc_ready`` fell, after about 58 issuable
+       decisions.
+     - serious
+     - The cone reads ``reset`` and holds on ``~reset``, as release 1.2's
+       ECO reads the same flop. The new netlist is proved equal to the
+       mended RTL inside ``make floor-slice-ready``, before its views are
+       read.
+     - equivalence in the sign-off run, which refused both count flops on
+       the first cone (runs, Queue floor ECO of release 2.2, floor-1);
+       ``make floor-equiv``
+   * - Q2
+     - Release 2.1's top DEF had no committed digest, so the guard in front
+       of the top's stage stopped every build of the top.
+     - moderate
+     - The SHA-256 of release 2.1's top DEF stands beside the slice's in
+       ``eco/floor/release_2.1.sha256``.
+     - ``make floor-top-ready``; ``make floor-guard-fault`` refuses a slice
+       DEF with one filler turned over
+   * - Q3
+     - The testbench could not see the fault. Its model takes a header as
+       surely issuable only 64 cycles after the last take, and a credited
+       grant under that doubt switches off both floor checks, so release
+       2.1's arbiter and the first cone both passed every run under spills
+       in every second or third cycle.
+     - moderate
+     - The model holds the count through a decision with a waiting header
+       and ``bc_valid`` high, and two directed tests count the issuable
+       decisions exactly from the cycles of each spill's landing.
+     - floor_slice and floor_top (row 15), which fail on release 2.1's
+       arbiter with a mismatch and pass on the mended one
+   * - Q4
+     - The stage lifts every filler, puts back those that no new cell
+       covers and fills the gaps again, which the ``[frozen]`` placement and
+       cell counts could take for removed and added cells.
+     - moderate
+     - None needed: the sign-off command leaves fillers out of both.
+     - ``[frozen]`` in the slice's sign-off run: 6 of 6 items, 15 cells
+       added, none removed
+   * - Q5
+     - The plan's cell list named 12 of the cone's 15 cells, and 21 nets
+       that gain a pin where there are 20.
+     - minor
+     - The plan lists every cell and net. The cone that was released reads
+       no pointer and has 4 cells, 4 new nets and 6 nets that gain a pin,
+       and the goals were set again from it before its run.
+     - Specification, Queue floor ECO
+
+These points were checked and found to close: with spills in every cycle no
+decision is issuable and the count is held, with spills in every second or
+third cycle the forced issue comes at the fourth issuable decision, a spill
+at a count of three holds it and the next quiet decision issues, an empty
+queue in a spill cycle clears it, and an issue never falls in a spill
+cycle; reset keeps priority in the mended RTL and a write of ``RESERVE``
+does not touch the count; the pointers differ exactly when the count of
+queued headers is not zero, in every state; setup on the new ``bc_valid``
+path has about 200 ps to spare; the top's ``[frozen]`` table can keep its netlist, placement, clock tree
+and every layer, since nothing in the top changes. Chip integration takes
+again the slice's GDS, DEF, LEF, Liberty, netlist, SPEF and census, the
+top's merged GDS and its Liberty and LEF views; the top's DEF, netlist and
+SPEF stay release 2.1's. The new load on the pointer flops and on the
+``bc_valid`` port buffer was left to sign-off, where the pointers' load
+took the slice's worst path from +22.1 to +17.0 ps. The released cone reads
+no pointer: the count is zero whenever the queue holds no unchosen header,
+so it is held in every spill cycle. The reviewer's estimate that hold on
+the count's own loop closes at FF did not hold for that cone's two gates,
+and the stage's hold repair added three buffers there (runs, Queue floor
+ECO of release 2.2).
+

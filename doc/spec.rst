@@ -1622,3 +1622,73 @@ Chip integration takes again the netlists, GDS, Liberty views, SPEF,
 databases, DEF and the hand-off SDC with its derived figures. The LEF
 abstracts, outline, pins and the clock trees' cells are release 2.0's
 (Integration notes, section Release 2.1).
+
+Queue floor ECO
+---------------
+
+Release 2.2 is release 2.1 with one rule of the slice's arbiter mended, the
+one by which the pass-over count returns to zero (Interface, section Slice:
+header issue and the parser slot). The count now returns to zero only when a
+header issues or the queue holds no header that has not been chosen, and a
+decision in which a header waits but ``bc_valid`` is high leaves it as it
+is. A spill to the slice in every second or third cycle then no longer keeps
+the count below three, so queued headers keep their floor of one in every
+four issuable decisions under any reservation settings. The top is
+unchanged.
+
+The change is a functional ECO on release 2.1's routed slice, and the top's
+routed database of release 2.1 is reused as it stands, with the new slice's
+views and GDS in place of the old. Release 2.1 stays buildable and is signed
+off by ``make signoff-release-2.1``.
+
+Implementation
+~~~~~~~~~~~~~~
+
+In ``rse_arbiter`` a cycle with ``bc_valid`` high keeps the count as it is.
+The count is above zero only while the queue holds an unchosen header,
+because it grows only then and the issue that alone empties the queue
+clears it, so holding it in every spill cycle is the rule above. The
+release's next state in such a cycle is zero, so the ECO adds the held count
+to the existing next-state logic at the count's two D pins and keeps
+everything else. The added term reads the count's own flops, the
+synchronized reset, so that reset keeps priority, and ``bc_valid`` at the
+output of its port buffer, so that the port keeps one load.
+
+The cone (``eco/floor/floor_cone.v``) reads the registers' inverted outputs,
+because the slice's scan flip-flops have none other, and the reset
+synchronizer's inverted output is the reset itself. On the approved list it
+takes 4 cells (0.35 um2): a NOR2 of each count bit's inverted output with
+the reset, and an AO21 at each D pin that adds ``bc_valid`` and that term to
+the release's next state. The goals of the slice's ECO configuration follow
+from it: at most 10 cells added, which leaves 6 for repair buffers, none
+removed, moved or resized, and at most 20 nets rerouted, twice the cone's 4
+new nets and the 6 nets that gain a pin. No flip-flop, port, SRAM or
+clock-tree cell is added.
+
+The ECO script, ``eco/floor/floor.tcl``, follows release 1.2's
+(section Release 1.2, ECO flow). It starts from release 2.1's recovered slice
+as ``make`` rebuilds it, checked against the SHA-256 of release 2.1's slice
+and top DEFs in ``eco/floor/release_2.1.sha256``, and times the cone on the
+recovered slice's extraction read as SPEF. ``make floor-slice-ready`` proves
+the new netlist equal to the mended RTL before any later step reads it. The
+arbiter's patch and the testbench's are applied to a copy of release 1.2's
+patched sources under ``build/floor/src``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Design
+     - Start of the ``[frozen]`` check
+     - Held by the check and the goals
+   * - ``rse_slice_1100_floor``
+     - the slice after the ECO, under the grade's slice limits
+     - release 2.1's recovered slice DEF
+     - ports, pins, pin order, outline, placement and clock tree, with goals
+       that bound the cells added, removed, moved and resized and the nets
+       rerouted
+   * - ``rse_top_1100_floor``
+     - the top's layout of release 2.1 with the new slice's views and GDS
+     - the database written in OpenROAD's form from release 2.1's top DEF
+     - the top's netlist, placement, clock tree, pins and outline, and every
+       routing and via layer
