@@ -64,6 +64,55 @@ rse_slice_1100,setup_slack_ns,0.036709
 rse_slice_1100,synth_cells,42601
 rse_slice_1100,timed_endpoints,59208
 rse_slice_1100,wire_length_um,650813
+rse_slice_1100_floor,bench_burst_issue_cycles,53
+rse_slice_1100_floor,bench_commit_inflight_spills,7
+rse_slice_1100_floor,bench_cycles,5826
+rse_slice_1100_floor,bench_errors_landing_slice2_cycles,8
+rse_slice_1100_floor,bench_fill_buffer_peak,13
+rse_slice_1100_floor,bench_fill_handles_in_use,255
+rse_slice_1100_floor,bench_fill_queue_peak,63
+rse_slice_1100_floor,bench_floor_slice_second_header_share_pct,25
+rse_slice_1100_floor,bench_floor_slice_second_issuable_decisions,256
+rse_slice_1100_floor,bench_floor_slice_second_issue_offset,4
+rse_slice_1100_floor,bench_floor_slice_second_longest_passover,3
+rse_slice_1100_floor,bench_floor_slice_third_header_share_pct,25
+rse_slice_1100_floor,bench_floor_slice_third_issuable_decisions,384
+rse_slice_1100_floor,bench_floor_slice_third_issue_offset,4
+rse_slice_1100_floor,bench_floor_slice_third_longest_passover,3
+rse_slice_1100_floor,bench_floor_top_second_header_share_pct,25
+rse_slice_1100_floor,bench_floor_top_second_issuable_decisions,256
+rse_slice_1100_floor,bench_floor_top_second_issue_offset,5
+rse_slice_1100_floor,bench_floor_top_second_longest_passover,3
+rse_slice_1100_floor,bench_floor_top_third_header_share_pct,25
+rse_slice_1100_floor,bench_floor_top_third_issuable_decisions,384
+rse_slice_1100_floor,bench_floor_top_third_issue_offset,5
+rse_slice_1100_floor,bench_floor_top_third_longest_passover,3
+rse_slice_1100_floor,bench_idle_from_ns,176.5
+rse_slice_1100_floor,bench_idle_to_ns,2906.5
+rse_slice_1100_floor,bench_intake_rate_pct,100
+rse_slice_1100_floor,bench_period_plain_grants,250
+rse_slice_1100_floor,bench_plain_grants,82
+rse_slice_1100_floor,bench_rejoin_latency_cycles,5
+rse_slice_1100_floor,bench_rejoins,3380
+rse_slice_1100_floor,bench_reserve_floor_slots,162
+rse_slice_1100_floor,bench_reserve_grants,1421
+rse_slice_1100_floor,bench_slice_rate_pct,100
+rse_slice_1100_floor,bench_spills,3380
+rse_slice_1100_floor,bench_workload_from_ns,300.3
+rse_slice_1100_floor,bench_workload_to_ns,4213.3
+rse_slice_1100_floor,cell_area_um2,9175.11
+rse_slice_1100_floor,core_area_um2,23408.9
+rse_slice_1100_floor,die_area_um2,24084.6
+rse_slice_1100_floor,excepted_endpoints,4
+rse_slice_1100_floor,exceptions,6
+rse_slice_1100_floor,hold_slack_ns,0.001087
+rse_slice_1100_floor,max_delays_ns,0.4
+rse_slice_1100_floor,period_ns,0.909
+rse_slice_1100_floor,power_mw,57.1515
+rse_slice_1100_floor,setup_slack_ns,0.022063
+rse_slice_1100_floor,synth_cells,42524
+rse_slice_1100_floor,timed_endpoints,59208
+rse_slice_1100_floor,wire_length_um,650874
 rse_slice_1100_recovered,bench_burst_issue_cycles,53
 rse_slice_1100_recovered,bench_commit_inflight_spills,7
 rse_slice_1100_recovered,bench_cycles,5826
