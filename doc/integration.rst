@@ -48,9 +48,10 @@ is kept in the repository.
      - yes, against the approved list of the same build
      - yes, against the approved list of the same build
 
-``make handoff`` puts these in ``build/handoff`` for release 2.1 (section
-Release 2.1), ``make handoff-release-2.0`` for release 2.0 (section The
-1,100 MHz grade) and ``make handoff-release-1.2`` for release 1.2, each
+``make handoff`` puts these in ``build/handoff`` for release 2.2 (section
+Release 2.2), ``make handoff-release-2.1`` for release 2.1 (section Release
+2.1), ``make handoff-release-2.0`` for release 2.0 (section The 1,100 MHz
+grade) and ``make handoff-release-1.2`` for release 1.2, each
 with the approved list and the cell table that the census read (``cells/``)
 and ``MANIFEST.tsv``, which gives every file's size, SHA-256, the commit that
 the build came from and the run that made it. Release 1.2 hands off the ECO slice (section Error counters
@@ -947,3 +948,32 @@ average and at most 20.10 mA on ``VDD`` and 26.66 mA on ``VSS`` (2.38, 20.15
 and 26.74 mA), and the top's static IR drop is 1.66% on ``VDD`` and 1.57% on
 ``VSS``. The SRAM figures are the kit's typical-only models scaled to
 1.10 GHz, so these are estimates.
+
+Release 2.2
+-----------
+
+Release 2.2 mends one rule of the slice's arbiter, by which the pass-over
+count returns to zero (Interface, section Slice: header issue and the parser
+slot), as an ECO of 7 cells on release 2.1's routed slice: four gates at the
+two count flops' D pins and three hold buffers beside them (Specification,
+section Queue floor ECO). No start cell was removed, moved or resized and
+16 nets were rerouted, which the slice's sign-off run checked against
+release 2.1's layout (slice-floor-signoff-1, ``[frozen]``). The top's
+layout, netlist and DEF are release 2.1's, merged with the new slice's GDS.
+The ports, pins and their order, the outline, the supply pads, the clock
+trees and both LEF abstracts are release 2.1's, the LEF files byte for
+byte, and the slice's clock arrivals are unchanged to 0.1 ps (241.6, 179.1
+and 144.8 ps mean at SS, TT and FF).
+
+Chip integration takes again:
+
+* the slice's netlist, routed database, DEF, GDS, sign-off parasitics and
+  census;
+* the timing models of both levels at SS, TT and FF, the top's written
+  again against the new slice's;
+* the top's GDS, which holds the new slice;
+* the hand-off SDC of both levels.
+
+The top's DEF, netlist and database are byte for byte release 2.1's, and
+its parasitics come from the same wires.
+

@@ -666,6 +666,47 @@ figure. Each run has a record beside this page.
      - \-
      - 0
      - 7,922
+   * - floor-1
+     - slice
+     - ECO stage, a 15-cell cone reading the pointers and the reset with
+       the wrong polarity; refused by sign-off's equivalence check
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+   * - floor-2
+     - slice
+     - ECO stage, the reset mended; sign-off probe ``--only
+       frozen,slack,equiv,electrical`` passed
+     - +17.0 (sign-off)
+     - 0
+     - +1.1 (sign-off)
+     - \-
+     - 0
+     - \-
+   * - floor-3
+     - slice
+     - ECO stage of release 2.2: a 4-cell cone and 3 hold buffers, equal to
+       the mended RTL; flat timing with release 2.1's top +18.7 ps setup,
+       +16.2 and +4.1 ps hold
+     - +14.0
+     - 0
+     - +4.1
+     - \-
+     - 0
+     - 9,175
+   * - slice-floor-signoff-1
+     - slice
+     - whole sign-off run (PASS) of ``rse_slice_1100_floor`` in the working
+       build, release 2.2; 7 cells added, 16 nets rerouted
+     - +22.1
+     - 0
+     - +1.1
+     - \-
+     - 0
+     - 9,175
 
 Records
 -------
@@ -685,4 +726,5 @@ Records
    grade-1100-gap
    grade-1100
    recovery
+   floor
    release
