@@ -244,6 +244,55 @@ rse_top_1100,setup_slack_ns,0.055523
 rse_top_1100,synth_cells,20447
 rse_top_1100,timed_endpoints,82393
 rse_top_1100,wire_length_um,1.88512e+06
+rse_top_1100_floor,bench_burst_issue_cycles,53
+rse_top_1100_floor,bench_commit_inflight_spills,7
+rse_top_1100_floor,bench_cycles,5826
+rse_top_1100_floor,bench_errors_landing_slice2_cycles,8
+rse_top_1100_floor,bench_fill_buffer_peak,13
+rse_top_1100_floor,bench_fill_handles_in_use,255
+rse_top_1100_floor,bench_fill_queue_peak,63
+rse_top_1100_floor,bench_floor_slice_second_header_share_pct,25
+rse_top_1100_floor,bench_floor_slice_second_issuable_decisions,256
+rse_top_1100_floor,bench_floor_slice_second_issue_offset,4
+rse_top_1100_floor,bench_floor_slice_second_longest_passover,3
+rse_top_1100_floor,bench_floor_slice_third_header_share_pct,25
+rse_top_1100_floor,bench_floor_slice_third_issuable_decisions,384
+rse_top_1100_floor,bench_floor_slice_third_issue_offset,4
+rse_top_1100_floor,bench_floor_slice_third_longest_passover,3
+rse_top_1100_floor,bench_floor_top_second_header_share_pct,25
+rse_top_1100_floor,bench_floor_top_second_issuable_decisions,256
+rse_top_1100_floor,bench_floor_top_second_issue_offset,5
+rse_top_1100_floor,bench_floor_top_second_longest_passover,3
+rse_top_1100_floor,bench_floor_top_third_header_share_pct,25
+rse_top_1100_floor,bench_floor_top_third_issuable_decisions,384
+rse_top_1100_floor,bench_floor_top_third_issue_offset,5
+rse_top_1100_floor,bench_floor_top_third_longest_passover,3
+rse_top_1100_floor,bench_idle_from_ns,176.5
+rse_top_1100_floor,bench_idle_to_ns,2906.5
+rse_top_1100_floor,bench_intake_rate_pct,100
+rse_top_1100_floor,bench_period_plain_grants,250
+rse_top_1100_floor,bench_plain_grants,82
+rse_top_1100_floor,bench_rejoin_latency_cycles,5
+rse_top_1100_floor,bench_rejoins,3380
+rse_top_1100_floor,bench_reserve_floor_slots,162
+rse_top_1100_floor,bench_reserve_grants,1421
+rse_top_1100_floor,bench_slice_rate_pct,100
+rse_top_1100_floor,bench_spills,3380
+rse_top_1100_floor,bench_workload_from_ns,300.3
+rse_top_1100_floor,bench_workload_to_ns,4213.3
+rse_top_1100_floor,cell_area_um2,7922.47
+rse_top_1100_floor,core_area_um2,272209
+rse_top_1100_floor,die_area_um2,272653
+rse_top_1100_floor,excepted_endpoints,1052
+rse_top_1100_floor,exceptions,9
+rse_top_1100_floor,hold_slack_ns,0.003549
+rse_top_1100_floor,max_delays_ns,2.809
+rse_top_1100_floor,period_ns,0.909
+rse_top_1100_floor,power_mw,485.569
+rse_top_1100_floor,setup_slack_ns,0.017147
+rse_top_1100_floor,synth_cells,20447
+rse_top_1100_floor,timed_endpoints,82393
+rse_top_1100_floor,wire_length_um,1.88512e+06
 rse_top_1100_recovered,bench_burst_issue_cycles,53
 rse_top_1100_recovered,bench_commit_inflight_spills,7
 rse_top_1100_recovered,bench_cycles,5826
