@@ -217,7 +217,7 @@ FLOOR_CHECKS := floor-census clock-report scan-sim idle-power flat-timing xcheck
 FLOOR_CHECK_VARIABLES = FLOW_VARIANT=floor $(FLOOR_SLICE_VARIABLES) $(FLOOR_TOP_VARIABLES) $(RECOVER_FLAT_FLOORS) \
   PADS_SIGNOFF=$(FLOOR_TOP_SIGNOFF) HOLD_SPEF=$(FLOOR_TOP_SIGNOFF)/parasitics/SS.spef \
   HANDOFF_SLICE_SIGNOFF=$(FLOOR_SLICE_SIGNOFF) HANDOFF_TOP_SIGNOFF=$(FLOOR_TOP_SIGNOFF) \
-  CLOCK_DIR=$(FLOOR_WORK)/clock FLAT_BUILD=$(FLOOR_WORK)/flat \
+  HANDOFF_TOP_DEF=$(FLOOR_WORK)/top/rse_top.def CLOCK_DIR=$(FLOOR_WORK)/clock FLAT_BUILD=$(FLOOR_WORK)/flat \
   BENCH_RTL='$(FLOOR_RTL_ALL)' BENCH_SOURCES='$(FLOOR_SRC)/tb/rse_model_pkg.sv $(FLOOR_SRC)/tb/rse_tb.sv' \
   SIMULATION_RTL='$(FLOOR_RTL_ALL)' SIMULATION_DIR=$(FLOOR_WORK)/simulation
 

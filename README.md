@@ -119,9 +119,9 @@ the sign-off command.
 | DRC, LVS | no error beyond a stock block's | both levels pass (DRC on sampled windows; ASAP7 LVS by tracing to cell pins) | slice-floor-signoff-1, top-floor-signoff-1 |
 | Scan | 8 chains a slice, 8 top chains on `clk`, 1 on `reg_clk` | every chain flushed: 64 slice chains and 9 top chains | scan-sim script |
 | Clock tree | | slice 241.6 ps mean insertion at SS, 40.3 ps skew; top 622.5 ps mean (SS) to its registers, 22.0 ps skew; as release 2.1 | slice-floor-signoff-1, top-floor-signoff-1 |
-| Hand-off pins | on the floorplan's edges and layers | HANDOFFPINS | LEF pin script, hand-off manifest |
-| Hand-off SDC | the project's slack to 0.1 ps | HANDOFFSDC | hand-off constraints check |
-| Timing models | the layout's slack at the ports to 2 ps | MODELTIMING | model check |
+| Hand-off pins | on the floorplan's edges and layers | slice 3,469 and top 18,473 signal pins on target; both LEF abstracts byte for byte release 2.1's | LEF pin script, hand-off manifest |
+| Hand-off SDC | the project's slack to 0.1 ps | every endpoint of both levels, both modes, SS, TT and FF, within 0.01 ps on sign-off's parasitics; the top's copy with its core arrival 10 ps later was refused | hand-off constraints check |
+| Timing models | the layout's slack at the ports to 2 ps | top within 1.8 ps per port group and per port, scan arcs included, as release 2.1 | model check |
 
 Release 2.1's, 2.0's and 1.2's figures are in `runs/release.rst`.
 
