@@ -595,8 +595,8 @@ after the first ECO run. Rows Q1 to Q5 are its findings.
        cell counts could take for removed and added cells.
      - moderate
      - None needed: the sign-off command leaves fillers out of both.
-     - ``[frozen]`` in the slice's sign-off run: 6 of 6 items, 15 cells
-       added, none removed
+     - ``[frozen]`` in the slice's sign-off run (slice-floor-signoff-1):
+       6 of 6 items, 7 cells added, none removed
    * - Q5
      - The plan's cell list named 12 of the cone's 15 cells, and 21 nets
        that gain a pin where there are 20.

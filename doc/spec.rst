@@ -1692,3 +1692,9 @@ patched sources under ``build/floor/src``.
      - the database written in OpenROAD's form from release 2.1's top DEF
      - the top's netlist, placement, clock tree, pins and outline, and every
        routing and via layer
+
+Release 2.2 was signed off by whole runs of both configurations
+(slice-floor-signoff-1 and top-floor-signoff-1) on one build that started
+empty, made by the steps of ``make signoff`` called one by one (Releases,
+section Release 2.2).
+

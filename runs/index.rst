@@ -707,6 +707,16 @@ figure. Each run has a record beside this page.
      - \-
      - 0
      - 9,175
+   * - top-floor-signoff-1
+     - top
+     - whole sign-off run (PASS) of ``rse_top_1100_floor`` on the same
+       build, release 2.2; nothing of the top's layout changed
+     - +17.1
+     - 0
+     - +3.5
+     - \-
+     - 0
+     - 7,922
 
 Records
 -------
