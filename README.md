@@ -21,11 +21,15 @@ and the parser slot). It is a functional ECO of 7 cells on release 2.1's
 routed slice, four gates at the count's D pins and three hold buffers, with
 every other cell, wire and clock-tree cell as release 2.1 left them; the
 top's layout is release 2.1's, with the new slice's GDS and views
-(Specification, section Queue floor ECO). The build of commit b144768's
-layout, made by `make` from `build/` empty with release 2.1's slice and top
-DEFs checked against their committed SHA-256, gave SIGNOFF PASS for
+(Specification, section Queue floor ECO). A build of commit b144768's
+layout that started with `build/` empty, made by the steps of `make
+signoff` called one by one with release 2.1's slice and top DEFs checked
+against their committed SHA-256, gave SIGNOFF PASS for
 `rse_slice_1100_floor` (slice-floor-signoff-1) and `rse_top_1100_floor`
-(top-floor-signoff-1). Setup is +22.1 ps in the slice, +17.1 ps at the top
+(top-floor-signoff-1), and every one of the project's checks passed on it.
+`make signoff` has not yet run as one call from a clean checkout for this
+release: both tries beside other runs were stopped for memory (runs,
+Release 2.2). Setup is +22.1 ps in the slice, +17.1 ps at the top
 and +18.7 ps in flat timing across both, as in release 2.1. The bench's
 tests floor_slice and floor_top pass, and fail on release 2.1's arbiter.
 Two targets of release 2.1 are still missed and listed in
