@@ -12,7 +12,9 @@ parser group. Both levels are built on ASAP7 against a yield-approved cell
 list derived from the installed libraries, at 1.10 GHz (releases 2.2, 2.1
 and 2.0) and at 1.05 GHz (release 1.2).
 
-**Both levels are signed off at 1.10 GHz as release 2.2.** Release 2.2
+**Both levels of release 2.2 give SIGNOFF PASS at 1.10 GHz; the single
+`make signoff` call from a clean checkout that signs a release off is still
+to be run for it.** Release 2.2
 mends the slice arbiter's rule by which the pass-over count returns to zero:
 a spill cycle now keeps the count, so headers waiting behind credited
 front-panel ports get one of every four issuable decisions even when spills
@@ -55,8 +57,6 @@ release 2.0; their configurations still run their lock, design and bench
 checks there.
 
 ![The routed top of releases 2.0 to 2.2, whose wires are the same: eight slices in two rows, the spine's M6 and M7 signal wiring between them, the west strip](doc/images/rse_top_1100_routed.png)
-
-![Release 2.2's four gates (highlighted) on the slice's inner edge beside the pass-over count's flops](doc/images/rse_slice_1100_floor_close.png)
 
 ## RTL freeze
 
