@@ -717,6 +717,16 @@ figure. Each run has a record beside this page.
      - \-
      - 0
      - 7,922
+   * - slice-floor-release-1
+     - slice
+     - release run (PASS, record 51 of 51) on the build of
+       slice-floor-signoff-1
+     - +22.1
+     - 0
+     - +1.1
+     - \-
+     - 0
+     - 9,175
 
 Records
 -------

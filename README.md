@@ -182,7 +182,14 @@ passed, 0 failed in 42 minutes at 475da34, beside the release 2.1 build's
 sign-off runs and other runs on the same cores, 26 passed, 0 failed in
 39 minutes at d2f39bd beside the top's whole sign-off run, and 26 passed,
 0 failed in 35 minutes at aa43642 beside the first 35 minutes of `make -j4
-signoff`, and again in 35 minutes at a781fb1 with nothing else running. Its longest chain
+signoff`, and again in 35 minutes at a781fb1 with nothing else running.
+With release 2.2's steps, at a6cca1e beside the top's whole sign-off run and
+a second build, it gave 30 passed and 1 failed: the step `floor-top` was
+stopped by this session's own memory guard while the machine had 5 GB free,
+and every other step, `floor-slice` among them, passed. A second run at
+c7e4f91 was stopped the same way during the top's flow, beside two release
+runs. No CI run with release 2.2's steps has yet run to its end on a quiet
+machine. Its longest chain
 is the top's flow (18 to 22 minutes); the top's recovery and the recovered
 netlists' proofs add about 3 minutes to it, and the slice's recovery runs
 beside the top's flow. The proofs of the unrecovered netlists take under a
