@@ -96,6 +96,20 @@ include ``scripts/checks.mk`` after the layout and testbench includes.
        ``rse_slice_regs.v`` in place of the patched one, the runs
        ``errors``, ``errors_write`` and ``errors_broadcast`` must each end
        with a mismatch
+   * - release 2.2's start
+     - ``make grade-floor-guard``
+     - the rebuilt recovered slice and top DEFs have release 2.1's SHA-256,
+       committed in ``eco/floor/release_2.1.sha256``; the ECO stage and the
+       top's stage check them before they start
+     - ``make grade-floor-guard-fault``, a copy of the slice DEF with its
+       first filler turned over
+   * - release 2.2's bench on the old arbiter
+     - ``make floor-bench``
+     - every run of the patched bench passes on the mended RTL, the tests
+       ``floor_slice`` and ``floor_top`` alone too
+     - ``make floor-bench-old-arbiter``: with release 2.1's
+       ``rse_arbiter.v`` in place of the mended one, ``floor_slice``,
+       ``floor_top`` and ``reserve`` must each end with a mismatch
 
 Release 1.2's layout is the ECO slice in the top's release layout, so the
 checks are run on it by ``make eco-checks``. It sets the slice's layout,
@@ -113,10 +127,15 @@ Release 2.0, the 1,100 MHz grade, builds in ``build/1100`` and runs every
 check there with ``make grade-CHECK`` (``grade-flow-check``,
 ``grade-scan-sim`` and so on), which calls the check with the grade's
 constraints, settings, patched RTL and bench, and the period of 0.909 ns for
-the idle-power bench. ``make grade-checks`` runs them all, and ``make
-signoff`` runs it after the grade's two sign-off runs. ``make
-grade-handoff-check`` runs the hand-off constraints check on the grade's
-hand-off. The fault targets are the same checks on the same bad inputs.
+the idle-power bench. ``make grade-checks`` runs them all after the grade's
+two sign-off runs, and ``make grade-handoff-check`` runs the hand-off
+constraints check on the grade's hand-off. Release 2.1's checks are ``make
+grade-recover-checks`` and release 2.2's ``make grade-floor-checks``, which
+``make signoff`` runs after release 2.2's two sign-off runs, with the new
+slice's layout and views, the top's views written against them, the mended
+RTL and bench for the simulations and the top's sign-off run for the pad
+currents; ``make grade-floor-handoff-check`` checks release 2.2's hand-off.
+The fault targets are the same checks on the same bad inputs.
 
 Scan shift simulation
 ---------------------
