@@ -1693,8 +1693,21 @@ patched sources under ``build/floor/src``.
      - the top's netlist, placement, clock tree, pins and outline, and every
        routing and via layer
 
-Release 2.2 was signed off by whole runs of both configurations
-(slice-floor-signoff-1 and top-floor-signoff-1) on one build that started
-empty, made by the steps of ``make signoff`` called one by one (Releases,
-section Release 2.2).
+The bench's reference model clears the count only when no unchosen header
+waits, and two tests judge the floor. ``floor_slice`` sends slice 0 a spill
+every third and then every second cycle, and ``floor_top`` sends east-half
+slice 2 a spill every second and every third cycle with the intake busy for
+slices 5 and 6 in between. In both, every port of the slice has quantum 1,
+cap 255 and period 1 and requests in every cycle. Each test measures the
+cycles from a spill's take to its issue decision, counts from it the
+decisions in which a header is issuable, and fails on a fourth pass-over in
+a row. The sign-off command allows a bench twelve runs, so the run
+``reserve`` goes on with both tests after its own steps. ``make
+floor-bench`` runs every run and both tests alone, and ``make
+floor-bench-old-arbiter`` passes only when both tests and ``reserve`` fail
+with a mismatch on release 2.1's arbiter.
+
+Both configurations gave SIGNOFF PASS in whole runs (slice-floor-signoff-1
+and top-floor-signoff-1) on one build that started empty, made by the steps
+of ``make signoff`` called one by one (Releases, section Release 2.2).
 
