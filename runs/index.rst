@@ -727,6 +727,16 @@ figure. Each run has a record beside this page.
      - \-
      - 0
      - 9,175
+   * - top-floor-release-1
+     - top
+     - release run (PASS, record 51 of 51) on the build of
+       top-floor-signoff-1
+     - +17.1
+     - 0
+     - +3.5
+     - \-
+     - 0
+     - 7,922
 
 Records
 -------

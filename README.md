@@ -28,7 +28,9 @@ layout that started with `build/` empty, made by the steps of `make
 signoff` called one by one with release 2.1's slice and top DEFs checked
 against their committed SHA-256, gave SIGNOFF PASS for
 `rse_slice_1100_floor` (slice-floor-signoff-1) and `rse_top_1100_floor`
-(top-floor-signoff-1), and every one of the project's checks passed on it.
+(top-floor-signoff-1) and in `signoff run --release` at both levels
+(slice-floor-release-1, top-floor-release-1), and every one of the
+project's checks passed on it.
 `make signoff` has not yet run as one call from a clean checkout for this
 release: both tries beside other runs were stopped for memory (runs,
 Release 2.2). Setup is +22.1 ps in the slice, +17.1 ps at the top
@@ -81,7 +83,7 @@ to 2.2 keep as given:
 
 | Release | Layout built at | Sign-off runs | Changes |
 |---|---|---|---|
-| 2.2 | b144768 (ECO stage), records at a6cca1e (slice) and 32d0092 (top) | slice-floor-signoff-1, top-floor-signoff-1: SIGNOFF PASS | the arbiter's pass-over count held in a spill cycle, so the queue floor of one in four issuable decisions holds under spills every second or third cycle; an ECO of 7 cells on release 2.1's slice (4 gates, 3 hold buffers), 16 nets rerouted, no start cell moved, removed or resized; the top's layout unchanged with the new slice's views and GDS |
+| 2.2 | b144768 (ECO stage), records at a6cca1e (slice) and 32d0092 (top) | slice-floor-signoff-1, top-floor-signoff-1, slice-floor-release-1, top-floor-release-1: SIGNOFF PASS | the arbiter's pass-over count held in a spill cycle, so the queue floor of one in four issuable decisions holds under spills every second or third cycle; an ECO of 7 cells on release 2.1's slice (4 gates, 3 hold buffers), 16 nets rerouted, no start cell moved, removed or resized; the top's layout unchanged with the new slice's views and GDS |
 | 2.1 | 00b0820, records at 67097e6 (slice) and 94fed49 (top), release runs from those, hand-off at 94fed49 | slice-recovered-signoff-1, top-recovered-signoff-1, slice-recovered-release-1, top-recovered-release-1: SIGNOFF PASS | leakage recovery of release 2.0: each logic cell outside the clock trees raised to the highest threshold that keeps 20 ps of setup (70 ps on the slice's port paths) and the hold floors, on release 2.0's routed databases; 4,969 cells of the slice and 18,755 of the top changed, none added, removed or moved, no wire changed; die standard-cell leakage at SS -49.4% |
 | 2.0 | 51712a4, records at c78d929, release runs, hand-off and its check at 1c0a8cc | slice-1100-signoff-1, top-1100-signoff-1, slice-1100-release-1, top-1100-release-1: SIGNOFF PASS | release 1.2's design at 1.10 GHz (0.909 ns), both levels laid out again from RTL in the same outline and pins; the top's repairs may take SLVT; the slice's routed hold repair; the project's timing checks without the layout tool's joint-input term |
 | 1.2 | a5800b9, records at dd4cab8, project checks at d64383d, hand-off at 469223c | slice-eco-signoff-1, top-eco-signoff-1, slice-eco-release-1, top-eco-release-1: SIGNOFF PASS | a write to `ERRORS` subtracts its fields from the counts, as an ECO of 343 cells on release 1.1's routed slice (none moved or removed); the top's layout unchanged, with the ECO slice's views and GDS; the hand-off SPEF is sign-off's extraction; the testbench race fixed |
