@@ -194,7 +194,7 @@ FLOOR_DONE = $(foreach file,$(FLOOR_SLICE_VIEWS)/rse_slice.lef $(FLOOR_SLICE_FIN
   $(FLOOR_TOP_LEVEL_VIEWS)/rse_top.lef $(FLOOR_TOP_VIEWS)/rse_slice.lef $(TOP_FINAL)/rse_top.gds \
   $(RECOVER_TOP_FINAL)/rse_top.gds $(RECOVER_SLICE_FINAL)/rse_slice.gds,-o $(file))
 
-.PHONY: floor-flat floor-census floor-checks floor-handoff-sdc floor-handoff-check
+.PHONY: floor-sources-present floor-flat floor-census floor-checks floor-handoff-sdc floor-handoff-check
 
 floor-flat: $(FLOOR_WORK)/flat_top/PASS
 
@@ -221,13 +221,19 @@ FLOOR_CHECK_VARIABLES = FLOW_VARIANT=floor $(FLOOR_SLICE_VARIABLES) $(FLOOR_TOP_
   BENCH_RTL='$(FLOOR_RTL_ALL)' BENCH_SOURCES='$(FLOOR_SRC)/tb/rse_model_pkg.sv $(FLOOR_SRC)/tb/rse_tb.sv' \
   SIMULATION_RTL='$(FLOOR_RTL_ALL)' SIMULATION_DIR=$(FLOOR_WORK)/simulation
 
-floor-checks: floor-ready
+# the mended sources must be there: without them the simulations' lists of
+# sources would be empty
+floor-sources-present:
+	@if [ ! -f $(FLOOR_SRC)/rtl/slice/rse_arbiter.v ] || [ ! -f $(FLOOR_SRC)/tb/rse_tb.sv ]; then \
+	  echo "floor-sources-present: FAIL no mended sources in $(FLOOR_SRC) (make floor-src, and pass FLOOR_SRC on)"; exit 1; fi
+
+floor-checks: floor-sources-present floor-ready
 	$(MAKE) --no-print-directory $(FLOOR_DONE) $(FLOOR_CHECKS) $(FLOOR_CHECK_VARIABLES)
 
-floor-handoff-sdc:
+floor-handoff-sdc: floor-sources-present
 	$(MAKE) --no-print-directory $(FLOOR_DONE) handoff-sdc $(FLOOR_CHECK_VARIABLES)
 
-floor-handoff-check:
+floor-handoff-check: floor-sources-present
 	$(MAKE) --no-print-directory $(FLOOR_DONE) handoff-sdc-check $(FLOOR_CHECK_VARIABLES)
 
 # from the top level: the sources, then each level in the grade's folder;
@@ -235,6 +241,11 @@ floor-handoff-check:
 .PHONY: floor-slice-ready floor-top-ready floor-flat-ready signoff-slice-1100-floor signoff-top-1100-floor
 
 FLOOR_MAKE = $(GRADE_MAKE) FLOOR_SRC=$(FLOOR_SRC)
+
+# make grade-floor-TARGET: the mended sources are made at the top level and
+# their folder is passed on, as make grade-TARGET does not
+grade-floor-%: eco-src floor-src
+	$(FLOOR_MAKE) floor-$*
 
 # the new slice's netlist is proved equal to the mended RTL before anything
 # reads its views
