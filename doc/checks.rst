@@ -110,6 +110,14 @@ include ``scripts/checks.mk`` after the layout and testbench includes.
      - ``make floor-bench-old-arbiter``: with release 2.1's
        ``rse_arbiter.v`` in place of the mended one, ``floor_slice``,
        ``floor_top`` and ``reserve`` must each end with a mismatch
+   * - release 2.2's mended sources
+     - ``make grade-floor-sources-present``, before ``grade-floor-checks``
+       and the hand-off constraints of release 2.2
+     - the mended RTL and bench are in the folder that the checks'
+       simulations read (``build/floor/src``, passed on by every ``make
+       grade-floor-TARGET``), so that their source lists are never empty
+     - ``make BUILD=build/1100 floor-sources-present``, which looks in
+       ``build/1100/floor/src``, where no sources are made, and must fail
 
 Release 1.2's layout is the ECO slice in the top's release layout, so the
 checks are run on it by ``make eco-checks``. It sets the slice's layout,
@@ -131,7 +139,9 @@ the idle-power bench. ``make grade-checks`` runs them all after the grade's
 two sign-off runs, and ``make grade-handoff-check`` runs the hand-off
 constraints check on the grade's hand-off. Release 2.1's checks are ``make
 grade-recover-checks`` and release 2.2's ``make grade-floor-checks``, which
-``make signoff`` runs after release 2.2's two sign-off runs, with the new
+``make signoff`` runs after release 2.2's two sign-off runs; every ``make
+grade-floor-TARGET`` first makes the mended sources and passes their folder
+on. It runs them with the new
 slice's layout and views, the top's views written against them, the mended
 RTL and bench for the simulations and the top's sign-off run for the pad
 currents; ``make grade-floor-handoff-check`` checks release 2.2's hand-off.

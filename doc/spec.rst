@@ -1709,5 +1709,8 @@ with a mismatch on release 2.1's arbiter.
 
 Both configurations gave SIGNOFF PASS in whole runs (slice-floor-signoff-1
 and top-floor-signoff-1) on one build that started empty, made by the steps
-of ``make signoff`` called one by one (Releases, section Release 2.2).
+of ``make signoff`` called one by one, and again with the same figures in
+one ``make -j4 signoff`` call from a fresh clone of 580b63a
+(slice-floor-signoff-2 and top-floor-signoff-2), whose project checks all
+passed (Releases, section Release 2.2).
 

@@ -717,6 +717,27 @@ figure. Each run has a record beside this page.
      - \-
      - 0
      - 7,922
+   * - slice-floor-signoff-2
+     - slice
+     - whole sign-off run (PASS) of ``rse_slice_1100_floor`` inside ``make
+       -j4 signoff`` from a fresh clone of 580b63a with ``build/`` empty,
+       release 2.2; figures as slice-floor-signoff-1
+     - +22.1
+     - 0
+     - +1.1
+     - \-
+     - 0
+     - 9,175
+   * - top-floor-signoff-2
+     - top
+     - whole sign-off run (PASS) of ``rse_top_1100_floor`` in the same
+       call, followed by the project's checks (all passed)
+     - +17.1
+     - 0
+     - +3.5
+     - \-
+     - 0
+     - 7,922
    * - slice-floor-release-1
      - slice
      - release run (PASS, record 51 of 51) on the build of

@@ -12,9 +12,12 @@ parser group. Both levels are built on ASAP7 against a yield-approved cell
 list derived from the installed libraries, at 1.10 GHz (releases 2.2, 2.1
 and 2.0) and at 1.05 GHz (release 1.2).
 
-**Both levels of release 2.2 give SIGNOFF PASS at 1.10 GHz; the single
-`make signoff` call from a clean checkout that signs a release off is still
-to be run for it.** Release 2.2
+**Release 2.2 gives SIGNOFF PASS at both levels at 1.10 GHz from one
+`make signoff` call: `make -j4 signoff SIGNOFF_ARGS=--record` in a fresh
+clone of commit 580b63a with `build/` empty ended with exit 0 in 3 h 31
+min, with SIGNOFF PASS for `rse_slice_1100_floor` (slice-floor-signoff-2)
+and `rse_top_1100_floor` (top-floor-signoff-2) and every one of the
+project's checks passed.** Release 2.2
 mends the slice arbiter's rule by which the pass-over count returns to zero:
 a spill cycle now keeps the count, so headers waiting behind credited
 front-panel ports get one of every four issuable decisions even when spills
@@ -23,17 +26,12 @@ and the parser slot). It is a functional ECO of 7 cells on release 2.1's
 routed slice, four gates at the count's D pins and three hold buffers, with
 every other cell, wire and clock-tree cell as release 2.1 left them; the
 top's layout is release 2.1's, with the new slice's GDS and views
-(Specification, section Queue floor ECO). A build of commit b144768's
-layout that started with `build/` empty, made by the steps of `make
-signoff` called one by one with release 2.1's slice and top DEFs checked
-against their committed SHA-256, gave SIGNOFF PASS for
-`rse_slice_1100_floor` (slice-floor-signoff-1) and `rse_top_1100_floor`
-(top-floor-signoff-1) and in `signoff run --release` at both levels
-(slice-floor-release-1, top-floor-release-1), and every one of the
-project's checks passed on it.
-`make signoff` has not yet run as one call from a clean checkout for this
-release: both tries beside other runs were stopped for memory (runs,
-Release 2.2). Setup is +22.1 ps in the slice, +17.1 ps at the top
+(Specification, section Queue floor ECO). Every figure that those two
+runs wrote equals the one that the earlier working build of the same
+layout recorded (slice-floor-signoff-1, top-floor-signoff-1), whose
+`signoff run --release` at both levels gave SIGNOFF PASS with every
+recorded figure within its bar (slice-floor-release-1,
+top-floor-release-1). Setup is +22.1 ps in the slice, +17.1 ps at the top
 and +18.7 ps in flat timing across both, as in release 2.1. The bench's
 tests floor_slice and floor_top pass, and fail on release 2.1's arbiter.
 Two targets of release 2.1 are still missed and listed in
@@ -83,7 +81,7 @@ to 2.2 keep as given:
 
 | Release | Layout built at | Sign-off runs | Changes |
 |---|---|---|---|
-| 2.2 | b144768 (ECO stage), records at a6cca1e (slice) and 32d0092 (top) | slice-floor-signoff-1, top-floor-signoff-1, slice-floor-release-1, top-floor-release-1: SIGNOFF PASS | the arbiter's pass-over count held in a spill cycle, so the queue floor of one in four issuable decisions holds under spills every second or third cycle; an ECO of 7 cells on release 2.1's slice (4 gates, 3 hold buffers), 16 nets rerouted, no start cell moved, removed or resized; the top's layout unchanged with the new slice's views and GDS |
+| 2.2 | b144768 (ECO stage), records at a6cca1e (slice) and 32d0092 (top); one `make signoff` from a fresh clone at 580b63a | slice-floor-signoff-1, top-floor-signoff-1, slice-floor-release-1, top-floor-release-1, slice-floor-signoff-2, top-floor-signoff-2: SIGNOFF PASS | the arbiter's pass-over count held in a spill cycle, so the queue floor of one in four issuable decisions holds under spills every second or third cycle; an ECO of 7 cells on release 2.1's slice (4 gates, 3 hold buffers), 16 nets rerouted, no start cell moved, removed or resized; the top's layout unchanged with the new slice's views and GDS |
 | 2.1 | 00b0820, records at 67097e6 (slice) and 94fed49 (top), release runs from those, hand-off at 94fed49 | slice-recovered-signoff-1, top-recovered-signoff-1, slice-recovered-release-1, top-recovered-release-1: SIGNOFF PASS | leakage recovery of release 2.0: each logic cell outside the clock trees raised to the highest threshold that keeps 20 ps of setup (70 ps on the slice's port paths) and the hold floors, on release 2.0's routed databases; 4,969 cells of the slice and 18,755 of the top changed, none added, removed or moved, no wire changed; die standard-cell leakage at SS -49.4% |
 | 2.0 | 51712a4, records at c78d929, release runs, hand-off and its check at 1c0a8cc | slice-1100-signoff-1, top-1100-signoff-1, slice-1100-release-1, top-1100-release-1: SIGNOFF PASS | release 1.2's design at 1.10 GHz (0.909 ns), both levels laid out again from RTL in the same outline and pins; the top's repairs may take SLVT; the slice's routed hold repair; the project's timing checks without the layout tool's joint-input term |
 | 1.2 | a5800b9, records at dd4cab8, project checks at d64383d, hand-off at 469223c | slice-eco-signoff-1, top-eco-signoff-1, slice-eco-release-1, top-eco-release-1: SIGNOFF PASS | a write to `ERRORS` subtracts its fields from the counts, as an ECO of 343 cells on release 1.1's routed slice (none moved or removed); the top's layout unchanged, with the ECO slice's views and GDS; the hand-off SPEF is sign-off's extraction; the testbench race fixed |
@@ -97,8 +95,12 @@ commit b144768's layout: `build/` started empty on this machine, `make`
 rebuilt release 2.1's slice and top under their committed SHA-256, then ran
 the ECO stage, the top's GDS and views and flat timing (`make
 floor-flat-ready`), the whole sign-off of each level with `--record` and
-the project's checks (`make grade-floor-checks`). The records are in
-`runs/` (Release 2.2 in `runs/release.rst` compares them with release 2.1's,
+the project's checks (`make grade-floor-checks`). One `make -j4 signoff`
+call in a fresh clone of 580b63a with `build/` empty (slice-floor-signoff-2,
+top-floor-signoff-2) gave the same figures: every figure that the sign-off
+runs recorded, and the checks' census, idle power (8.09% and 2.03%), flat
+timing (+18.7, +16.2 and +4.1 ps) and pad currents (2.35 mA average,
+26.66 mA largest). The records are in `runs/` (Release 2.2 in `runs/release.rst` compares them with release 2.1's,
 and `runs/floor.rst` holds the ECO's runs). Sign-off means the whole run of
 the sign-off command.
 
