@@ -248,9 +248,12 @@ grade-floor-%: eco-src floor-src
 	$(FLOOR_MAKE) floor-$*
 
 # the new slice's netlist is proved equal to the mended RTL before anything
-# reads its views
+# reads its views; the recovered slice is made by recover-slice-ready first,
+# and under make -j the top's recovery beside this one checks its stamps, so
+# this make takes the recovered slice's GDS as it stands
 floor-slice-ready: recover-slice-ready floor-src
-	$(FLOOR_MAKE) -o $(GRADE_BUILD)/slice/final/rse_slice.gds floor-synth floor-slice-views floor-equiv
+	$(FLOOR_MAKE) -o $(GRADE_BUILD)/slice/final/rse_slice.gds -o $(GRADE_BUILD)/recovered/slice/rse_slice.gds \
+	  floor-synth floor-slice-views floor-equiv
 
 floor-top-ready: floor-slice-ready recover-top-ready
 	$(FLOOR_MAKE) floor-top
