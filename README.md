@@ -187,13 +187,9 @@ sign-off runs and other runs on the same cores, 26 passed, 0 failed in
 39 minutes at d2f39bd beside the top's whole sign-off run, and 26 passed,
 0 failed in 35 minutes at aa43642 beside the first 35 minutes of `make -j4
 signoff`, and again in 35 minutes at a781fb1 with nothing else running.
-With release 2.2's steps, at a6cca1e beside the top's whole sign-off run and
-a second build, it gave 30 passed and 1 failed: the step `floor-top` was
-stopped by this session's own memory guard while the machine had 5 GB free,
-and every other step, `floor-slice` among them, passed. Runs at c7e4f91
-and 4d50888 were stopped the same way during the top's flow, beside the
-release runs; every step that had ended before passed. No CI run with
-release 2.2's steps has yet run to its end on a quiet machine. Its longest chain
+With release 2.2's steps it gave 31 passed, 0 failed in 68 minutes at
+580b63a in a fresh clone with an empty HOME, beside `make -j4 handoff` on
+another build for its first 10 minutes. Its longest chain
 is the top's flow (18 to 22 minutes); the top's recovery and the recovered
 netlists' proofs add about 3 minutes to it, and the slice's recovery runs
 beside the top's flow. The proofs of the unrecovered netlists take under a
